@@ -1,0 +1,168 @@
+Gozo-BRU design review
+======================
+
+The plan was reviewed against the statement of work before design work began,
+and again after the architecture changed. Each row is a fault that the review
+showed with a concrete case, the fix now in the plan (in the specification or
+the interface specification), and the run or check that shows the fix holds.
+Run names are those of the testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two single-level eight-child nodes sent back to back. The throughput
+       numerator counted both nodes' read cycles, so a correct design scored
+       110 and a design that spent four read cycles a completion scored 100.
+     - high
+     - Count 2 x (completions - 1). The interface specification fixes the
+       cycles in which ``in_ready`` falls, and the testbench prints the
+       numerator and the window.
+     - ``workload`` (figure and ``in_ready`` count), and the same run with the
+       fault ``extra_stall``, which must fail
+   * - R2
+     - With two lanes, completions three cycles apart overwrote a node's origin
+       and codes while its children 6 and 7 were still being quantized. With
+       three lanes, slice 3 had no lane and its boxes crossed slices.
+     - high
+     - Four lanes, one a bank, fixed in the RTL. Beat 0 needs only children 0
+       and 1, so latency does not depend on the lanes.
+     - ``burst`` (completions three cycles apart, six and eight children),
+       and the first synthesis counts in runs/
+   * - R3
+     - Tree 1's root waited in slot 0 for its last union when tree 2's root
+       header arrived for slot 0. The header was dropped as an error, tree
+       2's unions later hit a closed slot, and tree 2's root was never
+       written.
+     - high
+     - A header to an open slot waits in the ingress buffer until the slot
+       closes. The bounds unit's rule is in the interface specification,
+       Ingress.
+     - ``burst`` (a root slot reused right after the last external transfer of
+       its tree, trees of depth 1 to 3)
+   * - R4
+     - ``l1_ready`` low during the read cycles froze the read register and
+       held the second read with the bank disabled. The bank drives X then,
+       so children 0 to 3 were lost.
+     - high
+     - Reads start only when the child store has room and always land. The
+       freeze acts from the child store onward.
+     - ``backpressure_s1``, ``random_s2``, ``random_s3`` (random
+       ``l1_ready``), on the RTL and both netlists
+   * - R5
+     - ``rst_n`` falling reached the flops only after several clock edges,
+       so three transfers were accepted and lost, and at power-up a random
+       ``l1_valid`` could write L1.
+     - high
+     - Each reset is asserted asynchronously and released synchronously in
+       its own domain, and the synchronizer output gates ``in_ready``,
+       ``l1_valid`` and ``apb_ready``.
+     - ``core_reset`` and ``apb_reset`` (each reset alone in mid-traffic, an
+       access in the first cycle after it ends), and the four-state simulation
+   * - R6
+     - Children from min x = -2^-20 to max x = 255. An FP32 extent rounds to
+       255.0 and gives e = 0, so qhi = 256 clamps to 255 and the child sticks
+       out of its box. Extents near 6e38 overflowed, and a bias of 127 could
+       not hold e = -133.
+     - high
+     - Exact extent, code e + 133, code 0 for a zero or subnormal extent,
+       infinities and NaN defined in the interface specification.
+     - ``float`` (this case, plus and minus 3e38, a zero extent, 2^-126
+       extents, special values), and the reference model
+   * - R7
+     - A header opened slot 100, SLOT_LIMIT fell to 64 and the node's last
+       four children were dropped. The limit returned to 128 and the next
+       node's children completed slot 100 with a stale half.
+     - high
+     - The limit is checked only on the header that opens a slot. R14 adds
+       the rule for lowering it.
+     - ``slot_limit``
+   * - R8
+     - Completions three cycles apart hold the children of three nodes
+       between the reads and the lanes, about 3,300 flops more than counted,
+       which took the planned outline past 56%.
+     - medium
+     - The estimate counts them, and the first synthesis sets the outline.
+     - the flop table in the specification, Units, and the first synthesis
+       counts in runs/
+   * - R9
+     - The kit's vertical track offsets (M5 at 0.012 um on a 0.048 um pitch)
+       mirror to half a pitch off the grid for any width that is a multiple of
+       8.64 um, so an MY copy's south pins leave the grid of an R0 copy.
+     - medium
+     - M5, M7 and M9 tracks start at half a pitch, and south pins use only M5
+       and M7.
+     - the pin-match script (every pin on track in both orientations) and the
+       floorplan check in CI
+   * - R10
+     - With 11 um channels the stock tap insertion left the channel rows
+       without taps, and every cell must lie within 30 um of a tap.
+     - high
+     - Channels of at least 14 um (14.27 um as planned), taps added by the
+       floorplan script in every channel row, no narrower strip beside a bank.
+     - ``signoff run --early`` on the placed layout in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A legal header reused the slot of a node that still waited for
+       internal arrivals. The header waited at the head of the ingress buffer,
+       and behind it was an external box of one of that node's descendants,
+       so the node could never finish and the ingress stopped for good.
+     - high
+     - Rule 2 of the interface specification, Ingress: a header may reuse a
+       slot only after every external transfer of the old node and of all its
+       descendants has been sent.
+     - ``burst`` (a header to the root slot of a sixteen-level chain that
+       still waits for internal arrivals, STATUS read while it waits), with
+       the case generator keeping to the rule
+   * - R12
+     - A completion waited for room in the child store and stopped the
+       arrival stage. The nodes holding the entries needed the arrival stage
+       to take their unions as internal arrivals, so the block hung or lost a
+       box.
+     - high
+     - The union never waits. It is pushed in S3 into a four-entry internal
+       queue in the ingress, and the entry is released at S5 regardless. All
+       stages after the child store freeze together on the registered
+       egress-full flag, so nodes keep their bounds. The queue cannot hold
+       more than four (the specification, Internal arrivals), and an assertion
+       checks it.
+     - ``backpressure_s1`` (three completions three cycles apart, a 400-cycle
+       L1 stall, a fourth completion), and the queue assertion in every run
+   * - R13
+     - The written node kept only the low 16 bits of each child reference,
+       so any tree above 64 KiB pointed at the wrong children.
+     - high
+     - Child metadata is a 40-bit base (child 0's reference) and eight
+       11-bit offsets. Software keeps every child within 2047 bytes above
+       child 0, and a node that breaks the rule is counted in ERR_REF.
+     - ``errors`` (references above 64 KiB, at the top of the address space,
+       and outside the window)
+   * - R14
+     - SLOT_LIMIT was lowered during a refit. A child header above the new
+       limit was dropped, its parent stayed open, and a later header to the
+       parent's slot stopped the ingress.
+     - high
+     - A lowered limit takes effect only when the core is idle, and STATUS
+       shows the limit in force.
+     - ``slot_limit``

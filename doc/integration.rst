@@ -1,0 +1,270 @@
+Gozo-BRU integration notes
+==========================
+
+``bru`` is a hard macro in ASAP7, placed once in every ray-tracing core, 96
+times on the chip. Half of the copies are mirrored (MY) in paired streaming
+multiprocessors. The block takes node headers and child boxes from the core's
+bounds unit on its west edge, writes compressed nodes to the L1 write port on
+its east edge, and has an APB slave, clocks, resets and scan on its south
+edge. The ports, formats and registers are defined in the interface
+specification (Gozo-BRU interface). These notes cover what the chip needs to
+place, connect, clock, power and program it.
+
+Outline
+-------
+
+The outline is a multiple of 8.64 um on both sides, so sites, rows, every
+routing pitch and every half pitch stay whole in either orientation. It is
+planned at 190.08 x 181.44 um, where the row of four banks and their channels
+sets the width. The first synthesis sets the final outline, runs/ records it,
+and the LEF abstract carries it.
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid, so chip
+signals must not cross it. The four banks stand along the north edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 10 40
+
+   * - Group
+     - Edge (R0)
+     - Layers
+     - Pins
+     - Order
+   * - ingress: ``in_data``, ``in_slot``, ``in_child``, ``in_kind``,
+       ``in_valid``, ``in_ready``
+     - west
+     - M4, M6
+     - 269
+     - from the bottom of the band upward in that order, bit 0 first, spread
+       evenly over the 363 slots
+   * - egress: ``l1_data``, ``l1_addr``, ``l1_last``, ``l1_valid``,
+       ``l1_ready``
+     - east
+     - M4, M6
+     - 363
+     - from the bottom of the band upward in that order, bit 0 first, one a
+       slot
+   * - clocks, resets, APB, scan
+     - south
+     - M5, M7
+     - 120
+     - 60 mirrored pairs about the vertical centre line, listed below
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - 
+     - straps across the block, listed under Power
+
+West and east pins share one set of 363 slots in a band about 70 um tall,
+centred in the part of the edge below the banks. The slots alternate M4 and M6
+and are 0.192 um apart. Every slot sits on its layer's track with the kit's
+horizontal offsets.
+
+The south pins are 0.384 um apart, alternating M5 and M7 from pair to pair, in
+a group about 46 um wide. Going outward from the centre line:
+
+* west of the centre: ``pclk``, ``presetn``, ``apb_wdata[24:0]`` (bit 24
+  first), ``apb_write``, ``apb_enable``, ``apb_sel``, ``apb_addr[11:0]``
+  (bit 11 first), ``scan_en``, ``scan_in[16:0]`` (bit 16 first),
+* east of the centre: ``clk``, ``rst_n``, ``apb_wdata[31:25]`` (bit 25
+  first), ``apb_rdata[31:0]`` (bit 0 first), ``apb_ready``, ``apb_slverr``,
+  ``scan_out[16:0]`` (bit 0 first).
+
+The pin map that comes with the hand-off gives every pin's layer and position
+in the R0 orientation.
+
+Mirrored copies
+---------------
+
+An MY copy maps x to W - x and keeps y. Its ingress pins appear on the east
+edge and its egress pins on the west edge, each at the same height and layer
+as in an R0 copy, because both edges use the same slots. Each south pin moves
+to the position of its mirror partner, so in an MY copy ``clk`` sits where an
+R0 copy has ``pclk``, ``rst_n`` where it has ``presetn``, and so on along the
+pairs. The set of occupied positions and layers on every edge is the same in
+both orientations.
+
+Inside the block the vertical tracks of M5, M7 and M9 start half a pitch from
+the origin (0.024, 0.032 and 0.040 um on pitches of 0.048, 0.064 and
+0.080 um), which makes them symmetric about the centre line. To keep every pin
+and track of both orientations on the chip's grid:
+
+* place every copy, R0 or MY, with the lower-left corner of its outline on a
+  multiple of 8.64 um in x and y,
+* give the chip's M5, M7 and M9 tracks the same half-pitch offsets from the
+  chip origin,
+* keep the kit's offsets for the horizontal layers (M4 at 0.012 um, M6 at
+  0.016 um), which MY does not move.
+
+With the kit's default vertical offsets (M5 at 0.012 um), an MY copy would lie
+half a pitch off the grid of an R0 copy. The pin-match script checks every pin
+on track in both orientations, and runs/ records its result.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 1.2 um wide on an 8.64 um pitch,
+VDD on the odd half pitches (4.32, 12.96, ... um) and VSS on the even ones
+(8.64, 17.28, ... um). Each set is its own mirror image, so the chip sees the
+same power pins in both orientations.
+
+The block is planned at about 100 mW at full rate. Each of the four banks
+takes 9 mW and the register file 2 mW, and the logic and clock tree take the
+rest. That is about 159 mA at the slow corner's 0.63 V. The statement of work
+allows 2% static IR drop per rail in all. The block takes 1% (6.3 mV) from its
+M9 pins to its cells, so the chip's grid must deliver each copy's current to
+its M9 straps within the other 1%. The block's measured power and drop replace
+these figures once the sustained workload has run on the routed block.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Requirement
+   * - ``clk``
+     - 941 ps (1.0625 GHz). The block's own insertion delay is at most
+       350 ps and appears in its Liberty views, and the chip balances its tree
+       to this pin with that latency in mind.
+   * - ``pclk``
+     - 4 ns (250 MHz), asynchronous to ``clk``.
+   * - ``rst_n``
+     - Active low and asynchronous. It may fall and rise at any time and
+       resets the core domain.
+   * - ``presetn``
+     - Active low and asynchronous. It may fall and rise at any time and
+       resets the APB side only.
+
+Each reset is synchronized inside the block. A falling reset pin forces its
+domain's handshake outputs low (``in_ready`` and ``l1_valid`` for ``rst_n``,
+``apb_ready`` for ``presetn``) without a clock, within 941 ps of ``rst_n`` and
+4 ns of ``presetn``. The release takes two edges of the domain's own clock, and
+the flops are cleared on those edges even if the clock did not run while the
+pin was low. ``in_ready`` rises in the third ``clk`` cycle after the release.
+What each reset alone does is given in the interface specification, Resets.
+The resets need no particular order, and either may be applied while the other
+domain keeps running.
+
+Port timing
+-----------
+
+The block's budgets count from the mean clock arrival at its own registers.
+The Liberty views give the arcs that the chip should time with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - ingress (``in_*``)
+     - ``clk``
+     - 380 ps
+     - 380 ps (``in_ready``)
+   * - egress (``l1_*``)
+     - ``clk``
+     - 470 ps (``l1_ready``)
+     - 470 ps
+   * - APB (``apb_*``)
+     - ``pclk``
+     - 1.8 ns
+     - 1.8 ns
+
+Every input is timed with a BUFx2 as its driver and every output with a 5 fF
+load. Every output comes from a flop, except that ``in_ready``, ``l1_valid``
+and ``apb_ready`` also pass one gate with the reset.
+
+The bounds unit and L1
+----------------------
+
+The bounds unit must keep the four rules of the interface specification,
+Ingress. In short, a node's header comes before its children, a slot is
+reused only after every external transfer of the old node and of its
+descendants has been sent, each child index of a node is sent once, and every
+child reference lies within the metadata window. A header to a slot whose
+node still waits for internal arrivals waits in the block, and ``in_ready``
+falls behind it until the slot closes. A repeated child index is not detected
+and completes the node early.
+
+The block's progress depends on L1 alone. ``l1_ready`` must rise eventually
+whatever the state of the ingress, so L1 must not wait for anything that the
+bounds unit does. Beat 1 of a node always follows beat 0 with no other beat
+between them, and nodes are written in the order in which they completed.
+
+Software
+--------
+
+The node keeps 40 bits of child 0's reference and an 11-bit offset for every
+other child (the interface specification, Node format). Software that builds
+the tree must therefore place each node's children, whether child nodes or
+primitive blocks, so that every child's reference lies between child 0's
+reference and 2047 bytes above it. Child 0 has the lowest reference of the
+node. Bits 63 to 40 of a reference are dropped. For a child node the
+reference is the node's own address, so the eight 80-byte child nodes of a
+parent (640 bytes) fit in the window when they are packed together. A node that
+breaks the rule is still written, with offsets taken modulo 2048, and ERR_REF
+counts it, so software should read ERR_REF after a refit and treat a nonzero
+count as a broken tree.
+
+A lowered SLOT_LIMIT takes effect only when the block is idle, and a raised
+one at once. Software reads the limit in force in STATUS[24:17].
+
+APB
+---
+
+The APB slave follows AMBA 3 APB with wait states. An access takes about six
+``pclk`` cycles, because each one crosses into the core domain and back by a
+four-phase handshake. A following access waits about three more cycles while
+the handshake returns to zero. While the core is in reset, the APB side
+answers every access alone with ``apb_slverr``. After either reset, a new
+access waits about four ``pclk`` cycles before it is passed to the core.
+Unmapped and unaligned addresses, writes to STATUS and out-of-range SLOT_LIMIT
+values end with ``apb_slverr``. The register map is in the interface
+specification, Registers.
+
+Scan
+----
+
+``scan_en`` must be 0 in functional mode. In shift mode both clocks run at
+10 ns with ``scan_en`` at 1. ``scan_in[i]`` and ``scan_out[i]`` are the ends of
+chain i. Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``. Every scan
+flop has an inverting output, so each chain inverts its data once per flop.
+The four reset synchronizer flops are not in any chain. Chain lengths come
+from the stitching and are recorded in runs/.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block merged with the kit's cells and the macros' layouts
+   * - LEF abstract
+     - outline, pins with layers and shapes, obstructions, M9 power pins
+   * - Liberty
+     - one model each at SS, TT and FF, written from the routed block with
+       extracted parasitics, each port's setup, hold and clock to output
+       within 10 ps of flat timing
+   * - netlist
+     - the final Verilog netlist with scan
+   * - SPEF
+     - parasitics of the routed block at each corner
+   * - SDC
+     - the block's constraints for functional and shift mode
+   * - pin map
+     - every pin with its edge, layer and position in the R0 orientation
+
+The Makefile builds all of these from the routed database. Figures that rest
+on the banks' and register file's typical-only models are estimates.

@@ -1,0 +1,792 @@
+Gozo-BRU specification
+======================
+
+The BRU refits one wide bounding-volume hierarchy for a GPU ray-tracing core.
+The core's bounds unit streams node headers and child boxes into it. The BRU
+counts the arrivals of each node slot, and when a node has all its children it
+reads them back, takes their union, requantizes every child against that union
+and writes the 80-byte compressed node to L1. The union also returns to the
+parent's slot as one more child box, so a whole tree is refitted bottom-up
+without software.
+
+The block is hardened once in ASAP7 as the macro ``bru`` and runs at 941 ps
+(1.0625 GHz). The chip places it 96 times, half of the copies mirrored (MY) in
+paired streaming multiprocessors, so every square micron, pin and milliwatt is
+paid 96 times. The ports, transfer formats, node format, registers and ordering
+rules are defined in the interface specification (Gozo-BRU interface). This
+document is the plan behind them.
+
+Units
+-----
+
+Data flows from west to east. External transfers enter the ingress buffer,
+the arrival stage counts them per slot and writes boxes into four banks, a
+completed node is read into the child store, and a fixed pipeline of eight
+stages (S0 to S7) computes the union, the exponents and the quantized children
+and hands two beats to the egress queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 50 12
+
+   * - Unit
+     - Module
+     - Job
+     - Flops
+   * - ingress
+     - ``bru_ingress``
+     - two-entry external buffer behind the registered ``in_ready``, four-entry
+       internal queue for the unions of finished nodes, internal head first
+     - 1,605
+   * - arrival stage
+     - ``bru_arrival``
+     - 128 slots in flops (open bit, eight-children bit, 4-bit count), checks
+       and error pulses, registered box and header writes, completion and the
+       two read cycles
+     - 1,065
+   * - header store
+     - ``bru_header_store``
+     - wrapper of the 128x64 register file, one header per slot
+     - 0
+   * - box store
+     - ``bru_box_store``
+     - plane sanitizing, wrapper of the four 256x256 banks, the child store of
+       three entries and its read ports
+     - 5,572
+   * - pipeline control
+     - ``bru``
+     - entry allocation and release, stage valid bits and tags, S0 spacing,
+       entry headers
+     - 192
+   * - union reducer
+     - ``bru_union``
+     - FP32 min and max over the present children, one partial union per bank
+       (S0), pairs (S1), node union (S2)
+     - 1,344
+   * - exponent unit
+     - ``bru_exponent``
+     - exact extent per axis (S3) and exponent codes (S4)
+     - 135
+   * - requantizer lanes
+     - ``bru_requant_lane`` x 4
+     - per lane, child j then child j+4: exact difference from the origin (Q1),
+       scale, floor or ceil and clamp (Q2), six planes each
+     - 1,752
+   * - node writer
+     - ``bru_node_writer``
+     - child metadata, beat assembly, four-beat egress queue whose head drives
+       the ``l1_*`` ports, the freeze flag
+     - 1,743
+   * - APB side
+     - ``bru_apb``
+     - APB slave on ``pclk``, request hold, four-phase handshake, answers alone
+       while the core is in reset
+     - 87
+   * - registers
+     - ``bru_regs``
+     - registers in the core domain, slot limit in force, event counters
+     - 149
+   * - wrappers
+     - ``bru_sram_256x256``, ``bru_regfile_128x64``, ``bru_clock_gate``,
+       ``bru_reset_sync``, ``bru_sync``
+     - one place for each kit cell or macro
+     - 4 (reset synchronizers)
+
+The flop counts are planned figures taken from the register widths. They sum
+to about 13,650 flops, of which 87 are on ``pclk``. The largest item is the
+child store (3 entries x 8 children x 232 bits). The internal queue holds the
+upper 24 reference bits of each entry as constant zero, so synthesis can drop
+96 of its flops. At 0.3645 um2 for an SDFHx1, the flops alone take about
+5,000 um2. The first synthesis gives the real cell, flop and area figures, and
+runs/ records them.
+
+The lane count is fixed at four, one lane a bank. With four lanes each lane
+quantizes the two children of its own bank (j and j+4), so the 192-bit child
+boxes never leave their slice, and a node uses each lane for two cycles, which
+fits the shortest completion interval of three cycles. The statement of work
+allows two to four lanes. Three would need a child select across slices, and
+two would take four lane cycles a node and slow back-to-back completions.
+
+Pipeline
+--------
+
+A completion is taken in the arrival stage like any other arrival. In the
+table, cycle A is the cycle in which the arrival stage takes the completing
+arrival. With no contention, A is one cycle after the port accepts the
+transfer, because the transfer waits one cycle in the ingress buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work
+   * - A
+     - Slot read, checks, count + 1 and completion detect. The box write and
+       the read slot are registered.
+   * - A+1
+     - The box write reaches its bank. The node is admitted into the child
+       store if an entry is free. No arrival is taken.
+   * - A+2
+     - Read 0: all four banks at {slot, 0} (children 0 to 3) and the header
+       store at the slot. No arrival is taken.
+   * - A+3
+     - Read 1: banks at {slot, 1} (children 4 to 7). Read 0 data and the
+       header are captured into the entry. Arrivals resume.
+   * - A+4
+     - Read 1 data are captured into the entry's high half, and the node is
+       presented to S0.
+   * - S0 (A+5)
+     - Partial union per bank, child j with child j+4 (6 and 7 only for an
+       eight-child node).
+   * - S1
+     - Partial unions merged in pairs (banks 0 and 1, banks 2 and 3).
+   * - S2
+     - Node union registered.
+   * - S3
+     - Internal arrival pushed into the internal queue (not for a root). Exact
+       extents registered. Each lane registers the origin.
+   * - S4
+     - Exponent codes computed and registered in the exponent unit and in
+       each lane. Lane Q1 on child j.
+   * - S5
+     - Lane Q1 on child j+4 and lane Q2 on child j into ``q_a``. The node
+       writer captures address, origin, codes, child count and metadata. The
+       child store entry is released at the end of the cycle.
+   * - S6
+     - Lane Q2 on child j+4 into ``q_b``. Beat 0 formed (lanes 0 and 1) and
+       pushed.
+   * - S7
+     - Beat 1 formed and pushed.
+
+Stages S0 to S7 advance together. A node in Sk moves to Sk+1 in every cycle in
+which the freeze flag is low. A new node enters S0 only when its entry holds
+both halves, the freeze flag is low and at least three unfrozen cycles have
+passed since the previous node entered S0. The spacing of three exists because
+a lane holds one node's origin from S3 to S5 and its codes from S4 to S6, and
+the node writer reads the union register in S5. With three cycles between
+nodes, the next node overwrites each of these in the cycle after the last use.
+
+The node is presented to S0 in the cycle in which its high half is captured
+(A+4), so S0 falls in A+5. Deciding this one cycle later, from a registered
+ready bit, costs one cycle of latency and, worse, one admission cycle in every
+run of four completions three cycles apart (see Child store).
+
+Latency and throughput
+----------------------
+
+Latency is counted from the port. The transfer that completes a node is
+accepted in cycle T, taken by the arrival stage in A = T+1, and the node is in
+S0 in A+5 and in S6 in A+11. Beat 0 is pushed at the end of S6 straight into
+the empty head register, so ``l1_valid`` rises in A+12 = T+13. The latency is
+13 cycles against the limit of 16 in the statement of work, Targets, which
+leaves three cycles. Beat 0 needs only children 0 and 1, so the figure does not
+depend on how many children the lanes have finished.
+
+Throughput follows from four facts, each shown below for traffic without L1
+back-pressure:
+
+* The arrival stage takes one transfer in every cycle except A+1 and A+2 of
+  each completion.
+* Admission is never refused, because an entry of the child store is always
+  free or released in the cycle that needs it.
+* A node never waits to enter S0, because completions are at least three
+  cycles apart, which is the S0 spacing.
+* The egress queue never fills, because a node every three cycles gives two
+  beats in three cycles.
+
+An external arrival and an internal arrival then cost one cycle each, and a
+completion two more. The interface specification, Completion and stalls,
+defines the figure from these counts, and a design that keeps the
+four facts gives exactly 100. The internal queue drains at one entry a cycle
+and fills at most once every three cycles, so internal arrivals cost only
+their own cycles.
+
+Child store
+-----------
+
+The child store holds the children of up to three nodes between the bank reads
+and the lanes. Each entry has a low half (children 0 to 3) and a high half
+(children 4 to 7), 232 bits a child (six planes and reference bits 39 to 0).
+Each half sits behind its own clock gate. The entry is written only by the bank
+captures and read by the union in S0, by the lanes in S4 and S5 and by the
+node writer in S5.
+
+Entries are allocated round-robin at admission (A+1) and released at the end of
+S5, the last cycle that reads them. An admission in the cycle of a release may
+take the released entry. The lifetime of an entry is therefore:
+
+* admitted in A+1,
+* read in S0 (A+5) to S5 (A+10),
+* released at the end of A+10, reusable by an admission in A+10.
+
+Completions are at least three cycles apart, because a completing arrival is
+followed by two read cycles. The admissions of a run of back-to-back
+completions fall in A+1, A+4, A+7 and A+10. The fourth one needs the first
+node's entry in A+10, which is the cycle of its release. So three entries are
+exactly enough, and two would stall the third completion of such a run for
+three cycles. Release at the end of S5 is the earliest possible, because child
+j+4 is read by the lanes in S5.
+
+Under L1 back-pressure the pipeline freezes, releases stop and admission waits.
+A completion that waits for room stops the arrival stage (see Stalls), and the
+reads, once started, always land, because the captures into the child store are
+never frozen and the bank data are valid for one cycle only.
+
+Stalls and back-pressure
+------------------------
+
+Every stall in the block comes from one of these rules:
+
+1. The egress queue holds four beats (two nodes). The freeze flag is a register
+   set when the queue will hold four beats after the current cycle. While it is
+   set, S0 to S7 hold their contents together, and no beat is pushed, so the
+   queue never overflows. The flag is registered to keep ``l1_ready`` away from
+   the clock gates of about 3,500 pipeline flops.
+2. The child store releases an entry only when S5 advances. An admission waits
+   while the entry next in turn is busy.
+3. The arrival stage takes nothing while a completion waits for admission and
+   in the cycle of read 0.
+4. The ingress buffer holds two external transfers. ``in_ready`` falls for one
+   cycle for each cycle in which the arrival stage takes no external transfer.
+5. A header whose slot is still open waits at the head of the ingress buffer
+   until the slot closes. Internal arrivals are taken around it.
+6. ``CTRL.enable`` = 0 holds ``in_ready`` low. Everything already inside
+   finishes.
+
+The chain of waits runs in one direction only. The arrival stage waits for
+admission, admission waits for a release, a release waits for the pipeline to
+advance, and the pipeline waits for L1. Nothing in that chain waits for the
+arrival stage or the ingress, because the pipeline pushes its internal
+arrivals into the internal queue without looking at any other state. So as
+long as L1 eventually takes beats, every stall ends, and since no stage drops
+or overwrites data while it waits, no transfer and no node is lost.
+
+The header wait of rule 5 is the one wait that depends on traffic. Rule 2 of
+the interface specification, Ingress, requires every external transfer of the
+node that used the slot before, and of all its descendants, to be sent before
+the header. These transfers entered the ingress buffer ahead of the header and
+have been taken. What the old node still needs are internal arrivals from its
+descendants. Each descendant has all its external transfers in, so the
+descendants complete from the leaves up, and each union passes through the
+internal queue and is taken ahead of the waiting header. So the old node
+completes and the wait ends. The rule has to cover descendants, because a
+descendant's external box that is still behind the header would
+never be taken, its node would never finish, and the old node in the slot would
+wait for it forever.
+
+A waiting header also blocks the external transfers behind it. This is allowed
+by the interface and costs throughput, so the workload run does not reuse a slot
+before it closes.
+
+Internal arrivals
+-----------------
+
+A node that is not a root sends its union to its parent slot as a child box, as
+the interface specification, Internal arrival, defines. The box is formed in
+S3 from the union register and the entry's header, and is pushed into the
+internal queue in the ingress without waiting. The queue has four entries of
+266 bits (slot, child index, data). The arrival stage presents the queue's head
+ahead of the external buffer and always takes it unless it is stopped for a
+completion, so an internal arrival never waits behind a header.
+
+The queue cannot overflow. Let Q be the number of entries in the queue and P
+the number of busy child store entries whose node has not yet passed S3.
+Then:
+
+* a push in S3 moves one node from P to Q (a root only leaves P),
+* taking an internal arrival lowers Q by one,
+* a release happens after S3, so it does not change P,
+* only an admission raises Q + P, by one.
+
+Each admission follows a completing arrival in cycle A, and the arrival stage
+takes nothing between A and the admission. If that arrival was internal, it
+lowered Q by one, so Q + P is no higher after the admission than before A. If
+it was external, the queue was empty in A (an internal entry would have been
+presented instead), so Q + P was at most 3 in A, and at most 4 after the
+admission. Q + P starts at 0 after reset and never exceeds 4, so Q never
+exceeds 4. An assertion in the ingress checks that no push meets a full queue
+without a pop in the same cycle.
+
+Before this queue existed, a finished node's union waited for the arrival stage
+while the arrival stage waited for child store room held by that same node.
+Both waits are now gone, because the union never waits and the entry is
+released at S5 regardless of where the internal arrival is.
+
+In legal traffic an internal arrival finds its parent slot open. Otherwise it
+is checked like an external box and counted as an error (ERR_CLOSED or
+ERR_CHILD), which the errors run covers.
+
+Slot limit
+----------
+
+The slot limit in force is a register in the core domain. A write of
+SLOT_LIMIT raises the limit in force at once, and a lower value takes effect
+only while the core is idle (STATUS.busy = 0). The limit is checked only on a
+header that opens a slot. This keeps both failures of a changing limit out. A
+node that is already open is never cut off, because its children are boxes and
+the limit does not apply to them. A tree that is being refitted never loses a
+node whose header has not yet arrived, because the limit cannot fall while any
+slot is open. If it could, a child header above the new limit would be dropped,
+its parent would never complete and the ingress would later stop behind a
+header to the parent's slot.
+
+Requantizer arithmetic
+----------------------
+
+The planes reach the banks finite and normal, after the table in the interface
+specification, Node computation, so every later stage sees only normal numbers
+and +0.
+
+The exact difference (``bru_exact_diff``) of two planes a and b is kept as::
+
+   |a - b| = mag x 2^(exp - 152) + r,   0 <= r < 2^(exp - 152)
+
+where exp is the biased exponent of the operand with the larger magnitude, mag
+is a 27-bit integer and sticky says whether r is nonzero. The larger operand's
+24-bit significand has its last bit at weight 2^(exp - 150), and mag carries
+two more bits below it. The smaller operand is aligned with those two guard
+bits, so an alignment shift of up to two is exact. With a longer shift, the
+bits of the smaller operand that fall below the guard bits are folded into
+sticky, as a borrow when the magnitudes are subtracted. The sign and a zero
+flag come with the result. Because a sticky only happens with the leading one
+of mag at bit 24 or above, the floor and ceil below are exact whenever the
+quotient is under 256.
+
+The exponent unit takes the exact extent X = max - min of each axis in S3. In
+S4 it finds the leading one of mag at bit k, so X lies in [2^m, 2^(m+1)) with
+m = exp - 152 + k. Then e = m - 7 unless the eight bits from the leading one
+down are all ones and anything below them (a bit of mag or the sticky) is set,
+in which case X exceeds 255 x 2^(m-7) and e = m - 6. The code e + 133 comes
+out as exp - lz plus that carry, where lz = 26 - k. A code below 1, a zero
+extent or a negative extent gives code 0.
+
+Each lane plane (``bru_plane_quant``) gets the difference D of a child plane
+from the origin in the same form, and the axis code. With u = code + 27 - exp,
+D / 2^(code - 133) = mag x 2^(8 - u), so the integer part is {mag, 8'b0}
+shifted right by u. The quotient is 256 or more exactly when the leading one of
+mag is at bit u or above, or when u is negative, and it then clamps to 255. The
+floor is the low byte of the shifted value. The ceil adds one when a set bit of
+mag was shifted out or the sticky is set, and clamps a carry out of 255 to
+255. A negative or zero difference gives 0.
+
+Example. The interface specification, Node computation, gives the node whose
+children span min x = -2^-20 to max x = 255. Here is the same node in the
+hardware's terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Values
+   * - extent, a = 255 (0x437F0000), b = -2^-20 (0xB5800000)
+     - exp = 134. The signs differ, so the magnitudes add. The alignment shift
+       is 27, so b falls entirely into sticky. mag = 0xFF0000 << 2 =
+       255 x 2^18, sticky = 1.
+   * - code
+     - The leading one is at k = 25, so lz = 1. The eight bits from the
+       leading one down are all ones and sticky is set, so the carry is 1.
+       code = 134 - 1 + 1 = 134 (e = 1).
+   * - qhi x of a child at 255
+     - D is the extent itself. u = 134 + 27 - 134 = 27, and
+       255 x 2^26 >> 27 = 127. Set bits of mag were shifted out, so the ceil
+       gives 128.
+   * - qlo x of a child at 100.0
+     - a = 0x42C80000, exp = 133, shift 26, mag = 100 x 2^19, sticky = 1.
+       u = 28, and 100 x 2^27 >> 28 = 50. The floor gives 50.
+   * - qlo x of the child at -2^-20
+     - D = 0, so qlo = 0.
+
+An FP32 subtraction would have rounded the extent to 255.0, giving e = 0 and a
+qhi of 256 that clamps to 255, so the child at 255 would stick out of its
+quantized box. The exact extent avoids that.
+
+Clocks and resets
+-----------------
+
+There are two clocks. ``clk`` (941 ps) runs everything except the APB side,
+which runs on ``pclk`` (4 ns), asynchronous to ``clk``. Each has its own reset,
+``rst_n`` and ``presetn``, both active low and asynchronous at the pins.
+
+Each reset goes through a synchronizer of two DFFASRHQNx1 flops in its own
+domain (``u_rst_core`` on ``clk``, ``u_rst_apb`` on ``pclk``). The pin sets the
+first stage and clears the second, so the synchronized reset rises at once,
+without a clock. When the pin rises, the first stage takes a 0 on the next edge
+and the second stage follows one edge later, so the reset falls after the
+second edge. Every other flop takes the synchronized reset synchronously,
+because the scan flops of the kit have no asynchronous reset. Since the
+synchronized reset is still high at both of those edges, every flop is cleared
+even when the clock was stopped while the pin was low.
+
+The synchronized reset also gates the handshake outputs directly, ``in_ready``
+and ``l1_valid`` with the core reset and ``apb_ready`` with the APB reset.
+These three outputs therefore fall as soon as the pin falls, and no port shows
+a transfer while the logic behind it is in reset, even before the clock
+runs. The outcome of each reset alone is given in the interface specification,
+Resets.
+
+The APB side learns of a core reset through a two-flop synchronizer of the core
+reset into ``pclk``. While it sees the core in reset it answers every access
+itself with ``apb_slverr`` and drops its request. After either reset it holds
+off new requests for four ``pclk`` cycles, so that an acknowledge of a request
+cut off by the reset is seen and waited out before a new request is raised.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ``rst_n``
+     - pin to ``clk``
+     - reset synchronizer, asynchronous assertion, synchronous release
+   * - ``presetn``
+     - pin to ``pclk``
+     - reset synchronizer, asynchronous assertion, synchronous release
+   * - request (``req``)
+     - ``pclk`` to ``clk``
+     - two-flop synchronizer in the register block
+   * - acknowledge (``ack``)
+     - ``clk`` to ``pclk``
+     - two-flop synchronizer in the APB block
+   * - core reset state
+     - ``clk`` to ``pclk``
+     - two-flop synchronizer in the APB block
+   * - address, write flag, write data
+     - ``pclk`` to ``clk``
+     - held from the request until the acknowledge has fallen, used only while
+       the synchronized request is high
+   * - read data, error flag
+     - ``clk`` to ``pclk``
+     - held from the acknowledge until the next access, taken only while the
+       synchronized acknowledge is high
+
+The APB crossing is a four-phase handshake. The APB side registers the address
+and data and raises ``req`` on the same edge. The core side performs the
+access once when its synchronized ``req`` rises, registers the answer and
+raises ``ack`` on the same edge, and drops ``ack`` when its synchronized
+``req`` falls. The APB side takes the answer when its synchronized ``ack``
+rises, ends the access with ``apb_ready`` and drops ``req``, and raises no new
+request until its synchronized ``ack`` is low again.
+
+Every path between the two clocks, and every path from a reset pin, is bounded
+with a maximum delay of one core period (941 ps, and 4 ns for ``presetn``) that
+ignores clock latency, and has no hold check. Held data launched with its
+qualifier must arrive before the qualifier can pass two synchronizer stages,
+which takes at least one full period of the receiving clock after it arrives.
+The shortest receiving period is 941 ps, so data bounded to 941 ps is always
+settled when it is used.
+
+An access takes about six ``pclk`` cycles. After the setup cycle, ``req``
+crosses in two or three ``clk`` cycles, the core answers in one, ``ack``
+crosses in two ``pclk`` cycles and ``apb_ready`` follows one cycle later. A
+following access waits in its access phase until the return to zero has
+passed, about three more ``pclk`` cycles.
+
+Timing budgets
+--------------
+
+All budgets are at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
+uncertainty. Port delays count from the mean clock arrival of the registers,
+so the clock tree's insertion delay is not part of a port budget. In exchange,
+every register on a port path must sit within 30 ps of the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Path
+     - Outside
+     - Inside
+   * - ingress inputs to the ingress buffer
+     - 380 ps
+     - 941 - 380 = 561 ps, less 28 ps uncertainty and about 30 ps setup, leaves
+       about 500 ps for buffering and wire from the west pins
+   * - ``in_ready``
+     - 380 ps
+     - 561 ps for clock to output, the reset gate and the wire to the west edge
+   * - ``l1_valid``, ``l1_last``, ``l1_addr``, ``l1_data``
+     - 470 ps
+     - 941 - 470 = 471 ps, less 28 ps, for clock to output of the head
+       register and the wire to the east edge
+   * - ``l1_ready``
+     - 470 ps
+     - 471 ps, less 28 ps and setup, to the head's clock gate, the queue's
+       control flops and the freeze flop
+   * - APB inputs and outputs
+     - 1.8 ns
+     - 4.0 - 1.8 = 2.2 ns on ``pclk``
+   * - bank write (arrival stage to bank pins)
+     - 
+     - 941 ps less the bank's 50 ps setup, its 40 ps clock advance and 28 ps,
+       about 820 ps for clock to output and wire to the farthest bank
+   * - bank read (bank pins to child store)
+     - 
+     - 941 ps plus the 40 ps advance, less 218 ps clock to ``rd_out`` (240 ps
+       with the 10% margin on typical-only views), 28 ps and setup
+   * - crossings and reset pins
+     - 
+     - 941 ps maximum delay (4 ns from ``presetn``)
+
+The head register of the egress queue drives the ``l1_*`` outputs directly,
+and ``l1_ready`` reaches only the head's clock gate, the queue's control flops
+and the freeze flop, so the east edge needs no deep logic within its budget. The
+ingress buffer entries sit next to the west pins for the same reason.
+
+The counter loop is the arrival stage's one-cycle update, which lets
+back-to-back arrivals to one slot go without a stall. Its cycle is planned as:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Budget (ps)
+   * - period
+     - 941
+   * - setup uncertainty
+     - -28
+   * - clock to QN (SDFHx1) and setup
+     - -110
+   * - OCV, 5% of the remainder
+     - -40
+   * - internal or external head select and decode of the slot number
+     - -150
+   * - 128-way select of open, eight and last, take decision
+     - -250
+   * - take to the ingress load enables and clock gates, and to the slot
+       write enables
+     - -150
+   * - left for wire
+     - 213
+
+Two choices in the arrival stage keep it to this. Each slot updates from its
+own flops and the decoded slot number, so the 128-way select feeds only the
+take, the error pulses and the completion, never the write-back. The
+completion test compares the count with 5 or 7 before the select, which keeps
+the adder off that path. The first synthesis reports the slack of this loop.
+
+Floorplan
+---------
+
+The outline comes from 56% starting utilization, counted as the synthesized
+cell area plus the macro area over the core. The core is the die. Both sides
+are multiples of 8.64 um, the smallest length that is a whole number of sites
+(0.054 um), rows (0.27 um) and every routing pitch (0.036 to 0.08 um), so every
+grid stays whole in an MY copy.
+
+The macro area is 4 x 33.25 x 84.0 = 11,172 um2 for the banks and 8.36 x 33.6
+= 281 um2 for the register file, 11,453 um2 in all. The banks stand in one row
+and each needs a channel of at least 14 um, so the width is at least 4 x
+(33.25 + 14) = 189.0 um. The width is the larger of that and the side of a
+square of the needed core, rounded up to a multiple of 8.64 um. The height is
+the multiple of 8.64 um nearest the needed core over that width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesized cell area
+     - Core needed at 56%
+     - Outline
+     - Channel
+     - Starting utilization
+   * - 8,000 um2 (planned)
+     - 34,737 um2
+     - 190.08 x 181.44 um
+     - 14.27 um
+     - 56.4%
+   * - 9,000 um2
+     - 36,523 um2
+     - 198.72 x 181.44 um
+     - 16.43 um
+     - 56.7%
+
+At the planned size the bank row sets the width (22 x 8.64 um), and the
+outline is within 5% of square. The first synthesis sets the outline, and
+runs/ records it. The figures below are for the planned outline.
+
+Banks. The four banks stand along the north edge, flush with it, each R0 with
+its 523 signal pins on its west edge on M4. Each bank has a channel on its west
+side, and bank j with its channel forms slice j, a quarter of the width
+(47.52 um). The channel is (190.08 - 4 x 33.25) / 4 = 14.27 um, and bank 3
+ends flush with the east edge, so no strip narrower than a channel is left
+beside a bank. The banks' height of 84.0 um and the outline are multiples of
+the M4 pitch, so the banks' pins fall on M4 tracks. The stock tap insertion
+skips rows of less than 14 um beside a macro, so the floorplan script adds
+taps to every channel row that has none, at the 25 um tap distance.
+
+Slices. The channel holds the bank's address and write-data buffers and the
+child store entries of its bank (children j and j+4 of each of the three
+entries, 1,392 flops). Below the bank, the slice holds the bank's partial union
+and requantizer lane j, so the 1,024 bits of a read never leave their slices.
+Only the partial unions (192 bits a slice), the origin and codes (120 bits,
+registered again in each lane) and the quantized bytes (96 bits a lane) cross
+between slices.
+
+South band. The band below the banks is 97.44 um tall at a height of
+181.44 um. It holds the rest in the order of the data flow. The ingress buffer,
+the internal queue and the arrival stage are at the west, next to the ingress
+pins, with the register file R0 beside them at 32.4 um from the west edge and
+its pins facing them. The union merges, the exponent unit and the APB and
+register blocks are in the centre, above the south pins. The node writer and
+the egress queue are at the east, next to the egress pins. The 256-bit write
+data run from the arrival stage along the banks' bottom edge into each
+channel.
+
+Pins. West and east pins share one set of 363 slots in a band centred in the
+south band below the banks. The slots alternate M4 and M6 and are 0.192 um
+apart after snapping to tracks, so each layer has a pin every 0.384 um (8 M4 tracks or 6 M6 tracks)
+and the band is about 70 um tall. The east edge uses every slot for its 363
+egress pins. The west edge uses 269 of them, spread evenly, for the ingress
+pins. An MY copy then shows its ingress pins on the east edge at heights that
+an R0 copy also uses, so both orientations present one track map. The 120 south
+pins are placed in 60 pairs mirrored about the vertical centre line, alternating
+M5 and M7 from pair to pair, 0.384 um apart, so the group is about 46 um wide.
+The two clocks take the pair nearest the centre, then the two resets, then the
+APB pins, with the scan pins outermost.
+
+Tracks. The vertical tracks of M5, M7 and M9 are set half a pitch from the
+origin (0.024, 0.032 and 0.040 um). Because the width is a whole number of
+pitches, such a grid is symmetric about the centre line, and an MY copy keeps
+every south pin and every vertical track on the grid that an R0 copy uses. The
+kit's default offsets (M5 at 0.012 um) would put a mirrored copy half a pitch
+off. Horizontal layers keep the kit's offsets, because MY does not move them.
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the rows, M5 straps (0.12 um at 4.32 um)
+and M6 straps (0.288 um at 4.32 um), and an M8 and M9 mesh of 1.2 um straps at
+8.64 um. M6 and M8 both run east to west, so M8 lands on the M5 straps through
+stacked vias, and M7 carries no supply. The M9 straps are the block's power
+pins. The vertical straps (M5 and M9) lie on half pitches, VDD on the odd ones
+and VSS on the even ones. Since the width is a whole number of pitches, each
+net's set of straps is its own mirror image about the centre line, and both
+orientations present the same power pins. Each macro gets M5 straps at
+2.16 um down to its M4 supply stripes.
+
+The IR budget is judged at SS. The banks take 9 mW each and the register file
+2 mW at full rate, 38 mW in all, and the logic and clock tree are planned at
+about 62 mW, near 100 mW for the block. That is about 3 W/mm2 and 159 mA at
+0.63 V. The statement of work allows 2% per rail (12.6 mV). Drops at the chip
+level and inside the block add, so the limit is shared. The block takes 1%
+(6.3 mV) from its M9 pins down to the cells, and the chip's grid down to those
+pins keeps the other 1%. The block's sign-off configuration should tighten the
+IR limit to its share. The first grid run gives the drop, and runs/ records
+it.
+
+Clock tree
+----------
+
+The clock enters at the south centre. The tree routes on M4 to M7, with
+insertion delay at most 350 ps and skew within 80 ps over every register and
+macro clock pin at every corner. The 80 ps are planned as 40 ps
+of clock advance for the banks and 40 ps of spread among the registers. Port
+registers also stay within 30 ps of the mean arrival.
+
+The banks' clock pins are taken from the tree about 40 ps ahead of their
+slice's registers. Every bank input has a 50 ps hold time. With 8 ps hold
+uncertainty, the launching flop's clock to output and the wire then need only
+about 18 ps at SS, which they always have. At FF the advance shrinks to about
+23 ps and the need grows to about 35 ps, close to an SDFHx1's clock to output
+at FF, so hold repair adds delay to those of the 1,064 bank inputs that still
+fall short rather than to all of them. The advance costs the bank write path
+40 ps of setup margin and gives the read path the same.
+
+Clock gates (ICGx1, test enable tied to ``scan_en``) drive the ingress entries,
+the child store halves, the union and lane stages, the node writer, the egress
+queue and the APB and register blocks. The tree balances gated and ungated
+sinks together.
+
+``pclk`` drives about 90 flops around the APB block in the centre, on a small
+tree of its own.
+
+Scan
+----
+
+Every flop except the four reset synchronizer flops is an SDFH scan flop in
+the layout. The scan flop has only a QN output, so every chain inverts at each
+flop, and the shift test expects the pattern inverted once per flop along the
+chain. The reset synchronizer flops (DFFASRHQNx1, with asynchronous set and
+reset) stay outside the chains. The two-flop synchronizers of the APB handshake
+are ordinary scan flops, and no chain ends on a synchronizer's first stage.
+
+There are 17 chains. Chains 0 to 15 are on ``clk`` and hold about 850 flops
+each, chain 16 holds the ``pclk`` flops, so no chain crosses a clock. At
+100 MHz a full load of the longest chain takes about 8.5 us. Chains are stitched
+by location after the first global placement. The clock gates take
+``scan_en`` on their test enable, so every gated clock runs while the chains
+shift. Shift mode runs both clocks at 10 ns with ``scan_en`` high. The RTL has
+the scan ports, with ``scan_out`` tied low, and the layout connects them.
+
+Test and sign-off
+-----------------
+
+The reference model (tests/model) computes nodes and registers at the level of
+transfers, and the case generator builds the testbench's traffic and expected
+nodes from it. The generator keeps to the bounds unit's rules, so every
+expected node follows from the traffic alone. The self-checking testbench
+checks the beats and register reads against the generator's expected values in
+these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - sustained random trees, the throughput figure with its numerator and
+       window, the activity for power
+   * - ``latency``
+     - the latency figure, on single nodes and on children of an open parent
+   * - ``burst``
+     - completions three cycles apart (six and eight children), a root slot
+       reused right after the last external transfer of its tree, a header
+       waiting behind a deep chain while STATUS is read
+   * - ``backpressure_s1``
+     - random ``l1_ready``, three completions three cycles apart followed by a
+       long L1 stall and a fourth completion, a stall long enough to stop the
+       ingress
+   * - ``core_reset``
+     - core reset alone in mid-traffic, while disabled and with a lowered limit
+   * - ``apb_reset``
+     - APB reset alone in the access and setup phases, with the core running
+   * - ``float``
+     - directed plane values (zero, subnormal, infinite, NaN, largest finite,
+       inverted boxes, the extent examples) and random special values
+   * - ``slot_limit``
+     - lowering and raising the limit while busy and idle, refused values, the
+       limit in force in STATUS
+   * - ``errors``
+     - every error counter, internal arrivals to closed slots, child
+       references above 64 KiB and outside the metadata window
+   * - ``registers``
+     - every register, unmapped and unaligned addresses, CTRL.enable in
+       mid-traffic, every slot open
+   * - ``random_s2``, ``random_s3``
+     - random traffic, back-pressure, errors and slot reuse together
+
+Every run must pass on the RTL and on both netlists. The sign-off
+command checks the testbench, coverage and mutants, equivalence, the crossings,
+timing in both modes at SS and FF with extracted parasitics, the electrical
+rules, placement, routing, the power grid, IR drop, DRC and LVS. Our own
+scripts cover what it does not measure:
+
+* a shift simulation through every chain,
+* a four-state simulation in which no control output is unknown after reset,
+* utilization, SLVT share (at most 32% of cells) and the floorplan rules,
+* insertion delay and skew,
+* the pin match of the two orientations,
+* the Liberty views at SS, TT and FF against flat timing of the routed block,
+  each port's setup, hold and clock to output within 10 ps.
+
+Figures that rest on the banks' or register file's typical-only models (the
+bank read and write paths, macro power) are estimates.
