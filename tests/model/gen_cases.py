@@ -1,0 +1,1108 @@
+#!/usr/bin/env python3
+"""Writes the testbench's command and expected-node files to tests/cases/."""
+
+import argparse
+import os
+import random
+import struct
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from bru_model import (BruModel, ModelError, header_data, box_data, MASK40,
+                       CTRL, SLOT_LIMIT, STATUS, NODES, ERR_SLOT, ERR_CLOSED,
+                       ERR_CHILD, ERR_REF)
+
+# command codes, shared with the testbench
+OP_END = 0
+OP_XFER = 1
+OP_IDLE = 2
+OP_DRAIN = 3
+OP_APB = 4
+OP_APB_WAIT = 5
+OP_L1 = 6
+OP_MEASURE_START = 7
+OP_MEASURE_END = 8
+OP_REPORT = 9
+OP_CORE_RESET = 10
+OP_APB_RESET = 11
+OP_INREADY_CHECK = 12
+OP_LATENCY = 13
+OP_CONFIG = 14
+
+XFER_COMPLETES = 1
+APB_WRITE = 1
+APB_EXPECT_ERROR = 2
+APB_EITHER = 4
+APB_BLOCKING = 8
+APB_DELAY = 16
+
+L1_READY = 0
+L1_RANDOM = 1
+L1_STALL = 2
+
+MAX_COMMANDS = 16384
+MAX_NODES = 4096
+
+GENERATOR = "tests/model/gen_cases.py"
+
+
+def f32(x):
+    return struct.unpack("<I", struct.pack("<f", x))[0]
+
+
+class Shape:
+    def __init__(self, eight, children):
+        self.eight = eight
+        self.children = children
+
+
+def random_shape(rng, depth, internal_probability=0.35, eight_probability=0.5):
+    eight = rng.random() < eight_probability
+    children = []
+    for _ in range(8 if eight else 6):
+        if depth > 0 and rng.random() < internal_probability:
+            children.append(random_shape(rng, depth - 1, internal_probability * 0.6,
+                                         eight_probability))
+        else:
+            children.append(None)
+    return Shape(eight, children)
+
+
+def chain_shape(depth):
+    """One internal child per level, five external ones."""
+    children = [None] * 6
+    if depth > 0:
+        children[0] = chain_shape(depth - 1)
+    return Shape(False, children)
+
+
+def interleave(rng, lists):
+    lists = [list(x) for x in lists if x]
+    merged = []
+    while lists:
+        weights = [len(x) for x in lists]
+        pick = rng.choices(range(len(lists)), weights)[0]
+        merged.append(lists[pick].pop(0))
+        if not lists[pick]:
+            lists.pop(pick)
+    return merged
+
+
+class Run:
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.rng = random.Random("%s/%d" % (name, seed))
+        self.model = BruModel()
+        self.commands = []
+        self.nodes = []
+        self.ext_sequence = 0
+        self.external_count = 0
+        self.closed_at = [-(10 ** 9)] * 128
+        self.reserved = [False] * 128
+        # A slot is reused only this many boxes after the model closed it, because the
+        # hardware closes a parent some cycles after the last external box of its tree.
+        self.reuse_distance = 96
+        self.slot_high = 128
+        self.junk = True
+        self.mandatory_drained = 0
+        self.cursor = self.rng.randrange(1 << 32, 1 << 39) & ~0xF
+        self.measure = None
+        self.transfers = 0
+        self.config_index = len(self.commands)
+        self.command(OP_CONFIG)
+
+    # command stream
+
+    def command(self, op, data=0, child=0, slot=0, kind=0, flags=0, a=0, b=0, c=0):
+        # one 384-bit word: a transfer's data, child, slot and kind, then op, flags, a, b, c
+        word = data & ((1 << 256) - 1)
+        word |= (child & 7) << 256
+        word |= (slot & 0x7F) << 259
+        word |= (kind & 1) << 266
+        word |= (op & 0xFF) << 272
+        word |= (flags & 0xFF) << 280
+        word |= (a & 0xFFFFFFFF) << 288
+        word |= (b & 0xFFFFFFFF) << 320
+        word |= (c & 0xFFFFFFFF) << 352
+        self.commands.append(word)
+
+    def send(self, transfer):
+        kind, slot, child, data = transfer
+        self.transfers += 1
+        if kind == 0:
+            self.model.header(slot, data)
+            self.command(OP_XFER, data, self.rng.randrange(8) if self.junk else 0, slot, 0)
+            return []
+        done = self.model.box(slot, child, data)
+        self.external_count += 1
+        flags, node_number = 0, 0
+        for node in done:
+            node.number = len(self.nodes)
+            node.optional = False
+            node.sequence = None
+            if node.external_completion:
+                node.sequence = self.ext_sequence
+                self.ext_sequence += 1
+                flags, node_number = XFER_COMPLETES, node.number
+            self.nodes.append(node)
+            self.closed_at[node.slot] = self.external_count
+            self.reserved[node.slot] = False
+        self.command(OP_XFER, data, child, slot, 1, flags, node_number)
+        return done
+
+    def repeat(self, transfer, count):
+        """One transfer offered `count` times in a row; it must not complete a node."""
+        kind, slot, child, data = transfer
+        for _ in range(count):
+            self.transfers += 1
+            if kind == 0:
+                self.model.header(slot, data)
+            else:
+                self.external_count += 1
+                assert not self.model.box(slot, child, data)
+        self.command(OP_XFER, data, child, slot, kind, b=count)
+
+    def send_all(self, transfers):
+        for transfer in transfers:
+            self.send(transfer)
+
+    def header(self, slot, address, parent_slot=0, child_index=0, eight=False, root=True):
+        junk = self.rng.getrandbits(256) if self.junk else 0
+        if root and self.junk:
+            junk |= self.rng.getrandbits(10) << 40
+        data = header_data(address, parent_slot, child_index, eight, root, junk)
+        if root:
+            data = (data & ~(0x3FF << 40)) | ((junk >> 40) & 0x3FF) << 40
+        return (0, slot, 0, data)
+
+    def box(self, slot, child, planes, reference):
+        return (1, slot, child, box_data(planes, reference))
+
+    def idle(self, cycles):
+        if cycles > 0:
+            self.command(OP_IDLE, a=cycles)
+
+    def mandatory(self):
+        return sum(not n.optional for n in self.nodes)
+
+    def drain(self, extra=24):
+        self.command(OP_DRAIN, a=self.mandatory(), b=extra)
+        self.model.idle()
+        self.mandatory_drained = len(self.nodes)
+
+    def apb_write(self, address, data, error=None, blocking=True, either=False):
+        refused = self.model.write(address, data) if error is None else error
+        flags = APB_WRITE | (APB_BLOCKING if blocking else 0)
+        flags |= APB_EXPECT_ERROR if refused else 0
+        flags |= APB_EITHER if either else 0
+        self.command(OP_APB, flags=flags, a=address, b=data)
+
+    def apb_read(self, address, expected=None, mask=0xFFFFFFFF, blocking=True, error=None,
+                 either=False):
+        if expected is None:
+            expected, refused = self.model.read(address)
+        else:
+            refused = False
+        if error is not None:
+            refused = error
+        flags = (APB_BLOCKING if blocking else 0) | (APB_EXPECT_ERROR if refused else 0)
+        flags |= APB_EITHER if either else 0
+        self.command(OP_APB, flags=flags, a=address, b=expected, c=mask)
+
+    def read_all(self):
+        for address in (CTRL, SLOT_LIMIT, STATUS, NODES, ERR_SLOT, ERR_CLOSED, ERR_CHILD,
+                        ERR_REF):
+            self.apb_read(address)
+
+    def apb_delay(self, pclk_cycles):
+        self.command(OP_APB, flags=APB_DELAY, a=pclk_cycles)
+
+    def l1(self, mode, percent=100, cycles=0):
+        self.command(OP_L1, a=mode, b=percent, c=cycles)
+
+    def measure_start(self):
+        self.command(OP_MEASURE_START)
+        self.measure = (self.transfers, self.model.internal_arrivals, self.model.completions)
+
+    def measure_end(self):
+        self.command(OP_MEASURE_END)
+        transfers = self.transfers - self.measure[0]
+        internal = self.model.internal_arrivals - self.measure[1]
+        completions = self.model.completions - self.measure[2]
+        self.measure = (transfers, internal + 2 * (completions - 1))
+
+    def report(self, figure=True):
+        """After a drain: the testbench compares its own count with ours."""
+        transfers, stalls = self.measure
+        self.command(OP_REPORT, flags=int(figure), a=transfers + stalls, b=stalls, c=transfers)
+
+    def core_reset(self, hold=150, apb=True):
+        offsets = (self.rng.randrange(50, 900), self.rng.randrange(50, 900))
+        self.command(OP_CORE_RESET, flags=int(apb), a=hold, b=offsets[0], c=offsets[1])
+        for node in self.nodes[self.mandatory_drained:]:
+            node.optional = True
+        self.model.reset()
+        self.closed_at = [-(10 ** 9)] * 128
+        self.reserved = [False] * 128
+
+    def apb_reset(self, hold, cut=None, after=(SLOT_LIMIT, None)):
+        """cut: None, ('setup' or 'access', address, write data or None)."""
+        data = 0
+        flags = 0
+        if cut is None:
+            flags |= 2
+        else:
+            phase, address, write_data = cut
+            flags |= 1 if phase == "setup" else 0
+            flags |= 4 if write_data is not None else 0
+            data |= address | ((write_data or 0) << 32)
+        address, expected = after
+        if expected is None:
+            expected = self.model.read(address)[0]
+        data |= (address << 64) | (expected << 96)
+        self.command(OP_APB_RESET, data, flags=flags, a=hold,
+                     b=self.rng.randrange(100, 3900), c=self.rng.randrange(100, 3900))
+
+    # resources
+
+    def block(self):
+        if self.rng.random() < 0.05:
+            self.cursor = self.rng.randrange(1 << 20, (1 << 40) - (1 << 30)) & ~0xF
+        address = self.cursor
+        self.cursor += 2048 + 16 * self.rng.randrange(64)
+        assert self.cursor < (1 << 40) - 4096
+        return address
+
+    def take_slot(self, low=0, high=None):
+        high = min(self.model.limit_in_force, self.slot_high) if high is None else high
+        eligible = [s for s in range(low, high)
+                    if not self.reserved[s] and self.model.slots[s] is None
+                    and self.closed_at[s] + self.reuse_distance <= self.external_count]
+        if not eligible:
+            raise ModelError("no free slot in %s" % self.name)
+        slot = self.rng.choice(eligible)
+        self.reserved[slot] = True
+        return slot
+
+    def free_slots(self, low=0, high=None):
+        high = min(self.model.limit_in_force, self.slot_high) if high is None else high
+        return sum(1 for s in range(low, high)
+                   if not self.reserved[s] and self.model.slots[s] is None
+                   and self.closed_at[s] + self.reuse_distance <= self.external_count)
+
+    # values
+
+    def leaf_box(self, scale=None):
+        rng = self.rng
+        exponent = rng.randrange(-12, 24) if scale is None else scale
+        size = 2.0 ** exponent
+        planes_min, planes_max = [], []
+        for _ in range(3):
+            centre = rng.uniform(-size, size)
+            half = rng.uniform(0, size / 4) * rng.random()
+            planes_min.append(f32(centre - half))
+            planes_max.append(f32(centre + half))
+        return planes_min + planes_max
+
+    def reference(self, address):
+        junk = self.rng.getrandbits(24) if self.junk else 0
+        return (junk << 40) | (address & MASK40)
+
+    # trees
+
+    def plan(self, shape, address, parent=None, value=None, root_slot=None):
+        """Returns (headers, boxes) of a tree; slots are taken, nothing is sent."""
+        slot = self.take_slot() if root_slot is None else root_slot
+        self.reserved[slot] = True
+        if parent is None:
+            headers = [self.header(slot, address, eight=shape.eight)]
+        else:
+            headers = [self.header(slot, address, parent[0], parent[1], shape.eight, False)]
+        block = self.block()
+        boxes = []
+        sub_boxes = []
+        next_child_node = 1
+        for k, sub in enumerate(shape.children):
+            if sub is None:
+                offset = 0 if k == 0 else self.rng.randrange(2048)
+                planes = value() if value else self.leaf_box()
+                boxes.append(self.box(slot, k, planes, self.reference(block + offset)))
+                continue
+            if k == 0:
+                child_address = block
+            else:
+                child_address = block + 80 * next_child_node
+                next_child_node += 1
+            h, b = self.plan(sub, child_address, (slot, k), value)
+            headers += h
+            sub_boxes += b
+        return headers, boxes + sub_boxes
+
+    def tree(self, shape, value=None, root_slot=None, shuffle=True, address=None):
+        """Transfers of one tree in a legal order: headers first, then boxes."""
+        address = self.block() if address is None else address
+        headers, boxes = self.plan(shape, address, value=value, root_slot=root_slot)
+        if shuffle:
+            self.rng.shuffle(boxes)
+        return headers + boxes
+
+    def tree_below(self, shape, parent_slot, child_index, address):
+        headers, boxes = self.plan(shape, address, parent=(parent_slot, child_index))
+        return headers + boxes
+
+    # files
+
+    def finish(self):
+        self.command(OP_END)
+        cycles_limit = 60000 + 40 * len(self.commands) + 4 * self.transfers
+        word = self.commands[self.config_index]
+        word |= (cycles_limit & 0xFFFFFFFF) << 288
+        word |= (len(self.nodes) & 0xFFFFFFFF) << 320
+        self.commands[self.config_index] = word
+        assert len(self.commands) <= MAX_COMMANDS, (self.name, len(self.commands))
+        assert len(self.nodes) <= MAX_NODES, (self.name, len(self.nodes))
+
+    def write(self, folder):
+        self.finish()
+        with open(os.path.join(folder, self.name + ".cmd.hex"), "w") as out:
+            out.write("// generated by %s, do not edit: commands of run %s\n"
+                      % (GENERATOR, self.name))
+            for word in self.commands:
+                out.write("%096x\n" % word)
+        with open(os.path.join(folder, self.name + ".node.hex"), "w") as out:
+            out.write("// generated by %s, do not edit: expected nodes of run %s\n"
+                      % (GENERATOR, self.name))
+            for node in self.nodes:
+                out.write("%0192x\n" % self.node_word(node))
+
+    def node_word(self, node):
+        word = int.from_bytes(node.image, "little")
+        word |= node.address << 640
+        word |= int(node.optional) << 680
+        parent = node.parent
+        if parent is not None and parent.number is not None:
+            word |= 1 << 681
+            word |= parent.number << 688
+        if node.sequence is not None:
+            word |= 1 << 682
+            word |= node.sequence << 704
+        word |= int(not node.root) << 683
+        word |= node.number << 736
+        return word
+
+
+def single(eight=False):
+    return Shape(eight, [None] * (8 if eight else 6))
+
+
+def count_nodes(shape):
+    return 1 + sum(count_nodes(c) for c in shape.children if c is not None)
+
+
+def traffic(run, transfers, depths=(1, 2, 2, 3), together=2, value=None, gaps=0.0):
+    """Random trees, several interleaved, until about `transfers` are sent."""
+    target = run.transfers + transfers
+    while run.transfers < target:
+        trees = []
+        for _ in range(together):
+            shape = random_shape(run.rng, run.rng.choice(depths))
+            if count_nodes(shape) + 2 > run.free_slots():
+                continue
+            trees.append(run.tree(shape, value=value))
+        if not trees:
+            raise ModelError("slots exhausted in %s" % run.name)
+        for transfer in interleave(run.rng, trees):
+            if gaps and run.rng.random() < gaps:
+                run.idle(run.rng.randrange(1, 4))
+            run.send(transfer)
+
+
+def tail(run, count=8):
+    for _ in range(count):
+        run.send_all(run.tree(single(run.rng.random() < 0.5)))
+
+
+# runs
+
+def build_workload(transfers):
+    run = Run("workload")
+    # ignored fields stay zero here, as from a real bounds unit, so that the activity is fair
+    run.junk = False
+    run.read_all()
+    run.measure_start()
+    traffic(run, transfers)
+    tail(run, 10)
+    run.measure_end()
+    run.drain()
+    run.report()
+    run.read_all()
+    return run
+
+
+def build_latency():
+    run = Run("latency")
+    run.command(OP_LATENCY, a=1)
+    for i in range(16):
+        transfers = run.tree(single(i % 2 == 1))
+        run.send_all(transfers[:-1])
+        run.drain(16)
+        run.send(transfers[-1])
+
+    # children of an open parent, each completing on an external box
+    parent_slot = run.take_slot()
+    block = run.block()
+    children = []
+    for k in range(8):
+        slot = run.take_slot()
+        transfers = [run.header(slot, block + 80 * k, parent_slot, k, k % 2 == 0, False)]
+        for c in range(8 if k % 2 == 0 else 6):
+            transfers.append(run.box(slot, c, run.leaf_box(), run.reference(block + 80 * k + c)))
+        children.append(transfers)
+    run.send(run.header(parent_slot, run.block(), eight=True))
+    for transfers in children:
+        run.send_all(transfers[:-1])
+        run.drain(16)
+        run.send(transfers[-1])
+    run.drain()
+    run.command(OP_LATENCY, a=0)
+    run.read_all()
+    return run
+
+
+def back_to_back(run, count, eight=True, parents=2):
+    """Nodes whose last boxes arrive one after the other, so that they complete
+    three cycles apart."""
+    rng = run.rng
+    per_parent = count // parents
+    parent_transfers = []
+    groups = []
+    for p in range(parents):
+        parent_slot = run.take_slot()
+        block = run.block()
+        parent_transfers.append(run.header(parent_slot, run.block(), eight=True))
+        extra = []
+        for k in range(8):
+            if k < per_parent:
+                slot = run.take_slot()
+                transfers = [run.header(slot, block + 80 * k if k else block, parent_slot, k,
+                                        eight, False)]
+                for c in range(8 if eight else 6):
+                    transfers.append(run.box(slot, c, run.leaf_box(),
+                                             run.reference(block + 80 * k + 4 * c)))
+                groups.append(transfers)
+            else:
+                extra.append(run.box(parent_slot, k, run.leaf_box(),
+                                     run.reference(block + 80 * k)))
+        groups.append(None)
+        parent_transfers.append(extra)
+    headers = [g[0] for g in groups if g]
+    first = interleave(rng, [g[1:-1] for g in groups if g])
+    last = [g[-1] for g in groups if g]
+    for p in range(parents):
+        run.send(parent_transfers[2 * p])
+    run.send_all(headers)
+    run.send_all(first)
+    return last, [t for p in range(parents) for t in parent_transfers[2 * p + 1]]
+
+
+def build_burst():
+    run = Run("burst")
+
+    # completions three cycles apart, inside a throughput window
+    run.measure_start()
+    last, closing = back_to_back(run, 12, eight=True)
+    run.send_all(last)
+    run.send_all(closing)
+    last, closing = back_to_back(run, 8, eight=False)
+    run.send_all(last)
+    run.send_all(closing)
+    roots = [run.tree(single(True)) for _ in range(6)]
+    run.send_all([t for r in roots for t in r[:-1]])
+    run.send_all([r[-1] for r in roots])
+    tail(run, 6)
+    run.measure_end()
+    run.drain()
+    run.report(figure=False)
+
+    # root slot reused right after the last external transfer of its tree
+    for depth in (1, 2, 3):
+        shape = random_shape(run.rng, depth, internal_probability=0.6)
+        first = run.tree(shape, shuffle=False)
+        root_slot = first[0][1]
+        second = run.tree(random_shape(run.rng, 1), root_slot=root_slot)
+        run.send_all(first)
+        run.send_all(second)
+    run.drain()
+
+    # a header that waits behind a deep chain while STATUS is read; the two root slots
+    # between them set and clear every bit of the waiting slot field
+    for root_slot in (0x6B, 0x14):
+        chain = run.tree(chain_shape(16), shuffle=False, root_slot=root_slot)
+        follower = run.tree(single(True), root_slot=root_slot)
+        run.send_all(chain)
+        run.send(follower[0])
+        expected = 1 | 2 | (root_slot << 2) | (run.model.limit_in_force << 17)
+        run.apb_read(STATUS, expected, mask=~(0xFF << 9) & 0xFFFFFFFF, blocking=False)
+        run.send_all(follower[1:])
+        run.command(OP_APB_WAIT)
+        run.drain()
+
+    traffic(run, 300, depths=(0, 1))
+    run.drain()
+    run.read_all()
+    return run
+
+
+def build_backpressure(seed):
+    run = Run("backpressure_s%d" % seed, seed)
+    run.l1(L1_RANDOM, 60)
+    traffic(run, 500)
+    run.drain()
+
+    # three completions three cycles apart, a stall, a fourth completion
+    run.l1(L1_READY)
+    last, closing = back_to_back(run, 4, eight=True, parents=1)
+    run.send_all(last[:3])
+    run.l1(L1_STALL, cycles=400)
+    run.idle(4)
+    run.send(last[3])
+    run.send_all(closing)
+    run.drain()
+
+    # busy while finished nodes wait behind a stalled L1 and no slot is open
+    run.l1(L1_STALL, cycles=400)
+    for _ in range(3):
+        run.send_all(run.tree(single(False)))
+    run.apb_read(STATUS, 1 | (run.model.limit_in_force << 17))
+    run.drain()
+
+    # a stall long enough to stop the ingress
+    run.command(OP_INREADY_CHECK, a=0)
+    run.l1(L1_STALL, cycles=700)
+    for _ in range(24):
+        run.send_all(run.tree(single(run.rng.random() < 0.5)))
+    run.command(OP_INREADY_CHECK, a=1)
+    run.drain()
+
+    run.l1(L1_RANDOM, 30)
+    traffic(run, 400, depths=(1, 2), gaps=0.05)
+    run.l1(L1_RANDOM, 85)
+    traffic(run, 300, depths=(2, 3))
+    run.drain()
+    run.read_all()
+    return run
+
+
+def few_errors(run):
+    """Error transfers whose outcome does not depend on timing."""
+    for _ in range(3):
+        slot = run.take_slot()
+        run.reserved[slot] = False
+        run.send(run.box(slot, run.rng.randrange(8), run.leaf_box(), 0))
+    for child in (6, 7):
+        transfers = run.tree(single(False))
+        run.send(transfers[0])
+        run.send(run.box(transfers[0][1], child, run.leaf_box(), 0))
+        run.send_all(transfers[1:])
+
+
+def build_core_reset():
+    run = Run("core_reset")
+    run.read_all()
+    traffic(run, 200)
+    run.drain()
+
+    run.apb_write(SLOT_LIMIT, 100)
+    run.drain()
+    few_errors(run)
+    run.send(run.header(run.rng.randrange(100, 128), run.block()))
+    run.drain()
+    run.read_all()
+
+    # reset in mid-traffic
+    trees = [run.tree(random_shape(run.rng, 2)) for _ in range(2)]
+    transfers = interleave(run.rng, trees)
+    transfers += [t for _ in range(8) for t in run.tree(single(run.rng.random() < 0.5))]
+    transfers += run.tree(random_shape(run.rng, 1))
+    cut = len(transfers) - 4
+    run.send_all(transfers[:cut - 10])
+    run.l1(L1_STALL, cycles=400)
+    run.send_all(transfers[cut - 10:cut - 8])
+    run.apb_read(CTRL, blocking=False, either=True)
+    run.send_all(transfers[cut - 8:cut])
+    run.core_reset(hold=160)
+    traffic(run, 200)
+    run.drain()
+    run.read_all()
+
+    # reset while disabled and with a lowered limit
+    run.apb_write(SLOT_LIMIT, 64)
+    run.drain()
+    run.apb_write(CTRL, 0)
+    run.read_all()
+    run.core_reset(hold=40, apb=False)
+    traffic(run, 150)
+    run.drain()
+    run.read_all()
+    return run
+
+
+def build_apb_reset():
+    run = Run("apb_reset")
+    run.apb_write(SLOT_LIMIT, 120)
+    run.drain()
+    few_errors(run)
+    run.drain()
+
+    run.apb_reset(6, ("access", SLOT_LIMIT, 120), (SLOT_LIMIT, None))
+    traffic(run, 250)
+    few_errors(run)
+    run.apb_reset(3, ("setup", STATUS, None), (CTRL, None))
+    traffic(run, 250)
+    run.apb_reset(9, None, (ERR_CHILD, None))
+    run.command(OP_APB_WAIT)
+    few_errors(run)
+    traffic(run, 100)
+    run.drain()
+    run.read_all()
+    return run
+
+
+SPECIALS = [
+    0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00400000, 0x80000001,
+    0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00000, 0x7F800001, 0xFFFFFFFF, 0x7FBFFFFF,
+    0x7F7FFFFF, 0xFF7FFFFF, 0x00800000, 0x80800000, 0x00800001, 0x3F800000, 0xBF800000,
+]
+
+
+def special_value(rng):
+    r = rng.random()
+    if r < 0.35:
+        return rng.choice(SPECIALS)
+    if r < 0.55:
+        return rng.getrandbits(32)
+    return f32(rng.uniform(-1, 1) * 2.0 ** rng.randrange(-126, 127))
+
+
+def special_box(rng):
+    planes = [special_value(rng) for _ in range(6)]
+    if rng.random() < 0.7:
+        for axis in range(3):
+            if rng.random() < 0.5:
+                planes[axis], planes[axis + 3] = planes[axis + 3], planes[axis]
+    return planes
+
+
+def directed_float_nodes():
+    """Child boxes per node: (min x, y, z, max x, y, z) as floats or patterns."""
+    def p(*values):
+        return [v if isinstance(v, int) else f32(v) for v in values]
+    unit = p(0.0, 0.0, 0.0, 1.0, 1.0, 1.0)
+    cases = []
+    cases.append([p(-2.0 ** -20, 0.0, 0.0, 1.0, 1.0, 1.0), p(0.0, 0.0, 0.0, 255.0, 1.0, 1.0)])
+    cases.append([p(-3e38, -3e38, 1.0, 3e38, 1.0, 3e38), unit])
+    cases.append([p(0xFF7FFFFF, 0.0, 0xFF7FFFFF, 0x7F7FFFFF, 1.0, 0x7F7FFFFF), unit])
+    cases.append([p(1.5, 1.5, 1.5, 1.5, 1.5, 1.5)])
+    cases.append([p(2.0 ** -126, 2.0 ** -126, -2.0 ** -125, 2.0 ** -125, 2.0 ** -125,
+                    -2.0 ** -126)])
+    cases.append([p(0.0, 0.0, 0.0, 2.0 ** -126, 2.0 ** -125, 3 * 2.0 ** -126)])
+    cases.append([p(0xFF800000, 0.0, 0.0, 0x7F800000, 1.0, 1.0), unit])
+    cases.append([p(0x7FC00000, 0xFFC00001, 0.0, 0x7F800001, 0xFFFFFFFF, 1.0), unit])
+    cases.append([p(0x00000001, 0x80000000, 0x807FFFFF, 0x00400000, 0x80000001, 0x00000000)])
+    cases.append([p(2.0, 3.0, 4.0, 1.0, 2.0, 3.0), p(5.0, 5.0, 5.0, -1.0, -1.0, -1.0)])
+    cases.append([unit, p(1000.0, 0.5, 0.5, 0.5, 0.5, 0.25)])
+    cases.append([p(0.0, 1.0, -128.0, 255.0, 256.0, 127.0)])
+    cases.append([p(0.0, 1.0, -128.0, 255.00003, 256.00003, 127.00001)])
+    cases.append([p(-1e30, -1e-30, -1e30, -1e29, 1e30, 1e-30), unit])
+    cases.append([p(0.25, 0.5, 0.75, 0.5, 0.75, 1.0), p(0.0, 0.0, 0.0, 1.0, 1.0, 1.0),
+                  p(0.125, 0.375, 0.625, 0.875, 0.9375, 0.96875)])
+    cases.append([p(-2.0 ** -149 * 3, 1e-38, -1e-38, 2.0 ** -126, 1.1754942e-38, 0.0)])
+    return cases
+
+
+def build_float():
+    run = Run("float")
+    rng = run.rng
+    for children in directed_float_nodes():
+        for eight in (False, True):
+            count = 8 if eight else 6
+            slot = run.take_slot()
+            address = run.block()
+            block = run.block()
+            run.send(run.header(slot, address, eight=eight))
+            for k in range(count):
+                planes = children[k % len(children)]
+                run.send(run.box(slot, k, planes, run.reference(block + 8 * k)))
+    run.drain()
+
+    def value():
+        return special_box(rng) if rng.random() < 0.6 else run.leaf_box()
+    traffic(run, 900, depths=(0, 1, 2), value=value)
+    run.drain()
+    run.read_all()
+    return run
+
+
+def build_slot_limit():
+    run = Run("slot_limit")
+    rng = run.rng
+
+    # lowered while a node above the new limit is open: the old limit stays
+    keep = run.tree(single(False), root_slot=100)
+    run.send_all(keep[:3])
+    run.command(OP_APB, flags=APB_WRITE, a=SLOT_LIMIT, b=64)
+    run.model.write(SLOT_LIMIT, 64)
+    traffic(run, 120, depths=(1,))
+    run.command(OP_APB_WAIT)
+    run.drain()
+    run.apb_read(SLOT_LIMIT)
+    run.apb_read(STATUS)
+    above = [run.tree(single(True), root_slot=s) for s in (90, 70, 64)]
+    run.send_all(interleave(rng, above))
+    run.send_all(keep[3:])
+    run.drain()
+    run.apb_read(STATUS)
+
+    # the lowered limit in force
+    for slot in (64, 65, 100, 127):
+        run.send(run.header(slot, run.block(), eight=True))
+        run.send(run.box(slot, 0, run.leaf_box(), 0))
+    run.send_all(run.tree(single(False), root_slot=63))
+    run.drain()
+    run.read_all()
+
+    # an open node keeps its children while the limit falls, then its slot is reused
+    run.apb_write(SLOT_LIMIT, 128)
+    run.drain()
+    first = run.tree(single(False), root_slot=100)
+    run.send_all(first[:3])
+    run.apb_write(SLOT_LIMIT, 64)
+    run.apb_read(STATUS)
+    run.send_all(first[3:])
+    run.apb_write(SLOT_LIMIT, 128)
+    run.send_all(run.tree(single(False), root_slot=100))
+    run.drain()
+    run.read_all()
+
+    # refused values
+    for bad in (0, 129, 200, 255, 0x100, 0x140, 0x180, 0x80000001, 0xFFFFFFFF):
+        run.apb_write(SLOT_LIMIT, bad)
+    run.apb_read(SLOT_LIMIT)
+
+    # smallest limit, lowered while idle
+    run.apb_write(SLOT_LIMIT, 1)
+    run.drain()
+    run.apb_read(STATUS)
+    run.send(run.header(1, run.block()))
+    run.repeat(run.header(127, run.block()), 65536)
+    for _ in range(4):
+        run.send_all(run.tree(single(rng.random() < 0.5), root_slot=0))
+    run.drain()
+    run.read_all()
+
+    # raised at once while busy, in mid-traffic
+    held = run.tree(single(False), root_slot=0)
+    run.send_all(held[:4])
+    run.apb_write(SLOT_LIMIT, 128)
+    traffic(run, 200, depths=(1, 2))
+    run.send_all(held[4:])
+    run.drain()
+    run.read_all()
+
+    # lowered in mid-traffic while busy, restored before the core is idle
+    keep = run.tree(single(True), root_slot=run.take_slot(100, 128))
+    run.send_all(keep[:2])
+    run.apb_write(SLOT_LIMIT, 32, blocking=False)
+    run.slot_high = 32
+    traffic(run, 150, depths=(1,))
+    run.command(OP_APB_WAIT)
+    run.apb_read(STATUS, mask=0xFFFFFFFF & ~0x1FE01)
+    run.apb_write(SLOT_LIMIT, 128)
+    run.slot_high = 128
+    run.send_all(keep[2:])
+    traffic(run, 150, depths=(1,))
+    run.drain()
+    run.read_all()
+    return run
+
+
+def reference_node(run, refs, eight=False, address=None):
+    """A root whose child references are given; returns its transfers."""
+    slot = run.take_slot()
+    run.reserved[slot] = False
+    address = run.block() if address is None else address
+    transfers = [run.header(slot, address, eight=eight)]
+    for k in range(8 if eight else 6):
+        reference = refs[k] if k < len(refs) else refs[0] + 16 * k
+        transfers.append(run.box(slot, k, run.leaf_box(), reference))
+    boxes = transfers[1:]
+    run.rng.shuffle(boxes)
+    return transfers[:1] + boxes
+
+
+def build_errors():
+    run = Run("errors")
+    rng = run.rng
+
+    # boxes to slots that never open, and bad child indices, among legal traffic
+    run.slot_high = 120
+    for _ in range(30):
+        tree = run.tree(random_shape(rng, rng.choice((0, 1))))
+        extra = [run.box(rng.randrange(120, 128), rng.randrange(8), special_box(rng),
+                         rng.getrandbits(64)) for _ in range(10)]
+        run.send_all(interleave(rng, [tree, extra]))
+        node = run.tree(single(False))
+        run.send(node[0])
+        for _ in range(2):
+            run.send(run.box(node[0][1], rng.choice((6, 7)), run.leaf_box(), 0))
+        run.send_all(node[1:])
+    run.drain()
+    run.read_all()
+
+    # a box right after its node completed
+    for _ in range(5):
+        node = run.tree(single(rng.random() < 0.5))
+        run.send_all(node)
+        run.send(run.box(node[0][1], rng.randrange(8), run.leaf_box(), 0))
+
+    # internal arrivals to a slot that never opens and to a bad child index
+    for k in range(3):
+        slot = run.take_slot()
+        run.send(run.header(slot, run.block(), 120 + k, k, k == 1, False))
+        for c in range(8 if k == 1 else 6):
+            run.send(run.box(slot, c, run.leaf_box(), 64 * c))
+    parent = run.take_slot()
+    parent_block = run.block()
+    run.send(run.header(parent, run.block(), eight=False))
+    for c in range(5):
+        run.send(run.box(parent, c, run.leaf_box(), parent_block + c))
+    for index in (6, 7):
+        run.send_all(run.tree_below(single(index == 7), parent, index, parent_block + 80 * index))
+    run.drain()
+    run.send(run.box(parent, 5, run.leaf_box(), parent_block + 5))
+    run.drain()
+    run.read_all()
+
+    # headers at or above a lowered limit
+    run.apb_write(SLOT_LIMIT, 96)
+    run.drain()
+    for i in range(40):
+        slot = 96 + i % 32
+        run.send(run.header(slot, run.block(), eight=rng.random() < 0.5))
+        run.send(run.box(slot, rng.randrange(8), run.leaf_box(), 0))
+        if i % 8 == 0:
+            run.send_all(run.tree(single(False)))
+    run.apb_write(SLOT_LIMIT, 128)
+    run.slot_high = 128
+    run.drain()
+    run.read_all()
+
+    # child metadata
+    high = 0x12_3456_7000
+    top = (1 << 40) - 2048
+    cases = [
+        ([high, high + 100, high + 2047, high + 5, high + 1024, high + 2000], False),
+        ([high, high + 100, high + 1, high + 2048, high + 7, high + 8], False),
+        ([high + 64, high + 100, high + 63, high + 70, high + 80, high + 90], False),
+        ([high] + [high + 2047 - k for k in range(1, 7)] + [high + 5000], True),
+        ([top, top + 2047, top + 1, top + 2046, top + 1000, top + 3, top + 4, top + 5], True),
+        ([0, (1 << 40) - 1, 1, 2, 3, 4], False),
+        ([0xABCD_00_0000_0000 | high, 0xFFFF_FF00_0000_0000 | high + 2047,
+          (0x1234 << 40) | high + 1, high + 2, high + 3, high + 4], False),
+        ([0x4_0000] * 8, True),
+        ([0x1_0000 + 17 * k for k in range(8)], True),
+    ]
+    for refs, eight in cases:
+        run.send_all(reference_node(run, refs, eight))
+    for _ in range(10):
+        base = rng.randrange(1 << 16, (1 << 40) - 4096)
+        refs = [base + rng.randrange(-3000, 5000) for _ in range(8)]
+        refs[0] = base
+        run.send_all(reference_node(run, refs, rng.random() < 0.5))
+    run.send_all(reference_node(run, [0x50_0000], True, address=(1 << 40) - 40))
+    run.send_all(reference_node(run, [0x50_1000], False, address=(1 << 40) - 16))
+
+    # a parent whose child nodes lie too far apart
+    parent = run.take_slot()
+    block = run.block()
+    transfers = [run.header(parent, run.block(), eight=False)]
+    for k in range(6):
+        if k < 2:
+            transfers += run.tree_below(single(False), parent, k, block + 4096 * k)
+        else:
+            transfers.append(run.box(parent, k, run.leaf_box(), block + 40 * k))
+    run.send_all(transfers)
+    run.drain()
+    run.read_all()
+
+    # saturation
+    run.repeat(run.box(126, 3, run.leaf_box(), 0), 65540)
+    node = run.tree(single(False))
+    run.send(node[0])
+    run.repeat(run.box(node[0][1], 7, run.leaf_box(), 0), 65537)
+    run.send_all(node[1:])
+    run.drain()
+    run.read_all()
+
+    # a write clears each counter
+    for address in (NODES, ERR_SLOT, ERR_CLOSED, ERR_CHILD, ERR_REF):
+        run.apb_write(address, rng.getrandbits(32))
+    run.read_all()
+    for _ in range(3):
+        run.send(run.box(rng.randrange(120, 128), 0, run.leaf_box(), 0))
+    run.send_all(reference_node(run, [high, high + 4000], False))
+    run.drain()
+    run.read_all()
+    return run
+
+
+def build_registers():
+    run = Run("registers")
+    rng = run.rng
+    run.read_all()
+
+    # each register read and written
+    run.apb_write(CTRL, 0xFFFFFFFF)
+    run.apb_read(CTRL)
+    run.apb_write(SLOT_LIMIT, 77)
+    run.drain()
+    run.apb_read(SLOT_LIMIT)
+    run.apb_read(STATUS)
+    run.apb_write(SLOT_LIMIT, 128)
+    run.apb_write(STATUS, 0xFFFFFFFF)
+    run.apb_read(STATUS)
+    traffic(run, 150, depths=(0, 1))
+    run.drain()
+    run.read_all()
+    run.apb_write(NODES, 0x12345678)
+    run.apb_read(NODES)
+
+    # unmapped and unaligned addresses
+    for address in (0x020, 0x024, 0x03C, 0x040, 0x100, 0x800, 0xFFC, 0x001, 0x002, 0x003,
+                    0x005, 0x00D, 0x00E, 0x013, 0x01F):
+        run.apb_read(address)
+        run.apb_write(address, 0)
+    run.read_all()
+
+    # disabled while idle
+    run.apb_write(CTRL, 0xFFFFFFFE)
+    run.apb_read(CTRL)
+    run.command(OP_INREADY_CHECK, a=0)
+    run.apb_delay(30)
+    run.apb_write(CTRL, 1, blocking=False)
+    run.send_all(run.tree(single(True)))
+    run.command(OP_INREADY_CHECK, a=1)
+    run.command(OP_APB_WAIT)
+
+    # disabled in mid-traffic
+    traffic(run, 100, depths=(1,))
+    run.command(OP_INREADY_CHECK, a=0)
+    run.apb_write(CTRL, 0, blocking=False)
+    run.apb_delay(60)
+    run.apb_read(STATUS, mask=0xFFFFFFFF & ~0x1FE01, blocking=False)
+    run.apb_read(CTRL, blocking=False)
+    run.apb_write(CTRL, 1, blocking=False)
+    traffic(run, 150, depths=(1, 2))
+    run.command(OP_INREADY_CHECK, a=1)
+    run.command(OP_APB_WAIT)
+    run.drain()
+    run.read_all()
+
+    # every slot open, then some closed
+    headers, boxes = [], []
+    for slot in rng.sample(range(128), 128):
+        nodes = run.tree(single(rng.random() < 0.3), root_slot=slot)
+        headers.append(nodes[0])
+        boxes.append(nodes[1:])
+    run.send_all(headers)
+    run.drain()
+    run.apb_read(STATUS)
+    for group in boxes[:91]:
+        run.send_all(group)
+    run.drain()
+    run.apb_read(STATUS)
+    for group in boxes[91:]:
+        run.send_all(group)
+    run.drain()
+    run.read_all()
+
+    # back-to-back accesses
+    for _ in range(4):
+        run.apb_read(rng.choice((CTRL, SLOT_LIMIT, NODES, ERR_REF)), blocking=False)
+    run.command(OP_APB_WAIT)
+    return run
+
+
+def build_random(seed):
+    run = Run("random_s%d" % seed, seed)
+    rng = run.rng
+    # Slots 124 to 127 never open, so a box to one of them is an error at any timing.
+    run.slot_high = 124
+
+    def value():
+        return special_box(rng) if rng.random() < 0.15 else run.leaf_box()
+
+    for phase in range(12):
+        run.l1(L1_RANDOM, rng.choice((100, 95, 70, 40)))
+        if rng.random() < 0.3:
+            run.l1(L1_STALL, cycles=rng.randrange(20, 200))
+        traffic(run, rng.randrange(60, 160), depths=(0, 1, 2, 3), together=rng.choice((1, 2, 3)),
+                value=value, gaps=rng.choice((0, 0.05, 0.2)))
+        event = rng.randrange(5)
+        if event == 0:
+            node = run.tree(single(False))
+            run.send(node[0])
+            run.send(run.box(node[0][1], rng.choice((6, 7)), value(), 0))
+            run.send_all(node[1:])
+        elif event == 1:
+            run.send(run.box(rng.randrange(124, 128), rng.randrange(8), value(), 0))
+        elif event == 2:
+            refs = [rng.getrandbits(40) for _ in range(8)]
+            run.send_all(reference_node(run, refs, rng.random() < 0.5))
+        elif event == 3:
+            first = run.tree(random_shape(rng, 2, internal_probability=0.6), shuffle=False)
+            second = run.tree(random_shape(rng, 1), root_slot=first[0][1])
+            run.send_all(first)
+            run.send_all(second)
+        if rng.random() < 0.3:
+            run.drain(rng.randrange(0, 30))
+            run.apb_read(rng.choice((NODES, ERR_CHILD, ERR_CLOSED, ERR_REF, STATUS)))
+    run.l1(L1_READY)
+    run.drain()
+    run.read_all()
+    return run
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(here, "..", "cases"))
+    parser.add_argument("--workload", type=int, default=3000,
+                        help="external transfers of the workload run")
+    args = parser.parse_args()
+
+    runs = [
+        build_workload(args.workload),
+        build_latency(),
+        build_burst(),
+        build_backpressure(1),
+        build_core_reset(),
+        build_apb_reset(),
+        build_float(),
+        build_slot_limit(),
+        build_errors(),
+        build_registers(),
+        build_random(2),
+        build_random(3),
+    ]
+    os.makedirs(args.out, exist_ok=True)
+    for run in runs:
+        run.write(args.out)
+        print("%-16s %6d commands %5d nodes %6d transfers"
+              % (run.name, len(run.commands), len(run.nodes), run.transfers))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Checks of the reference model against the interface specification's own examples."""
+
+import os
+import random
+import struct
+import sys
+from fractions import Fraction
+from math import ceil, floor
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from bru_model import (BruModel, compute_node, exponent_code, sanitize, value, box_data,
+                       header_data, split_box, ERR_SLOT, SLOT_LIMIT, STATUS)
+
+failures = []
+
+
+def check(condition, what):
+    if not condition:
+        failures.append(what)
+
+
+def f32(x):
+    return struct.unpack("<I", struct.pack("<f", x))[0]
+
+
+def node(children, eight=False):
+    count = 8 if eight else 6
+    full = {k: (children[k % len(children)], 0x1000 + k) for k in range(count)}
+    return compute_node(eight, full)
+
+
+# plane table
+check(sanitize(0x00000000, False) == 0, "+0")
+check(sanitize(0x80000000, True) == 0, "-0 becomes +0")
+check(sanitize(0x00000001, False) == 0, "subnormal becomes +0")
+check(sanitize(0x807FFFFF, True) == 0, "negative subnormal becomes +0")
+check(sanitize(0x7F800000, False) == 0x7F7FFFFF, "+inf")
+check(sanitize(0xFF800000, True) == 0xFF7FFFFF, "-inf")
+check(sanitize(0x7FC00000, False) == 0xFF7FFFFF, "NaN in a min plane")
+check(sanitize(0xFFC00001, True) == 0x7F7FFFFF, "NaN in a max plane")
+check(sanitize(0x3F800000, False) == 0x3F800000, "normal kept")
+
+# exponent codes
+check(exponent_code(Fraction(0)) == 0, "zero extent")
+check(exponent_code(Fraction(-5)) == 0, "negative extent")
+check(exponent_code(Fraction(255)) == 133, "extent 255")
+check(exponent_code(Fraction(255) + Fraction(1, 2 ** 20)) == 134, "extent just above 255")
+check(exponent_code(Fraction(1, 2 ** 126)) == 0, "extent 2^-126")
+check(exponent_code(Fraction(255, 2 ** 133)) == 0, "extent 255 x 2^-133")
+check(exponent_code(Fraction(255, 2 ** 133) + Fraction(1, 2 ** 200)) == 1, "just above code 0")
+check(exponent_code(2 * (2 - Fraction(1, 2 ** 23)) * Fraction(2) ** 127) == 255, "largest extent")
+
+# the specification's example
+image, union, error = node([[f32(-2.0 ** -20), 0, 0, f32(1.0), f32(1.0), f32(1.0)],
+                            [0, 0, 0, f32(255.0), f32(1.0), f32(1.0)]])
+check(image[12] == 134, "example: code 134")
+check(image[32 + 6 + 3] == 128, "example: qhi of the child at 255 is 128")
+check(image[32 + 0] == 0, "example: qlo of the child at -2^-20 is 0")
+check(image[15] == 0x3F, "six children: valid mask 0x3F")
+check(image[32 + 36:32 + 48] == bytes([0xFF, 0xFF, 0xFF, 0, 0, 0] * 2), "absent children")
+check(not error, "example: references inside the window")
+check(union[0] == f32(-2.0 ** -20) and union[3] == f32(255.0), "example: union planes")
+
+# +-3e38 and the largest extent
+image, _, _ = node([[f32(-3e38), 0, 0, f32(3e38), 0, 0]])
+check(image[12] == 254, "+-3e38: code 254")
+image, _, _ = node([[0xFF7FFFFF, 0, 0, 0x7F7FFFFF, 0, 0]], eight=True)
+check(image[12] == 255 and image[15] == 0xFF, "largest extent: code 255, eight children")
+image, _, _ = node([[0xFF800000, 0x7FC00000, 0, 0x7F800000, 0xFFC00000, 0]])
+check(image[12:15] == bytes([255, 255, 0]), "infinities and NaN widen the box")
+
+# reference window
+children = {k: ([0, 0, 0, 0, 0, 0], 0x123_4567_8000 + 16 * k) for k in range(6)}
+children[5] = (children[5][0], 0x123_4567_8000 + 2047)
+image, _, error = compute_node(False, children)
+metadata = int.from_bytes(image[16:32], "little")
+check(not error, "reference at base + 2047 is inside")
+check(metadata & ((1 << 40) - 1) == 0x23_4567_8000, "base is child 0's reference")
+check((metadata >> (40 + 11 * 5)) & 0x7FF == 2047, "offset 2047")
+check((metadata >> (40 + 11 * 6)) == 0, "absent children have offset 0")
+children[5] = (children[5][0], 0x123_4567_8000 + 2048)
+_, _, error = compute_node(False, children)
+check(error, "reference at base + 2048 is outside")
+children[5] = (children[5][0], 0x123_4567_8000 - 1)
+image, _, error = compute_node(False, children)
+check(error, "reference below the base is outside")
+check((int.from_bytes(image[16:32], "little") >> (40 + 55)) & 0x7FF == 0x7FF,
+      "offset is taken modulo 2^11")
+children[5] = (children[5][0], (0xABCDEF << 40) | ((0x123_4567_8000 + 9) & ((1 << 40) - 1)))
+_, _, error = compute_node(False, children)
+check(not error, "reference bits above 39 are ignored")
+
+# quantized boxes hold their children, and the code is the smallest that fits
+rng = random.Random(7)
+for _ in range(300):
+    count = rng.choice((6, 8))
+    boxes = {}
+    for k in range(count):
+        planes = []
+        for _axis in range(3):
+            low = rng.uniform(-1, 1) * 2.0 ** rng.randrange(-40, 40)
+            planes.append((low, low + abs(rng.uniform(0, 1) * 2.0 ** rng.randrange(-40, 40))))
+        boxes[k] = ([f32(p[0]) for p in planes] + [f32(p[1]) for p in planes], k)
+    image, union, _ = compute_node(count == 8, boxes)
+    for axis in range(3):
+        low, high = value(union[axis]), value(union[axis + 3])
+        code = image[12 + axis]
+        scale = Fraction(2) ** (code - 133)
+        check(high - low <= 255 * scale, "extent fits its code")
+        check(code == 0 or high - low > 255 * scale / 2, "code is the smallest")
+        for k in range(count):
+            planes = boxes[k][0]
+            qlo = image[32 + 6 * k + axis]
+            qhi = image[32 + 6 * k + 3 + axis]
+            check(low + qlo * scale <= value(planes[axis]), "qlo below the child")
+            check(low + qhi * scale >= value(planes[axis + 3]), "qhi above the child")
+            check(qlo == floor((value(planes[axis]) - low) / scale), "qlo is the floor")
+            check(qhi == ceil((value(planes[axis + 3]) - low) / scale), "qhi is the ceiling")
+
+# arrival checks and their order
+model = BruModel()
+box = box_data([0] * 6, 0)
+model.box(5, 7, box)
+check(model.err_closed == 1 and model.err_child == 0, "a box to a closed slot is ERR_CLOSED")
+model.header(5, header_data(0x100, eight=False))
+model.box(5, 6, box)
+check(model.err_child == 1, "child 6 of a six-child node is ERR_CHILD")
+model.write(SLOT_LIMIT, 10)
+model.idle()
+check(model.limit_in_force == 128, "a lowered limit waits while a slot is open")
+for k in range(6):
+    model.box(5, k, box)
+model.idle()
+check(model.limit_in_force == 10, "a lowered limit takes effect when idle")
+model.header(10, header_data(0x200))
+check(model.err_slot == 1, "a header at the limit is ERR_SLOT")
+check(model.read(STATUS)[0] == 10 << 17, "STATUS shows the limit in force")
+check(model.read(0x020) == (0, True), "unlisted address is refused")
+check(model.write(STATUS, 1), "STATUS is read-only")
+model.err_slot = 0xFFFF
+model.header(11, header_data(0x300))
+check(model.err_slot == 0xFFFF, "error counters saturate")
+model.write(ERR_SLOT, 1234)
+check(model.err_slot == 0, "a write clears a counter")
+
+# internal arrival
+model = BruModel()
+model.header(1, header_data(0x500, eight=True))
+model.header(2, header_data(0xAB_CDEF_0123, parent_slot=1, child_index=3, root=False))
+for k in range(6):
+    done = model.box(2, k, box_data([f32(k), 0, 0, f32(k + 1), 1, 1], 0x40 + k))
+check(len(done) == 1 and done[0].address == 0xAB_CDEF_0123, "child node completes")
+stored = model.slots[1].children.get(3)
+check(stored is not None and stored[1] == 0xAB_CDEF_0123, "internal arrival reference")
+check(stored is not None and stored[0][0] == 0 and stored[0][3] == f32(6.0),
+      "internal arrival carries the union")
+check(split_box(box_data([1, 2, 3, 4, 5, 6], 7)) == ([1, 2, 3, 4, 5, 6], 7), "box fields")
+
+if failures:
+    for what in failures[:20]:
+        print("model check failed: %s" % what)
+    print("%d model checks failed" % len(failures))
+    sys.exit(1)
+print("model checks passed")
