@@ -1,0 +1,130 @@
+# Gozo-BRU block build: synthesis, floorplan, power grid, scan and placement
+
+DESIGN := bru
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SDC ?= constraints/func.sdc
+SYNTH_THREADS ?= 4
+SYNTH_EFFORT ?= medium
+PLACE_THREADS ?= 8
+
+ifneq ($(wildcard design.json),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES := $(wildcard rtl/*.v)
+endif
+
+include tools/tools.mk
+
+export PLATFORM_DIR
+export DESIGN_TOP := $(DESIGN)
+export RTL_FILES
+export SDC_FILE := $(abspath $(SDC))
+export MACRO_NAMES := fakeram7_256x256 fakeregfile_128x64
+export SYNTH_THREADS
+export SYNTH_EFFORT
+export RESULTS_DIR := $(abspath $(BUILD))
+export REPORTS_DIR := $(abspath $(REPORTS))
+export NETLIST := $(abspath $(BUILD)/synth.v)
+
+# The layout leaves scan_en free, so that shift paths get hold repair and
+# scan_en a buffer tree.
+export SCAN_EN_FREE := 1
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+STAMP := scripts/stamp
+
+.PHONY: all synth floorplan pdn place cts route final eco picture clean FORCE
+
+all: place picture
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.gds
+eco: $(BUILD)/eco.odb
+picture: $(BUILD)/place.png
+
+$(BUILD) $(LOGS) $(REPORTS):
+	mkdir -p $@
+
+# Stamps hold the sums of each stage's inputs and change only with them
+$(STAMPS)/synth: $(RTL_FILES) $(SDC) FORCE
+	@$(STAMP) $@ -t "$(RTL_FILES) $(PLATFORM_DIR) $(SYNTH_EFFORT)" $(TOOLS_INPUTS) $(SDC) $(RTL_FILES)
+
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+	@$(STAMP) $@ -t "$(PLATFORM_DIR)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(SDC) $<
+
+$(STAMPS)/pdn: $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/pdn.tcl $<
+
+$(STAMPS)/place: $(BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(SDC) $<
+
+$(STAMPS)/cts: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/cts.tcl $(SDC) $<
+
+$(STAMPS)/route: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/route.tcl $(SDC) $<
+
+$(STAMPS)/picture: $(BUILD)/place.def FORCE
+	@$(STAMP) $@ flow/picture.tcl flow/settings.tcl $<
+
+# Stages
+$(BUILD)/synth.v: $(STAMPS)/synth | $(LOGS) $(REPORTS)
+	$(call synthesize,$(LOGS)/synth.log) || (tail -20 $(LOGS)/synth.log; exit 1)
+
+$(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(STAMPS)/floorplan | $(LOGS) $(REPORTS)
+	$(call run_layout,flow/floorplan.tcl,$(LOGS)/floorplan.log) || (tail -20 $(LOGS)/floorplan.log; exit 1)
+
+$(BUILD)/pdn.odb $(BUILD)/pdn.def &: $(STAMPS)/pdn | $(LOGS) $(REPORTS)
+	$(call run_layout,flow/pdn.tcl,$(LOGS)/pdn.log) || (tail -20 $(LOGS)/pdn.log; exit 1)
+
+$(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/scan_chains.txt &: $(STAMPS)/place | $(LOGS) $(REPORTS)
+	$(call run_layout,flow/place.tcl,$(LOGS)/place.log) || (tail -20 $(LOGS)/place.log; exit 1)
+
+$(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts | $(LOGS) $(REPORTS)
+	$(call run_layout,flow/cts.tcl,$(LOGS)/cts.log) || (tail -20 $(LOGS)/cts.log; exit 1)
+
+$(BUILD)/route.odb $(BUILD)/route.def &: $(STAMPS)/route | $(LOGS) $(REPORTS)
+	$(call run_layout,flow/route.tcl,$(LOGS)/route.log) || (tail -20 $(LOGS)/route.log; exit 1)
+
+# The routed layout as the hand-off: DEF and GDS with the cells merged in
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(STAMPS)/final: $(BUILD)/route.def FORCE
+	@$(STAMP) $@ -t "$(PLATFORM_DIR)" scripts/gds_merge.py $<
+
+$(BUILD)/final.gds: $(STAMPS)/final | $(LOGS)
+	cp $(BUILD)/route.def $(BUILD)/final.def
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
+	    -rd def=$(BUILD)/final.def -rd top=$(DESIGN) -rd out=$@ -rd empty='fake.*' \
+	    -r scripts/gds_merge.py > $(LOGS)/gds.log 2>&1 || (tail $(LOGS)/gds.log; exit 1)
+
+# ECO on the routed database; ECO_EDITS names a script of edits
+$(STAMPS)/eco: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ -t "$(ECO_EDITS)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/eco.tcl $(SDC) $< $(ECO_EDITS)
+
+$(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco | $(LOGS) $(REPORTS)
+	ECO_EDITS=$(ECO_EDITS) $(call run_layout,flow/eco.tcl,$(LOGS)/eco.log) || (tail -20 $(LOGS)/eco.log; exit 1)
+
+# Picture of the placed block, drawn by OpenROAD from the DEF
+$(BUILD)/place.png: $(STAMPS)/picture
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place.def IMAGE_FILE=$(abspath $@) \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail $(LOGS)/picture.log; exit 1)
+	test -s $@
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

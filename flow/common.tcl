@@ -1,0 +1,165 @@
+# Kit, constraints and checks shared by the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform_dir $env(PLATFORM_DIR)
+set results_dir $env(RESULTS_DIR)
+set reports_dir $env(REPORTS_DIR)
+file mkdir $reports_dir
+
+proc stage_error {message} {
+    puts "Error: $message"
+    exit 1
+}
+
+proc read_kit {} {
+    global platform_dir vt_tags macro_masters
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_tags {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+    foreach vt $vt_tags {
+        foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                       SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group ${vt}VT]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty $platform_dir/lib/NLDM/$master.lib
+    }
+}
+
+# The SDC is read with its object queries checked, so that a constraint
+# whose objects match nothing stops the stage.
+proc read_constraints {file} {
+    namespace eval ::sdc_check { variable unmatched {} }
+    set queries {get_ports get_pins get_cells get_nets get_clocks}
+    foreach query $queries {
+        rename ::$query ::sdc_check::$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set patterns {}
+            set options {}
+            set quiet 0
+            for {set i 0} {$i < [llength $args]} {incr i} {
+                set word [lindex $args $i]
+                if {$word eq "-quiet"} {
+                    set quiet 1
+                } elseif {$word in {-filter -of_objects -hsc}} {
+                    lappend options $word [lindex $args [incr i]]
+                } elseif {[string match -* $word]} {
+                    lappend options $word
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            if {!$quiet} {
+                foreach pattern $patterns {
+                    if {[llength [::sdc_check::QUERY -quiet {*}$options $pattern]] == 0} {
+                        lappend ::sdc_check::unmatched "QUERY $options $pattern"
+                    }
+                }
+            }
+            if {[llength $patterns] == 0} {
+                return [::sdc_check::QUERY -quiet {*}$options]
+            }
+            return [::sdc_check::QUERY -quiet {*}$options $patterns]
+        }]
+    }
+    set status [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::sdc_check::$query ::$query
+    }
+    if {$status} {
+        stage_error "constraints: $message"
+    }
+    if {[llength $::sdc_check::unmatched] > 0} {
+        foreach item $::sdc_check::unmatched {
+            puts "Error: constraint matches nothing: $item"
+        }
+        stage_error "[llength $::sdc_check::unmatched] constraint queries match nothing"
+    }
+}
+
+# Fails on unconstrained endpoints, unclocked registers, clock clashes and
+# loops. An input port that nothing reads is left out: the router's timer
+# lists such a port as its own endpoint once the clocks are propagated.
+proc check_constraints {name} {
+    global reports_dir
+    set report $reports_dir/${name}_check_setup.txt
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
+    set stream [open $report]
+    set lines [split [read $stream] \n]
+    close $stream
+    set block [ord::get_db_block]
+    set faults {}
+    set unread {}
+    set heading ""
+    foreach line $lines {
+        if {[regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line -> verb heading]} { continue }
+        set item [string trim $line]
+        if {$item eq ""} { continue }
+        set bterm [$block findBTerm $item]
+        if {[string match *unconstrained* $heading] && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+            ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+            lappend unread $item
+        } else {
+            lappend faults "$heading: $item"
+        }
+    }
+    if {[llength $unread] > 0} {
+        puts "Note: inputs that nothing reads, not timed: $unread"
+    }
+    if {[llength $faults] > 0} {
+        foreach fault [lrange $faults 0 19] { puts "Error: $fault" }
+        stage_error "timing setup check failed on [llength $faults] items, see $report"
+    }
+}
+
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open] > 0} {
+        puts "Error: unconnected supply pins: [lrange $open 0 19]"
+        stage_error "[llength $open] supply pins are not connected"
+    }
+}
+
+# Clock port behind a clock net, traced back through clock gates and buffers
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} { set input $iterm }
+        }
+        if {$input eq ""} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc save_stage {name} {
+    global results_dir
+    write_db $results_dir/$name.odb
+    write_def $results_dir/$name.def
+}

@@ -1,0 +1,107 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 mesh
+# M6 and M8 both run east-west, so M8 lands on the M5 straps through
+# stacked vias and M7 carries no supply.
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit
+read_db $results_dir/floorplan.odb
+
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Vertical straps are spread at half a pitch, VDD on the odd half pitches
+# and VSS on the even ones, so that both sets are mirror images of
+# themselves about the centre line. The outline is a whole number of
+# pitches, and the VSS strap that would fall on the east edge is trimmed.
+proc symmetric_stripe {grid layer strap} {
+    global width
+    set strap_width [dict get $strap width]
+    set pitch [dict get $strap pitch]
+    if {abs($width / $pitch - round($width / $pitch)) > 1e-6} {
+        stage_error "$layer strap pitch $pitch does not divide the width $width"
+    }
+    add_pdn_stripe -grid $grid -layer $layer -width $strap_width -pitch $pitch \
+        -spacing [expr {$pitch / 2 - $strap_width}] -offset [expr {($pitch - $strap_width) / 2}] -starts_with POWER
+}
+
+# Horizontal straps come in VDD and VSS pairs a quarter pitch apart. The M6
+# pairs lie halfway between the M8 pairs, so that the stacked vias from M5
+# up to M8 pass through free M6.
+proc paired_stripe {grid layer strap shift} {
+    set strap_width [dict get $strap width]
+    set pitch [dict get $strap pitch]
+    set centre [expr {$pitch / 8 + $shift}]
+    add_pdn_stripe -grid $grid -layer $layer -width $strap_width -pitch $pitch \
+        -spacing [expr {$pitch / 4 - $strap_width}] -offset [expr {$centre - $strap_width / 2}] -starts_with POWER
+}
+
+# Core grid
+# The M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+symmetric_stripe core M5 $m5_strap
+paired_stripe core M6 $m6_strap [expr {[dict get $m8_strap pitch] / 2}]
+paired_stripe core M8 $m8_strap 0
+symmetric_stripe core M9 $m9_strap
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Macro grids
+# M5 straps run down over each macro to its M4 supply stripes.
+foreach master $macro_masters {
+    define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo 0
+    add_pdn_stripe -grid $master -layer M5 -width [dict get $macro_m5_strap width] -pitch [dict get $macro_m5_strap pitch] \
+        -spacing [expr {[dict get $macro_m5_strap pitch] / 2 - [dict get $macro_m5_strap width]}] -offset 0.3 -starts_with POWER
+    add_pdn_connect -grid $master -layers {M4 M5}
+    add_pdn_connect -grid $master -layers {M5 M6}
+    add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch {0.08 0.08}
+}
+
+pdngen
+
+# Supply pins
+# Only the M9 straps are pins. Grid ends that meet the die edge on lower
+# layers are dropped from the pins, so that a parent feeds the block from
+# above alone.
+foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        set straps {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $supply_pin_layer} {
+                    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        if {[llength $straps] == 0} {
+            stage_error "$net_name has no strap on $supply_pin_layer"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set layer [[ord::get_db_tech] findLayer $supply_pin_layer]
+        foreach strap $straps {
+            odb::dbBox_create $bpin $layer {*}$strap
+        }
+        $bpin setPlacementStatus FIRM
+    }
+}
+
+# Checks
+check_supplies
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        stage_error "power grid of $net: $message"
+    }
+}
+
+save_stage pdn

@@ -1,0 +1,70 @@
+# Layout settings of the block bru, by stage
+
+# Design and kit
+set design_top bru
+set site_name asap7sc7p5t
+set vt_tags {L R SL}
+set tap_master TAPCELL_ASAP7_75t_L
+set bank_master fakeram7_256x256
+set regfile_master fakeregfile_128x64
+set macro_masters [list $bank_master $regfile_master]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL* DFFASRHQN*}
+
+# Floorplan
+set target_utilization 0.56
+set outline_step 8.64
+set channel_min 14.0
+set row_halo {0.54 0.54}
+set tap_distance 25.0
+set regfile_west_strip 32.4
+set regfile_pin_room 3.0
+
+# Pins
+set side_pin_layers {M4 M6}
+set side_pin_step 0.384
+set side_pin_margin 4.0
+set south_pin_layers {M5 M7}
+set south_pin_step 0.768
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set supply_pin_layer M9
+set rail_width 0.018
+set m5_strap {width 0.12 pitch 2.16}
+set m6_strap {width 0.288 pitch 8.64}
+set m8_strap {width 1.0 pitch 8.64}
+set m9_strap {width 1.2 pitch 8.64}
+set macro_m5_strap {width 0.12 pitch 2.16}
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set supply_voltage 0.63
+set ir_drop_limit 0.02
+set macro_power {fakeram7_256x256 9.0e-3 fakeregfile_128x64 2.0e-3}
+set input_activity 0.1
+
+# Scan
+set core_chains 16
+set apb_chain 16
+set reset_sync_pattern {u_rst_core* u_rst_apb*}
+
+# Placement
+set place_density 0.66
+set place_seed 1
+set setup_margin 15
+set slvt_limit 32.0
+
+# Clock tree
+set macro_clock_pins {fakeram7_256x256 {clk} fakeregfile_128x64 {rclk wclk}}
+set macro_clock_advance 40.0
+set macro_clock_ps_per_um 1.0
+set macro_clock_tries 6
+set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 50.0
+set hold_margin 5.0
+
+# Routing
+set route_layer_adjustment 0.2
+set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
