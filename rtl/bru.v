@@ -209,9 +209,12 @@ module bru (
     wire        freeze;
     wire        advance = ~freeze;
     wire        release_entry = s5_valid & advance;
-    wire        enter = entry_ready[enter_tag] & (since_entry >= 2'd2) & advance;
+    // Tags run 0 to 2 only
+    wire        enter_ready = (enter_tag == 2'd2) ? entry_ready[2] : ((enter_tag == 2'd1) ? entry_ready[1] : entry_ready[0]);
+    wire        alloc_busy = (alloc_tag == 2'd2) ? entry_busy[2] : ((alloc_tag == 2'd1) ? entry_busy[1] : entry_busy[0]);
+    wire        enter = enter_ready & (since_entry >= 2'd2) & advance;
 
-    assign cb_room = ~entry_busy[alloc_tag] | (release_entry & (s5_tag == alloc_tag));
+    assign cb_room = ~alloc_busy | (release_entry & (s5_tag == alloc_tag));
 
     always @(posedge clk) begin
         if (core_rst) begin
@@ -321,9 +324,9 @@ module bru (
     wire en_s6 = s6_valid & advance;
     wire en_s7 = s7_valid & advance;
 
-    wire [51:0] s0_header = entry_header[s0_tag];
-    wire [51:0] s3_header = entry_header[s3_tag];
-    wire [51:0] s5_header = entry_header[s5_tag];
+    wire [51:0] s0_header = (s0_tag == 2'd2) ? entry_header[2] : ((s0_tag == 2'd1) ? entry_header[1] : entry_header[0]);
+    wire [51:0] s3_header = (s3_tag == 2'd2) ? entry_header[2] : ((s3_tag == 2'd1) ? entry_header[1] : entry_header[0]);
+    wire [51:0] s5_header = (s5_tag == 2'd2) ? entry_header[2] : ((s5_tag == 2'd1) ? entry_header[1] : entry_header[0]);
 
     // Box store and child store
     wire [8*192-1:0] u_children;
