@@ -52,7 +52,8 @@ set_dont_touch [get_cells -quiet -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 # cells, well inside the specification's 32%.
 set_layout_estimate -figures {leak_price 0.08}
 
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $reports/synth_results.txt
 report_cell_usage -flat > $reports/synth_cells.txt

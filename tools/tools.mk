@@ -11,3 +11,46 @@ run_layout = laypnr -threads $(PLACE_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # Inputs that change what the tools do
 TOOLS_INPUTS := tools/tools.mk tools/synth.tcl
+
+# Equivalence of the placed netlist with the RTL (eqcheck). The checker
+# refuses paths through a link and inputs in its working folder, so it runs
+# in the real build folder with its inputs one folder below.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_NETLIST ?= $(BUILD)/place.v
+EQUIV_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+EQUIV_WALL_S ?= 2400
+
+define equiv_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: $(EQUIV_WALL_S)
+threads: 4
+report_json: 'report.json'
+log_file: 'equiv.log'
+endef
+comma := ,
+export equiv_job
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || (tail $(EQUIV_DIR)/ref.log; exit 1)
+	python3 scripts/netlist_drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
+	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' "$$equiv_job" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
