@@ -162,4 +162,5 @@ proc save_stage {name} {
     global results_dir
     write_db $results_dir/$name.odb
     write_def $results_dir/$name.def
+    write_verilog $results_dir/$name.v
 }
