@@ -29,8 +29,8 @@ module bru_tb;
   localparam logic [7:0] APB_IN_RESET = 8'd32;
   localparam logic [7:0] APB_RESET_OP = 8'd64;
 
-  localparam int MAX_COMMANDS = 16384;
-  localparam int MAX_NODES = 4096;
+  localparam int MAX_COMMANDS = 131072;
+  localparam int MAX_NODES = 16384;
   localparam int LATENCY_LIMIT = 16;
   localparam int WAIT_LIMIT = 40000;
   localparam longint ENABLE_SETTLE = 8;
@@ -269,7 +269,7 @@ module bru_tb;
       $display("  got      %h", image);
       fail($sformatf("node %0d at %h differs from the model", index, address));
     end
-    if (nodes[index][681] && received[nodes[index][699:688]])
+    if (nodes[index][681] && received[nodes[index][703:688]])
       fail($sformatf("node %0d at %h written after its parent", index, address));
     if (nodes[index][682]) begin
       if (int'(nodes[index][735:704]) <= last_sequence)

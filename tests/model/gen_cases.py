@@ -6,12 +6,13 @@ import os
 import random
 import struct
 import sys
+from fractions import Fraction
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bru_model import (BruModel, ModelError, header_data, box_data, MASK40,
-                       CTRL, SLOT_LIMIT, STATUS, NODES, ERR_SLOT, ERR_CLOSED,
+from bru_model import (BruModel, ModelError, header_data, box_data, exponent_code, MASK40,
+                       CODE_BIAS, CTRL, SLOT_LIMIT, STATUS, NODES, ERR_SLOT, ERR_CLOSED,
                        ERR_CHILD, ERR_REF)
 
 # command codes, shared with the testbench
@@ -42,8 +43,8 @@ L1_READY = 0
 L1_RANDOM = 1
 L1_STALL = 2
 
-MAX_COMMANDS = 16384
-MAX_NODES = 4096
+MAX_COMMANDS = 131072
+MAX_NODES = 16384
 
 GENERATOR = "tests/model/gen_cases.py"
 
@@ -722,6 +723,357 @@ def directed_float_nodes():
     return cases
 
 
+# arithmetic sweeps
+#
+# Values here are exact integers in units of 2^-FIXED, which holds every FP32 value
+# and every scale and quotient step that the sweeps use.
+
+FIXED = 200
+
+
+def fixed(bits):
+    exponent = (bits >> 23) & 0xFF
+    if exponent == 0:
+        return 0
+    magnitude = ((1 << 23) | (bits & 0x7FFFFF)) << (exponent - 150 + FIXED)
+    return -magnitude if bits >> 31 else magnitude
+
+
+def binade(x):
+    """Biased exponent of the binade that holds the nonzero fixed-point value x."""
+    return abs(x).bit_length() - 1 - FIXED + 127
+
+
+def ulp(exponent):
+    return 1 << (exponent - 150 + FIXED)
+
+
+def encode(x):
+    """FP32 pattern of x, or None unless x is zero or exactly a normal value."""
+    if x == 0:
+        return 0
+    exponent = binade(x)
+    if not 1 <= exponent <= 254 or abs(x) % ulp(exponent):
+        return None
+    significand = abs(x) // ulp(exponent)
+    return (int(x < 0) << 31) | (exponent << 23) | (significand - (1 << 23))
+
+
+def trailing_zeros(bits):
+    """Trailing zeros of the 24-bit significand; 24 for zero."""
+    significand = ((1 << 23) | (bits & 0x7FFFFF)) if (bits >> 23) & 0xFF else 0
+    return (significand & -significand).bit_length() - 1 if significand else 24
+
+
+def log2_ceil(x):
+    return (x - 1).bit_length()
+
+
+def step_from(target, grid, direction, odd=False):
+    """The multiple of grid nearest to target on one side of it (an odd one if asked)."""
+    if direction < 0:
+        m = -(-target // grid) - 1
+        if odd and m % 2 == 0:
+            m -= 1
+    else:
+        m = target // grid + 1
+        if odd and m % 2 == 0:
+            m += 1
+    return m * grid
+
+
+def plane_near(target, exponent, boundary, zeros=None):
+    """A plane of the given binade at, just below or just above target. With zeros
+    given, its significand has exactly that many trailing zeros."""
+    grid = ulp(exponent)
+    if zeros is None:
+        if boundary == "exact":
+            x = target
+        else:
+            x = step_from(target, grid, -1 if boundary == "below" else 1)
+    else:
+        grid <<= zeros
+        if boundary == "exact":
+            x = target if target % grid == 0 and (target // grid) % 2 else None
+        else:
+            x = step_from(target, grid, -1 if boundary == "below" else 1, odd=True)
+    if not x:
+        return None
+    bits = encode(x)
+    if bits is None or (bits >> 23) & 0xFF != exponent:
+        return None
+    return bits
+
+
+BOUNDARIES = ("exact", "below", "above")
+ALIGNMENT_KINDS = ("same_sign_origin_small", "opposite_origin_small",
+                   "opposite_child_small", "same_sign_child_small")
+
+
+def alignment_axis(rng, kind, distance, zeros, origin_child, top_child, side):
+    """One axis of a node. Each child's planes differ from the origin by an exponent
+    distance, the smaller operand's significand ends in `zeros` zero bits, and the
+    difference lies on, just below or just above a multiple of the scale. Child
+    origin_child's min plane is the origin and child top_child's max plane sets the
+    extent. Children k and k + 4 take opposite sides, and so do a child's two planes."""
+    origin_small = kind.endswith("origin_small")
+    opposite = kind.startswith("opposite")
+    r = rng.random()
+    if r < 0.05:
+        small = 1
+    elif r < 0.1:
+        small = 254 - distance
+    else:
+        small = rng.randrange(100 - distance, 150 - distance)
+    big = small + distance
+    child_exponent = big if origin_small else small
+    child_sign = -1 if kind == "same_sign_child_small" else 1
+    anchored = not origin_small and distance >= 6
+
+    # As the smaller operand, the origin has its lowest set bit alone below the
+    # child's last place. As the larger one it leaves room below it in its binade,
+    # or, far above the child, it is a multiple of the scale off the middle of the
+    # child's binade, because the child's binade then spans less than one scale.
+    if origin_small:
+        mask = ~((1 << max(distance, zeros + 1)) - 1) & (0x3FFFFF if distance == 0 else 0x7FFFFF)
+        significand = (1 << 23) | (rng.getrandbits(23) & mask) | (1 << zeros)
+        origin = significand * ulp(small)
+    elif anchored:
+        scale = ulp(big) << 16
+        anchor = rng.randint(130, 250)
+        middle = ((3 << 22) >> distance) * ulp(big)
+        origin = anchor * scale + (-middle if opposite else middle)
+    else:
+        origin = ((3 << 22) | rng.getrandbits(22)) * ulp(big)
+    if kind != "same_sign_origin_small":
+        origin = -origin
+
+    # differences that the child's binade can give, and the scale that fits them
+    if anchored:
+        j_low = j_high = anchor
+        high = 255 * scale
+    else:
+        ends = [child_sign * (ulp(child_exponent) << 23) - origin,
+                child_sign * ((1 << 24) - 1) * ulp(child_exponent) - origin]
+        low, high = max(min(ends), 0), max(ends)
+        scale = 1 << (max(log2_ceil(-(-high // 255)) - FIXED, -133) + FIXED)
+        j_low = max(1, -(-low // scale))
+        j_high = min(255, high // scale)
+
+    def fits(bits):
+        x = fixed(bits)
+        if not origin <= x <= origin + high or (x < 0) != (child_sign < 0):
+            return False
+        return (abs(x) >= abs(origin)) == origin_small
+
+    def design(j_range, boundary, child):
+        child_zeros = None if origin_small else (zeros + child) % 24
+        tries = (boundary,) * 6 + BOUNDARIES * 2
+        for attempt in tries:
+            j = rng.randint(*j_range) if j_range[0] <= j_range[1] else j_low
+            bits = plane_near(origin + j * scale, child_exponent, attempt, child_zeros)
+            if bits is not None and fits(bits):
+                return bits
+        # no boundary within reach: any value of the binade with the wanted significand
+        for _ in range(400):
+            significand = (1 << 23) | rng.getrandbits(23)
+            if child_zeros is not None:
+                significand = (((significand >> child_zeros) | 1) << child_zeros) | (1 << 23)
+                significand &= (1 << 24) - 1
+            bits = encode(child_sign * significand * ulp(child_exponent))
+            if fits(bits):
+                return bits
+        raise ModelError("no plane for %s, distance %d, zeros %d" % (kind, distance, zeros))
+
+    # The child that holds the origin in the other pass has only this pass for its
+    # min plane, so it takes the side below, where floor differs.
+    def boundary(child, plane):
+        turn = child % 4 + child // 4 + plane + side
+        if (zeros if origin_small else (zeros + child) % 24) + 2 < distance:
+            if plane == 0 and child == (origin_child + 4) % 8:
+                return "below"
+            return BOUNDARIES[1 + turn % 2]
+        return BOUNDARIES[turn % 3]
+
+    top = design((max(128, j_low), max(128, j_high)), boundary(top_child, 1), top_child)
+    top_j = max(j_low, min(j_high, (fixed(top) - origin) // scale))
+    mins, maxs = [], []
+    for k in range(8):
+        if k == origin_child:
+            mins.append(encode(origin))
+        else:
+            mins.append(design((j_low, j_high), boundary(k, 0), k))
+        if k == top_child:
+            maxs.append(top)
+        else:
+            maxs.append(design((j_low, max(j_low, top_j - 1)), boundary(k, 1), k))
+    return mins, maxs
+
+
+QUOTIENT_MIN = [(lead, mode) for lead in range(-2, 10)
+                for mode in ("odd", "half", "below", "above")]
+QUOTIENT_MAX = [(lead, mode) for lead in range(-2, 8)
+                for mode in ("odd", "half", "below", "above")] + [(None, "under")] * 8
+
+
+def quotient_axis(rng, step, rotation, origin_child, top_child):
+    """One axis of a node whose scale is 2^step units in the origin's last place. The
+    quotients have their leading one at every position from 2^-2 up, and are odd
+    integers, halves, or a last place below or above an integer. Min planes beyond
+    2^8 scales belong to inverted boxes and clamp."""
+    exponent = rng.randrange(40, 215)
+    origin = ((1 << 23) | rng.getrandbits(23)) * ulp(exponent)
+    if rng.random() < 0.5:
+        origin = -origin
+    scale = ulp(exponent) << step if step >= 0 else ulp(exponent) >> -step
+
+    def difference(lead, mode):
+        if lead is None:
+            return -rng.randint(1, 64) * scale
+        if lead < 0:
+            return (scale >> -lead) * (3 if mode == "half" else 2) // 2
+        j = rng.randrange(1 << lead, 2 << lead)
+        if mode == "odd":
+            return (j | 1) * scale
+        if mode == "half":
+            return j * scale + scale // 2
+        return j * scale
+
+    def design(lead, mode, under_origin):
+        for _ in range(12):
+            target = origin + difference(lead, mode)
+            if target == 0:
+                continue
+            boundary = mode if mode in ("below", "above") else "exact"
+            bits = plane_near(target, binade(target), boundary)
+            if bits is None and boundary == "exact":
+                bits = plane_near(target, binade(target), "above")
+            if bits is not None and (under_origin or fixed(bits) >= origin):
+                return bits
+        return encode(origin)
+
+    top_target = origin + rng.randint(192, 255) * scale
+    top = encode(top_target)
+    if top is None:
+        top = plane_near(top_target, binade(top_target), "below") or encode(origin)
+    mins, maxs = [], []
+    for k in range(8):
+        if k == origin_child:
+            mins.append(encode(origin))
+        else:
+            mins.append(design(*QUOTIENT_MIN[(k + rotation) % len(QUOTIENT_MIN)], False))
+        if k == top_child:
+            maxs.append(top)
+        else:
+            lead, mode = QUOTIENT_MAX[(k + rotation) % len(QUOTIENT_MAX)]
+            bits = design(lead, mode, True)
+            maxs.append(bits if fixed(bits) <= fixed(top) else top)
+    return mins, maxs
+
+
+def sweep_nodes(rng):
+    """Child boxes of the arithmetic sweeps, eight children a node."""
+    nodes = []
+
+    def node_from(axes):
+        return [[axes[a][0][k] for a in range(3)] + [axes[a][1][k] for a in range(3)]
+                for k in range(8)]
+
+    # Every exponent distance against every count of trailing zeros, on every axis. The
+    # second pass moves the origin and the extent to the other half of the children and
+    # swaps the sides, so that each child position takes both sides of every pair.
+    combos = [(kind, distance, zeros) for kind in ALIGNMENT_KINDS
+              for distance in range(27) for zeros in range(24)]
+    third = len(combos) // 3
+    for second in (0, 4):
+        for n in range(len(combos)):
+            axes = []
+            for a in range(3):
+                kind, distance, zeros = combos[(n + a * third) % len(combos)]
+                axes.append(alignment_axis(rng, kind, distance, zeros, (n + a + second) % 8,
+                                           (n + a + second + 3) % 8,
+                                           distance + zeros + a + second // 4))
+            nodes.append(node_from(axes))
+
+    # quotients at every leading one position, for scales from 2^-7 to 2^22 last places
+    combos = [(step, rotation) for step in range(-7, 23)
+              for rotation in range(len(QUOTIENT_MIN))]
+    third = len(combos) // 3
+    for n in range(len(combos)):
+        axes = []
+        for a in range(3):
+            step, rotation = combos[(n + a * third) % len(combos)]
+            axes.append(quotient_axis(rng, step, rotation, (n + 2 * a) % 8,
+                                      (n + 2 * a + 5) % 8))
+        nodes.append(node_from(axes))
+    return nodes
+
+
+def sweep_coverage(nodes):
+    """What the sweeps reach, per child and plane, from the planes alone.
+
+    Returns the (child, plane, kind, distance, zeros) tuples with a quotient from 1 to
+    255, those of them with a difference less than a quarter of the larger operand's
+    last place below (min planes) or above (max planes) a multiple of the scale, and
+    the (child, plane, leading one of the difference in last places, leading one of
+    the quotient) tuples."""
+    in_range, near, leads = set(), set(), set()
+    for children in nodes:
+        for axis in range(3):
+            origin_bits = min((c[axis] for c in children), key=fixed)
+            origin = fixed(origin_bits)
+            extent = max(fixed(c[axis + 3]) for c in children) - origin
+            code = exponent_code(Fraction(extent, 1 << FIXED))
+            scale = 1 << (code - CODE_BIAS + FIXED)
+            for k, planes in enumerate(children):
+                for plane in (axis, axis + 3):
+                    bits = planes[plane]
+                    difference = fixed(bits) - origin
+                    if difference <= 0:
+                        continue
+                    child_small = abs(fixed(bits)) < abs(origin)
+                    opposite = (bits >> 31) != (origin_bits >> 31) and origin != 0
+                    kind = ("opposite_" if opposite else "same_sign_") + \
+                        ("child_small" if child_small else "origin_small")
+                    exponents = ((bits >> 23) & 0xFF, (origin_bits >> 23) & 0xFF)
+                    zeros = trailing_zeros(bits if child_small else origin_bits)
+                    key = (k, plane, kind, abs(exponents[0] - exponents[1]), zeros)
+                    if scale <= difference < 256 * scale:
+                        in_range.add(key)
+                        rest = difference % scale
+                        quarter = ulp(max(exponents)) // 4
+                        if rest and (scale - rest if plane < 3 else rest) < quarter:
+                            near.add(key)
+                    leading = difference.bit_length() - 1 - (max(exponents) - 150 + FIXED)
+                    quotient = difference // scale
+                    leads.add((k, plane, leading,
+                               quotient.bit_length() - 1 if quotient else -1))
+    return in_range, near, leads
+
+
+def check_sweep_coverage(nodes):
+    """Fails unless the sweeps reach what the testbench's description promises."""
+    in_range, near, leads = sweep_coverage(nodes)
+    pairs = [(k, plane, kind, distance, zeros) for k in range(8) for plane in range(6)
+             for kind in ALIGNMENT_KINDS for distance in range(27) for zeros in range(24)]
+    # Floor tells a difference just below a multiple of the scale from the multiple,
+    # and ceil one just above. At distances 24 and 25 the smaller operand lies between
+    # a quarter and one of the larger one's last places, so none comes that close.
+    sided = [pair for pair in pairs if pair[4] + 2 < pair[3] and pair[3] not in (24, 25)
+             and (pair[1] < 3) != pair[2].startswith("opposite")]
+    # Quotients from 256 up are clamped min planes of inverted boxes.
+    wanted_leads = [(k, plane, leading, quotient) for k in range(8) for plane in range(6)
+                    for leading in range(22) for quotient in range(10)
+                    if quotient < 8 or (plane < 3 and leading >= 2)]
+    for name, wanted, reached, share in (("quotients from 1 to 255", pairs, in_range, 0.999),
+                                         ("sides of a multiple", sided, near, 0.995),
+                                         ("leading ones", wanted_leads, leads, 0.999)):
+        count = sum(1 for w in wanted if w in reached)
+        print("  sweep coverage, %s: %d of %d" % (name, count, len(wanted)))
+        if count < share * len(wanted):
+            raise ModelError("sweep coverage of %s is %d of %d" % (name, count, len(wanted)))
+
+
 def build_float():
     run = Run("float")
     rng = run.rng
@@ -735,6 +1087,18 @@ def build_float():
             for k in range(count):
                 planes = children[k % len(children)]
                 run.send(run.box(slot, k, planes, run.reference(block + 8 * k)))
+    run.drain()
+
+    # arithmetic sweeps, each node's boxes in a random order
+    nodes = sweep_nodes(rng)
+    check_sweep_coverage(nodes)
+    for children in nodes:
+        slot = run.take_slot()
+        block = run.block()
+        boxes = [run.box(slot, k, children[k], run.reference(block + 8 * k)) for k in range(8)]
+        rng.shuffle(boxes)
+        run.send(run.header(slot, run.block(), eight=True))
+        run.send_all(boxes)
     run.drain()
 
     def value():

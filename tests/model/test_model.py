@@ -11,8 +11,9 @@ from math import ceil, floor
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bru_model import (BruModel, compute_node, exponent_code, sanitize, value, box_data,
-                       header_data, split_box, ERR_SLOT, SLOT_LIMIT, STATUS)
+from bru_model import (BruModel, ModelError, compute_node, exponent_code, sanitize, value,
+                       box_data, header_data, split_box, ERR_SLOT, SLOT_LIMIT, STATUS)
+import gen_cases as sweeps
 
 failures = []
 
@@ -158,6 +159,27 @@ check(stored is not None and stored[1] == 0xAB_CDEF_0123, "internal arrival refe
 check(stored is not None and stored[0][0] == 0 and stored[0][3] == f32(6.0),
       "internal arrival carries the union")
 check(split_box(box_data([1, 2, 3, 4, 5, 6], 7)) == ([1, 2, 3, 4, 5, 6], 7), "box fields")
+
+# helpers of the arithmetic sweeps
+for bits in (0x00800000, 0x3F800000, 0xBF800001, 0x7F7FFFFF, 0xFF7FFFFF, 0x12345678, 0):
+    check(sweeps.encode(sweeps.fixed(bits)) == bits, "sweep values round-trip %08x" % bits)
+check(sweeps.encode(sweeps.fixed(0x3F800000) + 1) is None, "a value off the grid has no pattern")
+check(sweeps.trailing_zeros(0x3F800000) == 23 and sweeps.trailing_zeros(0x3F800001) == 0,
+      "trailing zeros of the significand")
+one = sweeps.fixed(0x3F800000)
+below = sweeps.plane_near(one + sweeps.ulp(127) * 5, 127, "below", zeros=1)
+check(below is not None and sweeps.fixed(below) == one + sweeps.ulp(127) * 2,
+      "nearest plane below with one trailing zero")
+
+# the coverage check fails on sweeps that fall short
+rng = random.Random(7)
+axes = [sweeps.alignment_axis(rng, "same_sign_origin_small", 9, 5, 0, 3, 0) for _ in range(3)]
+short = [[axes[a][0][k] for a in range(3)] + [axes[a][1][k] for a in range(3)] for k in range(8)]
+try:
+    sweeps.check_sweep_coverage([short])
+    check(False, "sweep coverage check passes a single node")
+except ModelError:
+    pass
 
 if failures:
     for what in failures[:20]:
