@@ -54,3 +54,7 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' "$$equiv_job" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+# Simulator command for the testbench script: {files} is a file list,
+# {top} the bench's top module and {seed} the run's seed
+export BENCH_SIM = poppy sim -f {files} --top {top} --seed {seed} --threads 4
