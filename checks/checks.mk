@@ -1,0 +1,84 @@
+# Project checks of the layout and its netlists, beside the sign-off command
+
+CHECK_BLOCK ?= build/bru
+CHECKS_DIR ?= build/checks
+CHECK_PYTHON ?= python3
+OPENROAD ?= openroad
+STA ?= sta
+
+# The latest layout stage by default; CHECK_DEF=... checks another
+CHECK_DEF ?= $(firstword $(wildcard $(addprefix $(CHECK_BLOCK)/,final.def route.def cts.def place.def)))
+CHECK_ROUTED_DEF ?= $(firstword $(wildcard $(addprefix $(CHECK_BLOCK)/,final.def route.def)))
+CHECK_SYNTH ?= $(CHECK_BLOCK)/synth.v
+CHECK_CHAINS ?= $(CHECK_BLOCK)/scan_chains.txt
+CHECK_SDC ?= constraints/func.sdc
+CHECK_SETTINGS ?= flow/settings.tcl
+MACRO_MODELS ?= rtl/models/fakeram7_256x256.v rtl/models/fakeregfile_128x64.v
+
+# Parasitics per corner, with %s for SS, TT or FF; empty: estimated from placement
+CHECK_SPEF ?=
+
+CHECK_NAMES := utilization slvt clock-tree pin-match scan-shift xstate liberty-views routing-layers
+
+.PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES))
+
+checks:
+	@failed=""; \
+	for name in $(CHECK_NAMES); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks: all $(words $(CHECK_NAMES)) passed"
+
+$(CHECKS_DIR):
+	mkdir -p $@
+
+# A check given no database fails, naming what it missed
+check-input = $(if $(1),,$(error FAIL $(2): cannot run: no $(3) under $(CHECK_BLOCK)))
+
+check-utilization:
+	$(call check-input,$(CHECK_DEF),utilization,DEF)
+	$(CHECK_PYTHON) checks/utilization.py $(CHECK_DEF) $(CHECK_SYNTH)
+
+check-slvt:
+	$(call check-input,$(CHECK_DEF),slvt_share,DEF)
+	$(CHECK_PYTHON) checks/slvt_share.py $(CHECK_DEF)
+
+check-pin-match:
+	$(call check-input,$(CHECK_DEF),pin_match,DEF)
+	$(CHECK_PYTHON) checks/pin_match.py $(CHECK_DEF)
+
+check-routing-layers:
+	$(call check-input,$(CHECK_ROUTED_DEF),routing_layers,routed DEF)
+	$(CHECK_PYTHON) checks/routing_layers.py $(CHECK_ROUTED_DEF) --settings $(CHECK_SETTINGS) --flow flow
+
+check-clock-tree: | $(CHECKS_DIR)
+	$(call check-input,$(CHECK_DEF),clock_tree,DEF)
+	OPENROAD="$(OPENROAD)" $(CHECK_PYTHON) checks/clock_tree.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
+	    --settings $(CHECK_SETTINGS) --spef "$(CHECK_SPEF)" --work $(CHECKS_DIR)/clock_tree
+
+check-liberty-views: | $(CHECKS_DIR)
+	$(call check-input,$(CHECK_DEF),liberty_views,DEF)
+	OPENROAD="$(OPENROAD)" STA="$(STA)" $(CHECK_PYTHON) checks/liberty_views.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
+	    --settings $(CHECK_SETTINGS) --spef "$(CHECK_SPEF)" --work $(CHECKS_DIR)/views
+
+# Netlist of the layout stage, with the stitched scan chains
+CHECK_NETLIST := $(CHECKS_DIR)/$(notdir $(basename $(CHECK_DEF))).v
+
+$(CHECK_NETLIST): $(CHECK_DEF) checks/write_netlist.tcl checks/kit.tcl | $(CHECKS_DIR)
+	$(call check-input,$(CHECK_DEF),netlist,DEF)
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$@ $(OPENROAD) -no_init -no_splash -exit checks/write_netlist.tcl \
+	    > $(basename $@).log 2>&1 || (tail -5 $(basename $@).log; exit 1)
+
+check-scan-shift: $(CHECK_NETLIST)
+	SIM_NETLIST="$(SIM_NETLIST)" $(CHECK_PYTHON) checks/scan_shift.py $< $(CHECK_CHAINS) \
+	    --models $(MACRO_MODELS) --work $(CHECKS_DIR)/scan_shift
+
+check-xstate: $(CHECK_NETLIST)
+	SIM_NETLIST="$(SIM_NETLIST)" $(CHECK_PYTHON) checks/xstate.py $< --models $(MACRO_MODELS) \
+	    --work $(CHECKS_DIR)/xstate
+
+# Each check against its own bad input, which it must fail
+checks-bad: | $(CHECKS_DIR)
+	SIM_NETLIST="$(SIM_NETLIST)" OPENROAD="$(OPENROAD)" STA="$(STA)" PYTHON=$(CHECK_PYTHON) \
+	    checks/run_bad.sh $(CHECKS_DIR)/bad
