@@ -58,3 +58,8 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 # Simulator command for the testbench script: {files} is a file list,
 # {top} the bench's top module and {seed} the run's seed
 export BENCH_SIM = poppy sim -f {files} --top {top} --seed {seed} --threads 4
+
+# Four-state netlist simulation for the own checks (scan shift, unknown
+# outputs after reset); the checks append the file list and the top
+SIM_NETLIST := poppy sim -nospecify --threads 4
+export SIM_NETLIST
