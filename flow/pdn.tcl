@@ -19,6 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and VSS on the even ones, so that both sets are mirror images of
 # themselves about the centre line. The outline is a whole number of
 # pitches, and the VSS strap that would fall on the east edge is trimmed.
+# The grid tool takes the offset to the strap's centre line.
 proc symmetric_stripe {grid layer strap} {
     global width
     set strap_width [dict get $strap width]
@@ -27,7 +28,7 @@ proc symmetric_stripe {grid layer strap} {
         stage_error "$layer strap pitch $pitch does not divide the width $width"
     }
     add_pdn_stripe -grid $grid -layer $layer -width $strap_width -pitch $pitch \
-        -spacing [expr {$pitch / 2 - $strap_width}] -offset [expr {($pitch - $strap_width) / 2}] -starts_with POWER
+        -spacing [expr {$pitch / 2 - $strap_width}] -offset [expr {$pitch / 2}] -starts_with POWER
 }
 
 # Horizontal straps come in VDD and VSS pairs a quarter pitch apart. The M6

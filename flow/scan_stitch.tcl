@@ -114,6 +114,12 @@ proc remove_dead_drivers {net} {
     }
 }
 
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_out_gate_master eq "NULL" || $scan_en_net eq "NULL"} {
+    stage_error "no AND2x2 master or no scan_en net for the scan output gates"
+}
+
 set list_file [open $results_dir/scan_chains.txt w]
 puts $list_file "# chain\tclock\tposition\tinstance (scan_in feeds position 0, each flop inverts, the last drives scan_out)"
 set index 0
@@ -163,14 +169,27 @@ foreach chain $chains {
     }
 
     # The RTL ties scan_out low: drop the tie and its buffer, and drive the
-    # port from the chain
+    # port from the chain through an AND with scan_en. The chain ends on flops
+    # without reset, so the gate keeps scan_out at 0, as in the RTL, outside
+    # shift mode.
     set old [$scan_out getNet]
     if {$old ne "NULL"} {
         $scan_out disconnect
         remove_dead_drivers $old
     }
-    $scan_out connect $net
+    set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+    set corner [[lindex $chain end] getLocation]
+    $gate setLocation [lindex $corner 0] [lindex $corner 1]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_en_net
+    set out_net [odb::dbNet_create $block "scan_out_$index"]
+    [$gate findITerm Y] connect $out_net
+    $scan_out connect $out_net
     puts "Scan chain $index on $clock: [llength $chain] flops"
     incr index
 }
 close $list_file
+
+# Supplies of the scan output gates
+global_connect
