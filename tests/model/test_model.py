@@ -160,7 +160,7 @@ check(stored is not None and stored[0][0] == 0 and stored[0][3] == f32(6.0),
       "internal arrival carries the union")
 check(split_box(box_data([1, 2, 3, 4, 5, 6], 7)) == ([1, 2, 3, 4, 5, 6], 7), "box fields")
 
-# helpers of the arithmetic sweeps
+# number functions of the arithmetic sweeps
 for bits in (0x00800000, 0x3F800000, 0xBF800001, 0x7F7FFFFF, 0xFF7FFFFF, 0x12345678, 0):
     check(sweeps.encode(sweeps.fixed(bits)) == bits, "sweep values round-trip %08x" % bits)
 check(sweeps.encode(sweeps.fixed(0x3F800000) + 1) is None, "a value off the grid has no pattern")
