@@ -63,3 +63,14 @@ export BENCH_SIM = poppy sim -f {files} --top {top} --seed {seed} --threads 4
 # outputs after reset); the checks append the file list and the top
 SIM_NETLIST := poppy sim -nospecify --threads 4
 export SIM_NETLIST
+
+# Every tool that the build and its checks call
+TOOLS_REQUIRED := signoff make openroad sta klayout gatesyn laypnr eqcheck poppy verilator python3
+
+.PHONY: tools-check
+tools-check:
+	@status=0; for tool in $(TOOLS_REQUIRED); do \
+	    command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; status=1; }; \
+	done; \
+	if [ -z "$(FLOW_HOME)" ] || [ ! -d "$(PLATFORM_DIR)" ]; then echo "tools-check: no asap7 platform under FLOW_HOME"; status=1; fi; \
+	[ $$status -eq 0 ] && echo "tools-check: all present"; exit $$status
