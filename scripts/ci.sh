@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Gozo-BRU continuous integration checks: the functional sign-off, the
+# layout flow through placement, equivalence, the early sign-off of the
+# placed layout and the floorplan check. Prints one line per step and a
+# closing count.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+export LC_ALL=C.UTF-8
+OUT=build/ci
+rm -rf "$OUT"
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+record() {
+    if [ "$2" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: PASS $1"
+    else
+        failed=$((failed + 1))
+        echo "ci: FAIL $1"
+    fi
+}
+
+# Tools: every one is installed with the machine; a missing one fails the run
+make -s tools-check > "$OUT/tools.log" 2>&1
+tools=$?
+cat "$OUT/tools.log"
+record "tools" $tools
+if [ $tools -ne 0 ]; then
+    echo "ci: $passed passed, $failed failed"
+    exit 1
+fi
+
+# Sources: design, testbench and mutants, beside the layout flow
+signoff run signoff/bru.toml -j 4 --only lock,design,bench,mutants --out "$OUT/signoff-function" \
+    > "$OUT/signoff-function.log" 2>&1 &
+function_job=$!
+
+# Layout flow through global placement and scan stitching
+make place > "$OUT/flow.log" 2>&1
+flow=$?
+tail -5 "$OUT/flow.log"
+record "flow through global placement" $flow
+
+# Equivalence of the placed netlist with the RTL
+if [ $flow -eq 0 ]; then
+    make equiv > "$OUT/equiv.log" 2>&1
+    equiv=$?
+    tail -5 "$OUT/equiv.log"
+else
+    equiv=1
+    echo "ci: no placed netlist to prove"
+fi
+record "equivalence with the RTL" $equiv
+
+# Constraints and taps on the placed layout
+if [ $flow -eq 0 ]; then
+    signoff run signoff/bru.toml -j 4 --early build/bru/place.def --out "$OUT/signoff-early" > "$OUT/signoff-early.log" 2>&1
+    early=$?
+    grep -E "^(PASS|FAIL|N/A|ERROR|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-early.log"
+else
+    early=1
+    echo "ci: no placed layout to judge"
+fi
+record "early sign-off of the placed layout" $early
+
+# Floorplan and scan targets
+if [ $flow -eq 0 ]; then
+    PLACED_DEF=build/bru/place.def SYNTH_NETLIST=build/bru/synth.v \
+        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$OUT/floorplan.log" 2>&1
+    floorplan=$?
+    grep -E "^FAIL|^check_floorplan" "$OUT/floorplan.log"
+else
+    floorplan=1
+    echo "ci: no placed layout to check"
+fi
+record "floorplan and scan targets" $floorplan
+
+# The floorplan check must fail its bad case, on each listed item
+case_dir=tests/cases/floorplan_bad
+PLACED_DEF=$case_dir/placed.def SYNTH_NETLIST=$case_dir/synth.v FLOW_SETTINGS=$case_dir/settings.tcl \
+    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$OUT/floorplan_bad.log" 2>&1
+bad=$?
+caught=0
+if [ $bad -ne 0 ] && grep -q "^check_floorplan: FAIL" "$OUT/floorplan_bad.log"; then
+    caught=1
+    while read -r item; do
+        case "$item" in ''|'#'*) continue ;; esac
+        if ! grep -qF "FAIL $item:" "$OUT/floorplan_bad.log"; then
+            echo "ci: the bad floorplan case did not fail $item"
+            caught=0
+        fi
+    done < $case_dir/expected.txt
+fi
+record "floorplan check fails its bad case" $((1 - caught))
+
+# Sources, once their run ends
+wait $function_job
+function=$?
+grep -E "^(PASS|FAIL|N/A|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-function.log"
+record "sign-off of design, testbench and mutants" $function
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
