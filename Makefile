@@ -1,4 +1,5 @@
-# Gozo-BRU block build: synthesis, floorplan, power grid, scan and placement
+# Gozo-BRU block build: synthesis, floorplan, power grid, scan, placement,
+# clock tree, routing, the final layout and ECOs
 
 DESIGN := bru
 BUILD := build/$(DESIGN)
@@ -19,6 +20,7 @@ RTL_FILES := $(wildcard rtl/*.v)
 endif
 
 include tools/tools.mk
+include checks/checks.mk
 
 export PLATFORM_DIR
 export DESIGN_TOP := $(DESIGN)
@@ -36,9 +38,10 @@ export NETLIST := $(abspath $(BUILD)/synth.v)
 export SCAN_EN_FREE := 1
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_CORNERS := flow/corners.tcl flow/clock_report.tcl
 STAMP := scripts/stamp
 
-.PHONY: all synth floorplan pdn place cts route final eco picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route final gds eco picture clean FORCE
 
 all: place picture
 
@@ -48,8 +51,9 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
-final: $(BUILD)/final.gds
-eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.gds $(BUILD)/final.png
+gds: $(BUILD)/final.gds
+eco: $(BUILD)/eco.gds
 picture: $(BUILD)/place.png
 
 $(BUILD) $(LOGS) $(REPORTS):
@@ -69,10 +73,13 @@ $(STAMPS)/place: $(BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(SDC) $<
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/cts.tcl $(SDC) $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/cts.tcl $(SDC) $<
 
 $(STAMPS)/route: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/route.tcl $(SDC) $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/route.tcl $(SDC) $<
+
+$(STAMPS)/final: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/final.tcl $(SDC) $<
 
 $(STAMPS)/picture: $(BUILD)/place.def FORCE
 	@$(STAMP) $@ flow/picture.tcl flow/settings.tcl $<
@@ -96,35 +103,64 @@ $(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts | $(LOGS) $(REPORTS)
 $(BUILD)/route.odb $(BUILD)/route.def &: $(STAMPS)/route | $(LOGS) $(REPORTS)
 	$(call run_layout,flow/route.tcl,$(LOGS)/route.log) || (tail -20 $(LOGS)/route.log; exit 1)
 
-# The routed layout as the hand-off: DEF and GDS with the cells merged in
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(STAMPS)/final | $(LOGS) $(REPORTS)
+	$(call run_layout,flow/final.tcl,$(LOGS)/final.log) || (tail -20 $(LOGS)/final.log; exit 1)
+
+# GDS of a stage's DEF with the kit's cells merged in, by KLayout: $(1) DEF,
+# $(2) GDS, $(3) log. The macros have no layout and stay black boxes.
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+stream = klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
+	-rd def=$(1) -rd top=$(DESIGN) -rd out=$(2) -rd empty='fake.*' -r scripts/gds_merge.py > $(3) 2>&1
 
-$(STAMPS)/final: $(BUILD)/route.def FORCE
+$(STAMPS)/final_gds: $(BUILD)/final.def FORCE
 	@$(STAMP) $@ -t "$(PLATFORM_DIR)" scripts/gds_merge.py $<
 
-$(BUILD)/final.gds: $(STAMPS)/final | $(LOGS)
-	cp $(BUILD)/route.def $(BUILD)/final.def
-	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" \
-	    -rd def=$(BUILD)/final.def -rd top=$(DESIGN) -rd out=$@ -rd empty='fake.*' \
-	    -r scripts/gds_merge.py > $(LOGS)/gds.log 2>&1 || (tail $(LOGS)/gds.log; exit 1)
+$(BUILD)/final.gds: $(STAMPS)/final_gds | $(LOGS)
+	$(call stream,$(BUILD)/final.def,$@,$(LOGS)/final_gds.log) || (tail $(LOGS)/final_gds.log; exit 1)
 
-# ECO on the routed database; ECO_EDITS names a script of edits
-$(STAMPS)/eco: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ -t "$(ECO_EDITS)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/eco.tcl $(SDC) $< $(ECO_EDITS)
+# ECO on the final layout. ECO_EDITS names a script of edits, in place of
+# the incremental repair; ECO_SPEF the parasitics to start from (%s for the
+# corner), by default the final stage's.
+$(STAMPS)/eco: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
+	@$(STAMP) $@ -t "$(ECO_EDITS) $(ECO_SPEF)" $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/eco.tcl $(SDC) \
+	    $(BUILD)/final.odb $(BUILD)/final.spef $(ECO_EDITS)
 
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco | $(LOGS) $(REPORTS)
-	ECO_EDITS=$(ECO_EDITS) $(call run_layout,flow/eco.tcl,$(LOGS)/eco.log) || (tail -20 $(LOGS)/eco.log; exit 1)
+	ECO_EDITS=$(ECO_EDITS) ECO_SPEF=$(ECO_SPEF) $(call run_layout,flow/eco.tcl,$(LOGS)/eco.log) || (tail -20 $(LOGS)/eco.log; exit 1)
 
-# Picture of the placed block, drawn by OpenROAD from the DEF
+$(STAMPS)/eco_gds: $(BUILD)/eco.def FORCE
+	@$(STAMP) $@ -t "$(PLATFORM_DIR)" scripts/gds_merge.py $<
+
+$(BUILD)/eco.gds: $(STAMPS)/eco_gds | $(LOGS)
+	$(call stream,$(BUILD)/eco.def,$@,$(LOGS)/eco_gds.log) || (tail $(LOGS)/eco_gds.log; exit 1)
+
+# Pictures of the placed and the final block, drawn by OpenROAD from the DEF
 $(BUILD)/place.png: $(STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place.def IMAGE_FILE=$(abspath $@) \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail $(LOGS)/picture.log; exit 1)
+	test -s $@
+
+$(STAMPS)/final_picture: $(BUILD)/final.def FORCE
+	@$(STAMP) $@ flow/picture.tcl flow/settings.tcl $<
+
+$(BUILD)/final.png: $(STAMPS)/final_picture
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$(abspath $@) \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || (tail $(LOGS)/final_picture.log; exit 1)
 	test -s $@
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Checks that CI runs on every landing (the README's test command)
+.PHONY: ci bench
+ci:
+	bash scripts/ci.sh
+
+# Every testbench run in both simulators, cases regenerated first
+bench:
+	tests/run_bench.sh

@@ -1,8 +1,10 @@
-# Clock tree, with the macros' clock pins hung on it early, and repair
+# Clock tree, with the macros' clock pins hung on it early, and repair at both corners
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
-read_kit
+read_kit_corners
 read_db $results_dir/place.odb
 read_constraints $env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -34,45 +36,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 estimate_parasitics -placement
 
-# Arrival of a pin's rising clock edge, late, in ps
-proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    foreach line [split $text \n] {
-        if {[regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-            return $late
-        }
-    }
-    return ""
-}
-
-proc register_clock_pins {clock} {
-    set pins {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-        if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
-# Macro clock pins
-# Each pin goes on the tree net that reaches it about macro_clock_advance
-# ahead of the registers, nearest to the pin. That covers the macros' hold
-# requirement without a buffer chain on every input.
-set register_latency [dict create]
-foreach clock {clk pclk} {
-    set sum 0.0
-    set count 0
-    foreach pin [register_clock_pins $clock] {
-        set arrival [clock_arrival $pin]
-        if {$arrival ne ""} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    if {$count > 0} { dict set register_latency $clock [expr {$sum / $count}] }
-}
 # Buffers of the tree below a net, with their output arrival and place
 proc tree_drivers {net} {
     set found {}
@@ -96,51 +59,119 @@ proc tree_drivers {net} {
     return $found
 }
 
+# Macro clock pins
 # Each pin gets a buffer of its own beside it, fed from the tree net that
-# brings its edge nearest to macro_clock_advance ahead of the registers.
-# The nearest nets are tried in turn and timed.
-set report [open $reports_dir/cts_macro_clocks.txt w]
-set index 0
+# brings its edge about macro_clock_advance ahead of the registers that
+# launch into its data pins. That covers the macros' hold requirement
+# without a buffer chain on every input. The nets whose arrival and distance
+# promise the nearest edge are tried with each buffer size, and timed.
+# A buffer with its long wire slows the other loads of the net that it
+# hangs on, and all registers below them. Each try is therefore judged by
+# its miss against the registers' arrival as it then stands, plus the delay
+# that it adds at the net's other loads. One that moves away speeds up its
+# old net, so further passes set again the pins that ended up off target.
+proc sample {items count} {
+    set step [expr {max(1, [llength $items] / $count)}]
+    set picked {}
+    for {set i 0} {$i < [llength $items]} {incr i $step} { lappend picked [lindex $items $i] }
+    return $picked
+}
+
+set macros {}
 foreach item $hung {
     lassign $item iterm clock_net
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set clock [clock_port [$block findNet $clock_net]]
-    set target [expr {[dict get $register_latency $clock] - $macro_clock_advance}]
-    set location [$iterm getAvgXY]
-    set x [um [lindex $location 1]]
-    set y [um [lindex $location 2]]
-    set ranked {}
-    foreach driver [tree_drivers [$block findNet $clock_net]] {
-        lassign $driver net arrival driver_x driver_y
-        if {$arrival > $target} { continue }
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        lappend ranked [list [expr {$target - $arrival + $macro_clock_ps_per_um * $distance}] $net]
+    set launch [lindex [macro_neighbours $iterm] 0]
+    if {[llength $launch] == 0} {
+        stage_error "no register launches into the pins of $name"
     }
-    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]]
-    if {[llength $ranked] == 0} {
-        stage_error "no tree net ahead of the registers for $name"
+    lappend macros [list $iterm $clock_net $name [sample $launch $macro_clock_samples]]
+}
+
+proc macro_clock_miss {name launch} {
+    return [expr {[clock_arrival [get_pins $name]] - ([mean_arrival $launch] - $::macro_clock_advance)}]
+}
+
+# Latest arrival at the loads of a net, leaving out one instance
+proc latest_load {net skipped} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $skipped} { continue }
+        set inst [$iterm getInst]
+        set arrival [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        if {$arrival ne ""} { set latest [expr {max($latest, $arrival)}] }
     }
-    $iterm connect [lindex $ranked 0 1]
-    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name] \
-        -location [list [expr {$x - 1.0}] $y] -buffer_name macro_clock_$index -net_name macro_clock_$index]
-    set input [[$block findInst [get_full_name $buffer]] findITerm A]
-    set best ""
-    foreach candidate $ranked {
-        $input disconnect
-        $input connect [lindex $candidate 1]
-        estimate_parasitics -placement
-        set arrival [clock_arrival [get_pins $name]]
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-            set best [list $arrival [lindex $candidate 1]]
+    return $latest
+}
+
+set buffers [dict create]
+for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
+    set index 0
+    set moved 0
+    foreach macro $macros {
+        lassign $macro iterm clock_net name launch
+        incr index
+        if {$pass > 1 && abs([macro_clock_miss $name $launch]) <= $macro_clock_tolerance} { continue }
+        incr moved
+        set target [expr {[mean_arrival $launch] - $macro_clock_advance}]
+        set location [$iterm getAvgXY]
+        set x [um [lindex $location 1]]
+        set y [um [lindex $location 2]]
+        set ranked {}
+        foreach driver [tree_drivers [$block findNet $clock_net]] {
+            lassign $driver net arrival driver_x driver_y
+            if {[string match macro_clock_* [$net getName]]} { continue }
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            set guess [expr {$arrival + $macro_clock_buffer_delay + $macro_clock_ps_per_um * $distance}]
+            lappend ranked [list [expr {abs($guess - $target)}] $net]
         }
+        set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]]
+        if {[llength $ranked] == 0} {
+            stage_error "no tree net for $name"
+        }
+        if {$pass == 1} {
+            $iterm connect [lindex $ranked 0 1]
+            set buffer [insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] -load_pins [get_pins $name] \
+                -location [list [expr {$x - 1.0}] $y] -buffer_name macro_clock_$index -net_name macro_clock_$index]
+            dict set buffers $name [$block findInst [get_full_name $buffer]]
+        }
+        set buffer [dict get $buffers $name]
+        set input [$buffer findITerm A]
+        set best ""
+        foreach candidate [concat [list [list 0 [$input getNet]]] $ranked] {
+            set net [lindex $candidate 1]
+            $input disconnect
+            estimate_parasitics -placement
+            set before [latest_load $net $buffer]
+            $input connect $net
+            foreach master $macro_clock_buffers {
+                $buffer swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                set cost [expr {abs([macro_clock_miss $name $launch]) + max(0.0, [latest_load $net $buffer] - $before)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $net $master]
+                }
+            }
+        }
+        lassign $best cost net master
+        $input disconnect
+        $input connect $net
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
     }
-    $input disconnect
-    $input connect [lindex $best 1]
-    puts $report "$name from [[lindex $best 1] getName] through [get_full_name $buffer]: [format %.1f [lindex $best 0]] ps, registers [format %.1f [dict get $register_latency $clock]] ps"
-    incr index
+    if {$moved == 0} { break }
+}
+
+set report [open $reports_dir/cts_macro_clocks.txt w]
+foreach macro $macros {
+    lassign $macro iterm clock_net name launch
+    set buffer [dict get $buffers $name]
+    set arrival [clock_arrival [get_pins $name]]
+    set target [expr {[mean_arrival $launch] - $macro_clock_advance}]
+    puts $report "$name from [[[$buffer findITerm A] getNet] getName] through [$buffer getName]\
+        ([[$buffer getMaster] getName]): [format %.1f $arrival] ps, target [format %.1f $target] ps"
 }
 close $report
-estimate_parasitics -placement
 
 # Timing behind the tree
 # The constraints are read again with the tree built, so that port budgets
@@ -157,30 +188,14 @@ check_supplies
 
 # Reports
 estimate_parasitics -placement
-report_clock_skew > $reports_dir/cts_skew.txt
-report_checks -path_delay max -group_path_count 10 -digits 1 > $reports_dir/cts_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports_dir/cts_hold.txt
-set report [open $reports_dir/cts.txt w]
-foreach clock {clk pclk} {
-    set latencies {}
-    foreach pin [register_clock_pins $clock] {
-        set arrival [clock_arrival $pin]
-        if {$arrival ne ""} { lappend latencies $arrival }
-    }
-    set latencies [lsort -real $latencies]
-    puts $report "${clock}_insertion_min_ps [format %.1f [lindex $latencies 0]]"
-    puts $report "${clock}_insertion_max_ps [format %.1f [lindex $latencies end]]"
-    puts $report "${clock}_register_spread_ps [format %.1f [expr {[lindex $latencies end] - [lindex $latencies 0]}]]"
+foreach corner [dict keys $corner_tags] {
+    report_clock_skew -scenes $corner > $reports_dir/cts_skew_$corner.txt
+    report_checks -scene $corner -path_delay max -group_path_count 10 -digits 1 > $reports_dir/cts_setup_$corner.txt
+    report_checks -scene $corner -path_delay min -group_path_count 10 -digits 1 > $reports_dir/cts_hold_$corner.txt
 }
-foreach item $hung {
-    set iterm [lindex $item 0]
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    puts $report "macro_clock $name [format %.1f [clock_arrival [get_pins $name]]]"
-}
-puts $report "setup_wns_ns [format %.4f [expr {[sta::worst_slack -max] / 1000.0}]]"
-puts $report "setup_tns_ns [format %.3f [expr {[sta::total_negative_slack -max] / 1000.0}]]"
-puts $report "hold_wns_ns [format %.4f [expr {[sta::worst_slack -min] / 1000.0}]]"
-puts $report "hold_tns_ns [format %.3f [expr {[sta::total_negative_slack -min] / 1000.0}]]"
+write_clock_report $reports_dir/cts.txt
+set report [open $reports_dir/cts.txt a]
+write_slack_figures $report
 close $report
 
 save_stage cts

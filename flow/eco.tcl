@@ -1,10 +1,12 @@
-# ECO on the routed database: the edits of ECO_EDITS, or a timing repair,
-# then placement and routing of what they touched
+# ECO on the final database: the edits of ECO_EDITS, or an incremental
+# repair on extracted wires, then placement and routing of what they touched
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
-read_kit
-read_db $results_dir/route.odb
+read_kit_corners
+read_db $results_dir/final.odb
 set ::clock_tree_built 1
 read_constraints $env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -12,6 +14,25 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+
+# Parasitics per corner
+# ECO_SPEF names a file, or a pattern in which %s stands for the kit's
+# corner name (SS, FF), such as a sign-off run's parasitics; by default
+# the final stage's extraction serves both corners.
+set spef_pattern $results_dir/final.spef
+if {[info exists env(ECO_SPEF)] && $env(ECO_SPEF) ne ""} {
+    set spef_pattern $env(ECO_SPEF)
+}
+dict for {corner tag} $corner_tags {
+    set spef [string map [list %s $tag] $spef_pattern]
+    if {![file exists $spef]} {
+        stage_error "no parasitics for the $corner corner: $spef"
+    }
+    read_spef -corner $corner $spef
+}
+set report [open $reports_dir/eco_before.txt w]
+write_slack_figures $report
+close $report
 
 # Connections and places of every net before the edits
 proc net_signatures {} {
@@ -21,7 +42,7 @@ proc net_signatures {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -35,18 +56,20 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { lappend kept $inst }
 }
 
+# Edits
+# Only misses are mended here: ends that meet hold get no padding.
 global_route -start_incremental
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 if {[info exists env(ECO_EDITS)] && $env(ECO_EDITS) ne ""} {
     source $env(ECO_EDITS)
 } else {
+    repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # Only new and resized cells move
 foreach inst $kept {
-    if {[$inst isValid] } { $inst setPlacementStatus LOCKED }
+    if {[$inst isValid]} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
 foreach inst $kept {
@@ -67,16 +90,34 @@ puts "ECO: $touched nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $reports_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
+# Fill, as in the final stage
 filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $reports_dir/eco_legality.txt
 check_supplies
+set violations [routing_violations $reports_dir/eco_drc_final.rpt]
+if {$violations > 0} {
+    write_db $results_dir/eco_failed.odb
+    stage_error "$violations routing violations are left, see $reports_dir/eco_drc_final.rpt"
+}
+set antennas [check_antennas -report_file $reports_dir/eco_antennas.txt]
+if {$antennas > 0} {
+    stage_error "$antennas antenna violations, see $reports_dir/eco_antennas.txt"
+}
+
 save_stage eco
 
+# Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set report [open $reports_dir/eco.txt w]
+write_spef $results_dir/eco.spef
+read_spef $results_dir/eco.spef
+foreach corner [dict keys $corner_tags] {
+    report_checks -scene $corner -path_delay max -group_path_count 10 -digits 1 > $reports_dir/eco_setup_$corner.txt
+    report_checks -scene $corner -path_delay min -group_path_count 10 -digits 1 > $reports_dir/eco_hold_$corner.txt
+    report_check_types -scene $corner -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_design_rules_$corner.txt
+}
+write_clock_report $reports_dir/eco.txt
+set report [open $reports_dir/eco.txt a]
 puts $report "nets_rerouted $touched"
-puts $report "setup_wns_ns [format %.4f [expr {[sta::worst_slack -max] / 1000.0}]]"
-puts $report "setup_tns_ns [format %.3f [expr {[sta::total_negative_slack -max] / 1000.0}]]"
-puts $report "hold_wns_ns [format %.4f [expr {[sta::worst_slack -min] / 1000.0}]]"
+write_slack_figures $report
 close $report

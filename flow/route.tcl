@@ -1,8 +1,9 @@
-# Routing on M2 to M7, fill and the routed database
+# Routing: signals on M2 to M7, repair at both corners on global routes
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
-read_kit
+read_kit_corners
 read_db $results_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints $env(SDC_FILE)
@@ -10,35 +11,46 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set block [ord::get_db_block]
+
+# Register file pin access
+# The kit's register file has its M4 supply stripes end 24 nm inside its
+# west edge, in line with some of its pins. A via from M5 onto such a pin,
+# with the patch that M4's minimum area needs, reaches the stripe. M5 is
+# therefore kept off the pins' ends (from 12 nm inside the edge to where
+# the M4 obstruction starts), so that every pin is reached along M4 from
+# the west.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $regfile_master} { continue }
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] \
+        [expr {[$box xMin] + round([lindex $regfile_pin_keepout 0] * $dbu)}] [$box yMin] \
+        [expr {[$box xMin] + round([lindex $regfile_pin_keepout 1] * $dbu)}] [$box yMax]
+}
+
 # Global route
-set_global_routing_layer_adjustment M2-M7 $route_layer_adjustment
-global_route -congestion_report_file $reports_dir/route_congestion.rpt
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -verbose -congestion_report_file $reports_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+check_placement -verbose -report_file_name $reports_dir/route_legality.txt
 global_route -start_incremental
 global_route -end_incremental
 
+estimate_parasitics -global_routing
+set report [open $reports_dir/route_global.txt w]
+write_slack_figures $report
+close $report
+
 # Detailed route
 detailed_route -output_drc $reports_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-check_antennas -report_file $reports_dir/route_antennas.txt
-
-# Fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose -report_file_name $reports_dir/route_legality.txt
-check_supplies
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    write_db $results_dir/route_failed.odb
+    stage_error "$violations routing violations are left, see $reports_dir/route_drc.rpt"
+}
 
 save_stage route
-
-# Timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_checks -path_delay max -group_path_count 10 -digits 1 > $reports_dir/route_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $reports_dir/route_hold.txt
-set report [open $reports_dir/route.txt w]
-puts $report "setup_wns_ns [format %.4f [expr {[sta::worst_slack -max] / 1000.0}]]"
-puts $report "setup_tns_ns [format %.3f [expr {[sta::total_negative_slack -max] / 1000.0}]]"
-puts $report "hold_wns_ns [format %.4f [expr {[sta::worst_slack -min] / 1000.0}]]"
-puts $report "hold_tns_ns [format %.3f [expr {[sta::total_negative_slack -min] / 1000.0}]]"
-close $report

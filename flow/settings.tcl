@@ -57,14 +57,19 @@ set slvt_limit 32.0
 set macro_clock_pins {fakeram7_256x256 {clk} fakeregfile_128x64 {rclk wclk}}
 set macro_clock_advance 40.0
 set macro_clock_ps_per_um 1.0
-set macro_clock_tries 6
-set macro_clock_buffer BUFx4_ASAP7_75t_SL
+set macro_clock_buffer_delay 20.0
+set macro_clock_tries 8
+set macro_clock_samples 64
+set macro_clock_passes 4
+set macro_clock_tolerance 5.0
+set macro_clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 50.0
-set hold_margin 5.0
+set hold_margin 10.0
 
 # Routing
 set route_layer_adjustment 0.2
+set regfile_pin_keepout {0.012 0.1}
 set filler_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

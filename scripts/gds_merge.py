@@ -13,7 +13,7 @@ options.lefdef_config.lef_files = lefs.split()  # noqa: F821
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
-layout.read(def_file if "def_file" in globals() else globals()["def"], options)
+layout.read(globals()["def"], options)
 top_cell = layout.cell(top)  # noqa: F821
 if top_cell is None:
     sys.exit(f"gds_merge: no cell {top} in the DEF")  # noqa: F821
@@ -37,5 +37,27 @@ for cell in result.each_cell():
 if missing:
     sys.exit(f"gds_merge: cells without layout: {' '.join(sorted(missing)[:20])}")
 
+# Block pins
+# The DEF reader puts a port's shape on the layer's pin datatype and its
+# name on the label datatype. The shape is copied to the drawn metal, so
+# that the pin is metal where the router ended its wire, and the name to
+# the pin datatype, where the kit's cells carry theirs.
+pin_datatype = 251
+label_datatype = 2
+copied = 0
+for index in result.layer_indexes():
+    info = result.get_info(index)
+    if info.datatype == pin_datatype:
+        metal = result.layer(info.layer, 0)
+        for shape in result_top.shapes(index).each():
+            if not shape.is_text():
+                result_top.shapes(metal).insert(shape)
+                copied += 1
+    elif info.datatype == label_datatype:
+        pin_layer = result.layer(info.layer, pin_datatype)
+        for shape in result_top.shapes(index).each():
+            if shape.is_text():
+                result_top.shapes(pin_layer).insert(shape)
+
 result.write(out)  # noqa: F821
-print(f"gds_merge: wrote {out} with {result.cells()} cells")  # noqa: F821
+print(f"gds_merge: wrote {out} with {result.cells()} cells and {copied} pin shapes copied to metal")  # noqa: F821
