@@ -104,8 +104,8 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
     # Functional mode holds scan_en low.
     set_case_analysis 0 [get_ports scan_en]
 
-    # With scan_en low the chain ends carry no functional data, so the scan
-    # pins are timed in shift mode alone.
+    # With scan_en low the chain inputs carry no functional data, so they
+    # are timed in shift mode alone. The scan outputs need no exception:
+    # their gates hold them at 0 while scan_en is low.
     set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
 }

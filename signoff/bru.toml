@@ -5,9 +5,10 @@ design = "design.json"
 # The routed layout; -D layout=build/bru/place runs the netlist checks on the placed one
 [vars]
 layout = "build/bru/final"
+synth = "build/bru/synth.v"
 
 [files]
-synth = "build/bru/synth.v"
+synth = "$synth"
 def = "$layout.def"
 gds = "$layout.gds"
 
