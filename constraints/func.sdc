@@ -108,4 +108,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
     # are timed in shift mode alone. The scan outputs need no exception:
     # their gates hold them at 0 while scan_en is low.
     set_false_path -from [get_ports scan_in*]
+} else {
+    # In the layout's view scan_en is free, and through the APB chain's
+    # output gate it reaches scan_out[16], which carries the pclk budget: a
+    # crossing from clk to pclk. scan_en is a static test control, set
+    # before shifting starts and held through it, and both sign-off modes
+    # hold it constant, so the crossing carries no timed transition.
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[16]}]
 }
