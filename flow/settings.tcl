@@ -33,7 +33,7 @@ set supply_pin_layer M9
 set rail_width 0.018
 set m5_strap {width 0.12 pitch 2.16}
 set m6_strap {width 0.288 pitch 8.64}
-set m8_strap {width 1.0 pitch 8.64}
+set m8_strap {width 0.544 pitch 8.64}
 set m9_strap {width 1.2 pitch 8.64}
 set macro_m5_strap {width 0.12 pitch 2.16}
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
