@@ -1,0 +1,111 @@
+Runs
+====
+
+One row for each run that decided something, failed ones included. Slack
+figures are the flow's own reports at the slow corner (SS) for setup and the
+fast corner (FF) for hold, unless the row names the sign-off command. Area is
+standard-cell area; the five macros add 11,453 um2 throughout. DRC counts are
+the router's own check unless they say "sign-off".
+
+Runs R02 to R05 were made before the machine was replaced; their builds and
+logs went with it, and only the figures written down at the time remain.
+R06 onwards were rebuilt from committed files on the new machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 9 8 8 8 9 9 19
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Outcome
+   * - R01
+     - 1bc9d95
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,252
+     - 60,745 cells; LANES kept at 4 (record ``r01_first_synthesis.rst``)
+   * - R02
+     - 1aa1102
+     - clock tree
+     - +36.2
+     - 0
+     - +5.7
+     - n/a
+     - n/a
+     - not kept
+     - placed WNS +26.3 ps; insertion 237 to 268 ps, spread 31 ps
+   * - R03
+     - c06d705 (draft)
+     - routed
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 102
+     - not kept
+     - M4 shorts at the register file's west pins; keep-out at its pin edge added
+   * - R04
+     - c06d705 (draft)
+     - sign-off, full
+     - PASS
+     - PASS
+     - PASS
+     - 0
+     - sign-off 902 + 53
+     - not kept
+     - exceptions failed on a false path to the gated scan outputs; own
+       pin-match and four-state checks failed; all three fixed in 6cf0768
+       and 73e476e
+   * - R06
+     - c06d705
+     - placement
+     - -1320.2
+     - -3139
+     - +15.7
+     - n/a
+     - n/a
+     - 10,536
+     - the free scan_en reached the APB chain output across clk to pclk
+       (record ``r06_r07_scan_en_crossing.rst``)
+   * - R07
+     - 9d078b9
+     - GDS, ECO
+     - +17.4
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - see R08
+     - placed +35.8 ps; routed slow hold +21.8 ps, fast setup +76.3 ps
+   * - R08
+     - 9d078b9
+     - sign-off, full
+     - +28.6
+     - 0
+     - +7.5
+     - 0
+     - sign-off 903 + 53
+     - 11,274
+     - SIGNOFF OPEN: drc and record open, 27 groups pass (record
+       ``r08_full_signoff.rst``)
+   * - R09
+     - 60053ac
+     - GDS; sign-off drc only
+     - +19.5
+     - 0
+     - +7.8 (FF)
+     - 0
+     - sign-off 0
+     - not read
+     - M8 straps 0.544 um: drc passes in 80 of 399 windows; full run not made
