@@ -52,6 +52,11 @@ a reason from a report, a review or a failing test.
   one inverted clock gate on internal queue entry 2, which a zero-delay
   simulation cannot see.
 - The SRAM models have a typical view only; they are timed with a 10% derate.
+- The final and ECO stages repeat the same extraction and per-corner report
+  block (flow/final.tcl, flow/eco.tcl); it belongs in one procedure in
+  flow/corners.tcl, not yet moved because the stages could not be rerun.
+- tools/README.rst still gives the layout tool's job as ending at placement;
+  it also runs the clock tree, routing and ECO.
 - Sign-off's functional mode holds scan_en low; the free scan_en is only the
   layout's own view.
 
