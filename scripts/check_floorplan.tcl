@@ -233,8 +233,29 @@ for {set chain 0} {$chain < 17} {incr chain} {
     set reached ""
     set flops {}
     set clocks {}
+    set gated 0
     if {$out ne "NULL"} {
         set net [$out getNet]
+        # The port is driven through an AND with scan_en, so that it stays at
+        # 0 outside shift: step through that gate to the chain's last flop
+        lassign [source_of $net] kind item
+        if {$kind eq "pin" && [string match AND2* [[[$item getInst] getMaster] getName]]} {
+            set gate [$item getInst]
+            set inputs {}
+            foreach pin {A B} {
+                set input_net [[$gate findITerm $pin] getNet]
+                lassign [source_of $input_net] input_kind input_item
+                lappend inputs [list $pin $input_kind $input_item $input_net]
+            }
+            foreach input $inputs {
+                lassign $input pin input_kind input_item input_net
+                if {$input_kind eq "port" && $input_item eq "scan_en"} {
+                    set gated 1
+                    set other [lindex $inputs [expr {$pin eq "A" ? 1 : 0}]]
+                    set net [lindex $other 3]
+                }
+            }
+        }
         for {set step 0} {$step < 100000} {incr step} {
             lassign [source_of $net] kind item
             if {$kind eq "port"} { set reached $item; break }
@@ -249,6 +270,7 @@ for {set chain 0} {$chain < 17} {incr chain} {
     }
     judge chain/$chain/ends [expr {$reached eq "scan_in\[$chain\]" && [llength $flops] > 0}] \
         "[llength $flops] flops from [expr {$reached eq "" ? "nothing" : $reached}]"
+    judge chain/$chain/gate $gated "scan_out\[$chain\] [expr {$gated ? "is" : "is not"}] gated by scan_en"
     judge chain/$chain/clock [expr {$clocks eq [list $clock]}] "clocked by [expr {$clocks eq "" ? "nothing" : $clocks}], wanted $clock"
     set last [lindex $flops 0]
     judge chain/$chain/last [expr {![regexp {sync.*stage1} $last]}] "ends on [expr {$last eq "" ? "nothing" : $last}]"

@@ -27,6 +27,25 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# Functional mode holds scan_en low, and the scan pins carry no data then.
+# They keep the budgets that the SDC gives them, those of the neighbouring
+# ports of their clock: the APB chain's pins pclk's, the rest the core's.
+[[timing.port]]
+name = "scan_in[16]"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "scan_out[16]"
+modes = ["func"]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
 # Shift mode: every pin on the tester gets a fifth of the 10 ns shift period
 [[timing.port]]
 name = "*"
