@@ -108,16 +108,4 @@ if {$antennas > 0} {
 save_stage eco
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/eco.spef
-read_spef $results_dir/eco.spef
-foreach corner [dict keys $corner_tags] {
-    report_checks -scene $corner -path_delay max -group_path_count 10 -digits 1 > $reports_dir/eco_setup_$corner.txt
-    report_checks -scene $corner -path_delay min -group_path_count 10 -digits 1 > $reports_dir/eco_hold_$corner.txt
-    report_check_types -scene $corner -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_design_rules_$corner.txt
-}
-write_clock_report $reports_dir/eco.txt
-set report [open $reports_dir/eco.txt a]
-puts $report "nets_rerouted $touched"
-write_slack_figures $report
-close $report
+write_extracted_timing eco [list nets_rerouted $touched]

@@ -33,16 +33,4 @@ if {$violations > 0} {
 save_stage final
 
 # Timing on extracted wires
-# One set of extraction rules serves both corners.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
-foreach corner [dict keys $corner_tags] {
-    report_checks -scene $corner -path_delay max -group_path_count 10 -digits 1 > $reports_dir/final_setup_$corner.txt
-    report_checks -scene $corner -path_delay min -group_path_count 10 -digits 1 > $reports_dir/final_hold_$corner.txt
-    report_check_types -scene $corner -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_design_rules_$corner.txt
-}
-write_clock_report $reports_dir/final.txt
-set report [open $reports_dir/final.txt a]
-write_slack_figures $report
-close $report
+write_extracted_timing final
