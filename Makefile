@@ -41,7 +41,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 FLOW_CORNERS := flow/corners.tcl flow/clock_report.tcl
 STAMP := scripts/stamp
 
-.PHONY: all synth floorplan pdn place cts route final gds eco picture clean FORCE
+.PHONY: all synth floorplan pdn place cts route final gds eco picture views clean FORCE
 
 all: place picture
 
@@ -150,6 +150,60 @@ $(BUILD)/final.png: $(STAMPS)/final_picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$(abspath $@) \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || (tail $(LOGS)/final_picture.log; exit 1)
 	test -s $@
+
+# Hand-off views of the finished block, in $(VIEWS): GDS, abstract LEF,
+# netlists, SPEF, the constraints of both modes, the pin map, and the
+# functional Liberty view at SS, TT and FF, each corner in a session of its
+# own. VIEW_STAGE=eco takes them from the ECO stage instead.
+VIEW_STAGE ?= final
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(addprefix $(VIEWS)/,bru.gds bru.lef bru.v bru_pg.v bru_pins.csv bru.spef bru_func.sdc bru_shift.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bru_$(corner).lib)
+
+views: $(VIEW_FILES)
+
+$(STAMPS)/views: $(BUILD)/$(VIEW_STAGE).odb FORCE
+	@$(STAMP) $@ -t "$(VIEW_STAGE)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/views.tcl $<
+
+$(STAMPS)/timing_views: $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).spef FORCE
+	@$(STAMP) $@ -t "$(VIEW_STAGE)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/timing_view.tcl $(SDC) \
+	    $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).spef
+
+$(VIEWS)/bru.lef $(VIEWS)/bru.v $(VIEWS)/bru_pg.v $(VIEWS)/bru_pins.csv &: $(STAMPS)/views | $(LOGS)
+	VIEW_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(abspath $(VIEWS)) \
+	    $(call run_layout,flow/views.tcl,$(LOGS)/views.log) || (tail -20 $(LOGS)/views.log; exit 1)
+
+# The functional view holds scan_en low, as the chip's functional mode does
+$(VIEWS)/bru_%.lib: $(STAMPS)/timing_views | $(LOGS)
+	env -u SCAN_EN_FREE VIEW_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$* \
+	    $(call run_layout,flow/timing_view.tcl,$(LOGS)/view_$*.log) || (tail -20 $(LOGS)/view_$*.log; exit 1)
+
+$(VIEWS)/bru.gds: $(BUILD)/$(VIEW_STAGE).gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/bru.spef: $(BUILD)/$(VIEW_STAGE).spef
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/bru_%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Sign-off of the finished block: the sign-off command in full on the
+# routed layout, then the project's own checks on the same layout with its
+# extracted parasitics (one set of extraction rules serves every corner).
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+signoff: $(BUILD)/final.gds views
+	signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Gozo-BRU continuous integration checks: the functional sign-off, the
-# layout flow through placement, equivalence, the early sign-off of the
-# placed layout and the floorplan check. Prints one line per step and a
-# closing count.
+# Gozo-BRU continuous integration checks: the functional sign-off with
+# coverage, the layout flow through placement, equivalence, the early
+# sign-off of the placed layout and the floorplan check. Prints one line
+# per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,8 +33,8 @@ if [ $tools -ne 0 ]; then
     exit 1
 fi
 
-# Sources: design, testbench and mutants, beside the layout flow
-signoff run signoff/bru.toml -j 4 --only lock,design,bench,mutants --out "$OUT/signoff-function" \
+# Sources: design, testbench, coverage and mutants, beside the layout flow
+signoff run signoff/bru.toml -j 4 --only lock,design,bench,coverage,mutants --out "$OUT/signoff-function" \
     > "$OUT/signoff-function.log" 2>&1 &
 function_job=$!
 
@@ -100,7 +100,7 @@ record "floorplan check fails its bad case" $((1 - caught))
 wait $function_job
 function=$?
 grep -E "^(PASS|FAIL|N/A|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-function.log"
-record "sign-off of design, testbench and mutants" $function
+record "sign-off of design, testbench, coverage and mutants" $function
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
