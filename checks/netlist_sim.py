@@ -66,7 +66,7 @@ def simulate(command, files, top, work_dir, log):
     """Runs the simulator command (from the make include) on a file list."""
     if not command:
         raise CheckError("no simulator command: set SIM_NETLIST")
-    file_list = os.path.join(work_dir, "files.f")
+    file_list = os.path.abspath(os.path.join(work_dir, "files.f"))
     with open(file_list, "w") as stream:
         stream.write("\n".join(os.path.abspath(path) for path in files) + "\n")
     argv = shlex.split(command) + ["-f", file_list, "--top", top]
