@@ -205,6 +205,11 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef || status=1; \
 	exit $$status
 
+# The small picture of the final layout that the README shows, made from the
+# final stage's picture by ImageMagick
+runs/layout.png: $(BUILD)/final.png
+	convert $< -resize 800x -colors 256 $@
+
 clean:
 	rm -rf $(BUILD)
 

@@ -15,6 +15,10 @@ CHECK_SDC ?= constraints/func.sdc
 CHECK_SETTINGS ?= flow/settings.tcl
 MACRO_MODELS ?= rtl/models/fakeram7_256x256.v rtl/models/fakeregfile_128x64.v
 
+# Hand-off Liberty views (make views), compared with the same flat timing
+# as the check's own views when they exist
+CHECK_HANDOFF_VIEW ?= $(if $(wildcard $(CHECK_BLOCK)/views/bru_SS.lib),$(CHECK_BLOCK)/views/bru_%s.lib)
+
 # Parasitics per corner, with %s for SS, TT or FF; empty: estimated from placement
 CHECK_SPEF ?=
 
@@ -57,10 +61,19 @@ check-clock-tree: | $(CHECKS_DIR)
 	OPENROAD="$(OPENROAD)" $(CHECK_PYTHON) checks/clock_tree.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
 	    --settings $(CHECK_SETTINGS) --spef "$(CHECK_SPEF)" --work $(CHECKS_DIR)/clock_tree
 
+# The views are the functional ones, with scan_en held low, even where the
+# layout's make exports SCAN_EN_FREE
 check-liberty-views: | $(CHECKS_DIR)
 	$(call check-input,$(CHECK_DEF),liberty_views,DEF)
-	OPENROAD="$(OPENROAD)" STA="$(STA)" $(CHECK_PYTHON) checks/liberty_views.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
+	env -u SCAN_EN_FREE OPENROAD="$(OPENROAD)" STA="$(STA)" $(CHECK_PYTHON) checks/liberty_views.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
 	    --settings $(CHECK_SETTINGS) --spef "$(CHECK_SPEF)" --work $(CHECKS_DIR)/views
+	@if [ -n "$(CHECK_HANDOFF_VIEW)" ]; then \
+	    echo "hand-off views $(CHECK_HANDOFF_VIEW) against the same flat timing:"; \
+	    env -u SCAN_EN_FREE OPENROAD="$(OPENROAD)" STA="$(STA)" $(CHECK_PYTHON) checks/liberty_views.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
+	        --settings $(CHECK_SETTINGS) --spef "$(CHECK_SPEF)" --work $(CHECKS_DIR)/views --compare-only --view $(CHECK_HANDOFF_VIEW); \
+	else \
+	    echo "liberty_views: no hand-off views under $(CHECK_BLOCK)/views; they were not compared"; \
+	fi
 
 # Netlist of the layout stage, with the stitched scan chains
 CHECK_NETLIST := $(CHECKS_DIR)/$(notdir $(basename $(CHECK_DEF))).v
