@@ -109,3 +109,25 @@ R06 onwards were rebuilt from committed files on the new machine.
      - sign-off 0
      - not read
      - M8 straps 0.544 um: drc passes in 80 of 399 windows; full run not made
+   * - R10
+     - 1b2ad3a
+     - sign-off, full
+     - +26.7
+     - 0
+     - +7.9
+     - 4 edges (free tracks)
+     - sign-off 0
+     - 11,256
+     - SIGNOFF OPEN, only record open; own checks pass after fixes in
+       b0bd06c and 7e8814b (record ``r10_r11_signoff_record.rst``)
+   * - R11
+     - 799b203
+     - sign-off, full, recorded
+     - +26.7
+     - 0
+     - +7.9
+     - 4 edges (free tracks)
+     - sign-off 0
+     - 11,256
+     - figures written to ``runs/signoff.csv``; record failed only on the
+       stale pending row, removed in ec9b515
