@@ -61,8 +61,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # M5 straps run down over each macro to its M4 supply stripes.
 foreach master $macro_masters {
     define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo 0
-    add_pdn_stripe -grid $master -layer M5 -width [dict get $macro_m5_strap width] -pitch [dict get $macro_m5_strap pitch] \
-        -spacing [expr {[dict get $macro_m5_strap pitch] / 2 - [dict get $macro_m5_strap width]}] -offset 0.3 -starts_with POWER
+    set strap [dict get $macro_m5_strap $master]
+    add_pdn_stripe -grid $master -layer M5 -width [dict get $strap width] -pitch [dict get $strap pitch] \
+        -spacing [expr {[dict get $strap pitch] / 2 - [dict get $strap width]}] -offset 0.3 -starts_with POWER
     add_pdn_connect -grid $master -layers {M4 M5}
     add_pdn_connect -grid $master -layers {M5 M6}
     add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch {0.08 0.08}

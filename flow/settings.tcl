@@ -35,7 +35,10 @@ set m5_strap {width 0.12 pitch 2.16}
 set m6_strap {width 0.288 pitch 8.64}
 set m8_strap {width 0.544 pitch 8.64}
 set m9_strap {width 1.2 pitch 8.64}
-set macro_m5_strap {width 0.12 pitch 2.16}
+# M5 straps over each macro, per master. The register file is narrow (8.36 um)
+# and is fed from its centre in the drop analysis, so it gets twice the
+# straps of a bank; at a 2.16 um pitch its drop was 1.21%, the worst node.
+set macro_m5_strap {fakeram7_256x256 {width 0.12 pitch 2.16} fakeregfile_128x64 {width 0.12 pitch 1.08}}
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set supply_voltage 0.63
 set ir_drop_limit 0.02
