@@ -662,15 +662,20 @@ Signals route on M1 to M7. M8 and M9 carry power only.
 Power grid
 ----------
 
-The grid has M1 and M2 rails along the rows, M5 straps (0.12 um at 4.32 um)
-and M6 straps (0.288 um at 4.32 um), and an M8 and M9 mesh of 1.2 um straps at
-8.64 um. M6 and M8 both run east to west, so M8 lands on the M5 straps through
-stacked vias, and M7 carries no supply. The M9 straps are the block's power
-pins. The vertical straps (M5 and M9) lie on half pitches, VDD on the odd ones
-and VSS on the even ones. Since the width is a whole number of pitches, each
-net's set of straps is its own mirror image about the centre line, and both
-orientations present the same power pins. Each macro gets M5 straps at
-2.16 um down to its M4 supply stripes.
+The grid has M1 and M2 rails along the rows, vertical M5 straps of 0.12 um
+(each net every 2.16 um), horizontal M6 straps of 0.288 um in VDD and VSS
+pairs every 8.64 um, horizontal M8 straps of 0.544 um in pairs every 8.64 um,
+and vertical M9 straps of 1.2 um (each net every 8.64 um). The M8 straps are
+narrow because the stacked via from M5 draws an M6 pad as tall as the M8
+strap, and the deck allows M6 at most 640 nm wide there. M6 and M8 both run
+east to west, so M8 lands on the M5 straps through stacked vias, and M7
+carries no supply. The M9 straps are the block's power pins. The vertical
+straps (M5 and M9) lie on half pitches, VDD on the odd ones and VSS on the
+even ones. Since the width is a whole number of pitches, each net's set of
+straps is its own mirror image about the centre line, and both orientations
+present the same power pins. Each macro gets M5 straps down to its M4 supply
+stripes, each net every 2.16 um over a bank and every 1.08 um over the narrow
+register file.
 
 The IR budget is judged at SS. The banks take 9 mW each and the register file
 2 mW at full rate, 38 mW in all, and the logic and clock tree are planned at
@@ -678,9 +683,11 @@ about 62 mW, near 100 mW for the block. That is about 3 W/mm2 and 159 mA at
 0.63 V. The statement of work allows 2% per rail (12.6 mV). Drops at the chip
 level and inside the block add, so the limit is shared. The block takes 1%
 (6.3 mV) from its M9 pins down to the cells, and the chip's grid down to those
-pins keeps the other 1%. The block's sign-off configuration should tighten the
-IR limit to its share. The first grid run gives the drop, and runs/ records
-it.
+pins keeps the other 1%. The sign-off configuration cannot tighten a limit
+that the specification's limits file sets, so the sign-off judges 2%, and the
+block's 1% share is read from its figure. With M5 straps every 2.16 um over
+the register file the drop was 1.21% there (run R10); every 1.08 um it is
+0.80% (run R12), and runs/ records the sign-off figure.
 
 Clock tree
 ----------
