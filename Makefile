@@ -194,14 +194,16 @@ $(VIEWS)/bru_%.sdc: constraints/%.sdc
 # Sign-off of the finished block: the sign-off command in full on the
 # routed layout, then the project's own checks on the same layout with its
 # extracted parasitics (one set of extraction rules serves every corner).
-# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv. The command reads
+# the constraints as committed, so the layout's SCAN_EN_FREE is taken out of
+# its environment: its functional mode holds scan_en low.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: $(BUILD)/final.gds views
-	signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	env -u SCAN_EN_FREE signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef || status=1; \
 	exit $$status
 
