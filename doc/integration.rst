@@ -14,10 +14,11 @@ Outline
 -------
 
 The outline is a multiple of 8.64 um on both sides, so sites, rows, every
-routing pitch and every half pitch stay whole in either orientation. It is
+routing pitch and every half pitch stay whole in either orientation. It was
 planned at 190.08 x 181.44 um, where the row of four banks and their channels
-sets the width. The first synthesis sets the final outline, runs/ records it,
-and the LEF abstract carries it.
+sets the width; the first synthesis set it to 207.36 x 181.44 um (24 x 21
+steps of 8.64 um, 37,623 um2) for a starting utilization of 55%, and the LEF
+abstract carries it.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power grid, so chip
 signals must not cross it. The four banks stand along the north edge.
@@ -112,13 +113,22 @@ VDD on the odd half pitches (4.32, 12.96, ... um) and VSS on the even ones
 (8.64, 17.28, ... um). Each set is its own mirror image, so the chip sees the
 same power pins in both orientations.
 
-The block is planned at about 100 mW at full rate. Each of the four banks
+The block was planned at about 100 mW at full rate. Each of the four banks
 takes 9 mW and the register file 2 mW, and the logic and clock tree take the
-rest. That is about 159 mA at the slow corner's 0.63 V. The statement of work
-allows 2% static IR drop per rail in all. The block takes 1% (6.3 mV) from its
-M9 pins to its cells, so the chip's grid must deliver each copy's current to
-its M9 straps within the other 1%. The block's measured power and drop replace
-these figures once the sustained workload has run on the routed block.
+rest. The statement of work allows 2% static IR drop per rail in all, and the
+plan gave the block 1% (6.3 mV) from its M9 pins to its cells and the chip's
+grid the other 1%.
+
+Measured by the sign-off on the routed block (run R14, commit d122a4a):
+
+* power 68.0 mW over the sustained workload at the sign-off's power corner,
+  of which 56.2 mW are the macros (their Liberty, so an estimate) and
+  11.7 mW the logic and clock tree;
+* static IR drop 0.80% (5.1 mV) at the slow corner with the macros at their
+  full-rate powers, with ideal supplies on every M9 pin shape.
+
+The block stays within the 1% that the plan gives it, so the chip's grid
+keeps its own 1% (6.3 mV) down to each copy's M9 straps.
 
 Clocks and resets
 -----------------
@@ -243,28 +253,43 @@ from the stitching and are recorded in runs/.
 Hand-off views
 --------------
 
+``make views`` writes them to ``build/bru/views`` from the final stage's
+database (``VIEW_STAGE=eco`` takes the ECO stage's instead).
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - View
      - Contents
-   * - GDS
-     - the routed block merged with the kit's cells and the macros' layouts
-   * - LEF abstract
-     - outline, pins with layers and shapes, obstructions, M9 power pins
-   * - Liberty
-     - one model each at SS, TT and FF, written from the routed block with
-       extracted parasitics, each port's setup, hold and clock to output
-       within 10 ps of flat timing
-   * - netlist
-     - the final Verilog netlist with scan
-   * - SPEF
-     - parasitics of the routed block at each corner
-   * - SDC
+   * - ``bru.gds``
+     - the routed block merged with the kit's cells. The banks and the
+       register file have no layout in the kit and stay empty cells of
+       their names, to be replaced by the chip's memory layouts.
+   * - ``bru.lef``
+     - the abstract: outline, signal pins with their layers and shapes, every
+       routing layer's shapes as obstructions, and the M9 straps as ``VDD``
+       and ``VSS`` pins. The straps reach 9 nm past the top and bottom edges
+       of the outline.
+   * - ``bru_SS.lib``, ``bru_TT.lib``, ``bru_FF.lib``
+     - the functional timing view at each corner, each written in a session
+       that loads that corner alone, from the extracted routed block. The
+       constraints are the functional ones without driving cells, loads,
+       derates and uncertainty, which the chip adds, and with ``scan_en``
+       held low, so the scan ports have no arcs. Inputs are characterized at
+       a 20 ps transition. The project's own check writes views the same way
+       and compares each port's setup, hold and clock to output with flat
+       timing of the block (within 10 ps; runs/ records the result).
+   * - ``bru.v``, ``bru_pg.v``
+     - the final netlist with scan, without and with supply connections
+   * - ``bru.spef``
+     - parasitics of the routed block. The kit has one set of extraction
+       rules, so one file serves every corner.
+   * - ``bru_func.sdc``, ``bru_shift.sdc``
      - the block's constraints for functional and shift mode
-   * - pin map
-     - every pin with its edge, layer and position in the R0 orientation
+   * - ``bru_pins.csv``
+     - every signal pin with its direction, edge, layer and centre in the R0
+       orientation, and its x in the MY orientation
 
-The Makefile builds all of these from the routed database. Figures that rest
-on the banks' and register file's typical-only models are estimates.
+Figures that rest on the banks' and register file's typical-only models are
+estimates.

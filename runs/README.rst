@@ -131,3 +131,37 @@ R06 onwards were rebuilt from committed files on the new machine.
      - 11,256
      - figures written to ``runs/signoff.csv``; record failed only on the
        stale pending row, removed in ec9b515
+   * - R12
+     - 60d2261
+     - GDS; sign-off ir only
+     - +16.2
+     - 0
+     - +7.3 (FF)
+     - 4 edges (free tracks)
+     - 0
+     - not read
+     - M5 straps every 1.08 um over the register file: drop 1.21% to 0.80%
+       (record ``r12_register_file_straps.rst``)
+   * - R13
+     - 1b23a98
+     - sign-off, full (scan_en free)
+     - +30.7
+     - 0
+     - +7.3
+     - 4 edges (free tracks)
+     - sign-off 0
+     - 11,196
+     - SIGNOFF PASS, but make had exported SCAN_EN_FREE to the command, so
+       functional mode ran with scan_en free; figures not kept, fixed in
+       d122a4a (record ``r13_r14_signoff_pass.rst``)
+   * - R14
+     - d122a4a
+     - sign-off, full, recorded
+     - +30.7
+     - 0
+     - +7.3
+     - 4 edges (free tracks)
+     - sign-off 0
+     - 11,196
+     - **SIGNOFF PASS**, 28 groups; own checks 8 of 8 pass; IR 0.80%
+       (record ``r13_r14_signoff_pass.rst``)

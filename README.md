@@ -8,65 +8,77 @@ L1. It is hardened as an ASAP7 macro for a 941 ps clock (1.0625 GHz), with four
 chip, half of them mirrored. The specification is in `doc/` (see the
 specification, the interface and the design review table).
 
-![Routed layout, run R07](runs/layout.png)
+![Routed layout, run R14](runs/layout.png)
 
 ## Status
 
-Figures come from commit 9d078b9 (run R08, full sign-off) unless marked;
-the M8 strap change of commit 60053ac (run R09) is the current layout.
+**SIGNOFF PASS** (run R14): `make signoff SIGNOFF_FLAGS=--record` on the tree
+of commit d122a4a, both modes at SS and FF, 28 groups passed, none open; the
+recorded figures are in `runs/signoff.csv`. Figures below come from R14
+unless marked.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.941 ns | setup slack +28.6 ps (sign-off, all modes and corners) | R08 |
-| Hold | 0 | +7.5 ps (sign-off) | R08 |
-| Throughput | 100% | 100.00% | R08 bench |
-| Latency | 16 cycles | 13 cycles | R08 bench |
-| Placed cells | about 50,000 | 60,849 synthesized; see open items | R08 |
-| Starting utilization | 56% | 55.0 to 55.2% | R01 |
-| Die | - | 207.36 x 181.44 um (37,623 um2) | R08 |
-| Cell area | - | 11,274 um2 routed; macros 11,453 um2 | R08 |
-| Clock insertion, skew | 350 ps, 80 ps | 265.9 ps, 57.8 ps with macro pins (SS) | R07 |
-| Power | - | 67.9 mW (sign-off's corner) | R08 |
-| DRC | 0 | 0 in sign-off's 80 windows after the fix | R09 |
+| Clock | 0.941 ns | setup slack +30.7 ps (sign-off, all modes and corners) | R14 |
+| Hold | 0 | +7.3 ps (sign-off, FF) | R14 |
+| Throughput | 100% | 100.00% | R14 bench |
+| Latency | 16 cycles | 13 cycles | R14 bench |
+| Placed cells | about 50,000 | 72,021 placed, 60,849 synthesized; see open items | R14 |
+| Starting utilization | 56 +- 2.5% | 55.0% | R14 own check |
+| SLVT share | at most 32% | 19.4% | R14 own check |
+| Die | - | 207.36 x 181.44 um (37,623 um2) | R14 |
+| Cell area | - | 11,196 um2 routed; macros 11,453 um2 | R14 |
+| Clock insertion, skew | 350 ps, 80 ps | 237.7 ps, 53.7 ps over SS, TT, FF (own check) | R14 |
+| Static IR drop | 2% (block's planned share 1%) | 0.80% (5.1 mV) | R14 |
+| Power | - | 68.0 mW (sign-off's corner; macros 56.2 mW from their Liberty) | R14 |
+| DRC, LVS | clean | pass (deck on 80 of 399 windows); LVS with macros as black boxes | R14 |
+| Liberty views vs flat timing | 10 ps | 7.9 ps (hand-off views), 1.9 ps (check's own) | R14 own check |
+| Coverage | 90% | lines 100%, branches 98.9% | R14 |
 
-Sign-off state: **not signed off**. The last full run (R08) was SIGNOFF OPEN
-with 27 groups passing; drc failed on the power grid (fixed in R09, drc run
-alone) and record is open (no row yet in `runs/signoff.csv`).
+The own checks (`make checks`: utilization, SLVT, clock tree, pin match, scan
+shift, four-state, Liberty views, routing layers) all pass on the R14 layout,
+and each fails its bad input (`make checks-bad`, 8 of 8, rerun on commit f5c2741). CI
+(`make ci`) passed on commit f5c2741.
 
 RTL freeze: the RTL is frozen at commit 3000f63. After it an RTL change needs
 a reason from a report, a review or a failing test.
 
 ### Open
 
-- No full sign-off run on the current layout (R09), so no SIGNOFF PASS and no
-  recorded row; signoff/pending lists the record row.
-- Cell count: LANES stays at 4 (60,849 synthesized cells against about 50,000
-  planned). LANES = 2 would come nearer but was not built; see run R01.
-- Hand-off views: the Makefile builds GDS, DEF, netlist and SPEF; LEF, Liberty
-  at SS, TT and FF, the SDC copy and the pin map are not yet built by make.
-- Own checks (`make checks`) were last run on an older layout, before the
-  strap centring and the scan output gate; they have not been rerun on R07/R09.
-- Four surviving mutants of the project's own mutant set (26 of 30 killed,
-  bar 26), listed as weaknesses: two exact-difference constants shown
+- Cell count: LANES stays at 4 (72,021 placed and 60,849 synthesized cells
+  against about 50,000 planned). LANES = 2 would come nearer but was not
+  built; the RTL has no LANES parameter, and the change would alter the cycle
+  table (run R01).
+- Four surviving mutants of the sign-off's mutant set (26 of 30 killed,
+  86.7%), listed as weaknesses: two exact-difference constants shown
   equivalent by a SAT check, lane 0's S4 advance stuck at 1 (equivalent), and
   one inverted clock gate on internal queue entry 2, which a zero-delay
   simulation cannot see.
-- The SRAM models have a typical view only; they are timed with a 10% derate.
-- The final and ECO stages repeat the same extraction and per-corner report
-  block (flow/final.tcl, flow/eco.tcl); it belongs in one procedure in
-  flow/corners.tcl, not yet moved because the stages could not be rerun.
-- tools/README.rst still gives the layout tool's job as ending at placement;
-  it also runs the clock tree, routing and ECO.
-- Sign-off's functional mode holds scan_en low; the free scan_en is only the
-  layout's own view.
+- The SRAM models have a typical view only; they are timed with a 10% derate,
+  and every figure that rests on them (timing through them, power, IR drop)
+  is an estimate.
+- The banks and the register file have no layout in the kit: the GDS holds
+  them as empty cells, LVS takes them as their LEF pins, and DRC does not
+  see inside them.
+- The sign-off's drc group ran the deck on 80 of the die's 399 windows; the
+  rest were not run.
+- Runs R02 to R05 exist only as rows of the runs table; their logs went with
+  the machine they ran on.
+- The LEF abstract's M9 supply pins reach 9 nm past the top and bottom edges
+  of the outline.
+- The sign-off's functional mode holds scan_en low; the free scan_en is only
+  the layout's own view.
 
 ## Use
 
 - Test command (CI): `make ci`. `.ci/run` installs what it needs and calls it.
 - `make final` builds synthesis to the routed GDS under `build/bru`; `make eco`
-  the scripted ECO stage; `make checks` the project's own checks (`checks/`).
-- Sign-off: `signoff run signoff/bru.toml`.
+  the scripted ECO stage; `make views` the hand-off views (GDS, LEF, Liberty
+  at SS, TT and FF, netlists, SPEF, SDC of both modes, pin map) under
+  `build/bru/views`; `make checks` the project's own checks (`checks/`).
+- Sign-off: `make signoff` rebuilds what changed, then runs
+  `signoff run signoff/bru.toml` and the own checks on the final layout.
 
 Tools needed: the machine's `signoff` command, OpenROAD, KLayout, Verilator,
-Python 3, and the team's synthesis, layout, simulation and equivalence tools
-(see `tools/README.rst`). Runs are listed in `runs/README.rst`.
+Python 3, ImageMagick (for the README's picture), and the team's synthesis,
+layout, simulation and equivalence tools (see `tools/README.rst`). Runs are listed in `runs/README.rst`.
