@@ -165,3 +165,14 @@ R06 onwards were rebuilt from committed files on the new machine.
      - 11,196
      - **SIGNOFF PASS**, 28 groups; own checks 8 of 8 pass; IR 0.80%
        (record ``r13_r14_signoff_pass.rst``)
+   * - R15
+     - e96b068
+     - sign-off drc only, seeds 11 to 13
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sign-off 0
+     - n/a
+     - drc passes on three more draws of 80 windows; survivor 5 argued
+       equivalent (record ``r13_r14_signoff_pass.rst``)

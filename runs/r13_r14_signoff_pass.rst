@@ -56,3 +56,25 @@ Own checks, in the same make run, on the same layout with its SPEF:
 
 ``checks: all 8 passed``. CI (``.ci/run``, 3 min 33 s) on commit f5c2741's
 tree: 7 passed, 0 failed.
+
+R15: more DRC windows and the fourth mutant survivor
+----------------------------------------------------
+
+``signoff run signoff/bru.toml --only drc --seed N`` for N = 11, 12 and 13
+on the R14 layout: drc passed each time, on 80 windows each, with 69,445 to
+72,066 markers in rules that stock blocks also break, which the command
+does not judge. The draws may overlap and were not compared, so together
+with R14 at most 320 of the 399 windows were checked.
+
+Survivor 5 of the mutant set clocks entry 2 of the internal arrival queue
+on the falling edge, so the entry is written half a cycle early. That shows
+only if an entry is overwritten in the cycle in which it is read, that is,
+a push into a full queue. The specification (Internal arrivals) bounds the
+queue and the busy child-store entries not yet past S3 to four together,
+and a push happens in S3 with its own entry busy, so the queue holds at most
+three entries at a push. The written entry is then never the head or the
+one after it, and with an empty queue the new arrival bypasses the entries.
+No test can kill the mutant. A throwaway monitor over all twelve bench runs
+saw at most one queued entry at a push and never a full queue. This is an
+argument and a simulation, not a proof by a tool, so the survivor stays
+listed.

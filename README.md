@@ -50,18 +50,23 @@ a reason from a report, a review or a failing test.
   built; the RTL has no LANES parameter, and the change would alter the cycle
   table (run R01).
 - Four surviving mutants of the sign-off's mutant set (26 of 30 killed,
-  86.7%), listed as weaknesses: two exact-difference constants shown
-  equivalent by a SAT check, lane 0's S4 advance stuck at 1 (equivalent), and
-  one inverted clock gate on internal queue entry 2, which a zero-delay
-  simulation cannot see.
+  86.7%; bar 85%), listed as weaknesses: two exact-difference constants shown
+  equivalent by a SAT check, and lane 0's S4 advance stuck at 1, equivalent.
+  The fourth clocks entry 2 of the internal arrival queue on the falling edge;
+  by the queue's bound (specification, Internal arrivals) no push can meet a
+  full queue, so the early write is never read. That is an argument, not a
+  tool's proof; a monitor over all twelve bench runs never saw the queue
+  full.
 - The SRAM models have a typical view only; they are timed with a 10% derate,
   and every figure that rests on them (timing through them, power, IR drop)
   is an estimate.
 - The banks and the register file have no layout in the kit: the GDS holds
   them as empty cells, LVS takes them as their LEF pins, and DRC does not
   see inside them.
-- The sign-off's drc group ran the deck on 80 of the die's 399 windows; the
-  rest were not run.
+- The sign-off's drc group runs the deck on 80 of the die's 399 windows,
+  drawn by a seed. R14 and three more seeds (11, 12, 13, run R15) passed;
+  overlaps between the draws were not counted, so at most 320 windows were
+  checked and at least 79 were not.
 - Runs R02 to R05 exist only as rows of the runs table; their logs went with
   the machine they ran on.
 - The LEF abstract's M9 supply pins reach 9 nm past the top and bottom edges
