@@ -33,9 +33,11 @@ export RESULTS_DIR := $(abspath $(BUILD))
 export REPORTS_DIR := $(abspath $(REPORTS))
 export NETLIST := $(abspath $(BUILD)/synth.v)
 
-# The layout leaves scan_en free, so that shift paths get hold repair and
-# scan_en a buffer tree.
-export SCAN_EN_FREE := 1
+# Synthesis and the layout stages leave scan_en free, so that shift paths
+# get hold repair and scan_en a buffer tree. Only their commands get it: the
+# views, the checks and the sign-off read the constraints as committed, with
+# scan_en held low in functional mode.
+FLOW_ENV := SCAN_EN_FREE=1
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 FLOW_CORNERS := flow/corners.tcl flow/clock_report.tcl
@@ -86,25 +88,25 @@ $(STAMPS)/picture: $(BUILD)/place.def FORCE
 
 # Stages
 $(BUILD)/synth.v: $(STAMPS)/synth | $(LOGS) $(REPORTS)
-	$(call synthesize,$(LOGS)/synth.log) || (tail -20 $(LOGS)/synth.log; exit 1)
+	$(FLOW_ENV) $(call synthesize,$(LOGS)/synth.log) || (tail -20 $(LOGS)/synth.log; exit 1)
 
 $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(STAMPS)/floorplan | $(LOGS) $(REPORTS)
-	$(call run_layout,flow/floorplan.tcl,$(LOGS)/floorplan.log) || (tail -20 $(LOGS)/floorplan.log; exit 1)
+	$(FLOW_ENV) $(call run_layout,flow/floorplan.tcl,$(LOGS)/floorplan.log) || (tail -20 $(LOGS)/floorplan.log; exit 1)
 
 $(BUILD)/pdn.odb $(BUILD)/pdn.def &: $(STAMPS)/pdn | $(LOGS) $(REPORTS)
-	$(call run_layout,flow/pdn.tcl,$(LOGS)/pdn.log) || (tail -20 $(LOGS)/pdn.log; exit 1)
+	$(FLOW_ENV) $(call run_layout,flow/pdn.tcl,$(LOGS)/pdn.log) || (tail -20 $(LOGS)/pdn.log; exit 1)
 
 $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/scan_chains.txt &: $(STAMPS)/place | $(LOGS) $(REPORTS)
-	$(call run_layout,flow/place.tcl,$(LOGS)/place.log) || (tail -20 $(LOGS)/place.log; exit 1)
+	$(FLOW_ENV) $(call run_layout,flow/place.tcl,$(LOGS)/place.log) || (tail -20 $(LOGS)/place.log; exit 1)
 
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts | $(LOGS) $(REPORTS)
-	$(call run_layout,flow/cts.tcl,$(LOGS)/cts.log) || (tail -20 $(LOGS)/cts.log; exit 1)
+	$(FLOW_ENV) $(call run_layout,flow/cts.tcl,$(LOGS)/cts.log) || (tail -20 $(LOGS)/cts.log; exit 1)
 
 $(BUILD)/route.odb $(BUILD)/route.def &: $(STAMPS)/route | $(LOGS) $(REPORTS)
-	$(call run_layout,flow/route.tcl,$(LOGS)/route.log) || (tail -20 $(LOGS)/route.log; exit 1)
+	$(FLOW_ENV) $(call run_layout,flow/route.tcl,$(LOGS)/route.log) || (tail -20 $(LOGS)/route.log; exit 1)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(STAMPS)/final | $(LOGS) $(REPORTS)
-	$(call run_layout,flow/final.tcl,$(LOGS)/final.log) || (tail -20 $(LOGS)/final.log; exit 1)
+	$(FLOW_ENV) $(call run_layout,flow/final.tcl,$(LOGS)/final.log) || (tail -20 $(LOGS)/final.log; exit 1)
 
 # GDS of a stage's DEF with the kit's cells merged in, by KLayout: $(1) DEF,
 # $(2) GDS, $(3) log. The macros have no layout and stay black boxes.
@@ -129,7 +131,7 @@ $(STAMPS)/eco: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
 	    $(BUILD)/final.odb $(BUILD)/final.spef $(ECO_EDITS)
 
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco | $(LOGS) $(REPORTS)
-	ECO_EDITS=$(ECO_EDITS) ECO_SPEF=$(ECO_SPEF) $(call run_layout,flow/eco.tcl,$(LOGS)/eco.log) || (tail -20 $(LOGS)/eco.log; exit 1)
+	$(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) ECO_SPEF=$(ECO_SPEF) $(call run_layout,flow/eco.tcl,$(LOGS)/eco.log) || (tail -20 $(LOGS)/eco.log; exit 1)
 
 $(STAMPS)/eco_gds: $(BUILD)/eco.def FORCE
 	@$(STAMP) $@ -t "$(PLATFORM_DIR)" scripts/gds_merge.py $<
@@ -174,9 +176,8 @@ $(VIEWS)/bru.lef $(VIEWS)/bru.v $(VIEWS)/bru_pg.v $(VIEWS)/bru_pins.csv &: $(STA
 	VIEW_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(abspath $(VIEWS)) \
 	    $(call run_layout,flow/views.tcl,$(LOGS)/views.log) || (tail -20 $(LOGS)/views.log; exit 1)
 
-# The functional view holds scan_en low, as the chip's functional mode does
 $(VIEWS)/bru_%.lib: $(STAMPS)/timing_views | $(LOGS)
-	env -u SCAN_EN_FREE VIEW_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$* \
+	VIEW_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CORNER=$* \
 	    $(call run_layout,flow/timing_view.tcl,$(LOGS)/view_$*.log) || (tail -20 $(LOGS)/view_$*.log; exit 1)
 
 $(VIEWS)/bru.gds: $(BUILD)/$(VIEW_STAGE).gds
@@ -194,16 +195,14 @@ $(VIEWS)/bru_%.sdc: constraints/%.sdc
 # Sign-off of the finished block: the sign-off command in full on the
 # routed layout, then the project's own checks on the same layout with its
 # extracted parasitics (one set of extraction rules serves every corner).
-# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv. The command reads
-# the constraints as committed, so the layout's SCAN_EN_FREE is taken out of
-# its environment: its functional mode holds scan_en low.
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: $(BUILD)/final.gds views
-	env -u SCAN_EN_FREE signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef || status=1; \
 	exit $$status
 

@@ -61,16 +61,15 @@ check-clock-tree: | $(CHECKS_DIR)
 	OPENROAD="$(OPENROAD)" $(CHECK_PYTHON) checks/clock_tree.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
 	    --settings $(CHECK_SETTINGS) --spef "$(CHECK_SPEF)" --work $(CHECKS_DIR)/clock_tree
 
-# The views are the functional ones, with scan_en held low, even where the
-# layout's make exports SCAN_EN_FREE
+LIBERTY_VIEWS = OPENROAD="$(OPENROAD)" STA="$(STA)" $(CHECK_PYTHON) checks/liberty_views.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
+	--settings $(CHECK_SETTINGS) --spef "$(CHECK_SPEF)" --work $(CHECKS_DIR)/views
+
 check-liberty-views: | $(CHECKS_DIR)
 	$(call check-input,$(CHECK_DEF),liberty_views,DEF)
-	env -u SCAN_EN_FREE OPENROAD="$(OPENROAD)" STA="$(STA)" $(CHECK_PYTHON) checks/liberty_views.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
-	    --settings $(CHECK_SETTINGS) --spef "$(CHECK_SPEF)" --work $(CHECKS_DIR)/views
+	$(LIBERTY_VIEWS)
 	@if [ -n "$(CHECK_HANDOFF_VIEW)" ]; then \
 	    echo "hand-off views $(CHECK_HANDOFF_VIEW) against the same flat timing:"; \
-	    env -u SCAN_EN_FREE OPENROAD="$(OPENROAD)" STA="$(STA)" $(CHECK_PYTHON) checks/liberty_views.py $(CHECK_DEF) --sdc $(CHECK_SDC) \
-	        --settings $(CHECK_SETTINGS) --spef "$(CHECK_SPEF)" --work $(CHECKS_DIR)/views --compare-only --view $(CHECK_HANDOFF_VIEW); \
+	    $(LIBERTY_VIEWS) --compare-only --view $(CHECK_HANDOFF_VIEW); \
 	else \
 	    echo "liberty_views: no hand-off views under $(CHECK_BLOCK)/views; they were not compared"; \
 	fi

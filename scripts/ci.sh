@@ -7,9 +7,6 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 export LC_ALL=C.UTF-8
-# The sign-off runs read the constraints as committed, with scan_en held low
-# in functional mode; the layout's make sets SCAN_EN_FREE for its own stages
-unset SCAN_EN_FREE
 OUT=build/ci
 rm -rf "$OUT"
 mkdir -p "$OUT"
