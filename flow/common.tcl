@@ -12,7 +12,7 @@ proc stage_error {message} {
     exit 1
 }
 
-proc read_kit {} {
+proc read_kit_lefs {} {
     global platform_dir vt_tags macro_masters
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach vt $vt_tags {
@@ -21,15 +21,27 @@ proc read_kit {} {
     foreach master $macro_masters {
         read_lef $platform_dir/lef/$master.lef
     }
+}
+
+# Liberty of one process corner (SS, TT or FF), into the analysis corner
+# that ARGS names (-corner NAME) or into the only one. The macros have a
+# typical view only, which stands in at every corner.
+proc read_kit_libs {tag args} {
+    global platform_dir vt_tags macro_masters
     foreach vt $vt_tags {
-        foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                       SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-            read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group ${vt}VT]
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            read_liberty {*}$args $platform_dir/lib/NLDM/asap7sc7p5t_[format $group ${vt}VT $tag]
         }
     }
     foreach master $macro_masters {
-        read_liberty $platform_dir/lib/NLDM/$master.lib
+        read_liberty {*}$args $platform_dir/lib/NLDM/$master.lib
     }
+}
+
+proc read_kit {} {
+    read_kit_lefs
+    read_kit_libs SS
 }
 
 # The SDC is read with its object queries checked, so that a constraint

@@ -4,27 +4,11 @@
 set corner_tags {slow SS fast FF}
 
 proc read_kit_corners {} {
-    global platform_dir vt_tags macro_masters corner_tags
-    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    foreach vt $vt_tags {
-        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach master $macro_masters {
-        read_lef $platform_dir/lef/$master.lef
-    }
+    global corner_tags
+    read_kit_lefs
     define_corners {*}[dict keys $corner_tags]
-
-    # The macros have a typical view only, which serves both corners
     dict for {corner tag} $corner_tags {
-        foreach vt $vt_tags {
-            foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                           SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-                read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_[format $group ${vt}VT $tag]
-            }
-        }
-        foreach master $macro_masters {
-            read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
-        }
+        read_kit_libs $tag -corner $corner
     }
 }
 

@@ -12,23 +12,8 @@ if {$corner ni {SS TT FF}} {
 }
 file mkdir $views_dir
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_tags {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach master $macro_masters {
-    read_lef $platform_dir/lef/$master.lef
-}
-foreach vt $vt_tags {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $group ${vt}VT $corner]
-    }
-}
-# The macros have a typical view only, which stands in at every corner
-foreach master $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$master.lib
-}
+read_kit_lefs
+read_kit_libs $corner
 read_db $results_dir/$stage.odb
 
 # The functional constraints without the lines that belong to the chip: the
