@@ -241,18 +241,11 @@ for {set chain 0} {$chain < 17} {incr chain} {
         lassign [source_of $net] kind item
         if {$kind eq "pin" && [string match AND2* [[[$item getInst] getMaster] getName]]} {
             set gate [$item getInst]
-            set inputs {}
-            foreach pin {A B} {
-                set input_net [[$gate findITerm $pin] getNet]
-                lassign [source_of $input_net] input_kind input_item
-                lappend inputs [list $pin $input_kind $input_item $input_net]
-            }
-            foreach input $inputs {
-                lassign $input pin input_kind input_item input_net
+            foreach {pin other} {A B B A} {
+                lassign [source_of [[$gate findITerm $pin] getNet]] input_kind input_item
                 if {$input_kind eq "port" && $input_item eq "scan_en"} {
                     set gated 1
-                    set other [lindex $inputs [expr {$pin eq "A" ? 1 : 0}]]
-                    set net [lindex $other 3]
+                    set net [[$gate findITerm $other] getNet]
                 }
             }
         }
