@@ -176,3 +176,14 @@ R06 onwards were rebuilt from committed files on the new machine.
      - n/a
      - drc passes on three more draws of 80 windows; survivor 5 argued
        equivalent (record ``r13_r14_signoff_pass.rst``)
+   * - R16
+     - 2551388
+     - GDS, views; own Liberty and floorplan checks; CI
+     - as R14
+     - 0
+     - as R14
+     - 4 edges (free tracks)
+     - 0
+     - 11,196
+     - rebuild after the script clean-up is byte-identical to R14 (DEF,
+       netlist, Liberty, LEF); full sign-off not rerun

@@ -78,3 +78,18 @@ No test can kill the mutant. A throwaway monitor over all twelve bench runs
 saw at most one queued entry at a push and never a full queue. This is an
 argument and a simulation, not a proof by a tool, so the survivor stays
 listed.
+
+R16: rebuild after the script clean-up
+--------------------------------------
+
+Commits 29eaf26, 27338ae and 2551388 give SCAN_EN_FREE to synthesis and
+the layout stages alone, read the kit through shared procedures and
+simplify the floorplan check's gate step. ``make clean`` and ``make final
+eco views`` (3 min 37 s) then gave the same bytes as the R14 build for
+synth.v, place.def, final.def, eco.def, the SS Liberty view and the LEF.
+The GDS differs only in its 1,088 bytes of time stamps (two merges of the
+same DEF differ in the same way). The Liberty check passed again (1.9 ps,
+hand-off views 7.9 ps), the floorplan check passes on the block and fails
+its bad case on the same 65 items, and CI passed (7 of 7) with its early
+sign-off at 57,590 endpoints and 17 exceptions, the functional mode with
+scan_en held low. The full sign-off was not rerun on this commit.

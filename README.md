@@ -38,7 +38,9 @@ unless marked.
 The own checks (`make checks`: utilization, SLVT, clock tree, pin match, scan
 shift, four-state, Liberty views, routing layers) all pass on the R14 layout,
 and each fails its bad input (`make checks-bad`, 8 of 8, rerun on commit
-f5c2741). CI (`make ci`) passed on commit bcfb901.
+f5c2741). CI (`make ci`) passed on the tree of commit 2551388, whose rebuild
+from an empty build folder gives the same synthesized netlist, DEF, Liberty
+and LEF as R14 (run R16), so the figures above hold for it.
 
 RTL freeze: the RTL is frozen at commit 3000f63. After it an RTL change needs
 a reason from a report, a review or a failing test.
