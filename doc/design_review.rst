@@ -34,10 +34,13 @@ First review
        and codes while its children 6 and 7 were still being quantized. With
        three lanes, slice 3 had no lane and its boxes crossed slices.
      - high
-     - Four lanes, one a bank, fixed in the RTL. Beat 0 needs only children 0
-       and 1, so latency does not depend on the lanes.
-     - ``burst`` (completions three cycles apart, six and eight children),
-       and the first synthesis counts in runs/
+     - The lane count is the parameter LANES (2 or 4), set by trial
+       synthesis. Nodes enter S0 at least max(3, 8 / LANES) cycles apart, so
+       each lane register is overwritten only after its last use, and a node
+       waits in its child store entry meanwhile. Each lane serves the banks of
+       its own slices. Three lanes are not supported.
+     - ``burst`` and ``lanes`` (completions as close as the arrival stage
+       allows) at both lane counts, and the trial synthesis counts in runs/
    * - R3
      - Tree 1's root waited in slot 0 for its last union when tree 2's root
        header arrived for slot 0. The header was dropped as an error, tree
@@ -166,3 +169,95 @@ Second review
      - A lowered limit takes effect only when the core is idle, and STATUS
        shows the limit in force.
      - ``slot_limit``
+
+Review of the lane count
+------------------------
+
+The specification was reviewed again once the lane count became a parameter,
+against the statement of work, with two lanes unless a row says otherwise.
+L1 predates the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Two leaf nodes whose completing transfers are accepted in cycles 0
+       and 1. The second waits for the first's read cycles and for S0, and
+       its beat 0 comes 18 cycles after acceptance, although L1 never
+       stalled and no completion waited for admission. With four lanes, two
+       internal arrivals ahead of the transfer gave 17.
+     - high
+     - The interface states the 16-cycle bound without contention: the
+       arrival stage takes the transfer in the cycle after the port accepts
+       it, L1 does not stall, and no other node waits for room or for the
+       lanes. That is the statement of work's "without contention".
+     - ``latency`` (completions one to four cycles apart, each figure
+       checked against the schedule)
+   * - L2
+     - Two completions three cycles apart. With the lane spacing applied at
+       admission, the second completion lost one arrival cycle although the
+       child store had room, and the figure counted that cycle as allowed.
+     - medium
+     - Admission waits only for a free entry, and the spacing acts at S0
+       alone. A lane wait is a cycle that a completion waits for an entry
+       without L1 back-pressure, which only the lanes' rate can cause.
+     - ``burst`` and ``lanes`` (``in_ready`` cycle by cycle against the
+       schedule)
+   * - L3
+     - A workload ending in two leaf roots completed by the last two
+       external transfers. Their read cycles fell after the window, yet the
+       numerator counted them, so a correct design scored 121.
+     - medium
+     - The numerator counts only the cycles lost inside the window, each
+       classed by the reference schedule.
+     - ``workload`` (numerator equal to the window, cycle classes)
+   * - L4
+     - A non-root node frozen in S3 by a full egress queue. Read literally,
+       the specification let it push its union in every frozen cycle, which
+       completes the parent early and overflows the internal queue.
+     - medium
+     - The union is pushed once, in the cycle in which the node leaves S3,
+       and no stage event happens while the pipeline is frozen.
+     - ``backpressure_s1`` (a freeze with a non-root node in S3), the
+       internal queue assertion in every run
+   * - L5
+     - Lane 0 read children 0, 2, 4 and 6 from banks 0 and 2, so 192-bit
+       child buses crossed a slice that is not its own.
+     - medium
+     - Each lane serves neighbouring banks (lane 0 banks 0 and 1, lane 1
+       banks 2 and 3), and the floorplan places each lane below its banks.
+     - every testbench run (node contents), the placement picture in runs/
+   * - L6
+     - Stall rule 4 did not name the admission cycle, so read literally a
+       box taken there would be written to its bank in the cycle of read 0.
+     - low
+     - The arrival stage takes nothing from the cycle after the completing
+       arrival through read 0.
+     - the bank assertion (no write meets a read) in every run
+   * - L7
+     - The interface's reason why a header write and read cannot meet ("a
+       slot is read in the two cycles after it closes") is wrong once a
+       completion waits for room.
+     - low
+     - The header is read in the cycle after admission, and nothing is taken
+       from the completing arrival until then.
+     - ``burst`` (a root slot reused right after a completion that waited)
+   * - L8
+     - "No other cycle is lost" ignored a header waiting for its slot and
+       completions waiting under L1 back-pressure.
+     - low
+     - The interface states both conditions.
+     - ``burst`` (header wait)
+   * - L9
+     - The model worked at the level of transfers, but the throughput rule
+       needs the cycle of each completing arrival.
+     - medium
+     - The case generator schedules the ingress, the arrival stage,
+       admission and S0 cycle by cycle after the cycle table.
+     - ``workload``, ``burst`` and ``lanes``

@@ -280,25 +280,37 @@ In the two cycles after the cycle of a completing arrival, the arrival stage
 takes no transfer, because the node's children are read from the box store.
 The reads start only when the child registers have room for the node's
 children (three nodes are held). Until then the arrival stage takes nothing.
-Without back-pressure on L1 the child registers always have room.
+With four requantizer lanes and no back-pressure on L1 the child registers
+always have room. With two lanes the lanes take a node every four cycles, so
+a run of completions closer than that fills the child registers, and a
+completion then waits for room at the lanes' rate. The cycles that a
+completion waits for room without back-pressure on L1 are its lane wait.
 
 ``in_ready`` is registered. The ingress buffer holds two external transfers.
 ``in_ready`` is high in cycle t+1 exactly when, at the end of cycle t, the
 buffer holds fewer than two transfers, CTRL.enable is 1 and the core is out of
 reset. With ``in_valid`` held high, ``in_ready`` therefore falls for exactly
 one cycle, one cycle later, for each cycle in which the arrival stage takes no
-external transfer: one cycle for each internal arrival and two for each
-completion. No other cycle is lost.
+external transfer: one cycle for each internal arrival, two for each
+completion and one for each cycle of lane wait. Without back-pressure on L1
+and while no header waits for its slot, no other cycle is lost.
 
-Throughput, as the testbench measures it, is 100 times (external arrivals +
-internal arrivals + 2 x (completions - 1)) over the number of cycles from the
-first to the last accepted external transfer, for a workload whose last nodes
-have only external children. A design that meets the rule above gives exactly
+Throughput, as the testbench measures it, is 100 times (external transfers
+accepted + cycles lost to the rule above) over the number of cycles from the
+first to the last accepted external transfer. The lost cycles are those of
+the window in which the arrival stage takes no external transfer, each
+classed by the reference model's cycle schedule of the arrival stage as an
+internal arrival, one of the two cycles after a completing arrival or a lane
+wait. A cycle of any other class, or a lost cycle that the schedule does not
+predict, fails the run. A design that meets the rule above gives exactly
 100.
 
 Latency: beat 0 of a node is offered on ``l1_valid`` at most 16 cycles after
 the cycle in which its completing transfer is accepted at the ingress port,
-when L1 does not stall and no other completion is waiting.
+without contention: the arrival stage takes the transfer in the cycle after
+the port accepts it (no other transfer, internal arrival or read cycle is
+ahead of it), L1 does not stall, and no other node waits for room in the
+child registers or for the lanes.
 
 Node computation
 ----------------
@@ -502,8 +514,9 @@ Where requests meet
    * - Header to an open slot
      - waits until the slot closes (rule 2 above)
    * - Write and read of one header entry
-     - cannot meet: a slot is read only in the two cycles after it closes, when
-       no transfer is taken
+     - cannot meet: a slot's header is read in the cycle after its admission,
+       and the arrival stage takes nothing from the completing arrival until
+       then
    * - Completion while L1 stalls
      - the node is read when the child registers have room and then waits in
        the pipeline; nothing is lost

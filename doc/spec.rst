@@ -21,9 +21,9 @@ Units
 
 Data flows from west to east. External transfers enter the ingress buffer,
 the arrival stage counts them per slot and writes boxes into four banks, a
-completed node is read into the child store, and a fixed pipeline of eight
-stages (S0 to S7) computes the union, the exponents and the quantized children
-and hands two beats to the egress queue.
+completed node is read into the child store, and a fixed pipeline (S0 to S7
+with four lanes, S0 to S9 with two) computes the union, the exponents and the
+quantized children and hands two beats to the egress queue.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +55,8 @@ and hands two beats to the egress queue.
      - 5,572
    * - pipeline control
      - ``bru``
-     - entry allocation and release, stage valid bits and tags, S0 spacing,
-       entry headers
+     - entry allocation and release, lane counter, stage valid bits and tags,
+       S0 spacing, entry headers
      - 192
    * - union reducer
      - ``bru_union``
@@ -68,10 +68,10 @@ and hands two beats to the egress queue.
      - exact extent per axis (S3) and exponent codes (S4)
      - 135
    * - requantizer lanes
-     - ``bru_requant_lane`` x 4
-     - per lane, child j then child j+4: exact difference from the origin (Q1),
+     - ``bru_requant_lane`` x LANES
+     - per lane, one child a pass: exact difference from the origin (Q1),
        scale, floor or ceil and clamp (Q2), six planes each
-     - 1,752
+     - 438 a lane (four lanes), 534 (two)
    * - node writer
      - ``bru_node_writer``
      - child metadata, beat assembly, four-beat egress queue whose head drives
@@ -93,19 +93,58 @@ and hands two beats to the egress queue.
      - 4 (reset synchronizers)
 
 The flop counts are planned figures taken from the register widths. They sum
-to about 13,650 flops, of which 87 are on ``pclk``. The largest item is the
+to about 13,650 flops with four lanes and 12,970 with two, of which 87 are on
+``pclk``. The largest item is the
 child store (3 entries x 8 children x 232 bits). The internal queue holds the
 upper 24 reference bits of each entry as constant zero, so synthesis can drop
 96 of its flops. At 0.3645 um2 for an SDFHx1, the flops alone take about
 5,000 um2. The first synthesis gives the real cell, flop and area figures, and
 runs/ records them.
 
-The lane count is fixed at four, one lane a bank. With four lanes each lane
-quantizes the two children of its own bank (j and j+4), so the 192-bit child
-boxes never leave their slice, and a node uses each lane for two cycles, which
-fits the shortest completion interval of three cycles. The statement of work
-allows two to four lanes. Three would need a child select across slices, and
-two would take four lane cycles a node and slow back-to-back completions.
+The lane count is the RTL parameter ``LANES`` (2 or 4), one ``bru_requant_lane``
+instance a lane. Each lane serves 4 / LANES neighbouring banks and quantizes
+their children one a cycle, the low children (0 to 3) first, so a node takes
+8 / LANES lane cycles (the passes of the node). With four lanes lane j reads
+child j in pass 0 and child j+4 in pass 1, both from bank j. With two lanes
+lane 0 reads children 0, 1, 4 and 5 (banks 0 and 1) and lane 1 children 2, 3,
+6 and 7 (banks 2 and 3), so a lane's child boxes come only from the two slices
+beside it. Beat 0 leaves after the last pass in either case, so it does not
+matter in which pass children 0 and 1 are done. Three lanes are not
+supported: eight children do not divide by three, so lane 2 would idle in its
+third pass, a node would take three lane cycles where the statement of work
+counts 8/3, three lanes do not divide four banks, and the child store would
+need a fourth entry (see Child store).
+The value is set by trial synthesis to come nearest 50,000 placed cells, and
+the figures below are given for both values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Derived from ``LANES``
+     - LANES = 4
+     - LANES = 2
+   * - Passes a node (P = 8 / LANES)
+     - 2
+     - 4
+   * - Spacing of nodes into S0 (D = max(3, P))
+     - 3
+     - 4
+   * - Pipeline stages (S0 to S5+P)
+     - 8 (S0 to S7)
+     - 10 (S0 to S9)
+   * - Last stage that reads the child store (S5 or S3+P, the later)
+     - S5
+     - S7
+   * - Child store entries
+     - 3
+     - 3
+   * - Beat 0 and beat 1 pushed at the end of
+     - S6, S7
+     - S8, S9
+   * - Latency, without and with a one-cycle wait for S0
+     - 13 cycles
+     - 15 and 16 cycles
 
 Pipeline
 --------
@@ -126,7 +165,9 @@ transfer, because the transfer waits one cycle in the ingress buffer.
        the read slot are registered.
    * - A+1
      - The box write reaches its bank. The node is admitted into the child
-       store if an entry is free. No arrival is taken.
+       store if the entry next in turn is free. Otherwise the admission
+       waits, and the rows below move by the cycles it waits. No arrival is
+       taken.
    * - A+2
      - Read 0: all four banks at {slot, 0} (children 0 to 3) and the header
        store at the slot. No arrival is taken.
@@ -135,7 +176,8 @@ transfer, because the transfer waits one cycle in the ingress buffer.
        header are captured into the entry. Arrivals resume.
    * - A+4
      - Read 1 data are captured into the entry's high half, and the node is
-       presented to S0.
+       presented to S0. It waits in the entry while the S0 spacing below
+       holds it, and the rows below move by the cycles it waits.
    * - S0 (A+5)
      - Partial union per bank, child j with child j+4 (6 and 7 only for an
        eight-child node).
@@ -144,28 +186,41 @@ transfer, because the transfer waits one cycle in the ingress buffer.
    * - S2
      - Node union registered.
    * - S3
-     - Internal arrival pushed into the internal queue (not for a root). Exact
-       extents registered. Each lane registers the origin.
-   * - S4
-     - Exponent codes computed and registered in the exponent unit and in
-       each lane. Lane Q1 on child j.
-   * - S5
-     - Lane Q1 on child j+4 and lane Q2 on child j into ``q_a``. The node
-       writer captures address, origin, codes, child count and metadata. The
-       child store entry is released at the end of the cycle.
-   * - S6
-     - Lane Q2 on child j+4 into ``q_b``. Beat 0 formed (lanes 0 and 1) and
-       pushed.
-   * - S7
-     - Beat 1 formed and pushed.
+     - Internal arrival pushed into the internal queue (not for a root), once,
+       in the cycle in which the node leaves S3, and taken by the arrival
+       stage from the next cycle on. Exact extents registered. Each lane
+       registers the origin.
+   * - S4 to S3+P
+     - Lane Q1 in pass m = stage - 4: each lane takes the difference of its
+       pass's child (see the lane count above) from the origin. In S4 the
+       exponent unit and each lane register the codes.
+   * - S5 to S4+P
+     - Lane Q2 of pass m = stage - 5 into the lane's result register m. In S5
+       the node writer captures address, origin, codes, child count and
+       metadata.
+   * - end of S5 or S3+P
+     - The child store entry is released at the end of the later of the two,
+       the last cycle that reads it.
+   * - S4+P
+     - Beat 0 formed from result register 0 of lanes 0 and 1 (children 0 and
+       1) and pushed.
+   * - S5+P
+     - Beat 1 formed from the other results and pushed.
 
-Stages S0 to S7 advance together. A node in Sk moves to Sk+1 in every cycle in
-which the freeze flag is low. A new node enters S0 only when its entry holds
-both halves, the freeze flag is low and at least three unfrozen cycles have
-passed since the previous node entered S0. The spacing of three exists because
-a lane holds one node's origin from S3 to S5 and its codes from S4 to S6, and
-the node writer reads the union register in S5. With three cycles between
-nodes, the next node overwrites each of these in the cycle after the last use.
+With four lanes the lanes run Q1 in S4 and S5 and Q2 in S5 and S6, the entry
+is released at the end of S5 and the beats leave in S6 and S7. With two lanes
+Q1 runs in S4 to S7, Q2 in S5 to S8, the entry is released at the end of S7
+and the beats leave in S8 and S9. Beat 0 waits for the last pass although it
+needs only the first, so that beat 1 follows it directly.
+
+Stages S0 to S5+P advance together. A node in Sk moves to Sk+1 in every cycle
+in which the freeze flag is low. A new node enters S0 only when its entry
+holds both halves, the freeze flag is low and at least D unfrozen cycles have
+passed since the previous node entered S0. The spacing exists because a lane
+holds one node's origin from S3 to S3+P, its codes from S4 to S4+P and its
+results from S5 to S5+P, and the node writer reads the union register in S5.
+With D cycles between nodes, the next node overwrites each of these in the
+cycle after the last use, or later.
 
 The node is presented to S0 in the cycle in which its high half is captured
 (A+4), so S0 falls in A+5. Deciding this one cycle later, from a registered
@@ -177,30 +232,49 @@ Latency and throughput
 
 Latency is counted from the port. The transfer that completes a node is
 accepted in cycle T, taken by the arrival stage in A = T+1, and the node is in
-S0 in A+5 and in S6 in A+11. Beat 0 is pushed at the end of S6 straight into
-the empty head register, so ``l1_valid`` rises in A+12 = T+13. The latency is
-13 cycles against the limit of 16 in the statement of work, Targets, which
-leaves three cycles. Beat 0 needs only children 0 and 1, so the figure does not
-depend on how many children the lanes have finished.
+S0 in A+5 and in S4+P in A+9+P. Beat 0 is pushed at the end of S4+P straight
+into the empty head register, so ``l1_valid`` rises in A+10+P = T+11+P: 13
+cycles with four lanes and 15 with two.
+
+With two lanes a node can wait one cycle for S0. Nodes enter S0 four cycles
+apart, and the closest completion comes three cycles after the one before it
+(its completing arrival is taken in the previous node's read 1 cycle), so it
+reaches S0 one cycle after A+5 and gives 16. It waits no longer unless the
+node before it waited too. If that node entered S0 at A+5 or earlier, the
+next one is due at A+9 at most, one cycle late. The limit in the statement of
+work, Targets, is 16 cycles without contention, which the interface
+specification, Completion and stalls, states as: the arrival stage takes the
+completing transfer in the cycle after the port accepts it, L1 does not stall
+and no other node waits for admission or for S0.
 
 Throughput follows from four facts, each shown below for traffic without L1
 back-pressure:
 
 * The arrival stage takes one transfer in every cycle except A+1 and A+2 of
-  each completion.
-* Admission is never refused, because an entry of the child store is always
-  free or released in the cycle that needs it.
-* A node never waits to enter S0, because completions are at least three
-  cycles apart, which is the S0 spacing.
-* The egress queue never fills, because a node every three cycles gives two
-  beats in three cycles.
+  each completion and the cycles in which an admission waits for an entry.
+* An entry is held only until its node has passed the lanes, so an admission
+  waits only while the child store holds nodes that wait for the lanes. With
+  four lanes an entry is always free or released in the cycle that needs it.
+* Nodes enter S0 at least D cycles apart, so the lanes take one node every
+  8 / LANES cycles at most, the rate in the statement of work.
+* The egress queue never fills, because a node every D cycles gives two beats
+  in D cycles.
+
+The lane wait of a completion is the number of cycles from A+1 to its
+admission, without L1 back-pressure. It is zero with four lanes. With two
+lanes a run of completions closer than four cycles fills the child store with
+nodes waiting for S0, and an admission then waits for the release of the
+entry next in turn, which comes at the lanes' rate of one node every four
+cycles. Such a wait is the statement of work's "requantizing takes 8/lanes
+cycles per node": without it the run would have no lost cycle but its reads.
+A node that waits for S0 in its entry costs the arrival stage nothing.
 
 An external arrival and an internal arrival then cost one cycle each, and a
-completion two more. The interface specification, Completion and stalls,
-defines the figure from these counts, and a design that keeps the
-four facts gives exactly 100. The internal queue drains at one entry a cycle
-and fills at most once every three cycles, so internal arrivals cost only
-their own cycles.
+completion two more plus its lane wait. The interface specification,
+Completion and stalls, defines the figure from these counts, and a design that
+keeps the four facts gives exactly 100. The internal queue drains at one entry
+a cycle and fills at most once every three cycles, so internal arrivals cost
+only their own cycles.
 
 Child store
 -----------
@@ -209,24 +283,81 @@ The child store holds the children of up to three nodes between the bank reads
 and the lanes. Each entry has a low half (children 0 to 3) and a high half
 (children 4 to 7), 232 bits a child (six planes and reference bits 39 to 0).
 Each half sits behind its own clock gate. The entry is written only by the bank
-captures and read by the union in S0, by the lanes in S4 and S5 and by the
+captures and read by the union in S0, by the lanes in S4 to S3+P and by the
 node writer in S5.
 
 Entries are allocated round-robin at admission (A+1) and released at the end of
-S5, the last cycle that reads them. An admission in the cycle of a release may
-take the released entry. The lifetime of an entry is therefore:
+the later of S5 and S3+P, the last cycle that reads them. An admission in the
+cycle of a release may take the released entry.
 
-* admitted in A+1,
-* read in S0 (A+5) to S5 (A+10),
-* released at the end of A+10, reusable by an admission in A+10.
+With four lanes completions come at least three cycles apart, which is the S0
+spacing, so no node waits for S0. The admissions of a run of back-to-back
+completions fall in A+1, A+4, A+7 and A+10, and the first node's entry is in
+use from A+1 to A+10. The fourth admission takes that entry in the cycle of
+its release, so three entries are exactly enough, and two would stall the
+third completion of such a run for three cycles.
 
-Completions are at least three cycles apart, because a completing arrival is
-followed by two read cycles. The admissions of a run of back-to-back
-completions fall in A+1, A+4, A+7 and A+10. The fourth one needs the first
-node's entry in A+10, which is the cycle of its release. So three entries are
-exactly enough, and two would stall the third completion of such a run for
-three cycles. Release at the end of S5 is the earliest possible, because child
-j+4 is read by the lanes in S5.
+With two lanes nodes enter S0 four cycles apart while completions can come
+three apart, so a long run of close completions is held to the lanes' rate
+whatever the depth, and the depth only sets how many completions pass before
+the first wait. With three entries and completions as close as the arrival
+stage allows, the table shows a run of six (A is the cycle of the completing
+arrival, and an admission waits for the release of the entry next in turn):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Node
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - A
+     - 0
+     - 3
+     - 6
+     - 9
+     - 14
+     - 18
+   * - Admission (entry)
+     - 1 (0)
+     - 4 (1)
+     - 7 (2)
+     - 12 (0)
+     - 16 (1)
+     - 20 (2)
+   * - Lane wait
+     - 0
+     - 0
+     - 0
+     - 2
+     - 1
+     - 1
+   * - S0
+     - 5
+     - 9
+     - 13
+     - 17
+     - 21
+     - 25
+   * - Release (end of S7)
+     - 12
+     - 16
+     - 20
+     - 24
+     - 28
+     - 32
+
+Three entries let the first three completions of a run pass without a wait,
+and each entry is taken again in the cycle of its release. A fourth entry
+would let one more pass and costs 1,856 flops, so three is kept for both lane
+counts. Release is the earliest possible, because the last child is read by
+the lanes in S3+P and the metadata by the node writer in S5. Three lanes
+would need ceil((4 + 6) / 3) = 4 entries to keep back-to-back completions
+from waiting.
 
 Under L1 back-pressure the pipeline freezes, releases stop and admission waits.
 A completion that waits for room stops the arrival stage (see Stalls), and the
@@ -240,29 +371,34 @@ Every stall in the block comes from one of these rules:
 
 1. The egress queue holds four beats (two nodes). The freeze flag is a register
    set when the queue will hold four beats after the current cycle. While it is
-   set, S0 to S7 hold their contents together, and no beat is pushed, so the
-   queue never overflows. The flag is registered to keep ``l1_ready`` away from
-   the clock gates of about 3,500 pipeline flops.
-2. The child store releases an entry only when S5 advances. An admission waits
-   while the entry next in turn is busy.
-3. The arrival stage takes nothing while a completion waits for admission and
-   in the cycle of read 0.
-4. The ingress buffer holds two external transfers. ``in_ready`` falls for one
+   set, S0 to S5+P hold their contents together, and no beat, internal
+   arrival, error count or release happens, so the queue never overflows and
+   every event of a stage happens once a node. The flag is registered to keep
+   ``l1_ready`` away from the clock gates of the pipeline flops.
+2. A node enters S0 only D advancing cycles after the previous one (only
+   binding with two lanes). It waits in its entry meanwhile.
+3. The child store releases an entry only when its release stage advances. An
+   admission waits while the entry next in turn is busy.
+4. The arrival stage takes nothing from the cycle after a completing arrival
+   through the cycle of its read 0, so no box write meets a bank read.
+5. The ingress buffer holds two external transfers. ``in_ready`` falls for one
    cycle for each cycle in which the arrival stage takes no external transfer.
-5. A header whose slot is still open waits at the head of the ingress buffer
+6. A header whose slot is still open waits at the head of the ingress buffer
    until the slot closes. Internal arrivals are taken around it.
-6. ``CTRL.enable`` = 0 holds ``in_ready`` low. Everything already inside
+7. ``CTRL.enable`` = 0 holds ``in_ready`` low. Everything already inside
    finishes.
 
 The chain of waits runs in one direction only. The arrival stage waits for
 admission, admission waits for a release, a release waits for the pipeline to
-advance, and the pipeline waits for L1. Nothing in that chain waits for the
-arrival stage or the ingress, because the pipeline pushes its internal
-arrivals into the internal queue without looking at any other state. So as
-long as L1 eventually takes beats, every stall ends, and since no stage drops
-or overwrites data while it waits, no transfer and no node is lost.
+advance and the S0 spacing, and the pipeline waits for L1. Nothing in that
+chain waits for the arrival stage or the ingress, because the pipeline pushes
+its internal arrivals into the internal queue without looking at any other
+state, and the S0 spacing only counts advancing cycles. So as long as L1
+eventually takes beats, every stall ends, and since no stage drops or
+overwrites data while it waits, no transfer and no node is lost.
 
-The header wait of rule 5 is the one wait that depends on traffic. Rule 2 of
+The header wait of rule 6 is the one wait that depends on traffic. Rule 2 of
+
 the interface specification, Ingress, requires every external transfer of the
 node that used the slot before, and of all its descendants, to be sent before
 the header. These transfers entered the ingress buffer ahead of the header and
@@ -291,8 +427,8 @@ ahead of the external buffer and always takes it unless it is stopped for a
 completion, so an internal arrival never waits behind a header.
 
 The queue cannot overflow. Let Q be the number of entries in the queue and P
-the number of busy child store entries whose node has not yet passed S3.
-Then:
+the number of busy child store entries whose node has not yet passed S3, and
+E the number of entries (three). Then:
 
 * a push in S3 moves one node from P to Q (a root only leaves P),
 * taking an internal arrival lowers Q by one,
@@ -303,15 +439,16 @@ Each admission follows a completing arrival in cycle A, and the arrival stage
 takes nothing between A and the admission. If that arrival was internal, it
 lowered Q by one, so Q + P is no higher after the admission than before A. If
 it was external, the queue was empty in A (an internal entry would have been
-presented instead), so Q + P was at most 3 in A, and at most 4 after the
-admission. Q + P starts at 0 after reset and never exceeds 4, so Q never
-exceeds 4. An assertion in the ingress checks that no push meets a full queue
-without a pop in the same cycle.
+presented instead), so Q + P was at most E in A, and at most E + 1 after the
+admission. Q + P starts at 0 after reset and never exceeds E + 1 = 4, so Q
+never exceeds 4. The bound does not depend on the lane count, only on E, and
+a deeper child store would need a deeper queue. An assertion in the ingress
+checks that no push meets a full queue without a pop in the same cycle.
 
 Before this queue existed, a finished node's union waited for the arrival stage
 while the arrival stage waited for child store room held by that same node.
 Both waits are now gone, because the union never waits and the entry is
-released at S5 regardless of where the internal arrival is.
+released regardless of where the internal arrival is.
 
 In legal traffic an internal arrival finds its parent slot open. Otherwise it
 is checked like an external box and counted as an error (ERR_CLOSED or
@@ -738,7 +875,10 @@ Test and sign-off
 
 The reference model (tests/model) computes nodes and registers at the level of
 transfers, and the case generator builds the testbench's traffic and expected
-nodes from it. The generator keeps to the bounds unit's rules, so every
+nodes from it. For the throughput figure the generator also schedules the
+ingress, the arrival stage, admission and S0 cycle by cycle after the cycle
+table above, which gives the cycle of each completing arrival and each lane
+wait. The generator keeps to the bounds unit's rules, so every
 expected node follows from the traffic alone. The self-checking testbench
 checks the beats and register reads against the generator's expected values in
 these runs:
