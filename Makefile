@@ -3,6 +3,14 @@
 
 DESIGN := bru
 BUILD := build/$(DESIGN)
+
+# A trial with another lane count than the RTL's default builds beside the
+# main one: make place LANES=4
+LANES ?=
+ifneq ($(LANES),)
+BUILD := build/$(DESIGN)-lanes$(LANES)
+export SYNTH_LANES := $(LANES)
+endif
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
@@ -63,7 +71,7 @@ $(BUILD) $(LOGS) $(REPORTS):
 
 # Stamps hold the sums of each stage's inputs and change only with them
 $(STAMPS)/synth: $(RTL_FILES) $(SDC) FORCE
-	@$(STAMP) $@ -t "$(RTL_FILES) $(PLATFORM_DIR) $(SYNTH_EFFORT)" $(TOOLS_INPUTS) $(SDC) $(RTL_FILES)
+	@$(STAMP) $@ -t "$(RTL_FILES) $(PLATFORM_DIR) $(SYNTH_EFFORT) $(LANES)" $(TOOLS_INPUTS) $(SDC) $(RTL_FILES)
 
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
 	@$(STAMP) $@ -t "$(PLATFORM_DIR)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(SDC) $<

@@ -1,9 +1,15 @@
 // Gozo-BRU top: wide-BVH refit unit
-// Arrivals are counted per node slot; a completed node is read from the box
+// Arrivals are counted per node slot. A completed node is read from the box
 // store into one of three child store entries and then flows through a fixed
-// pipeline (union, exponents, four requantizer lanes, node writer) whose
+// pipeline (union, exponents, LANES requantizer lanes, node writer) whose
 // stages all stop together while the egress buffer is full.
-module bru (
+`ifndef BRU_LANES
+`define BRU_LANES 2
+`endif
+
+module bru #(
+    parameter integer LANES = `BRU_LANES
+) (
     input          clk,
     input          rst_n,
     input          pclk,
@@ -179,9 +185,24 @@ module bru (
         .rd_data(hdr_rd_data)
     );
 
+    // Lane schedule
+    // A node takes PASSES lane cycles. Nodes enter S0 at least SPACING
+    // advancing cycles apart, and the pipeline ends with beat 1 in S5+PASSES.
+    localparam integer PASSES = 8 / LANES;
+    localparam integer SPACING = (PASSES > 3) ? PASSES : 3;
+    localparam integer LAST = 5 + PASSES;
+    localparam integer RELEASE = (PASSES + 3 > 5) ? PASSES + 3 : 5;
+    localparam [2:0]   ENTER_GAP = SPACING - 1;
+
+    generate
+        if (LANES != 2 && LANES != 4) begin : g_bad_lanes
+            $error("LANES must be 2 or 4");
+        end
+    endgenerate
+
     // Child store entries
-    // An entry is taken at admission and given back at the end of stage 5,
-    // so a node read now always has an entry to land in.
+    // An entry is taken at admission and given back at the end of the last
+    // stage that reads it, so a node read now always has an entry to land in.
     reg  [1:0]  alloc_tag;
     reg  [2:0]  entry_busy;
     reg  [2:0]  entry_ready;
@@ -189,32 +210,22 @@ module bru (
     reg         rd0_delayed;
     reg  [51:0] entry_header [0:2];
     reg  [1:0]  enter_tag;
-    reg  [1:0]  since_entry;
+    reg  [2:0]  since_entry;
 
-    reg         s0_valid;
-    reg         s1_valid;
-    reg         s2_valid;
-    reg         s3_valid;
-    reg         s4_valid;
-    reg         s5_valid;
-    reg         s6_valid;
-    reg         s7_valid;
-    reg  [1:0]  s0_tag;
-    reg  [1:0]  s1_tag;
-    reg  [1:0]  s2_tag;
-    reg  [1:0]  s3_tag;
-    reg  [1:0]  s4_tag;
-    reg  [1:0]  s5_tag;
+    reg  [LAST:0]      stage_valid;
+    reg  [1:0]         stage_tag [0:RELEASE];
+    wire [LAST:0]      stage_enable;
 
     wire        freeze;
     wire        advance = ~freeze;
-    wire        release_entry = s5_valid & advance;
+    wire        release_entry = stage_valid[RELEASE] & advance;
+    wire [1:0]  release_tag = stage_tag[RELEASE];
     // Tags run 0 to 2 only
     wire        enter_ready = (enter_tag == 2'd2) ? entry_ready[2] : ((enter_tag == 2'd1) ? entry_ready[1] : entry_ready[0]);
     wire        alloc_busy = (alloc_tag == 2'd2) ? entry_busy[2] : ((alloc_tag == 2'd1) ? entry_busy[1] : entry_busy[0]);
-    wire        enter = enter_ready & (since_entry >= 2'd2) & advance;
+    wire        enter = enter_ready & (since_entry == ENTER_GAP) & advance;
 
-    assign cb_room = ~alloc_busy | (release_entry & (s5_tag == alloc_tag));
+    assign cb_room = ~alloc_busy | (release_entry & (release_tag == alloc_tag));
 
     always @(posedge clk) begin
         if (core_rst) begin
@@ -242,7 +253,7 @@ module bru (
                     entry_busy[t] <= 1'b0;
                 end else if (adm && alloc_tag == t) begin
                     entry_busy[t] <= 1'b1;
-                end else if (release_entry && s5_tag == t) begin
+                end else if (release_entry && release_tag == t) begin
                     entry_busy[t] <= 1'b0;
                 end
             end
@@ -268,74 +279,74 @@ module bru (
     // Pipeline stages
     // An entry is marked ready in the cycle of its second read, so that the
     // node is in stage 0 right after its upper half lands. A node enters
-    // stage 0 at most every third advancing cycle, because the lanes take two
-    // cycles a node and hold per-node values for three.
+    // stage 0 at most every SPACING advancing cycles, because the lanes hold
+    // per-node values until its last pass.
     always @(posedge clk) begin
         if (core_rst) begin
             enter_tag <= 2'd0;
-            since_entry <= 2'd3;
+            since_entry <= ENTER_GAP;
         end else if (enter) begin
             enter_tag <= (enter_tag == 2'd2) ? 2'd0 : enter_tag + 2'd1;
-            since_entry <= 2'd0;
-        end else if (advance && since_entry != 2'd3) begin
-            since_entry <= since_entry + 2'd1;
+            since_entry <= 3'd0;
+        end else if (advance && since_entry != ENTER_GAP) begin
+            since_entry <= since_entry + 3'd1;
         end
     end
 
     always @(posedge clk) begin
         if (core_rst) begin
-            s0_valid <= 1'b0;
-            s1_valid <= 1'b0;
-            s2_valid <= 1'b0;
-            s3_valid <= 1'b0;
-            s4_valid <= 1'b0;
-            s5_valid <= 1'b0;
-            s6_valid <= 1'b0;
-            s7_valid <= 1'b0;
+            stage_valid <= {(LAST + 1){1'b0}};
         end else if (advance) begin
-            s0_valid <= enter;
-            s1_valid <= s0_valid;
-            s2_valid <= s1_valid;
-            s3_valid <= s2_valid;
-            s4_valid <= s3_valid;
-            s5_valid <= s4_valid;
-            s6_valid <= s5_valid;
-            s7_valid <= s6_valid;
+            stage_valid <= {stage_valid[LAST-1:0], enter};
         end
     end
 
-    always @(posedge clk) begin
-        if (advance) begin
-            s0_tag <= enter_tag;
-            s1_tag <= s0_tag;
-            s2_tag <= s1_tag;
-            s3_tag <= s2_tag;
-            s4_tag <= s3_tag;
-            s5_tag <= s4_tag;
+    genvar k;
+    generate
+        for (k = 0; k <= RELEASE; k = k + 1) begin : g_stage_tag
+            if (k == 0) begin : g_first
+                always @(posedge clk) begin
+                    if (advance) begin
+                        stage_tag[0] <= enter_tag;
+                    end
+                end
+            end else begin : g_next
+                always @(posedge clk) begin
+                    if (advance) begin
+                        stage_tag[k] <= stage_tag[k-1];
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    assign stage_enable = stage_valid & {(LAST + 1){advance}};
+
+    wire [51:0] s0_header = (stage_tag[0] == 2'd2) ? entry_header[2] : ((stage_tag[0] == 2'd1) ? entry_header[1] : entry_header[0]);
+    wire [51:0] s3_header = (stage_tag[3] == 2'd2) ? entry_header[2] : ((stage_tag[3] == 2'd1) ? entry_header[1] : entry_header[0]);
+    wire [51:0] s5_header = (stage_tag[5] == 2'd2) ? entry_header[2] : ((stage_tag[5] == 2'd1) ? entry_header[1] : entry_header[0]);
+
+    // Lane passes run in S4 to S3+PASSES, one node at a time
+    wire [PASSES-1:0] q_pass = stage_valid[3+PASSES:4];
+    reg  [1:0]        q_tag;
+    integer           pass;
+
+    always @(*) begin
+        q_tag = 2'd0;
+        for (pass = 0; pass < PASSES; pass = pass + 1) begin
+            q_tag = q_tag | ({2{stage_valid[4+pass]}} & stage_tag[4+pass]);
         end
     end
-
-    wire en_s0 = s0_valid & advance;
-    wire en_s1 = s1_valid & advance;
-    wire en_s2 = s2_valid & advance;
-    wire en_s3 = s3_valid & advance;
-    wire en_s4 = s4_valid & advance;
-    wire en_s5 = s5_valid & advance;
-    wire en_s6 = s6_valid & advance;
-    wire en_s7 = s7_valid & advance;
-
-    wire [51:0] s0_header = (s0_tag == 2'd2) ? entry_header[2] : ((s0_tag == 2'd1) ? entry_header[1] : entry_header[0]);
-    wire [51:0] s3_header = (s3_tag == 2'd2) ? entry_header[2] : ((s3_tag == 2'd1) ? entry_header[1] : entry_header[0]);
-    wire [51:0] s5_header = (s5_tag == 2'd2) ? entry_header[2] : ((s5_tag == 2'd1) ? entry_header[1] : entry_header[0]);
 
     // Box store and child store
-    wire [8*192-1:0] u_children;
-    wire [4*192-1:0] q_children;
-    wire [8*40-1:0]  m_refs;
-    wire [1:0]       q_tag = s4_valid ? s4_tag : s5_tag;
-    wire             q_half = ~s4_valid;
+    wire [8*192-1:0]     u_children;
+    wire [LANES*192-1:0] q_children;
+    wire [8*40-1:0]      m_refs;
 
-    bru_box_store u_box_store (
+    bru_box_store #(
+        .LANES(LANES),
+        .PASSES(PASSES)
+    ) u_box_store (
         .clk(clk),
         .rst(core_rst),
         .scan_en(scan_en),
@@ -347,12 +358,12 @@ module bru (
         .rd1(rd1),
         .rd_slot(rd_slot),
         .cap_tag(read_tag),
-        .u_tag(s0_tag),
+        .u_tag(stage_tag[0]),
         .u_children(u_children),
         .q_tag(q_tag),
-        .q_half(q_half),
+        .q_pass(q_pass),
         .q_children(q_children),
-        .m_tag(s5_tag),
+        .m_tag(stage_tag[5]),
         .m_refs(m_refs)
     );
 
@@ -362,16 +373,16 @@ module bru (
     bru_union u_union (
         .clk(clk),
         .scan_en(scan_en),
-        .en_s0(en_s0),
-        .en_s1(en_s1),
-        .en_s2(en_s2),
+        .en_s0(stage_enable[0]),
+        .en_s1(stage_enable[1]),
+        .en_s2(stage_enable[2]),
         .children(u_children),
         .eight(s0_header[50]),
         .union_q(union_q)
     );
 
     // Internal arrival to the parent slot
-    assign int_push = en_s3 & ~s3_header[51];
+    assign int_push = stage_enable[3] & ~s3_header[51];
     assign int_slot = s3_header[46:40];
     assign int_child = s3_header[49:47];
     assign int_data = {24'h0, s3_header[39:0], union_q};
@@ -383,33 +394,43 @@ module bru (
     bru_exponent u_exponent (
         .clk(clk),
         .scan_en(scan_en),
-        .en_s3(en_s3),
-        .en_s4(en_s4),
+        .en_s3(stage_enable[3]),
+        .en_s4(stage_enable[4]),
         .union_q(union_q),
         .code_next(code_next),
         .code_q(code_q)
     );
 
-    // Requantizer lanes, one a bank
-    wire [4*48-1:0] lane_q_a;
-    wire [4*48-1:0] lane_q_b;
+    // Requantizer lanes
+    // Each lane serves 4 / LANES neighbouring banks and takes their low
+    // children first, then their high ones.
+    localparam integer LANE_BANKS = 4 / LANES;
+
+    wire [8*48-1:0] quantized;
 
     genvar lane;
     generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-            bru_requant_lane u_lane (
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            wire [PASSES*48-1:0] result;
+
+            bru_requant_lane #(
+                .PASSES(PASSES)
+            ) u_lane (
                 .clk(clk),
                 .scan_en(scan_en),
-                .en_s3(en_s3),
-                .en_s4(en_s4),
-                .en_s5(en_s5),
-                .en_s6(en_s6),
+                .en_s3(stage_enable[3]),
+                .en_s4(stage_enable[4]),
+                .en_q1(|stage_enable[3+PASSES:4]),
+                .en_q2(stage_enable[4+PASSES:5]),
                 .union_min(union_q[95:0]),
                 .code_next(code_next),
                 .child(q_children[lane*192 +: 192]),
-                .q_a(lane_q_a[lane*48 +: 48]),
-                .q_b(lane_q_b[lane*48 +: 48])
+                .q(result)
             );
+
+            for (k = 0; k < PASSES; k = k + 1) begin : g_child
+                assign quantized[48*(LANE_BANKS*lane + k%LANE_BANKS + 4*(k/LANE_BANKS)) +: 48] = result[48*k +: 48];
+            end
         end
     endgenerate
 
@@ -423,16 +444,15 @@ module bru (
         .clk(clk),
         .rst(core_rst),
         .scan_en(scan_en),
-        .en_s5(en_s5),
-        .en_s6(en_s6),
-        .en_s7(en_s7),
+        .en_s5(stage_enable[5]),
+        .en_beat0(stage_enable[LAST-1]),
+        .en_beat1(stage_enable[LAST]),
         .node_addr(s5_header[39:0]),
         .origin(union_q[95:0]),
         .codes(code_q),
         .eight(s5_header[50]),
         .refs(m_refs),
-        .lane_q_a(lane_q_a),
-        .lane_q_b(lane_q_b),
+        .quantized(quantized),
         .l1_ready(l1_ready),
         .l1_valid_q(l1_valid_q),
         .l1_last(l1_last),
@@ -447,7 +467,7 @@ module bru (
     assign l1_valid = l1_valid_q & ~core_rst;
 
     // Status
-    wire pipe_busy = s0_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | s6_valid | s7_valid;
+    wire pipe_busy = |stage_valid;
     wire busy = any_open | pending | (ext_count != 2'd0) | (int_count != 3'd0) | (entry_busy != 3'b000) | pipe_busy | (egress_count != 3'd0);
 
     // APB and registers

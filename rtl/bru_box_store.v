@@ -4,7 +4,10 @@
 // for one cycle only and are captured the cycle after each read into one of
 // three child-register entries, each half behind its own clock gate. Planes
 // are made finite and normal on the way in, so every later stage sees them so.
-module bru_box_store (
+module bru_box_store #(
+    parameter integer LANES = 4,
+    parameter integer PASSES = 2
+) (
     input  wire           clk,
     input  wire           rst,
     input  wire           scan_en,
@@ -21,9 +24,9 @@ module bru_box_store (
 
     input  wire [1:0]     u_tag,
     output wire [1535:0]  u_children,
-    input  wire [1:0]     q_tag,
-    input  wire           q_half,
-    output wire [767:0]   q_children,
+    input  wire [1:0]        q_tag,
+    input  wire [PASSES-1:0] q_pass,
+    output wire [LANES*192-1:0] q_children,
     input  wire [1:0]     m_tag,
     output wire [319:0]   m_refs
 );
@@ -134,17 +137,20 @@ module bru_box_store (
         end
     endgenerate
 
-    // Read ports, one-hot selects over the three entries
-    wire [2:0] u_select;
-    wire [2:0] m_select;
-    wire [5:0] q_select;
+    // Read ports, one-hot selects over the three entries and the passes
+    wire [2:0]          u_select;
+    wire [2:0]          m_select;
+    wire [3*PASSES-1:0] q_select;
 
+    genvar m;
     generate
         for (e = 0; e < 3; e = e + 1) begin : g_select
             assign u_select[e] = u_tag == e;
             assign m_select[e] = m_tag == e;
-            assign q_select[2*e] = q_tag == e && !q_half;
-            assign q_select[2*e+1] = q_tag == e && q_half;
+
+            for (m = 0; m < PASSES; m = m + 1) begin : g_pass
+                assign q_select[PASSES*e+m] = q_tag == e && q_pass[m];
+            end
         end
     endgenerate
 
@@ -157,14 +163,27 @@ module bru_box_store (
                                         | ({40{m_select[1]}} & refs_q[8+k])
                                         | ({40{m_select[2]}} & refs_q[16+k]);
         end
+    endgenerate
 
-        for (k = 0; k < 4; k = k + 1) begin : g_lane_port
-            assign q_children[192*k+191:192*k] = ({192{q_select[0]}} & planes_q[k])
-                                               | ({192{q_select[1]}} & planes_q[4+k])
-                                               | ({192{q_select[2]}} & planes_q[8+k])
-                                               | ({192{q_select[3]}} & planes_q[12+k])
-                                               | ({192{q_select[4]}} & planes_q[16+k])
-                                               | ({192{q_select[5]}} & planes_q[20+k]);
+    // In pass m, lane l reads the entry's child in bank l x 4 / LANES + m mod
+    // (4 / LANES), from the low half first
+    localparam integer LANE_BANKS = 4 / LANES;
+
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : g_lane_port
+            reg [191:0] child;
+            integer     s;
+
+            always @(*) begin
+                child = 192'd0;
+                for (s = 0; s < 3 * PASSES; s = s + 1) begin
+                    child = child | ({192{q_select[s]}} & planes_q[8 * (s / PASSES) + LANE_BANKS * l
+                                                                  + (s % PASSES) % LANE_BANKS + 4 * ((s % PASSES) / LANE_BANKS)]);
+                end
+            end
+
+            assign q_children[192*l+191:192*l] = child;
         end
     endgenerate
 

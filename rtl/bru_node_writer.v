@@ -1,7 +1,8 @@
 // Node writer and egress queue.
 // In S5 we capture the node's address, origin, codes and child count, and turn the child
-// references into the metadata block. Beat 0 is formed in S6 from lanes 0 and 1 and beat 1
-// in S7 from the rest, and each is pushed into a four-beat queue. The queue is a head
+// references into the metadata block. Beat 0 is formed from children 0 and 1 while the
+// lanes finish their last pass and beat 1 from the rest in the next stage, and each is
+// pushed into a four-beat queue. The queue is a head
 // register that drives the L1 ports plus three entries behind it, so l1_ready, which comes
 // late, only steers clock gate enables, pointers and a few control flops.
 module bru_node_writer (
@@ -14,10 +15,9 @@ module bru_node_writer (
     input  wire [23:0]     codes,
     input  wire            eight,
     input  wire [8*40-1:0] refs,
-    input  wire            en_s6,
-    input  wire            en_s7,
-    input  wire [4*48-1:0] lane_q_a,
-    input  wire [4*48-1:0] lane_q_b,
+    input  wire            en_beat0,
+    input  wire            en_beat1,
+    input  wire [8*48-1:0] quantized,
     input  wire            l1_ready,
     output wire            l1_valid_q,
     output wire            l1_last,
@@ -110,23 +110,23 @@ module bru_node_writer (
     end
 
     // beat assembly
-    wire [47:0] child0 = lane_q_a[47:0];
-    wire [47:0] child1 = lane_q_a[95:48];
-    wire [47:0] child2 = lane_q_a[143:96];
-    wire [47:0] child3 = lane_q_a[191:144];
-    wire [47:0] child4 = lane_q_b[47:0];
-    wire [47:0] child5 = lane_q_b[95:48];
-    wire [47:0] child6 = eight_q ? lane_q_b[143:96] : ABSENT_CHILD;
-    wire [47:0] child7 = eight_q ? lane_q_b[191:144] : ABSENT_CHILD;
+    wire [47:0] child0 = quantized[47:0];
+    wire [47:0] child1 = quantized[95:48];
+    wire [47:0] child2 = quantized[143:96];
+    wire [47:0] child3 = quantized[191:144];
+    wire [47:0] child4 = quantized[239:192];
+    wire [47:0] child5 = quantized[287:240];
+    wire [47:0] child6 = eight_q ? quantized[335:288] : ABSENT_CHILD;
+    wire [47:0] child7 = eight_q ? quantized[383:336] : ABSENT_CHILD;
     wire [7:0]  valid_mask = eight_q ? 8'hFF : 8'h3F;
 
     wire [319:0] beat0 = {child1[15:0], child0, metadata_q, valid_mask, codes_q, origin_q};
     wire [319:0] beat1 = {child7, child6, child5, child4, child3, child2, child1[47:16]};
 
-    wire         push = en_s6 | en_s7;
-    wire [319:0] push_data = en_s7 ? beat1 : beat0;
-    wire [39:0]  push_addr = en_s7 ? addr_q + 40'd40 : addr_q;
-    wire [360:0] push_entry = {en_s7, push_addr, push_data};
+    wire         push = en_beat0 | en_beat1;
+    wire [319:0] push_data = en_beat1 ? beat1 : beat0;
+    wire [39:0]  push_addr = en_beat1 ? addr_q + 40'd40 : addr_q;
+    wire [360:0] push_entry = {en_beat1, push_addr, push_data};
 
     // egress queue state
     reg         head_valid_q;
@@ -252,7 +252,7 @@ module bru_node_writer (
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(push && egress_count == 3'd4)) else $error("egress queue overflow");
-            assert (!(en_s6 && en_s7)) else $error("beats 0 and 1 pushed in one cycle");
+            assert (!(en_beat0 && en_beat1)) else $error("beats 0 and 1 pushed in one cycle");
         end
     end
 

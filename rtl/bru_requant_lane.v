@@ -1,31 +1,30 @@
 // Requantizer lane
 //
-// Quantizes two children of each node, child j and then child j+4, against
-// the node origin and exponent codes. Q1 registers the exact difference of
-// each of the six planes from the origin, and Q2 scales it by 2^(code - 133),
-// floors the min planes, ceils the max planes and clamps to 0..255. Floor and
-// ceil are exact, because a difference with a sticky has its leading one at
-// bit 24 of mag or above, so it either clamps to 255 or is scaled down past
-// its sticky.
-module bru_requant_lane (
-    input  wire         clk,
-    input  wire         scan_en,
-    input  wire         en_s3,
-    input  wire         en_s4,
-    input  wire         en_s5,
-    input  wire         en_s6,
-    input  wire [95:0]  union_min,
-    input  wire [23:0]  code_next,
-    input  wire [191:0] child,
-    output reg  [47:0]  q_a,
-    output reg  [47:0]  q_b
+// Quantizes the children of its banks, one a pass, against the node origin
+// and exponent codes. Q1 registers the exact difference of each of
+// the six planes from the origin, and Q2 scales it by 2^(code - 133), floors
+// the min planes, ceils the max planes and clamps to 0..255 into the pass's
+// result register. Floor and ceil are exact, because a difference with a
+// sticky has its leading one at bit 24 of mag or above, so it either clamps to
+// 255 or is scaled down past its sticky.
+module bru_requant_lane #(
+    parameter integer PASSES = 2
+) (
+    input  wire                 clk,
+    input  wire                 scan_en,
+    input  wire                 en_s3,
+    input  wire                 en_s4,
+    input  wire                 en_q1,
+    input  wire [PASSES-1:0]    en_q2,
+    input  wire [95:0]          union_min,
+    input  wire [23:0]          code_next,
+    input  wire [191:0]         child,
+    output wire [PASSES*48-1:0] q
 );
 
     wire        gclk_origin;
     wire        gclk_code;
     wire        gclk_q1;
-    wire        gclk_q_a;
-    wire        gclk_q_b;
     wire [47:0] q_next;
     reg  [95:0] origin_q;
     reg  [23:0] code_q;
@@ -46,23 +45,9 @@ module bru_requant_lane (
 
     bru_clock_gate u_cg_q1 (
         .clk     (clk),
-        .enable  (en_s4 | en_s5),
+        .enable  (en_q1),
         .scan_en (scan_en),
         .gclk    (gclk_q1)
-    );
-
-    bru_clock_gate u_cg_q_a (
-        .clk     (clk),
-        .enable  (en_s5),
-        .scan_en (scan_en),
-        .gclk    (gclk_q_a)
-    );
-
-    bru_clock_gate u_cg_q_b (
-        .clk     (clk),
-        .enable  (en_s6),
-        .scan_en (scan_en),
-        .gclk    (gclk_q_b)
     );
 
     // origin and codes of the node
@@ -119,12 +104,26 @@ module bru_requant_lane (
         end
     endgenerate
 
-    always @(posedge gclk_q_a) begin
-        q_a <= q_next;
-    end
+    // one result register a pass
+    genvar m;
+    generate
+        for (m = 0; m < PASSES; m = m + 1) begin : g_pass
+            wire       gclk_result;
+            reg [47:0] result;
 
-    always @(posedge gclk_q_b) begin
-        q_b <= q_next;
-    end
+            bru_clock_gate u_cg_result (
+                .clk     (clk),
+                .enable  (en_q2[m]),
+                .scan_en (scan_en),
+                .gclk    (gclk_result)
+            );
+
+            always @(posedge gclk_result) begin
+                result <= q_next;
+            end
+
+            assign q[48*m+47:48*m] = result;
+        end
+    endgenerate
 
 endmodule
