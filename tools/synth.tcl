@@ -41,7 +41,12 @@ set_keep_registers
 # Units are kept as groups for their names only: logic is optimised across
 # their borders and the netlist is written flat, each cell named by its unit.
 set_keep_hierarchy -all -across
-read_rtl -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
+# A trial build sets the lane count; otherwise the RTL's default stands
+set parameters {}
+if {[info exists env(SYNTH_LANES)] && $env(SYNTH_LANES) ne ""} {
+    lappend parameters -parameter LANES=$env(SYNTH_LANES)
+}
+read_rtl -top $env(DESIGN_TOP) {*}$parameters {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 # The source's clock gates and synchronizer flops stay as placed
