@@ -69,3 +69,8 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline: roughly square at 56% starting utilization, as frozen (207.36 x 181.44 um)
+[[goal]]
+figure = "die_area_um2"
+max = 37624
