@@ -22,7 +22,7 @@ CHECK_HANDOFF_VIEW ?= $(if $(wildcard $(CHECK_BLOCK)/views/bru_SS.lib),$(CHECK_B
 # Parasitics per corner, with %s for SS, TT or FF; empty: estimated from placement
 CHECK_SPEF ?=
 
-CHECK_NAMES := utilization slvt clock-tree pin-match scan-shift xstate liberty-views routing-layers
+CHECK_NAMES := utilization slvt clock-tree pin-match abstract scan-shift xstate liberty-views routing-layers
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES))
 
@@ -51,6 +51,10 @@ check-slvt:
 check-pin-match:
 	$(call check-input,$(CHECK_DEF),pin_match,DEF)
 	$(CHECK_PYTHON) checks/pin_match.py $(CHECK_DEF)
+
+check-abstract:
+	$(call check-input,$(wildcard $(CHECK_BLOCK)/views/bru.lef),abstract,views/bru.lef (make views))
+	$(CHECK_PYTHON) checks/abstract.py $(CHECK_BLOCK)/views/bru.lef
 
 check-routing-layers:
 	$(call check-input,$(CHECK_ROUTED_DEF),routing_layers,routed DEF)

@@ -32,6 +32,7 @@ expect_fail() {
 expect_fail utilization $python checks/utilization.py $cases/layout.def $cases/layout_synth.v
 expect_fail slvt_share $python checks/slvt_share.py $cases/layout.def
 expect_fail pin_match $python checks/pin_match.py $cases/layout.def
+expect_fail abstract $python checks/abstract.py $cases/abstract.lef --signals 2
 expect_fail routing_layers $python checks/routing_layers.py $cases/layout.def --settings $cases/settings.tcl --flow $cases
 expect_fail clock_tree $python checks/clock_tree.py $cases/clock.def --sdc $cases/clock.sdc --settings "" \
     --work "$work/clock_tree"

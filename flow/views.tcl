@@ -16,6 +16,40 @@ set dbu [$block getDbUnitsPerMicron]
 # routing layer's shapes as obstructions, supply pins on the M9 straps
 write_abstract_lef -bloat_occupied_layers $views_dir/bru.lef
 
+# Each layer's obstruction covers the extent of all the block's shapes,
+# which reaches 23 nm past the north and south edges. The block is abutted in
+# both orientations, so the obstructions are cut back to the outline. Pins are
+# left as written: a pin outside the outline is a fault of the layout.
+set die [$block getDieArea]
+set outline [list 0.0 0.0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+set stream [open $views_dir/bru.lef]
+set lines [split [read $stream] \n]
+close $stream
+set in_obstruction 0
+set clipped 0
+set abstract {}
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+    } elseif {$in_obstruction &&
+              [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+        lassign $outline x_low y_low x_high y_high
+        set box [list [expr {max($x1, $x_low)}] [expr {max($y1, $y_low)}] \
+                      [expr {min($x2, $x_high)}] [expr {min($y2, $y_high)}]]
+        if {$box ne [list $x1 $y1 $x2 $y2]} {
+            set line "${indent}RECT [join [lmap value $box {format %.3f $value}]] ;"
+            incr clipped
+        }
+    }
+    lappend abstract $line
+}
+set stream [open $views_dir/bru.lef w]
+puts -nonewline $stream [join $abstract \n]
+close $stream
+puts "views: $clipped obstructions cut back to the outline"
+
 # Netlists: for the chip's timing and equivalence, and for its LVS
 write_verilog $views_dir/bru.v
 write_verilog -include_pwr_gnd $views_dir/bru_pg.v
