@@ -276,9 +276,15 @@ set centre [expr {$width / 2}]
 set pairs [llength $south_east]
 for {set j 0} {$j < $pairs} {incr j} {
     set layer [lindex $south_pin_layers [expr {$j % 2}]]
-    set pitch [um [lindex [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] 2]]
-    set distance [expr {$pitch / 2 + ($j / 2) * $south_pin_step + ($j % 2) * $south_pin_step / 2}]
-    set distance [expr {$pitch / 2 + round(($distance - $pitch / 2) / $pitch) * $pitch}]
+    set pattern [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0]
+    set pitch [um [lindex $pattern 2]]
+    # The centre line falls on a track or halfway between two, by the layer's
+    # pitch and the width: the nearest pair of tracks then lies a pitch or
+    # half a pitch from it.
+    set phase [expr {round(fmod([dbu $centre] - [lindex $pattern 0], [lindex $pattern 2]))}]
+    set first [expr {$phase == 0 ? $pitch : [um [expr {[lindex $pattern 2] - $phase}]]}]
+    set distance [expr {$first + ($j / 2) * $south_pin_step + ($j % 2) * $south_pin_step / 2}]
+    set distance [expr {$first + round(($distance - $first) / $pitch) * $pitch}]
     place_pin -pin_name [lindex $south_west end-$j] -layer $layer -location "[expr {$centre - $distance}] 0" -force_to_die_boundary
     place_pin -pin_name [lindex $south_east $j] -layer $layer -location "[expr {$centre + $distance}] 0" -force_to_die_boundary
 }
