@@ -161,6 +161,19 @@ $(BUILD)/final.png: $(STAMPS)/final_picture
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || (tail $(LOGS)/final_picture.log; exit 1)
 	test -s $@
 
+# Picture of the placed block with the cells coloured by unit, to compare
+# with the floorplan
+.PHONY: unit-picture
+unit-picture: $(BUILD)/place_units.png
+
+$(STAMPS)/unit_picture: $(BUILD)/place.def FORCE
+	@$(STAMP) $@ flow/unit_picture.tcl flow/settings.tcl $<
+
+$(BUILD)/place_units.png: $(STAMPS)/unit_picture | $(LOGS)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place.def IMAGE_FILE=$(abspath $@) \
+	    openroad -no_init -no_splash -exit flow/unit_picture.tcl > $(LOGS)/unit_picture.log 2>&1 || (tail $(LOGS)/unit_picture.log; exit 1)
+	test -s $@
+
 # Hand-off views of the finished block, in $(VIEWS): GDS, abstract LEF,
 # netlists, SPEF, the constraints of both modes, the pin map, and the
 # functional Liberty view at SS, TT and FF, each corner in a session of its
@@ -218,6 +231,10 @@ signoff: $(BUILD)/final.gds views
 # final stage's picture by ImageMagick
 runs/layout.png: $(BUILD)/final.png
 	convert $< -resize 800x -colors 256 $@
+
+# The unit picture that the floorplan section of the specification refers to
+runs/placement_units.png: $(BUILD)/place_units.png
+	convert $< -resize 1400x -colors 256 $@
 
 clean:
 	rm -rf $(BUILD)
