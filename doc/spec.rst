@@ -720,53 +720,62 @@ grid stays whole in an MY copy.
 The macro area is 4 x 33.25 x 84.0 = 11,172 um2 for the banks and 8.36 x 33.6
 = 281 um2 for the register file, 11,453 um2 in all. The banks stand in one row
 and each needs a channel of at least 14 um, so the width is at least 4 x
-(33.25 + 14) = 189.0 um. The width is the larger of that and the side of a
-square of the needed core, rounded up to a multiple of 8.64 um. The height is
-the multiple of 8.64 um nearest the needed core over that width.
+(33.25 + 14) = 189.0 um. Of the outlines whose sides are near the square root
+of the needed core, the script takes the one whose starting utilization is
+nearest 56%, and the squarer one on a tie. The trial synthesis of both lane
+counts (run R17) gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - Synthesized cell area
+   * - Lanes
+     - Synthesized cell area
      - Core needed at 56%
      - Outline
      - Channel
      - Starting utilization
-   * - 8,000 um2 (planned)
-     - 34,737 um2
-     - 190.08 x 181.44 um
-     - 14.27 um
-     - 56.4%
-   * - 9,000 um2
-     - 36,523 um2
-     - 198.72 x 181.44 um
+   * - 2 (chosen)
+     - 7,582 um2
+     - 33,992 um2
+     - 198.72 x 172.80 um
      - 16.43 um
-     - 56.7%
+     - 55.4%
+   * - 4
+     - 9,082 um2
+     - 36,671 um2
+     - 207.36 x 181.44 um
+     - 18.59 um
+     - 54.6%
 
-At the planned size the bank row sets the width (22 x 8.64 um), and the
-outline is within 5% of square. The first synthesis sets the outline, and
-runs/ records it. The figures below are for the planned outline.
+With two lanes the outline is 23 x 20 steps of 8.64 um (1.15 to 1),
+and 8.7% smaller than the four-lane one. The figures below are for it.
 
 Banks. The four banks stand along the north edge, flush with it, each R0 with
 its 523 signal pins on its west edge on M4. Each bank has a channel on its west
 side, and bank j with its channel forms slice j, a quarter of the width
-(47.52 um). The channel is (190.08 - 4 x 33.25) / 4 = 14.27 um, and bank 3
+(49.68 um). The channel is (198.72 - 4 x 33.25) / 4 = 16.43 um, and bank 3
 ends flush with the east edge, so no strip narrower than a channel is left
 beside a bank. The banks' height of 84.0 um and the outline are multiples of
 the M4 pitch, so the banks' pins fall on M4 tracks. The stock tap insertion
 skips rows of less than 14 um beside a macro, so the floorplan script adds
 taps to every channel row that has none, at the 25 um tap distance.
 
-Slices. The channel holds the bank's address and write-data buffers and the
-child store entries of its bank (children j and j+4 of each of the three
-entries, 1,392 flops). Below the bank, the slice holds the bank's partial union
-and requantizer lane j, so the 1,024 bits of a read never leave their slices.
-Only the partial unions (192 bits a slice), the origin and codes (120 bits,
-registered again in each lane) and the quantized bytes (96 bits a lane) cross
-between slices.
+Slices and lanes. The channel holds the bank's address and write-data buffers
+and the start of its read bus. The data flow sets the rest. Each lane reads
+the children of two neighbouring banks, so lane 0 belongs below banks 0 and 1
+and lane 1 below banks 2 and 3. The child store entries of a bank (children j
+and j+4 of each of the three entries, 1,392 flops) are read by the union and
+by one lane, so they lie between the bank's channel and that lane, and the
+1,024 bits of a read stay in the lane's half of the block. Only the partial
+unions (192 bits a slice), the origin and codes (120 bits, registered again in
+each lane) and the quantized bytes (192 bits a lane) cross between the two
+halves. The placer finds this arrangement from the netlist alone, with no
+region or fence. The placement picture in runs/, coloured by unit, shows lane
+1 wholly in the east half and 85% of lane 0 in the west half, with the rest
+of lane 0 in the south centre beside the union merges (run R18).
 
-South band. The band below the banks is 97.44 um tall at a height of
-181.44 um. It holds the rest in the order of the data flow. The ingress buffer,
+South band. The band below the banks is 88.80 um tall at a height of
+172.80 um. It holds the rest in the order of the data flow. The ingress buffer,
 the internal queue and the arrival stage are at the west, next to the ingress
 pins, with the register file R0 beside them at 32.4 um from the west edge and
 its pins facing them. The union merges, the exponent unit and the APB and
@@ -792,7 +801,10 @@ origin (0.024, 0.032 and 0.040 um). Because the width is a whole number of
 pitches, such a grid is symmetric about the centre line, and an MY copy keeps
 every south pin and every vertical track on the grid that an R0 copy uses. The
 kit's default offsets (M5 at 0.012 um) would put a mirrored copy half a pitch
-off. Horizontal layers keep the kit's offsets, because MY does not move them.
+off. The centre line falls halfway between two tracks of a layer when the
+width is an even number of its pitches, and on a track when it is odd (M7 at
+198.72 um, 3,105 pitches), so the innermost south pair of each layer lies half
+a pitch or a whole pitch from it. Horizontal layers keep the kit's offsets, because MY does not move them.
 
 Signals route on M1 to M7. M8 and M9 carry power only.
 
@@ -890,20 +902,25 @@ these runs:
    * - Run
      - What it covers
    * - ``workload``
-     - sustained random trees, the throughput figure with its numerator and
-       window, the activity for power
+     - sustained random trees, the throughput figure with its numerator, lane
+       waits and window, the activity for power
    * - ``latency``
-     - the latency figure, on single nodes and on children of an open parent
+     - the latency figure, on single nodes and on children of an open parent,
+       and with two lanes a completing transfer taken in the previous node's
+       read 1 cycle (16). Transfers that wait in the ingress behind another
+       completion are held to the model's cycle but not counted in the figure
    * - ``burst``
-     - completions three cycles apart (six and eight children), a root slot
-       reused right after the last external transfer of its tree, a header
-       waiting behind a deep chain while STATUS is read
+     - completions as close as the arrival stage allows (six and eight
+       children), a root slot reused right after the last external transfer
+       of its tree, a header waiting behind a deep chain while STATUS is read
    * - ``backpressure_s1``
-     - random ``l1_ready``, three completions three cycles apart followed by a
+     - random ``l1_ready``, three completions back to back followed by a
        long L1 stall and a fourth completion, a stall long enough to stop the
        ingress
    * - ``core_reset``
-     - core reset alone in mid-traffic, while disabled and with a lowered limit
+     - core reset alone in mid-traffic, while disabled, with a lowered limit
+       and in the middle of a burst of completions, followed by a fresh burst
+       held to the throughput rule
    * - ``apb_reset``
      - APB reset alone in the access and setup phases, with the core running
    * - ``float``
@@ -920,6 +937,11 @@ these runs:
        mid-traffic, every slot open
    * - ``random_s2``, ``random_s3``
      - random traffic, back-pressure, errors and slot reuse together
+   * - ``lanes``
+     - runs of ten and more completions as close as the arrival stage allows,
+       held to the throughput rule with the lane waits, root slots reused
+       inside such a run, L1 stalls of 1 to 300 cycles and random
+       ``l1_ready`` inside such runs
 
 Every run must pass on the RTL and on both netlists. The sign-off
 command checks the testbench, coverage and mutants, equivalence, the crossings,
