@@ -739,13 +739,13 @@ counts (run R17) gives:
      - 33,992 um2
      - 198.72 x 172.80 um
      - 16.43 um
-     - 55.4%
+     - 55.9%
    * - 4
      - 9,082 um2
      - 36,671 um2
      - 207.36 x 181.44 um
      - 18.59 um
-     - 54.6%
+     - 55.0%
 
 With two lanes the outline is 23 x 20 steps of 8.64 um (1.15 to 1),
 and 8.7% smaller than the four-lane one. The figures below are for it.
@@ -902,17 +902,21 @@ these runs:
    * - Run
      - What it covers
    * - ``workload``
-     - sustained random trees, the throughput figure with its numerator, lane
-       waits and window, the activity for power
+     - sustained random trees, the throughput figure with every lost cycle of
+       the window held to the model's schedule and its class, the lane waits,
+       the activity for power
    * - ``latency``
      - the latency figure, on single nodes and on children of an open parent,
        and with two lanes a completing transfer taken in the previous node's
-       read 1 cycle (16). Transfers that wait in the ingress behind another
-       completion are held to the model's cycle but not counted in the figure
+       read 1 cycle, which waits one cycle for S0 (16). Nodes with contention
+       (taken later than the cycle after acceptance, or while another node
+       waits for admission or S0) are held to the model's cycle but not
+       counted in the figure
    * - ``burst``
      - completions as close as the arrival stage allows (six and eight
-       children), a root slot reused right after the last external transfer
-       of its tree, a header waiting behind a deep chain while STATUS is read
+       children) with ``in_ready`` held cycle by cycle to the schedule, a root
+       slot reused right after the last external transfer of its tree, a
+       header waiting behind a deep chain while STATUS is read
    * - ``backpressure_s1``
      - random ``l1_ready``, three completions back to back followed by a
        long L1 stall and a fourth completion, a stall long enough to stop the

@@ -19,6 +19,12 @@ module bru_tb;
   localparam int OP_INREADY_CHECK = 12;
   localparam int OP_LATENCY = 13;
   localparam int OP_CONFIG = 14;
+  localparam int OP_LOST = 15;
+
+  // classes of lost arrival-stage cycles in OP_LOST
+  localparam int LOST_INTERNAL = 1;
+  localparam int LOST_READ = 2;
+  localparam int LOST_LANE_WAIT = 3;
 
   localparam logic [7:0] XFER_COMPLETES = 8'd1;
   localparam logic [7:0] APB_WRITE = 8'd1;
@@ -28,6 +34,13 @@ module bru_tb;
   localparam logic [7:0] APB_DELAY = 8'd16;
   localparam logic [7:0] APB_IN_RESET = 8'd32;
   localparam logic [7:0] APB_RESET_OP = 8'd64;
+
+  // The RTL sets the default lane count, and the bench script may define it ahead of the RTL.
+`ifdef BRU_LANES
+  localparam int LANES = `BRU_LANES;
+`else
+  localparam int LANES = 0;
+`endif
 
   localparam int MAX_COMMANDS = 131072;
   localparam int MAX_NODES = 16384;
@@ -169,7 +182,6 @@ module bru_tb;
   int received_mandatory = 0;
   int received_optional = 0;
   int received_total = 0;
-  int received_internal = 0;
   int last_sequence = -1;
   int last_sequence_node = -1;
 
@@ -195,15 +207,20 @@ module bru_tb;
   int window_gap = 0;
   int window_low_at_last = 0;
   int window_gap_at_last = 0;
-  int window_nodes_base = 0;
-  int window_internal_base = 0;
+  // cycles with in_ready low inside the window, and the model's schedule of them
+  longint window_low_cycles [$];
+  int lost_expected [int];
   int inready_low_seen = 0;
   int transfers_accepted = 0;
 
-  // latency
+  // latency, with the model's figure for this lane count from the completing transfer
+  int expected_latency [0:MAX_NODES-1];
+  bit latency_contended [0:MAX_NODES-1];
   bit latency_on = 1'b0;
   int latency_max = -1;
   int latency_samples = 0;
+  int contended_max = -1;
+  int contended_samples = 0;
 
   // CTRL.enable as last written
   bit enable_expected = 1'b1;
@@ -284,8 +301,6 @@ module bru_tb;
       received_optional++;
     else
       received_mandatory++;
-    if (nodes[index][683])
-      received_internal++;
   endtask
 
   // egress monitor
@@ -317,6 +332,7 @@ module bru_tb;
 
   task automatic take_beat();
     int index;
+    int latency;
     if ($isunknown({l1_last, l1_addr}))
       fail("egress beat with unknown address or last");
     if (!l1_last) begin
@@ -325,12 +341,25 @@ module bru_tb;
       beat0_pending = 1'b1;
       beat0_address = l1_addr;
       beat0_data = l1_data;
-      if (latency_on && node_by_address.exists(longint'(l1_addr))) begin
+      if (node_by_address.exists(longint'(l1_addr))) begin
         index = node_by_address[longint'(l1_addr)];
         if (accept_cycle[index] >= 0) begin
-          if (int'(cycle - accept_cycle[index]) > latency_max)
-            latency_max = int'(cycle - accept_cycle[index]);
-          latency_samples++;
+          latency = int'(cycle - accept_cycle[index]);
+          if (expected_latency[index] != 0 && latency != expected_latency[index])
+            fail($sformatf("node %0d at %h: latency %0d cycles, the model gives %0d with %0d lanes",
+                           index, l1_addr, latency, expected_latency[index], LANES));
+          // A node with contention (its transfer taken later than the cycle after acceptance,
+          // or another node waiting for admission or S0 meanwhile) is left out of the
+          // figure and its limit, and is held to the model's cycle alone.
+          if (latency_on && latency_contended[index]) begin
+            if (latency > contended_max)
+              contended_max = latency;
+            contended_samples++;
+          end else if (latency_on) begin
+            if (latency > latency_max)
+              latency_max = latency;
+            latency_samples++;
+          end
         end
       end
     end else begin
@@ -365,9 +394,10 @@ module bru_tb;
           window_low_at_last = window_low;
           window_gap_at_last = window_gap;
         end else if (window_open) begin
-          if (in_valid)
+          if (in_valid) begin
             window_low++;
-          else
+            window_low_cycles.push_back(cycle);
+          end else
             window_gap++;
         end
       end
@@ -611,14 +641,17 @@ module bru_tb;
 
   // command interpreter
 
-  task automatic wait_accept(input bit completes, input int node_index);
+  task automatic wait_accept(input bit completes, input int node_index, input logic [31:0] timing);
     int waited = 0;
     bit accepted;
     do begin
       @(posedge clk);
       accepted = in_valid && in_ready && rst_n;
-      if (accepted && completes)
+      if (accepted && completes) begin
         accept_cycle[node_index] = cycle;
+        expected_latency[node_index] = LANES == 2 ? int'(timing[15:8]) : int'(timing[7:0]);
+        latency_contended[node_index] = LANES == 2 ? timing[17] : timing[16];
+      end
       #SKEW;
       waited++;
       if (waited > WAIT_LIMIT)
@@ -655,41 +688,87 @@ module bru_tb;
     #SKEW;
   endtask
 
+  function automatic string lost_name(input int class_code);
+    case (class_code)
+      LOST_INTERNAL: return "internal arrival";
+      LOST_READ: return "completion read";
+      LOST_LANE_WAIT: return "lane wait";
+      default: return $sformatf("unknown class %0d", class_code);
+    endcase
+  endfunction
+
+  // Every cycle with in_ready low inside the window must be one that the model's
+  // schedule predicts and classes, and every predicted one must be seen. The lane
+  // waits come from the model's schedule, never from what the design did.
   task automatic report();
+    logic [127:0] totals;
     int window;
-    int completions;
+    int offset;
+    int counts [1:3];
+    int unpredicted = 0;
+    int missed = 0;
     int numerator;
-    int stalls;
     real figure;
+    bit seen [int];
+    totals = LANES == 2 ? commands[pc][255:128] : commands[pc][127:0];
     window = int'(window_last - window_first) + 1;
-    completions = received_total - window_nodes_base;
-    stalls = received_internal - window_internal_base + 2 * (completions - 1);
-    numerator = window_accepted + stalls;
+    for (int k = 1; k <= 3; k++)
+      counts[k] = 0;
+    foreach (window_low_cycles[i]) begin
+      if (window_low_cycles[i] > window_last)
+        continue;
+      offset = int'(window_low_cycles[i] - window_first);
+      seen[offset] = 1'b1;
+      if (lost_expected.exists(offset) && lost_expected[offset] >= LOST_INTERNAL
+          && lost_expected[offset] <= LOST_LANE_WAIT) begin
+        counts[lost_expected[offset]]++;
+      end else begin
+        if (unpredicted < 8)
+          $display("  in_ready low in window cycle %0d (cycle %0d), not in the model's schedule",
+                   offset, window_low_cycles[i]);
+        unpredicted++;
+      end
+    end
+    foreach (lost_expected[o]) begin
+      if (!seen.exists(o)) begin
+        if (missed < 8)
+          $display("  the model's schedule loses window cycle %0d (cycle %0d, %s), in_ready was high",
+                   o, window_first + longint'(o), lost_name(lost_expected[o]));
+        missed++;
+      end
+    end
+    numerator = window_accepted + counts[LOST_INTERNAL] + counts[LOST_READ]
+                + counts[LOST_LANE_WAIT];
     figure = 100.0 * numerator / window;
-    $display("throughput: %0d transfers, %0d stall cycles allowed, numerator %0d (model %0d)",
-             window_accepted, stalls, numerator, int'(commands[pc][319:288]));
-    $display("throughput: window %0d cycles", window);
-    $display("throughput: in_ready low %0d cycles, in_valid low %0d cycles",
-             window_low_at_last, window_gap_at_last);
+    $display("throughput: window %0d cycles (model %0d), %0d transfers (model %0d)", window,
+             int'(totals[31:0]), window_accepted, int'(commands[pc][383:352]));
+    $display("throughput: lost cycles %0d internal arrivals, %0d completion reads, %0d lane waits with %0d lanes (model %0d, %0d, %0d)",
+             counts[LOST_INTERNAL], counts[LOST_READ], counts[LOST_LANE_WAIT], LANES,
+             int'(totals[63:32]), int'(totals[95:64]), int'(totals[127:96]));
+    $display("throughput: in_ready low %0d cycles, %0d of them not predicted, %0d predicted but not seen, in_valid low %0d cycles",
+             window_low_at_last, unpredicted, missed, window_gap_at_last);
+    $display("throughput: numerator %0d", numerator);
     if (commands[pc][280])
       $display("FIGURE throughput_pct %0.2f", figure);
     else
       $display("throughput_pct %0.2f", figure);
-    if (window_accepted != int'(commands[pc][383:352]))
-      fail($sformatf("window holds %0d transfers, the model sent %0d", window_accepted,
-                     int'(commands[pc][383:352])));
-    if (numerator != int'(commands[pc][319:288]))
-      fail($sformatf("throughput numerator %0d, the model counts %0d", numerator,
-                     int'(commands[pc][319:288])));
     if (window_accepted + window_low_at_last + window_gap_at_last != window)
       fail("window cycles do not add up");
     if (window_gap_at_last != 0)
       fail("in_valid fell inside the throughput window");
+    if (unpredicted != 0)
+      fail($sformatf("in_ready low in %0d window cycles that the model's schedule does not predict",
+                     unpredicted));
+    if (missed != 0)
+      fail($sformatf("%0d lost cycles of the model's schedule not seen on in_ready", missed));
+    if (window_accepted != int'(commands[pc][383:352]))
+      fail($sformatf("window holds %0d transfers, the model sent %0d", window_accepted,
+                     int'(commands[pc][383:352])));
+    if (window != int'(totals[31:0]) || counts[LOST_INTERNAL] != int'(totals[63:32])
+        || counts[LOST_READ] != int'(totals[95:64]) || counts[LOST_LANE_WAIT] != int'(totals[127:96]))
+      fail("window length or lost cycle counts differ from the model's totals");
     if (numerator != window)
       fail($sformatf("throughput %0.2f%%, not 100%%", figure));
-    if (window_low_at_last != stalls)
-      fail($sformatf("in_ready low %0d cycles, the rule allows exactly %0d", window_low_at_last,
-                     stalls));
   endtask
 
   task automatic run_commands();
@@ -719,7 +798,7 @@ module bru_tb;
           in_data = command[255:0];
           for (int i = 0; i < (b > 1 ? b : 1); i++) begin
             in_valid = 1'b1;
-            wait_accept((flags[7:0] & XFER_COMPLETES) != 0, a);
+            wait_accept((flags[7:0] & XFER_COMPLETES) != 0, a, command[383:352]);
           end
         end
         OP_IDLE: begin
@@ -763,14 +842,25 @@ module bru_tb;
           end
         end
         OP_MEASURE_START: begin
+          window_open = 1'b0;
+          window_closed = 1'b0;
+          window_accepted = 0;
+          window_low = 0;
+          window_gap = 0;
+          window_low_at_last = 0;
+          window_gap_at_last = 0;
           window_armed = 1'b1;
           window_armed_at = cycle;
-          window_nodes_base = received_total;
-          window_internal_base = received_internal;
+          window_low_cycles.delete();
+          lost_expected.delete();
         end
         OP_MEASURE_END: begin
           window_closed = 1'b1;
           window_closed_at = cycle;
+        end
+        OP_LOST: begin
+          if (flags == LANES)
+            lost_expected[a] = b;
         end
         OP_REPORT:
           report();
@@ -803,10 +893,18 @@ module bru_tb;
             latency_on = 1'b0;
             if (latency_samples == 0)
               fail("no latency measured");
-            $display("latency: %0d nodes, largest %0d cycles", latency_samples, latency_max);
+            $display("latency: %0d nodes, largest %0d cycles with %0d lanes", latency_samples,
+                     latency_max, LANES);
+            if (contended_samples != 0)
+              $display("latency with contention: %0d nodes, largest %0d cycles",
+                       contended_samples, contended_max);
             $display("FIGURE latency_cycles %0d", latency_max);
             if (latency_max > LATENCY_LIMIT)
               fail($sformatf("latency %0d cycles, more than %0d", latency_max, LATENCY_LIMIT));
+            if (latency_max != (LANES == 2 ? int'(command[15:8]) : int'(command[7:0])))
+              fail($sformatf("largest latency %0d cycles, the model gives %0d with %0d lanes",
+                             latency_max, LANES == 2 ? int'(command[15:8]) : int'(command[7:0]),
+                             LANES));
           end
         end
         OP_CONFIG: begin
@@ -858,6 +956,8 @@ module bru_tb;
       node_by_address[longint'(nodes[i][679:640])] = i;
       received[i] = 1'b0;
       accept_cycle[i] = -1;
+      expected_latency[i] = 0;
+      latency_contended[i] = 1'b0;
     end
     $display("run %s: %0d expected nodes", run_name, node_count);
   endtask
@@ -892,6 +992,9 @@ module bru_tb;
   endtask
 
   initial begin : main
+    if (LANES != 2 && LANES != 4)
+      fail($sformatf("BRU_LANES is undefined or %0d, not 2 or 4", LANES));
+    $display("bench for %0d requantizer lanes", LANES);
     load_cases();
 
     // power-on reset of both domains

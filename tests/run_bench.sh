@@ -6,7 +6,8 @@
 # Runs come from the bench's plusargs in design.json unless given as arguments
 # (for example "+test=random +seed=2"). The simulator's command line is taken
 # from BENCH_SIM, a template with {files}, {top} and {seed}, which the tools'
-# make include provides.
+# make include provides. LANES=2 or LANES=4 builds the RTL and the bench's
+# expectations for that lane count; without it the RTL's default holds.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -47,10 +48,25 @@ if [ ${#runs[@]} -eq 0 ]; then
   runs=("${design_runs[@]}")
 fi
 
+# The lane count goes in as a define file ahead of the RTL, so both tools see it alike
+lane_files=()
+if [ -n "${LANES:-}" ]; then
+  if [ "$LANES" != 2 ] && [ "$LANES" != 4 ]; then
+    echo "LANES must be 2 or 4, not $LANES"
+    exit 1
+  fi
+  printf '`define BRU_LANES %s\n' "$LANES" > "$build/lanes.v"
+  lane_files=("$build/lanes.v")
+  echo "lanes: $LANES"
+else
+  rm -f "$build/lanes.v"
+  echo "lanes: the RTL's default"
+fi
+
 # Kit cells: the kit's models for the simulator, our functional ones for Verilator
 kit_cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-printf '%s\n' "${sources[@]}" tb/verilator_cells.v > "$build/verilator.f"
-printf '%s\n' "${sources[@]}" "$kit_cells" > "$build/simulator.f"
+printf '%s\n' "${lane_files[@]}" "${sources[@]}" tb/verilator_cells.v > "$build/verilator.f"
+printf '%s\n' "${lane_files[@]}" "${sources[@]}" "$kit_cells" > "$build/simulator.f"
 
 # a run passes when its last line of its own is BENCH PASS
 judge() {

@@ -3,7 +3,8 @@
 The model works at the level of transfers, not cycles. A completed node sends
 its internal arrival at once, which gives the same nodes and counters as the
 hardware for any traffic whose outcome does not depend on timing. The case
-generator only builds such traffic.
+generator only builds such traffic. ArrivalTiming follows chosen parts of that
+traffic cycle by cycle, for the throughput and latency figures.
 """
 
 from fractions import Fraction
@@ -315,3 +316,190 @@ class BruModel:
         word |= self.open_slots() << 9
         word |= self.limit_in_force << 17
         return word
+
+
+# cycle timing of the arrival stage
+
+# what the arrival stage does in a cycle in which it takes no external transfer
+LOST_INTERNAL = "internal arrival"
+LOST_READ = "completion read"
+LOST_LANE_WAIT = "lane wait"
+LOST_HEADER_WAIT = "header wait"
+LOST_EMPTY = "nothing buffered"
+
+
+class Completion:
+    def __init__(self, slot, cycle, admission, entry, s0, release, tag, root, passes):
+        self.slot = slot
+        self.cycle = cycle
+        self.admission = admission
+        self.entry = entry
+        self.lane_wait = admission - (cycle + 1)
+        self.s0 = s0
+        self.s0_wait = s0 - (admission + 4)
+        self.release = release
+        self.beat0 = s0 + 5 + passes
+        self.tag = tag
+        self.root = root
+        self.contended = False
+
+    def waits(self):
+        """Cycles in which this node waits for admission or for S0."""
+        return list(range(self.cycle + 1, self.admission)) + \
+            list(range(self.admission + 4, self.s0))
+
+
+class ArrivalTiming:
+    """Cycle model of the ingress port, the arrival stage, admission and S0 for traffic
+    without L1 back-pressure, after the pipeline table of the specification.
+
+    The stream starts on a quiet core: nothing buffered, no node in the pipeline and
+    every child store entry free. Cycle 0 is the first cycle in which the testbench can
+    offer a transfer. Items are ("xfer", kind, slot, child, data, tag) and ("idle",
+    cycles); the testbench offers each transfer from the cycle after the previous one
+    was accepted, plus any idle cycles between them.
+    """
+
+    ENTRIES = 3
+    BUFFER = 2
+
+    def __init__(self, lanes, open_slots=(), limit=128):
+        if lanes not in (2, 4):
+            raise ModelError("lane count %r" % lanes)
+        self.lanes = lanes
+        self.passes = 8 // lanes
+        self.spacing = max(3, self.passes)
+        # S0 to the last stage that reads the entry, the later of S5 and S3+P
+        self.entry_hold = max(5, 3 + self.passes)
+        self.limit = limit
+        self.slots = {}
+        for node in open_slots:
+            self.slots[node.slot] = [node.count, 8 if node.eight else 6, node.parent_slot,
+                                     node.child_index, node.root]
+
+    def run(self, items, cycle_limit=1000000):
+        self.accepted = {}
+        self.completions = []
+        self.low = []
+        self.gap = []
+        self.lost = {}
+
+        pending = list(items)
+        position = 0
+        offer_from = 0
+        buffer = []
+        internal = []
+        stall_until = -1
+        last_s0 = -(10 ** 9)
+        # An entry is released at the end of this cycle, and an admission in it may take it.
+        entry_release = [-(10 ** 9)] * self.ENTRIES
+        entry_next = 0
+        t = 0
+
+        while True:
+            while position < len(pending) and pending[position][0] == "idle":
+                offer_from += pending[position][1]
+                position += 1
+            if position == len(pending) and not buffer and not internal and t > stall_until:
+                break
+            if t > cycle_limit:
+                raise ModelError("arrival timing does not settle")
+
+            # port
+            in_ready = len(buffer) < self.BUFFER
+            in_valid = position < len(pending) and t >= offer_from
+            if in_valid and not in_ready:
+                self.low.append(t)
+            elif not in_valid:
+                self.gap.append(t)
+
+            # arrival stage, from what was buffered before this cycle
+            arrival = None
+            if t > stall_until:
+                if internal and internal[0][0] <= t:
+                    _, slot, child = internal.pop(0)
+                    arrival = (1, slot, child, 0, None)
+                    self.lost[t] = LOST_INTERNAL
+                elif buffer and buffer[0][1] < t:
+                    kind, slot, child, data, tag = buffer[0][0]
+                    if kind == 0 and slot in self.slots:
+                        self.lost[t] = LOST_HEADER_WAIT
+                    else:
+                        buffer.pop(0)
+                        arrival = (kind, slot, child, data, tag)
+                else:
+                    self.lost[t] = LOST_EMPTY
+
+            if arrival is not None:
+                kind, slot, child, data, tag = arrival
+                if kind == 0:
+                    if slot < self.limit:
+                        node = Node(slot, data)
+                        self.slots[slot] = [0, 8 if node.eight else 6, node.parent_slot,
+                                            node.child_index, node.root]
+                else:
+                    done = self._box(slot, child)
+                    if done is not None:
+                        parent_slot, child_index, root = done
+                        admission = max(t + 1, entry_release[entry_next])
+                        s0 = max(admission + 4, last_s0 + self.spacing)
+                        release = s0 + self.entry_hold
+                        self.completions.append(Completion(slot, t, admission, entry_next, s0,
+                                                           release, tag, root, self.passes))
+                        for c in range(t + 1, admission):
+                            self.lost[c] = LOST_LANE_WAIT
+                        self.lost[admission] = self.lost[admission + 1] = LOST_READ
+                        entry_release[entry_next] = release
+                        entry_next = (entry_next + 1) % self.ENTRIES
+                        last_s0 = s0
+                        stall_until = admission + 1
+                        # the union is pushed as the node leaves S3 and taken from S4 on
+                        if not root:
+                            internal.append((s0 + 4, parent_slot, child_index))
+
+            if in_valid and in_ready:
+                kind, slot, child, data, tag = pending[position][1:]
+                buffer.append(((kind, slot, child, data, tag), t))
+                self.accepted[tag] = t
+                position += 1
+                offer_from = t + 1
+            t += 1
+
+        # contention: another node waits for admission or for S0 while this one is on its way
+        waiting = {}
+        for number, completion in enumerate(self.completions):
+            for c in completion.waits():
+                waiting.setdefault(c, set()).add(number)
+        for number, completion in enumerate(self.completions):
+            others = set()
+            for c in range(completion.cycle, completion.s0):
+                others |= waiting.get(c, set()) - {number}
+            accepted = self.accepted.get(completion.tag)
+            completion.contended = bool(others) or (
+                accepted is not None and completion.cycle > accepted + 1)
+        return self
+
+    def _box(self, slot, child):
+        state = self.slots.get(slot)
+        if state is None or child >= state[1]:
+            return None
+        state[0] += 1
+        if state[0] < state[1]:
+            return None
+        del self.slots[slot]
+        return state[2], state[3], state[4]
+
+    def window(self, first, last):
+        """The cycles with in_ready low between the cycles in which the transfers tagged
+        first and last are accepted, as offsets from the first, each with what the
+        arrival stage did in the cycle before (it took no external transfer there)."""
+        start, end = self.accepted[first], self.accepted[last]
+        lost = [(c - start, self.lost.get(c - 1, "external transfer"))
+                for c in self.low if start <= c <= end]
+        return {
+            "start": start,
+            "cycles": end - start + 1,
+            "transfers": sum(1 for c in self.accepted.values() if start <= c <= end),
+            "gap": sum(1 for c in self.gap if start <= c <= end),
+            "lost": lost,
+        }

@@ -2,6 +2,7 @@
 """Writes the testbench's command and expected-node files to tests/cases/."""
 
 import argparse
+import copy
 import os
 import random
 import struct
@@ -11,9 +12,10 @@ from fractions import Fraction
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bru_model import (BruModel, ModelError, header_data, box_data, exponent_code, MASK40,
-                       CODE_BIAS, CTRL, SLOT_LIMIT, STATUS, NODES, ERR_SLOT, ERR_CLOSED,
-                       ERR_CHILD, ERR_REF)
+from bru_model import (BruModel, ModelError, ArrivalTiming, header_data, box_data,
+                       exponent_code, MASK40, CODE_BIAS, CTRL, SLOT_LIMIT, STATUS, NODES,
+                       ERR_SLOT, ERR_CLOSED, ERR_CHILD, ERR_REF, LOST_INTERNAL, LOST_READ,
+                       LOST_LANE_WAIT)
 
 # command codes, shared with the testbench
 OP_END = 0
@@ -31,6 +33,7 @@ OP_APB_RESET = 11
 OP_INREADY_CHECK = 12
 OP_LATENCY = 13
 OP_CONFIG = 14
+OP_LOST = 15
 
 XFER_COMPLETES = 1
 APB_WRITE = 1
@@ -43,8 +46,15 @@ L1_READY = 0
 L1_RANDOM = 1
 L1_STALL = 2
 
+# classes of the cycles that the throughput rule allows, numbered from 1 in OP_LOST
+LOST_CLASSES = (LOST_INTERNAL, LOST_READ, LOST_LANE_WAIT)
+
 MAX_COMMANDS = 131072
 MAX_NODES = 16384
+
+# Expected figures for each lane count sit side by side in a command, four lanes first,
+# and the testbench picks its own by BRU_LANES.
+LANE_COUNTS = (4, 2)
 
 GENERATOR = "tests/model/gen_cases.py"
 
@@ -111,6 +121,10 @@ class Run:
         self.cursor = self.rng.randrange(1 << 32, 1 << 39) & ~0xF
         self.measure = None
         self.transfers = 0
+        self.quiet = True
+        self.timed = None
+        self.windows = None
+        self.latencies = []
         self.config_index = len(self.commands)
         self.command(OP_CONFIG)
 
@@ -127,11 +141,19 @@ class Run:
         word |= (a & 0xFFFFFFFF) << 288
         word |= (b & 0xFFFFFFFF) << 320
         word |= (c & 0xFFFFFFFF) << 352
+        if self.timed is not None and (
+                op in (OP_APB_WAIT, OP_CORE_RESET, OP_APB_RESET)
+                or (op == OP_APB and flags & APB_BLOCKING)
+                or (op == OP_L1 and a != L1_READY) or (op == OP_XFER and b > 1)):
+            raise ModelError("command %d of %s breaks the cycle timing" % (op, self.name))
         self.commands.append(word)
 
     def send(self, transfer):
         kind, slot, child, data = transfer
         self.transfers += 1
+        self.quiet = False
+        if self.timed is not None:
+            self.timed["items"].append(("xfer", kind, slot, child, data, len(self.commands)))
         if kind == 0:
             self.model.header(slot, data)
             self.command(OP_XFER, data, self.rng.randrange(8) if self.junk else 0, slot, 0)
@@ -156,6 +178,7 @@ class Run:
     def repeat(self, transfer, count):
         """One transfer offered `count` times in a row; it must not complete a node."""
         kind, slot, child, data = transfer
+        self.quiet = False
         for _ in range(count):
             self.transfers += 1
             if kind == 0:
@@ -184,14 +207,18 @@ class Run:
     def idle(self, cycles):
         if cycles > 0:
             self.command(OP_IDLE, a=cycles)
+            if self.timed is not None:
+                self.timed["items"].append(("idle", cycles))
 
     def mandatory(self):
         return sum(not n.optional for n in self.nodes)
 
     def drain(self, extra=24):
+        self.close_timing()
         self.command(OP_DRAIN, a=self.mandatory(), b=extra)
         self.model.idle()
         self.mandatory_drained = len(self.nodes)
+        self.quiet = True
 
     def apb_write(self, address, data, error=None, blocking=True, either=False):
         refused = self.model.write(address, data) if error is None else error
@@ -224,22 +251,104 @@ class Run:
         self.command(OP_L1, a=mode, b=percent, c=cycles)
 
     def measure_start(self):
+        self.timing()
         self.command(OP_MEASURE_START)
-        self.measure = (self.transfers, self.model.internal_arrivals, self.model.completions)
+        self.measure = self.transfers
+        self.timed["first"] = len(self.commands)
 
     def measure_end(self):
         self.command(OP_MEASURE_END)
-        transfers = self.transfers - self.measure[0]
-        internal = self.model.internal_arrivals - self.measure[1]
-        completions = self.model.completions - self.measure[2]
-        self.measure = (transfers, internal + 2 * (completions - 1))
+        self.measure = self.transfers - self.measure
+        self.timed["last"] = [item for item in self.timed["items"] if item[0] == "xfer"][-1][-1]
 
     def report(self, figure=True):
-        """After a drain: the testbench compares its own count with ours."""
-        transfers, stalls = self.measure
-        self.command(OP_REPORT, flags=int(figure), a=transfers + stalls, b=stalls, c=transfers)
+        """After a drain: each lost cycle of the window with its class, for each lane
+        count, then the window's totals, which the testbench compares with its own."""
+        transfers = self.measure
+        totals = 0
+        for shift, lanes in enumerate(LANE_COUNTS):
+            window = self.windows[lanes]
+            if window["transfers"] != transfers:
+                raise ModelError("%s: the timed window holds %d transfers, the model sent %d"
+                                 % (self.name, window["transfers"], transfers))
+            counts = [0] * len(LOST_CLASSES)
+            for offset, lost in window["lost"]:
+                self.command(OP_LOST, flags=lanes, a=offset, b=LOST_CLASSES.index(lost) + 1)
+                counts[LOST_CLASSES.index(lost)] += 1
+            word = window["cycles"] | sum(n << (32 * (k + 1)) for k, n in enumerate(counts))
+            totals |= word << (128 * shift)
+            window["counts"] = counts
+        self.command(OP_REPORT, totals, flags=int(figure), c=transfers)
+        print("  %s: window of %d transfers, lost cycles (%s) %s" % (
+            self.name, transfers, ", ".join(LOST_CLASSES),
+            ", ".join("%s with %d lanes" % ("/".join(map(str, self.windows[lanes]["counts"])),
+                                             lanes) for lanes in LANE_COUNTS)))
+
+    # cycle timing
+
+    def timing(self):
+        """Follows the traffic cycle by cycle from here to the next drain. It must start
+        on a quiet, enabled core."""
+        if self.timed is not None:
+            return
+        if not self.quiet or not self.model.enable:
+            raise ModelError("cycle timing of %s starts on a busy or disabled core" % self.name)
+        open_slots = [copy.copy(node) for node in self.model.slots if node is not None]
+        self.timed = {"slots": open_slots, "limit": self.model.limit_in_force, "items": [],
+                      "first": None, "last": None}
+
+    def close_timing(self):
+        timed, self.timed = self.timed, None
+        if timed is None:
+            return
+        timings = {lanes: ArrivalTiming(lanes, timed["slots"], timed["limit"]).run(timed["items"])
+                   for lanes in LANE_COUNTS}
+
+        # exact beat 0 cycle of each node that completes on an external transfer
+        completing = {}
+        for lanes, timing in timings.items():
+            for completion in timing.completions:
+                if completion.tag is not None:
+                    completing.setdefault(completion.tag, {})[lanes] = completion
+        for item in timed["items"]:
+            if item[0] != "xfer":
+                continue
+            tag = item[-1]
+            word = self.commands[tag]
+            if not (word >> 280) & XFER_COMPLETES:
+                continue
+            if tag not in completing or len(completing[tag]) != len(LANE_COUNTS):
+                raise ModelError("%s: command %d completes a node in the model only"
+                                 % (self.name, tag))
+            expected = 0
+            figures = []
+            for shift, lanes in enumerate(LANE_COUNTS):
+                completion = completing[tag][lanes]
+                latency = completion.beat0 - timings[lanes].accepted[tag]
+                expected |= latency << (8 * shift) | int(completion.contended) << (16 + shift)
+                figures.append((latency, completion.contended))
+            self.commands[tag] = word & ~(0xFFFFFFFF << 352) | expected << 352
+            self.latencies.append(figures)
+
+        # the throughput rule over the measured window: every lost cycle has a class
+        if timed["first"] is None:
+            return
+        self.windows = {}
+        for lanes, timing in timings.items():
+            window = timing.window(timed["first"], timed["last"])
+            other = [lost for lost in window["lost"] if lost[1] not in LOST_CLASSES]
+            if window["gap"] or other \
+                    or window["transfers"] + len(window["lost"]) != window["cycles"]:
+                raise ModelError("%s: the throughput rule does not hold with %d lanes: "
+                                 "%d cycles, %d transfers, %d gap cycles, lost cycles of "
+                                 "other classes %s" % (self.name, lanes, window["cycles"],
+                                                       window["transfers"], window["gap"],
+                                                       other[:8]))
+            self.windows[lanes] = window
 
     def core_reset(self, hold=150, apb=True):
+        if self.timed is not None:
+            raise ModelError("core reset inside the cycle timing of %s" % self.name)
         offsets = (self.rng.randrange(50, 900), self.rng.randrange(50, 900))
         self.command(OP_CORE_RESET, flags=int(apb), a=hold, b=offsets[0], c=offsets[1])
         for node in self.nodes[self.mandatory_drained:]:
@@ -247,6 +356,7 @@ class Run:
         self.model.reset()
         self.closed_at = [-(10 ** 9)] * 128
         self.reserved = [False] * 128
+        self.quiet = True
 
     def apb_reset(self, hold, cut=None, after=(SLOT_LIMIT, None)):
         """cut: None, ('setup' or 'access', address, write data or None)."""
@@ -356,6 +466,8 @@ class Run:
     # files
 
     def finish(self):
+        if self.timed is not None:
+            raise ModelError("%s ends inside its cycle timing" % self.name)
         self.command(OP_END)
         cycles_limit = 60000 + 40 * len(self.commands) + 4 * self.transfers
         word = self.commands[self.config_index]
@@ -449,6 +561,7 @@ def build_latency():
         transfers = run.tree(single(i % 2 == 1))
         run.send_all(transfers[:-1])
         run.drain(16)
+        run.timing()
         run.send(transfers[-1])
 
     # children of an open parent, each completing on an external box
@@ -465,9 +578,32 @@ def build_latency():
     for transfers in children:
         run.send_all(transfers[:-1])
         run.drain(16)
+        run.timing()
         run.send(transfers[-1])
     run.drain()
-    run.command(OP_LATENCY, a=0)
+
+    # Completions whose transfers come the given idle cycles apart. A gap of two puts
+    # the next one into the previous node's read 1 cycle, where two lanes make it wait
+    # one cycle for S0. Shorter gaps leave it waiting in the ingress behind the previous
+    # completion, and the third of a triple with gaps of two waits behind a node that
+    # still waits for S0. Both are contention and stay out of the figure.
+    for gaps in ((2,), (3,), (2,), (2,), (1,), (0,), (2,), (1,), (0,), (2, 2), (2, 3), (3, 2),
+                 (2, 2)):
+        group = [run.tree(single(run.rng.random() < 0.5)) for _ in range(len(gaps) + 1)]
+        run.send_all([t for tree in group for t in tree[:-1]])
+        run.drain(16)
+        run.timing()
+        run.send(group[0][-1])
+        for gap, tree in zip(gaps, group[1:]):
+            run.idle(gap)
+            run.send(tree[-1])
+    run.drain()
+
+    largest = 0
+    for shift in range(len(LANE_COUNTS)):
+        figure = max(f[shift][0] for f in run.latencies if not f[shift][1])
+        largest |= figure << (8 * shift)
+    run.command(OP_LATENCY, largest, a=0)
     run.read_all()
     return run
 
@@ -552,6 +688,99 @@ def build_burst():
 
     traffic(run, 300, depths=(0, 1))
     run.drain()
+    run.read_all()
+    return run
+
+
+def staged_roots(run, count):
+    """Single-level roots with every transfer but the last sent, so that their last
+    boxes can follow one another; returns the last boxes."""
+    trees = [run.tree(single(k % 3 != 1)) for k in range(count)]
+    run.send_all(interleave(run.rng, [t[:-1] for t in trees]))
+    return [t[-1] for t in trees]
+
+
+def build_lanes():
+    run = Run("lanes")
+    rng = run.rng
+
+    # ten completions as close as the arrival stage allows
+    run.measure_start()
+    run.send_all(staged_roots(run, 10))
+    tail(run, 4)
+    run.measure_end()
+    run.drain()
+    run.report(figure=False)
+
+    # completions with none to three other transfers between them, and children of open
+    # parents, whose internal arrivals take the cycles between completions
+    run.measure_start()
+    last = staged_roots(run, 12)
+    filler = [run.tree(single(True)) for _ in range(2)]
+    run.send_all([t[0] for t in filler])
+    spare = [t for f in filler for t in f[1:-1]]
+    for k, transfer in enumerate(last):
+        run.send(transfer)
+        for _ in range((0, 1, 0, 2, 0, 0, 3, 1)[k % 8]):
+            run.send(spare.pop())
+    run.send_all(spare + [f[-1] for f in filler])
+    last, closing = back_to_back(run, 12, eight=rng.random() < 0.5)
+    run.send_all(last)
+    run.send_all(closing)
+    tail(run, 4)
+    run.measure_end()
+    run.drain()
+    run.report(figure=False)
+
+    # root slots reused inside a burst, each header right behind the completion that
+    # closes its slot and each new node completing among the others
+    run.measure_start()
+    tree_last = staged_roots(run, 10)
+    run.send_all(tree_last[:2])
+    for k in range(2):
+        reused = run.tree(single(k == 1), root_slot=tree_last[k][1])
+        run.send(reused[0])
+        run.send(tree_last[2 + 2 * k])
+        run.send_all(reused[1:-1])
+        run.send(tree_last[3 + 2 * k])
+        run.send(reused[-1])
+    run.send_all(tree_last[6:])
+    tail(run, 4)
+    run.measure_end()
+    run.drain()
+    run.report(figure=False)
+
+    # a tree's root slot reused while its internal arrivals still come in among the
+    # completions, so the header waits (outside any window)
+    for depth in (1, 2):
+        tree = run.tree(random_shape(rng, depth, internal_probability=0.6), shuffle=False)
+        last = staged_roots(run, 8)
+        run.send_all(tree[:-1])
+        run.send(last[0])
+        run.send(tree[-1])
+        reused = run.tree(random_shape(rng, 1), root_slot=tree[0][1])
+        run.send(reused[0])
+        run.send_all(last[1:])
+        run.send_all(reused[1:])
+        run.drain()
+
+    # L1 stalls of many lengths, starting after a few completions of a burst
+    for start, cycles in ((1, 1), (2, 2), (3, 3), (4, 5), (2, 7), (5, 12), (3, 40), (6, 300)):
+        last = staged_roots(run, 9)
+        run.send_all(last[:start])
+        run.l1(L1_STALL, cycles=cycles)
+        run.send_all(last[start:])
+        run.drain()
+
+    # random L1 back-pressure under completions and internal arrivals
+    for percent in (50, 85):
+        run.l1(L1_RANDOM, percent)
+        last, closing = back_to_back(run, 12, eight=rng.random() < 0.5)
+        run.send_all(last)
+        run.send_all(closing)
+        run.send_all(staged_roots(run, 9))
+        run.l1(L1_READY)
+        run.drain()
     run.read_all()
     return run
 
@@ -646,6 +875,22 @@ def build_core_reset():
     run.core_reset(hold=40, apb=False)
     traffic(run, 150)
     run.drain()
+    run.read_all()
+
+    # reset in the middle of a burst of completions, then a fresh burst in a window
+    last = staged_roots(run, 10)
+    run.send_all(last[:5])
+    run.core_reset(hold=60, apb=False)
+    run.timing()
+    fresh = [run.tree(single(k % 2 == 0)) for k in range(10)]
+    run.send(fresh[0][0])
+    run.measure_start()
+    run.send_all(interleave(run.rng, [fresh[0][1:-1]] + [t[:-1] for t in fresh[1:]]))
+    run.send_all([t[-1] for t in fresh])
+    tail(run, 4)
+    run.measure_end()
+    run.drain()
+    run.report(figure=False)
     run.read_all()
     return run
 
@@ -1460,6 +1705,7 @@ def main():
         build_registers(),
         build_random(2),
         build_random(3),
+        build_lanes(),
     ]
     os.makedirs(args.out, exist_ok=True)
     for run in runs:

@@ -11,8 +11,9 @@ from math import ceil, floor
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bru_model import (BruModel, ModelError, compute_node, exponent_code, sanitize, value,
-                       box_data, header_data, split_box, ERR_SLOT, SLOT_LIMIT, STATUS)
+from bru_model import (BruModel, ModelError, ArrivalTiming, compute_node, exponent_code,
+                       sanitize, value, box_data, header_data, split_box, ERR_SLOT, SLOT_LIMIT,
+                       STATUS, LOST_INTERNAL, LOST_READ, LOST_LANE_WAIT)
 import gen_cases as sweeps
 
 failures = []
@@ -178,6 +179,128 @@ short = [[axes[a][0][k] for a in range(3)] + [axes[a][1][k] for a in range(3)] f
 try:
     sweeps.check_sweep_coverage([short])
     check(False, "sweep coverage check passes a single node")
+except ModelError:
+    pass
+
+# arrival timing against the specification's pipeline and child store tables
+def staged(count, gaps):
+    """Roots 1 to count with five of six boxes in, then their last boxes with the given
+    idle cycles between them."""
+    items = []
+    for slot in range(1, count + 1):
+        items.append(("xfer", 0, slot, 0, header_data(0x100 * slot), 100 * slot))
+        items += [("xfer", 1, slot, k, 0, 100 * slot + 1 + k) for k in range(5)]
+    for slot in range(1, count + 1):
+        if slot > 1 and gaps[slot - 2]:
+            items.append(("idle", gaps[slot - 2]))
+        items.append(("xfer", 1, slot, 5, 0, 100 * slot + 6))
+    return items
+
+
+def relative(timing):
+    first = timing.completions[0].cycle
+    return ([c.cycle - first for c in timing.completions],
+            [c.admission - first for c in timing.completions],
+            [c.entry for c in timing.completions],
+            [c.lane_wait for c in timing.completions],
+            [c.s0 - first for c in timing.completions],
+            [c.release - first for c in timing.completions])
+
+
+for lanes, latency in ((4, 13), (2, 15)):
+    model = ArrivalTiming(lanes)
+    check(model.spacing == (3 if lanes == 4 else 4), "%d lanes: S0 spacing" % lanes)
+    check(model.entry_hold == (5 if lanes == 4 else 7),
+          "%d lanes: entry released at the end of S%d" % (lanes, 5 if lanes == 4 else 7))
+    timing = model.run(staged(1, []))
+    done = timing.completions[0]
+    check(done.admission == done.cycle + 1 and done.lane_wait == 0
+          and done.s0 == done.cycle + 5, "%d lanes: admission in A+1, S0 in A+5" % lanes)
+    check(done.cycle == timing.accepted[done.tag] + 1
+          and done.beat0 - timing.accepted[done.tag] == latency and not done.contended,
+          "%d lanes: latency %d on an idle core" % (lanes, latency))
+
+    # the second completing transfer accepted in the first node's read 0 cycle, so that
+    # the arrival stage takes it in read 1: two lanes hold it one cycle for S0 (16)
+    timing = ArrivalTiming(lanes).run(staged(2, [2]))
+    first, second = timing.completions
+    check(second.cycle == first.admission + 2
+          and second.cycle == timing.accepted[second.tag] + 1,
+          "%d lanes: second taken in read 1, the cycle after its acceptance" % lanes)
+    check(second.lane_wait == 0 and second.admission == second.cycle + 1,
+          "%d lanes: no lane wait in the read 1 case" % lanes)
+    check(second.s0_wait == (1 if lanes == 2 else 0)
+          and second.beat0 - timing.accepted[second.tag] == (16 if lanes == 2 else 13)
+          and not second.contended,
+          "%d lanes: S0 wait and latency in the read 1 case" % lanes)
+    timing = ArrivalTiming(lanes).run(staged(2, [3]))
+    check(timing.completions[1].s0_wait == 0, "%d lanes: no S0 wait one cycle later" % lanes)
+
+    # a third in the second's read 1 cycle waits behind a node that waits for S0
+    timing = ArrivalTiming(lanes).run(staged(3, [2, 2]))
+    third = timing.completions[2]
+    check(third.contended == (lanes == 2)
+          and third.beat0 - timing.accepted[third.tag] == (17 if lanes == 2 else 13),
+          "%d lanes: a third completion in read 1 is contention with two lanes" % lanes)
+
+    # completions as close as the arrival stage allows lose only their read cycles
+    # with four lanes, and no node waits for S0
+    timing = ArrivalTiming(lanes).run(staged(8, [0] * 7))
+    cycles, admissions, entries, waits, s0, releases = relative(timing)
+    if lanes == 4:
+        check(cycles == [3 * k for k in range(8)]
+              and admissions == [3 * k + 1 for k in range(8)]
+              and waits == [0] * 8 and s0 == [3 * k + 5 for k in range(8)]
+              and releases == [3 * k + 10 for k in range(8)]
+              and all(c.s0_wait == 0 for c in timing.completions),
+              "4 lanes: back-to-back completions %s" % ((cycles, admissions, s0),))
+        # the fourth admission takes the first node's entry in the cycle of its release
+        check(admissions[3] == releases[0] and entries[3] == entries[0],
+              "4 lanes: fourth admission in the cycle of the first release")
+
+# the child store table of the specification: six completions with two lanes
+timing = ArrivalTiming(2).run(staged(6, [0] * 5))
+cycles, admissions, entries, waits, s0, releases = relative(timing)
+check(cycles == [0, 3, 6, 9, 14, 18], "2 lanes: completing arrivals %s" % cycles)
+check(admissions == [1, 4, 7, 12, 16, 20], "2 lanes: admissions %s" % admissions)
+check(entries == [0, 1, 2, 0, 1, 2], "2 lanes: entries %s" % entries)
+check(waits == [0, 0, 0, 2, 1, 1], "2 lanes: lane waits %s" % waits)
+check(s0 == [5, 9, 13, 17, 21, 25], "2 lanes: S0 %s" % s0)
+check(releases == [12, 16, 20, 24, 28, 32], "2 lanes: releases %s" % releases)
+
+# the arrival stage loses A+1 to the cycle after admission, lane waits first
+first = timing.completions[0].cycle
+lost = {c - first: what for c, what in timing.lost.items() if first < c <= first + 21}
+check(lost == {1: LOST_READ, 2: LOST_READ, 4: LOST_READ, 5: LOST_READ, 7: LOST_READ,
+               8: LOST_READ, 10: LOST_LANE_WAIT, 11: LOST_LANE_WAIT, 12: LOST_READ,
+               13: LOST_READ, 15: LOST_LANE_WAIT, 16: LOST_READ, 17: LOST_READ,
+               19: LOST_LANE_WAIT, 20: LOST_READ, 21: LOST_READ},
+      "2 lanes: lost cycles of the child store table %s" % lost)
+
+# an internal arrival is taken in the cycle after S3, ahead of external transfers
+timing = ArrivalTiming(2).run(
+    [("xfer", 0, 1, 0, header_data(0x100, eight=True), 1),
+     ("xfer", 0, 2, 0, header_data(0x200, parent_slot=1, child_index=7, root=False), 2)]
+    + [("xfer", 1, 1, k, 0, 20 + k) for k in range(7)]
+    + [("xfer", 1, 2, k, 0, 10 + k) for k in range(6)]
+    + [("xfer", 1, 3, 0, 0, 30 + k) for k in range(12)])
+child, parent = timing.completions
+check(parent.tag is None and parent.cycle == child.s0 + 4 and parent.lane_wait == 0
+      and timing.lost[parent.cycle] == LOST_INTERNAL,
+      "internal arrival completes its parent in S3 + 1")
+
+# the generator refuses a window in which a header waits for its slot
+import gen_cases
+run = gen_cases.Run("refused")
+run.measure_start()
+tree = run.tree(gen_cases.chain_shape(3), shuffle=False)
+run.send_all(tree)
+run.send_all(run.tree(gen_cases.single(), root_slot=tree[0][1]))
+gen_cases.tail(run, 2)
+run.measure_end()
+try:
+    run.drain()
+    check(False, "a window with a waiting header passes the throughput rule")
 except ModelError:
     pass
 
