@@ -60,7 +60,6 @@
       "+test=workload",
       "+test=latency",
       "+test=burst",
-      "+test=lanes",
       "+test=backpressure +seed=1",
       "+test=core_reset",
       "+test=apb_reset",

@@ -39,8 +39,8 @@ First review
        each lane register is overwritten only after its last use, and a node
        waits in its child store entry meanwhile. Each lane serves the banks of
        its own slices. Three lanes are not supported.
-     - ``burst`` and ``lanes`` (completions as close as the arrival stage
-       allows) at both lane counts, and the trial synthesis counts in runs/
+     - ``burst`` (completions as close as the arrival stage allows) at both
+       lane counts, and the trial synthesis counts in runs/
    * - R3
      - Tree 1's root waited in slot 0 for its last union when tree 2's root
        header arrived for slot 0. The header was dropped as an error, tree
@@ -207,8 +207,7 @@ L1 predates the change.
      - Admission waits only for a free entry, and the spacing acts at S0
        alone. A lane wait is a cycle that a completion waits for an entry
        without L1 back-pressure, which only the lanes' rate can cause.
-     - ``burst`` and ``lanes`` (``in_ready`` cycle by cycle against the
-       schedule)
+     - ``burst`` (``in_ready`` cycle by cycle against the schedule)
    * - L3
      - A workload ending in two leaf roots completed by the last two
        external transfers. Their read cycles fell after the window, yet the
@@ -260,4 +259,4 @@ L1 predates the change.
      - medium
      - The case generator schedules the ingress, the arrival stage,
        admission and S0 cycle by cycle after the cycle table.
-     - ``workload``, ``burst`` and ``lanes``
+     - ``workload`` and ``burst``

@@ -916,7 +916,10 @@ these runs:
      - completions as close as the arrival stage allows (six and eight
        children) with ``in_ready`` held cycle by cycle to the schedule, a root
        slot reused right after the last external transfer of its tree, a
-       header waiting behind a deep chain while STATUS is read
+       header waiting behind a deep chain while STATUS is read, then runs of
+       ten and more such completions held to the throughput rule with the
+       lane waits, root slots reused inside such a run, L1 stalls of 1 to 300
+       cycles and random ``l1_ready`` inside such runs
    * - ``backpressure_s1``
      - random ``l1_ready``, three completions back to back followed by a
        long L1 stall and a fourth completion, a stall long enough to stop the
@@ -941,11 +944,6 @@ these runs:
        mid-traffic, every slot open
    * - ``random_s2``, ``random_s3``
      - random traffic, back-pressure, errors and slot reuse together
-   * - ``lanes``
-     - runs of ten and more completions as close as the arrival stage allows,
-       held to the throughput rule with the lane waits, root slots reused
-       inside such a run, L1 stalls of 1 to 300 cycles and random
-       ``l1_ready`` inside such runs
 
 Every run must pass on the RTL and on both netlists. The sign-off
 command checks the testbench, coverage and mutants, equivalence, the crossings,

@@ -688,6 +688,7 @@ def build_burst():
 
     traffic(run, 300, depths=(0, 1))
     run.drain()
+    close_completions(run)
     run.read_all()
     return run
 
@@ -700,8 +701,8 @@ def staged_roots(run, count):
     return [t[-1] for t in trees]
 
 
-def build_lanes():
-    run = Run("lanes")
+def close_completions(run):
+    """Completions as close as the arrival stage allows, part of the burst run."""
     rng = run.rng
 
     # ten completions as close as the arrival stage allows
@@ -781,8 +782,6 @@ def build_lanes():
         run.send_all(staged_roots(run, 9))
         run.l1(L1_READY)
         run.drain()
-    run.read_all()
-    return run
 
 
 def build_backpressure(seed):
@@ -1705,7 +1704,6 @@ def main():
         build_registers(),
         build_random(2),
         build_random(3),
-        build_lanes(),
     ]
     os.makedirs(args.out, exist_ok=True)
     for run in runs:
