@@ -964,6 +964,13 @@ def directed_float_nodes():
     cases.append([p(0.25, 0.5, 0.75, 0.5, 0.75, 1.0), p(0.0, 0.0, 0.0, 1.0, 1.0, 1.0),
                   p(0.125, 0.375, 0.625, 0.875, 0.9375, 0.96875)])
     cases.append([p(-2.0 ** -149 * 3, 1e-38, -1e-38, 2.0 ** -126, 1.1754942e-38, 0.0)])
+    # Children 2 and 6 lie 254.99999 steps of 2^-102 above the origin in z. The
+    # origin's significand ends in bit 5 and is aligned eight places down, so its
+    # last set bit falls past the guard bits: the difference has a sticky, and
+    # without it the floor would be 255 instead of 254.
+    low, high = 0x0CBC4020, 0x10803C40
+    cases.append([p(0.0, 0.0, low, 1.0, 1.0, high), p(0.0, 0.0, low, 1.0, 1.0, high),
+                  p(0.0, 0.0, high, 1.0, 1.0, high), p(0.0, 0.0, low, 1.0, 1.0, high)])
     return cases
 
 
