@@ -13,15 +13,21 @@ place, connect, clock, power and program it.
 Outline
 -------
 
-The outline is a multiple of 8.64 um on both sides, so sites, rows, every
-routing pitch and every half pitch stay whole in either orientation. It was
-planned at 190.08 x 181.44 um, where the row of four banks and their channels
-sets the width; the first synthesis set it to 207.36 x 181.44 um (24 x 21
-steps of 8.64 um, 37,623 um2) for a starting utilization of 55%, and the LEF
-abstract carries it.
+The outline is 198.72 x 172.80 um (23 x 20 steps of 8.64 um, 34,339 um2), set
+by synthesis of the two-lane block for a starting utilization of 55.9%. Both
+sides are multiples of 8.64 um, so sites, rows, every routing pitch and every
+half pitch stay whole in either orientation. The LEF abstract carries the
+outline, and every pin and obstruction of it lies inside the outline.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power grid, so chip
 signals must not cross it. The four banks stand along the north edge.
+
+Copies may abut on every edge, in either orientation, with no keep-out, since
+the block's cells, pins and straps stop at the outline. The M1 and M2 rails
+along the north and south edges are centred on the outline, so half of their
+width (9 nm) lies outside it. They carry VSS at both edges (the block has 640
+rows), so copies abutted north to south share them, and a chip row abutting
+either edge must put VSS there too.
 
 Pins
 ----
@@ -119,12 +125,12 @@ rest. The statement of work allows 2% static IR drop per rail in all, and the
 plan gave the block 1% (6.3 mV) from its M9 pins to its cells and the chip's
 grid the other 1%.
 
-Measured by the sign-off on the routed block (run R14, commit d122a4a):
+Measured by the sign-off on the routed block (run R20, commit f7ed1d9):
 
-* power 68.0 mW over the sustained workload at the sign-off's power corner,
+* power 67.1 mW over the sustained workload at the sign-off's power corner,
   of which 56.2 mW are the macros (their Liberty, so an estimate) and
-  11.7 mW the logic and clock tree;
-* static IR drop 0.80% (5.1 mV) at the slow corner with the macros at their
+  10.9 mW the logic and clock tree;
+* static IR drop 0.81% (5.1 mV) at the slow corner with the macros at their
   full-rate powers, with ideal supplies on every M9 pin shape.
 
 The block stays within the 1% that the plan gives it, so the chip's grid
@@ -151,6 +157,42 @@ Clocks and resets
    * - ``presetn``
      - Active low and asynchronous. It may fall and rise at any time and
        resets the APB side only.
+
+The block's clock trees, from the routed block's SPEF (own clock-tree check,
+run R20), give these insertion delays from the pin to the registers, as the
+mean over the registers, and the skew between the earliest and the latest
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion
+     - ``clk`` skew
+     - ``pclk`` insertion
+     - ``pclk`` skew
+   * - SS
+     - 238.4 ps (largest)
+     - 65.0 ps
+     - 80.6 ps
+     - 4.0 ps
+   * - TT
+     - 182.4 ps
+     - 48.1 ps
+     - 60.6 ps
+     - 5.1 ps
+   * - FF
+     - 152.4 ps
+     - 41.1 ps
+     - 51.2 ps
+     - 6.8 ps
+
+The sign-off reads a mean ``clk`` arrival of 224.4 ps at SS, 169.9 ps at TT
+and 141.1 ps at FF (``pclk`` 89.2, 64.9 and 52.0 ps). The banks' and register
+file's clock pins are taken from the tree about 40 ps ahead of the registers
+(SS). The Liberty views carry these latencies in their arcs, so the chip
+balances its tree to the ``clk`` and ``pclk`` pins and times the ports with
+the views.
 
 Each reset is synchronized inside the block. A falling reset pin forces its
 domain's handshake outputs low (``in_ready`` and ``l1_valid`` for ``rst_n``,
@@ -248,13 +290,19 @@ Scan
 chain i. Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``. Every scan
 flop has an inverting output, so each chain inverts its data once per flop.
 The four reset synchronizer flops are not in any chain. Chain lengths come
-from the stitching and are recorded in runs/.
+from the stitching: chains 0 to 15 hold 806 flops each and chain 16 holds 91
+(12,987 flops; run R20's shift check). ``scan_en`` is held at 0 in the
+functional constraints and at 1 in shift mode, so it is timed in neither: the
+chip must switch it only with the clocks stopped, or at least one shift
+period (10 ns) before the next edge of either clock, and hold it there. In
+shift mode every scan pin has 2 ns each way at 100 MHz.
 
 Hand-off views
 --------------
 
 ``make views`` writes them to ``build/bru/views`` from the final stage's
-database (``VIEW_STAGE=eco`` takes the ECO stage's instead).
+database, the one that the sign-off reads (``VIEW_STAGE=eco`` takes the ECO
+stage's instead, which the sign-off does not read).
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +317,8 @@ database (``VIEW_STAGE=eco`` takes the ECO stage's instead).
    * - ``bru.lef``
      - the abstract: outline, signal pins with their layers and shapes, every
        routing layer's shapes as obstructions, and the M9 straps as ``VDD``
-       and ``VSS`` pins. The straps reach 9 nm past the top and bottom edges
-       of the outline.
+       and ``VSS`` pins, all inside the outline. The project's abstract check
+       holds it so.
    * - ``bru_SS.lib``, ``bru_TT.lib``, ``bru_FF.lib``
      - the functional timing view at each corner, each written in a session
        that loads that corner alone, from the extracted routed block. The
@@ -291,5 +339,48 @@ database (``VIEW_STAGE=eco`` takes the ECO stage's instead).
      - every signal pin with its direction, edge, layer and centre in the R0
        orientation, and its x in the MY orientation
 
+The hand-off Liberty views were compared with flat timing of the routed
+block at each corner, port by port, by the project's own check (run R20,
+the same layout as R18; 1,027 arcs a corner, 3,081 in all, within 10 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup
+     - Worst hold
+     - Worst clock to output
+   * - SS
+     - +9.3 ps (``in_child[1]``)
+     - +3.6 ps (``in_child[1]``)
+     - -0.5 ps (``in_ready``)
+   * - TT
+     - +7.2 ps (``in_child[2]``)
+     - +5.1 ps (``in_child[1]``)
+     - +0.4 ps (``l1_data[200]``)
+   * - FF
+     - +5.8 ps (``in_child[2]``)
+     - +5.8 ps (``in_child[1]``)
+     - +0.4 ps (``l1_last``)
+
+A positive gap means the view is more pessimistic than flat timing. Not
+compared: the scan ports, which have no arcs in the functional view, and the
+early (minimum) clock to output, which the check prints but does not judge,
+because a view arc carries one table for both (its worst gap was 0.5 ps).
+
 Figures that rest on the banks' and register file's typical-only models are
-estimates.
+estimates, and the views' timing through the macros rests on those models.
+
+Known limits
+------------
+
+* The banks and the register file have only a typical timing view, derated
+  by 10% in the block's constraints, so the views' arcs through them, the
+  power and the IR drop are estimates.
+* The macros are black boxes in LVS (taken as their LEF pins) and empty
+  cells in the GDS, to be replaced by the chip's memory layouts.
+* The sign-off ran the DRC deck on 72 of the die's 360 windows (its own
+  draw); the rest were not checked on this layout.
+* The hand-off views are within 9.3 ps of flat timing at SS, inside the
+  10 ps limit with little to spare. Flat timing at the chip should take the
+  block's netlist and SPEF where a port path is critical.

@@ -115,7 +115,11 @@ third pass, a node would take three lane cycles where the statement of work
 counts 8/3, three lanes do not divide four banks, and the child store would
 need a fourth entry (see Child store).
 The value is set by trial synthesis to come nearest 50,000 placed cells, and
-the figures below are given for both values.
+the figures below are given for both values. Two lanes place 52,381 cells
+after repair and 58,915 once routed, of which 5,717 are hold buffers, mostly
+on the banks' inputs and the scan paths (runs R17 and R19). So the planned
+size is about 52,000 placed cells before the clock tree and 59,000 routed,
+plus the five macros. Four lanes placed 65,914 and routed 72,021.
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +936,8 @@ these runs:
      - APB reset alone in the access and setup phases, with the core running
    * - ``float``
      - directed plane values (zero, subnormal, infinite, NaN, largest finite,
-       inverted boxes, the extent examples) and random special values
+       inverted boxes, the extent examples, a floor decided by the sticky)
+       and random special values
    * - ``slot_limit``
      - lowering and raising the limit while busy and idle, refused values, the
        limit in force in STATUS

@@ -187,3 +187,49 @@ R06 onwards were rebuilt from committed files on the new machine.
      - 11,196
      - rebuild after the script clean-up is byte-identical to R14 (DEF,
        netlist, Liberty, LEF); full sign-off not rerun
+   * - R17
+     - ff6c4ee
+     - placement, LANES 2 and 4
+     - +25.3 / +14.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 9,082 / 10,616
+     - trial of both lane counts: 52,381 and 65,914 placed cells; LANES = 2
+       (record ``r17_lane_trial.rst``)
+   * - R18a
+     - e705963 + strap cut
+     - sign-off, full (bench before its update)
+     - +40.9
+     - 0
+     - +9.0
+     - 5 edges (free tracks)
+     - sign-off 0
+     - 9,693
+     - two-lane layout routed clean; own pin-match failed on 60 M7 south
+       pins (centre line on an M7 track), fixed in cad3272 (record
+       ``r18_r20_two_lane_closure.rst``)
+   * - R19
+     - 5790748
+     - sign-off, full, with own checks
+     - +35.2
+     - 0
+     - +7.9
+     - 5 edges (free tracks)
+     - sign-off 0
+     - 9,719
+     - 27 groups pass; design failed on 13 bench runs (at most 12); own
+       checks 9 of 9 pass
+   * - R20
+     - f7ed1d9
+     - sign-off, full, recorded, with own checks
+     - +35.2
+     - 0
+     - +7.9
+     - 5 edges (free tracks)
+     - sign-off 0
+     - 9,719
+     - **SIGNOFF PASS**, 28 groups, two lanes; own checks 9 of 9; mutant 24
+       survived and got a directed float node (record
+       ``r18_r20_two_lane_closure.rst``)

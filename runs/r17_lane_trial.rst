@@ -41,7 +41,7 @@ sign-off ran on that lane count.
      - +25.3 ps
      - +14.1 ps
    * - Sign-off ``placed_cells`` (routed)
-     - see R18
+     - 58,915 (R19)
      - 72,021 (R14, the same four-lane logic before the parameter)
 
 LANES is set to 2: 52,381 placed cells are 2,381 (4.8%) above the planned
@@ -51,9 +51,11 @@ the throughput rule: a run of completions closer than four cycles is held to
 one node every four cycles (specification, Latency and throughput), and the
 latency without contention is 15 cycles, 16 with a wait for S0.
 
-The planned size in the specification stays "about 50,000 placed cells": the
-two-lane block is within 5% of it after placement, and the routed count adds
-the clock tree and hold buffers on top (R18).
+The chosen value is still off 50,000 once routed: sign-off counts 58,915
+placed cells on the two-lane block (R19), of which 5,717 are hold buffers and
+about 460 clock buffers. The specification's planned size is corrected to
+about 52,000 placed cells before the clock tree and 59,000 routed, with that
+reason. Nothing was added to or cut from the design to reach a count.
 
 The two trials did not run the clock tree or routing for four lanes; R14 is
 the routed four-lane reference.
