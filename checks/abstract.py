@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The block's LEF abstract: every shape inside the outline, supply pins on M9."""
+"""The block's LEF abstract: every shape inside the outline, supply pins on M9
+and no obstruction there."""
 
 import argparse
 import re
@@ -103,6 +104,8 @@ def main():
     for layer, rect in obstructions:
         if outside(rect, size):
             problems.append("obstruction %s %s lies outside the outline" % (layer, rect))
+        if layer == SUPPLY_LAYER:
+            problems.append("obstruction on %s, where the chip's grid joins the supply pins" % layer)
     if supply != 2:
         problems.append("%d supply pins, wanted VDD and VSS" % supply)
     if signals != args.signals:

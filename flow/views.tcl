@@ -18,14 +18,17 @@ write_abstract_lef -bloat_occupied_layers $views_dir/bru.lef
 
 # Each layer's obstruction covers the extent of all the block's shapes,
 # which reaches 23 nm past the north and south edges. The block is abutted in
-# both orientations, so the obstructions are cut back to the outline. Pins are
-# left as written: a pin outside the outline is a fault of the layout.
+# both orientations, so the obstructions are cut back to the outline. The
+# supply pin layer gets no obstruction, because the chip's grid joins the
+# block's straps there. Pins are left as written: a pin outside the outline is
+# a fault of the layout.
 set die [$block getDieArea]
 set outline [list 0.0 0.0 [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 set stream [open $views_dir/bru.lef]
 set lines [split [read $stream] \n]
 close $stream
 set in_obstruction 0
+set obstruction_layer ""
 set clipped 0
 set abstract {}
 foreach line $lines {
@@ -33,6 +36,10 @@ foreach line $lines {
         set in_obstruction 1
     } elseif {[regexp {^\s*END\s*$} $line]} {
         set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> obstruction_layer]} {
+        if {$obstruction_layer eq $supply_pin_layer} { continue }
+    } elseif {$in_obstruction && $obstruction_layer eq $supply_pin_layer} {
+        continue
     } elseif {$in_obstruction &&
               [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
         lassign $outline x_low y_low x_high y_high

@@ -1,5 +1,6 @@
 # Bad input of the abstract check: the M9 supply straps reach 9 nm past the
-# south and north edges, as the grid tool drew them before they were cut back.
+# south and north edges, as the grid tool drew them before they were cut back,
+# and M9 carries an obstruction, as the abstract writer made it.
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -42,6 +43,8 @@ MACRO bru
   END VSS
   OBS
     LAYER M1 ;
+      RECT 0 0 17.28 8.64 ;
+    LAYER M9 ;
       RECT 0 0 17.28 8.64 ;
   END
 END bru
