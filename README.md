@@ -71,6 +71,32 @@ a review or a failing test.
 - The sign-off's functional mode holds scan_en low; the free scan_en is only
   the layout's own view.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, is
+recorded in `runs/` as run R21, with its verdict lines, figures, own checks
+and elapsed time.
+
+The hand-off views are built by `make views` from the database that the
+sign-off reads (the final stage's), into `build/bru/views`:
+
+| View | Contents |
+|---|---|
+| `bru.gds` | routed block merged with the kit's cells; banks and register file as empty cells |
+| `bru.lef` | abstract: outline, pins on their tracks, M9 supply pins, obstructions M1 to M8, all inside the outline |
+| `bru_SS.lib`, `bru_TT.lib`, `bru_FF.lib` | functional timing view per corner, each written in a session of its own |
+| `bru.v`, `bru_pg.v` | final netlist with scan, without and with supply connections |
+| `bru.spef` | parasitics of the routed block |
+| `bru_func.sdc`, `bru_shift.sdc` | constraints of both modes |
+| `bru_pins.csv` | every signal pin: direction, edge, layer, position in R0 and in MY |
+
+The netlist, SPEF and GDS are built, not committed. The figures are those of
+the table above, the integration notes (`doc/integration.rst`) give what the
+chip needs (orientation and abutment, clocks per corner, power, resets,
+scan, the Liberty comparison per corner and the known limits), and the open
+items are listed above.
+
 ## Use
 
 - Test command (CI): `make ci`. `.ci/run` installs what it needs and calls it.
