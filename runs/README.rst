@@ -230,6 +230,6 @@ R06 onwards were rebuilt from committed files on the new machine.
      - 5 edges (free tracks)
      - sign-off 0
      - 9,719
-     - **SIGNOFF PASS**, 28 groups, two lanes; own checks 9 of 9; mutant 24
-       survived and got a directed float node (record
+     - **SIGNOFF PASS**, 28 groups, two lanes; own checks 9 of 9; survivors
+       6 and 24 proved equivalent by SAT (record
        ``r18_r20_two_lane_closure.rst``)

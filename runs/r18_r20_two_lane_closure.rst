@@ -71,14 +71,25 @@ pin-match, abstract, scan shift (17 chains), four-state, Liberty views
 (the check's own views within 2.6 ps, the hand-off views within 9.3 ps, both
 on 3,081 arcs) and routing layers, 9 of 9.
 
-The mutant set had three survivors (90%): 5 and 6 as in R19, and 24, the
-trailing-zero constant 5 read as 7 for the smaller operand. R19 had caught 24
-in the close-completion run, by its random planes. Those planes changed when
-the windows moved into the burst run, and 24 survived. It is not equivalent:
-a SAT miter gave a child 254.99999 steps of 2^-102 above the origin whose
-floor depends on the sticky. The float run now has that node (commit
-e48c988), and a copy of the RTL with the mutation fails it at both lane
-counts. The next sign-off shows whether the command's own draw kills it.
+The mutant set had three survivors (90%): 5 and 6 as in R19, and 24, a
+trailing-zero constant of the smaller operand (the origin) in lane 1's min z
+plane. R19 had counted 24 as caught by the close-completion run; after the
+windows moved into the burst run it survived. The constant was first read
+from the report as 5 read as 7, which is not equivalent: a SAT miter gave a
+child 254.99999 steps of 2^-102 above the origin whose floor depends on the
+sticky, and the float run got that node (commit e48c988), which fails a copy
+of the RTL with that change at both lane counts. The command's own draw in CI
+still left 24 alive on that commit. The mutated netlist shows that the mux
+selects on bit 21 of the origin's z plane, so 24 is 21 read as 23, and the
+same miter proves that equivalent (``prove_sticky_constant.sh 21 23``). The
+float node stays, as a test of the 5-to-7 change.
+
+R19's mutant figures are void. Its "caught" for 24, and for the eight other
+mutants that it credits to the close-completion run, came from that run
+failing to read its cases, which had been removed from the working tree while
+R19's mutant runs were still in progress (``BENCH FAIL cannot read
+tests/cases/lanes.cmd.hex`` in the log of mutant 24). R20 ran on a clean tree,
+and its figures stand.
 
 Against R14
 -----------

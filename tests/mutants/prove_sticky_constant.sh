@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
 # Proves by SAT that changing the constant POSITION of the trailing-zero
 # count in bru_exact_diff to VALUE never changes a floored plane byte
-# (usage: prove_sticky_constant.sh [POSITION VALUE], 7 and 6 by default, the
-# sign-off's survivor; 6 and 7 is a mutant that a test can kill). Exit 0:
-# proved equal; 1: a counterexample; 2: no answer.
+# (usage: prove_sticky_constant.sh [POSITION VALUE], 7 and 6 by default).
+# The sign-off's survivors are 7 read as 6 for the larger operand and 21 read
+# as 23 for the smaller one, both in floored planes. The miter changes the
+# count of both operands; only the smaller operand's sticky is used, so a
+# proof for both covers either alone. 5 read as 7 is a mutant that a test
+# can kill. Exit 0: proved equal; 1: a counterexample; 2: no answer.
 set -u
 cd "$(dirname "$0")/../.."
 position=${1:-7}

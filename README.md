@@ -51,9 +51,9 @@ a review or a failing test.
 - Mutant survivors of R20's draw (27 of 30 killed): 5 clocks entry 2 of the
   internal arrival queue on the falling edge, which the queue's bound makes
   harmless (specification, Internal arrivals; an argument, not a tool's
-  proof); 6 is proved equivalent by SAT (`tests/mutants`); 24 is not
-  equivalent and has a directed float node since commit e48c988, which kills
-  it in a copy of the RTL but has not been judged by a sign-off's draw yet.
+  proof); 6 and 24 change a trailing-zero constant of the exact difference
+  (7 read as 6, and 21 read as 23) and are proved equivalent by SAT
+  (`tests/mutants/prove_sticky_constant.sh`).
 - Lane 0's cells: 85% lie below its banks; the rest sit in the south centre
   beside the union merges (placement picture, `runs/placement_units.png`).
 - The SRAM models have a typical view only; they are timed with a 10% derate,
