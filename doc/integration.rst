@@ -369,14 +369,16 @@ early (minimum) clock to output, which the check prints but does not judge,
 because a view arc carries one table for both (its worst gap was 0.5 ps).
 
 Figures that rest on the banks' and register file's typical-only models are
-estimates, and the views' timing through the macros rests on those models.
+estimates, and the views' timing through the macros rests on those models
+without the block's 10% derate; each view's library comment says so.
 
 Known limits
 ------------
 
-* The banks and the register file have only a typical timing view, derated
-  by 10% in the block's constraints, so the views' arcs through them, the
-  power and the IR drop are estimates.
+* The banks and the register file have only a typical timing view. The
+  block's constraints derate it by 10%, the hand-off views carry it without
+  the derate, and the views' arcs through the macros, the power and the IR
+  drop are estimates.
 * The macros are black boxes in LVS (taken as their LEF pins) and empty
   cells in the GDS, to be replaced by the chip's memory layouts.
 * The sign-off ran the DRC deck on 72 of the die's 360 windows (its own

@@ -41,4 +41,17 @@ read_spef $results_dir/$stage.spef
 set_input_transition 20 [all_inputs]
 
 write_timing_model -library_name bru_$corner -cell_name bru $views_dir/bru_$corner.lib
-puts "timing_view: $views_dir/bru_$corner.lib"
+
+# The view says what its arcs through the macros rest on
+set view_file $views_dir/bru_$corner.lib
+set stream [open $view_file]
+set text [read $stream]
+close $stream
+set note "arcs through the SRAM banks and the register file rest on their typical-only timing models and are estimates"
+if {[regsub {comment : "";} $text "comment : \"$note\";" text] != 1} {
+    error "timing_view: no empty library comment in $view_file"
+}
+set stream [open $view_file w]
+puts -nonewline $stream $text
+close $stream
+puts "timing_view: $view_file"
