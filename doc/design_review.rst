@@ -223,8 +223,11 @@ L1 predates the change.
      - medium
      - The union is pushed once, in the cycle in which the node leaves S3,
        and no stage event happens while the pipeline is frozen.
-     - ``backpressure_s1`` (a freeze with a non-root node in S3), the
-       internal queue assertion in every run
+     - ``backpressure_s1``, ``random_s2`` and ``random_s3`` (random
+       ``l1_ready`` freezes the pipeline under trees of internal arrivals,
+       and every parent node is checked against the model, so a second push
+       would complete a parent early), and the internal queue assertion in
+       every run. No run places a freeze on a chosen node in S3.
    * - L5
      - Lane 0 read children 0, 2, 4 and 6 from banks 0 and 2, so 192-bit
        child buses crossed a slice that is not its own.
