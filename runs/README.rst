@@ -233,3 +233,25 @@ R06 onwards were rebuilt from committed files on the new machine.
      - **SIGNOFF PASS**, 28 groups, two lanes; own checks 9 of 9; survivors
        6 and 24 proved equivalent by SAT (record
        ``r18_r20_two_lane_closure.rst``)
+   * - R21a
+     - dae6d24
+     - release run, fresh clone in the cache folder
+     - +35.2
+     - 0
+     - +7.9
+     - 5 edges (free tracks)
+     - sign-off 0
+     - 9,719
+     - SIGNOFF PASS with the release bars, 28 groups; no locked limits beside
+       the clone, so lock not compared; own checks 9 of 9; 1,403 s
+   * - R21
+     - dae6d24
+     - release run, fresh clone
+     - +35.2
+     - 0
+     - +7.9
+     - 5 edges (free tracks)
+     - sign-off 0
+     - 9,719
+     - **release 1.0**: SIGNOFF PASS with the release bars, 29 groups, lock
+       compared; own checks 9 of 9; 1,376 s (record ``r21_release.rst``)

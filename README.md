@@ -13,10 +13,14 @@ the integration notes).
 
 ## Status
 
-**SIGNOFF PASS** (run R20): `make signoff SIGNOFF_FLAGS=--record` on commit
-f7ed1d9, two lanes, both modes at SS and FF, 28 groups passed, none open, and
-the own checks 9 of 9. The recorded figures are in `runs/signoff.csv`.
-Release 1.0 and its release run are described below.
+**Release 1.0, SIGNOFF PASS with the release bars** (run R21): commit
+dae6d24, tag `v1.0`, cloned afresh with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release`: 29 groups passed (the locked limits compared),
+nothing open, the own checks 9 of 9, 1,376 s from clone to the last check.
+It rebuilt the same netlist, layout and views as run R20 (`make signoff
+SIGNOFF_FLAGS=--record` on commit f7ed1d9, two lanes), whose figures are in
+`runs/signoff.csv` and which the release run's record group matched, 18 of
+18. The figures below are R20's and hold for the release.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,9 +77,9 @@ a review or a failing test.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its release run, `make signoff
+Release 1.0 is commit dae6d24, tagged `v1.0`. Its release run, `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, is
-recorded in `runs/` as run R21, with its verdict lines, figures, own checks
+run R21 (`runs/r21_release.rst`), with its verdict lines, figures, own checks
 and elapsed time.
 
 The hand-off views are built by `make views` from the database that the
