@@ -92,7 +92,7 @@ $(STAMPS)/final: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/final.tcl $(SDC) $<
 
 $(STAMPS)/picture: $(BUILD)/place.def FORCE
-	@$(STAMP) $@ flow/picture.tcl flow/settings.tcl $<
+	@$(STAMP) $@ flow/picture.tcl $(FLOW_COMMON) $<
 
 # Stages
 $(BUILD)/synth.v: $(STAMPS)/synth | $(LOGS) $(REPORTS)
@@ -154,7 +154,7 @@ $(BUILD)/place.png: $(STAMPS)/picture
 	test -s $@
 
 $(STAMPS)/final_picture: $(BUILD)/final.def FORCE
-	@$(STAMP) $@ flow/picture.tcl flow/settings.tcl $<
+	@$(STAMP) $@ flow/picture.tcl $(FLOW_COMMON) $<
 
 $(BUILD)/final.png: $(STAMPS)/final_picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def IMAGE_FILE=$(abspath $@) \
@@ -167,7 +167,7 @@ $(BUILD)/final.png: $(STAMPS)/final_picture
 unit-picture: $(BUILD)/place_units.png
 
 $(STAMPS)/unit_picture: $(BUILD)/place.def FORCE
-	@$(STAMP) $@ flow/unit_picture.tcl flow/settings.tcl $<
+	@$(STAMP) $@ flow/unit_picture.tcl $(FLOW_COMMON) $<
 
 $(BUILD)/place_units.png: $(STAMPS)/unit_picture | $(LOGS)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place.def IMAGE_FILE=$(abspath $@) \
