@@ -75,23 +75,23 @@ pdngen
 # The grid tool runs the M9 straps 9 nm past the north and south edges. The
 # block is abutted in both orientations, so the straps, which are its supply
 # pins, are cut back to the outline.
-set die [$block getDieArea]
+proc inside_die {box} {
+    set die [[ord::get_db_block] getDieArea]
+    list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+         [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]
+}
+
 set trimmed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
             if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $supply_pin_layer} { continue }
-            set x1 [expr {max([$sbox xMin], [$die xMin])}]
-            set y1 [expr {max([$sbox yMin], [$die yMin])}]
-            set x2 [expr {min([$sbox xMax], [$die xMax])}]
-            set y2 [expr {min([$sbox yMax], [$die yMax])}]
-            if {$x1 == [$sbox xMin] && $y1 == [$sbox yMin] && $x2 == [$sbox xMax] && $y2 == [$sbox yMax]} {
-                continue
-            }
+            set cut [inside_die $sbox]
+            if {$cut eq [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} { continue }
             set layer [$sbox getTechLayer]
             set shape [$sbox getWireShapeType]
             odb::dbSBox_destroy $sbox
-            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
+            odb::dbSBox_create $swire $layer {*}$cut $shape
             incr trimmed
         }
     }
@@ -99,17 +99,16 @@ foreach net_name {VDD VSS} {
 puts "pdn: $trimmed $supply_pin_layer straps cut back to the outline"
 
 # Supply pins
-# Only the M9 straps are pins, cut back like the straps. Grid ends that meet the die edge on lower
-# layers are dropped from the pins, so that a parent feeds the block from
-# above alone.
+# Only the M9 straps are pins, cut back like the straps. Grid ends that meet
+# the die edge on lower layers are dropped from the pins, so that a parent
+# feeds the block from above alone.
 foreach net_name {VDD VSS} {
     foreach bterm [[$block findNet $net_name] getBTerms] {
         set straps {}
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 if {[[$box getTechLayer] getName] eq $supply_pin_layer} {
-                    lappend straps [list [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
-                                         [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
+                    lappend straps [inside_die $box]
                 }
             }
             odb::dbBPin_destroy $bpin
