@@ -537,6 +537,15 @@ def tail(run, count=8):
         run.send_all(run.tree(single(run.rng.random() < 0.5)))
 
 
+def end_window(run, count):
+    """Closes a throughput window after a tail of single-level nodes, and reports
+    its figures without making them the run's figure."""
+    tail(run, count)
+    run.measure_end()
+    run.drain()
+    run.report(figure=False)
+
+
 # runs
 
 def build_workload(transfers):
@@ -658,10 +667,7 @@ def build_burst():
     roots = [run.tree(single(True)) for _ in range(6)]
     run.send_all([t for r in roots for t in r[:-1]])
     run.send_all([r[-1] for r in roots])
-    tail(run, 6)
-    run.measure_end()
-    run.drain()
-    run.report(figure=False)
+    end_window(run, 6)
 
     # root slot reused right after the last external transfer of its tree
     for depth in (1, 2, 3):
@@ -708,10 +714,7 @@ def close_completions(run):
     # ten completions as close as the arrival stage allows
     run.measure_start()
     run.send_all(staged_roots(run, 10))
-    tail(run, 4)
-    run.measure_end()
-    run.drain()
-    run.report(figure=False)
+    end_window(run, 4)
 
     # completions with none to three other transfers between them, and children of open
     # parents, whose internal arrivals take the cycles between completions
@@ -728,10 +731,7 @@ def close_completions(run):
     last, closing = back_to_back(run, 12, eight=rng.random() < 0.5)
     run.send_all(last)
     run.send_all(closing)
-    tail(run, 4)
-    run.measure_end()
-    run.drain()
-    run.report(figure=False)
+    end_window(run, 4)
 
     # root slots reused inside a burst, each header right behind the completion that
     # closes its slot and each new node completing among the others
@@ -746,10 +746,7 @@ def close_completions(run):
         run.send(tree_last[3 + 2 * k])
         run.send(reused[-1])
     run.send_all(tree_last[6:])
-    tail(run, 4)
-    run.measure_end()
-    run.drain()
-    run.report(figure=False)
+    end_window(run, 4)
 
     # a tree's root slot reused while its internal arrivals still come in among the
     # completions, so the header waits (outside any window)
@@ -886,10 +883,7 @@ def build_core_reset():
     run.measure_start()
     run.send_all(interleave(run.rng, [fresh[0][1:-1]] + [t[:-1] for t in fresh[1:]]))
     run.send_all([t[-1] for t in fresh])
-    tail(run, 4)
-    run.measure_end()
-    run.drain()
-    run.report(figure=False)
+    end_window(run, 4)
     run.read_all()
     return run
 
