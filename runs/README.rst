@@ -255,3 +255,16 @@ R06 onwards were rebuilt from committed files on the new machine.
      - 9,719
      - **release 1.0**: SIGNOFF PASS with the release bars, 29 groups, lock
        compared; own checks 9 of 9; 1,376 s (record ``r21_release.rst``)
+   * - R22
+     - da92ff4
+     - power grid and pictures rebuilt after a clean-up
+     - as R20
+     - 0
+     - as R20
+     - 5 edges (free tracks)
+     - n/a
+     - 9,719
+     - shared kit reading for the pictures, one clip procedure in the power
+       grid, one window-closing call in the case generator: the power-grid
+       database, DEFs, LEF, Liberty, pictures and bench cases came out
+       byte-identical, so R20 and R21 stand for this commit; sign-off not rerun

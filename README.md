@@ -42,6 +42,10 @@ SIGNOFF_FLAGS=--record` on commit f7ed1d9, two lanes), whose figures are in
 | Pin match, abstract | both orientations | every pin on track in R0 and MY; every shape inside the outline | R20 own check |
 | Coverage, mutants | 90%, 85% | lines 100%, branches 98.5%; mutants 90.0% | R20 |
 
+Commits after `v1.0` change scripts only: a rebuild of the power grid, the
+pictures and the bench cases gave the same bytes (run R22), so the figures
+hold for them; the sign-off was not rerun after `v1.0`.
+
 RTL freeze: the RTL is frozen again at commit a080cd9, the one that made the
 lane count a parameter. After it an RTL change needs a reason from a report,
 a review or a failing test.
@@ -70,6 +74,11 @@ a review or a failing test.
   drawn by a seed; the others were not checked on this layout.
 - The hand-off Liberty views are within 9.3 ps of flat timing at SS (setup
   of `in_child[1]`), close to the 10 ps limit.
+- The lane-to-child mapping is written twice in the RTL, in the top's
+  result assembly and in the child store's lane port, and the child store
+  takes the pass count as a second parameter that follows from the lane
+  count. The bench at both lane counts checks that the two agree; they were
+  left as they are, since the RTL is frozen and released.
 - Runs R02 to R05 exist only as rows of the runs table; their logs went with
   the machine they ran on.
 - The sign-off's functional mode holds scan_en low; the free scan_en is only
