@@ -70,7 +70,7 @@ min = 100.0
 figure = "bench_latency_cycles"
 max = 16
 
-# outline: roughly square at 56% starting utilization, as frozen (207.36 x 181.44 um)
+# outline: roughly square at 56% starting utilization, as frozen with two lanes (198.72 x 172.80 um)
 [[goal]]
 figure = "die_area_um2"
-max = 37624
+max = 34339

@@ -114,6 +114,12 @@ what = "unread_input"
 names = ["apb_enable"]
 reason = "an access takes several pclk cycles through the handshake, so apb_ready can never rise in the setup phase and the slave needs no apb_enable; only an assertion reads it"
 
+# Faults special to this project: each is planted in a copy and must turn
+# a passing item into a failing one
+[[fault]]
+patch = "tests/faults/extra_stall.patch"
+fails = "bench:run/test=workload"
+
 # Power from the sustained workload
 [power]
 workload = "test=workload"
