@@ -16,7 +16,7 @@ TOOLS_INPUTS := tools/tools.mk tools/synth.tcl
 # refuses paths through a link and inputs in its working folder, so it runs
 # in the real build folder with its inputs one folder below.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
-EQUIV_NETLIST ?= $(BUILD)/place.v
+EQUIV_NETLIST ?= $(BUILD)/scan.v
 EQUIV_LIBS = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
 	OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
