@@ -51,7 +51,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 FLOW_CORNERS := flow/corners.tcl flow/clock_report.tcl
 STAMP := scripts/stamp
 
-.PHONY: all synth floorplan pdn place cts route final gds eco picture views clean FORCE
+.PHONY: all synth floorplan pdn place cts scan repair route final gds eco picture views clean FORCE
 
 all: place picture
 
@@ -60,6 +60,8 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
+scan: $(BUILD)/scan.odb
+repair: $(BUILD)/repair.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.gds $(BUILD)/final.png
 gds: $(BUILD)/final.gds
@@ -80,12 +82,18 @@ $(STAMPS)/pdn: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/pdn.tcl $<
 
 $(STAMPS)/place: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(SDC) $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/place.tcl $(SDC) $<
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/cts.tcl $(SDC) $<
 
-$(STAMPS)/route: $(BUILD)/cts.odb FORCE
+$(STAMPS)/scan: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/scan.tcl $(SDC) $<
+
+$(STAMPS)/repair: $(BUILD)/scan.odb FORCE
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/repair.tcl $(SDC) $<
+
+$(STAMPS)/route: $(BUILD)/repair.odb FORCE
 	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/route.tcl $(SDC) $<
 
 $(STAMPS)/final: $(BUILD)/route.odb FORCE
@@ -104,11 +112,17 @@ $(BUILD)/floorplan.odb $(BUILD)/floorplan.def &: $(STAMPS)/floorplan | $(LOGS) $
 $(BUILD)/pdn.odb $(BUILD)/pdn.def &: $(STAMPS)/pdn | $(LOGS) $(REPORTS)
 	$(FLOW_ENV) $(call run_layout,flow/pdn.tcl,$(LOGS)/pdn.log) || (tail -20 $(LOGS)/pdn.log; exit 1)
 
-$(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/scan_chains.txt &: $(STAMPS)/place | $(LOGS) $(REPORTS)
+$(BUILD)/place.odb $(BUILD)/place.def &: $(STAMPS)/place | $(LOGS) $(REPORTS)
 	$(FLOW_ENV) $(call run_layout,flow/place.tcl,$(LOGS)/place.log) || (tail -20 $(LOGS)/place.log; exit 1)
 
 $(BUILD)/cts.odb $(BUILD)/cts.def &: $(STAMPS)/cts | $(LOGS) $(REPORTS)
 	$(FLOW_ENV) $(call run_layout,flow/cts.tcl,$(LOGS)/cts.log) || (tail -20 $(LOGS)/cts.log; exit 1)
+
+$(BUILD)/scan.odb $(BUILD)/scan.def $(BUILD)/scan_chains.txt &: $(STAMPS)/scan | $(LOGS) $(REPORTS)
+	$(FLOW_ENV) $(call run_layout,flow/scan.tcl,$(LOGS)/scan.log) || (tail -20 $(LOGS)/scan.log; exit 1)
+
+$(BUILD)/repair.odb $(BUILD)/repair.def &: $(STAMPS)/repair | $(LOGS) $(REPORTS)
+	$(FLOW_ENV) $(call run_layout,flow/repair.tcl,$(LOGS)/repair.log) || (tail -20 $(LOGS)/repair.log; exit 1)
 
 $(BUILD)/route.odb $(BUILD)/route.def &: $(STAMPS)/route | $(LOGS) $(REPORTS)
 	$(FLOW_ENV) $(call run_layout,flow/route.tcl,$(LOGS)/route.log) || (tail -20 $(LOGS)/route.log; exit 1)
@@ -146,6 +160,18 @@ $(STAMPS)/eco_gds: $(BUILD)/eco.def FORCE
 
 $(BUILD)/eco.gds: $(STAMPS)/eco_gds | $(LOGS)
 	$(call stream,$(BUILD)/eco.def,$@,$(LOGS)/eco_gds.log) || (tail $(LOGS)/eco_gds.log; exit 1)
+
+# Hold census of a stage's database (default: final): every hold buffer,
+# followed to the pins that it reaches and classified by the path that it
+# pads, at FF. It reads what the stage left and builds nothing.
+CENSUS_STAGE ?= final
+CENSUS_DIR ?= $(REPORTS)/census_$(CENSUS_STAGE)
+.PHONY: hold-census
+hold-census: | $(LOGS)
+	test -s $(BUILD)/$(CENSUS_STAGE).odb || (echo "no $(BUILD)/$(CENSUS_STAGE).odb"; exit 1)
+	$(FLOW_ENV) CENSUS_STAGE=$(CENSUS_STAGE) CENSUS_DIR=$(abspath $(CENSUS_DIR)) \
+	    $(call run_layout,flow/hold_census.tcl,$(LOGS)/hold_census_$(CENSUS_STAGE).log) || (tail -20 $(LOGS)/hold_census_$(CENSUS_STAGE).log; exit 1)
+	cat $(CENSUS_DIR)/hold_census.txt
 
 # Pictures of the placed and the final block, drawn by OpenROAD from the DEF
 $(BUILD)/place.png: $(STAMPS)/picture

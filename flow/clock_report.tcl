@@ -124,3 +124,63 @@ proc write_clock_report {file} {
     }
     close $stream
 }
+
+# Clock tree structure
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# The path of a clock net is the list of nets from the port down to it; the
+# gate group of a leaf net is the first clock gate above it, or the clock
+# port for the ungated tree.
+set ::clock_path_memo [dict create]
+proc clock_path {net} {
+    global clock_path_memo
+    if {$net eq "NULL"} { return {} }
+    set key [$net getName]
+    if {[dict exists $clock_path_memo $key]} { return [dict get $clock_path_memo $key] }
+    set path [list $key]
+    set current $net
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$current getBTerms]] > 0} { break }
+        set driver [driver_iterm $current]
+        if {$driver eq ""} { break }
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { break }
+        set current [$input getNet]
+        set path [linsert $path 0 [$current getName]]
+    }
+    dict set clock_path_memo $key $path
+    return $path
+}
+proc gate_of {net} {
+    set path [clock_path $net]
+    for {set i [expr {[llength $path] - 1}]} {$i >= 0} {incr i -1} {
+        set driver [driver_iterm [[ord::get_db_block] findNet [lindex $path $i]]]
+        if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return [[$driver getInst] getName]
+        }
+    }
+    return "ungated:[lindex $path 0]"
+}
+
+# How much clock path the flops at the two ends of a link share:
+#   same_leaf        both on one leaf net of the tree
+#   same_gate        different leaves below one clock gate
+#   ungated          different leaves, both on the clock's ungated tree
+#   different_gates  different gates, or one gated and one not
+proc link_class {launch capture} {
+    set a [[$launch findITerm CLK] getNet]
+    set b [[$capture findITerm CLK] getNet]
+    if {$a eq $b} { return same_leaf }
+    set gate_a [gate_of $a]
+    set gate_b [gate_of $b]
+    if {$gate_a ne $gate_b} { return different_gates }
+    if {[string match ungated:* $gate_a]} { return ungated }
+    return same_gate
+}

@@ -109,15 +109,19 @@ proc check_constraints {name} {
     set block [ord::get_db_block]
     set faults {}
     set unread {}
+    set open {}
     set heading ""
     foreach line $lines {
         if {[regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line -> verb heading]} { continue }
         set item [string trim $line]
         if {$item eq ""} { continue }
         set bterm [$block findBTerm $item]
+        set iterm [unconnected_iterm $item]
         if {[string match *unconstrained* $heading] && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
             ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
             lappend unread $item
+        } elseif {[string match *unconstrained* $heading] && $iterm ne ""} {
+            lappend open $item
         } else {
             lappend faults "$heading: $item"
         }
@@ -125,10 +129,25 @@ proc check_constraints {name} {
     if {[llength $unread] > 0} {
         puts "Note: inputs that nothing reads, not timed: $unread"
     }
+    if {[llength $open] > 0} {
+        puts "Note: [llength $open] scan inputs not connected yet (the scan stage stitches them), not timed: [lrange $open 0 4]"
+    }
     if {[llength $faults] > 0} {
         foreach fault [lrange $faults 0 19] { puts "Error: $fault" }
         stage_error "timing setup check failed on [llength $faults] items, see $report"
     }
+}
+
+# The scan input of a scan flop that nothing drives yet, by the timer's name
+# of the pin; empty for any other pin
+proc unconnected_iterm {name} {
+    set slash [string last / $name]
+    if {$slash < 0 || [string range $name [expr {$slash + 1}] end] ne "SI"} { return "" }
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} { return "" }
+    set iterm [$inst findITerm SI]
+    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} { return "" }
+    return $iterm
 }
 
 proc check_supplies {} {
@@ -168,6 +187,18 @@ proc clock_port {net} {
         set net [$input getNet]
     }
     return ""
+}
+
+# Hold repair, with the kit's delay cells freed for it alone
+proc repair_hold {args} {
+    global hold_cells
+    set cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+    if {[llength $cells] == 0} {
+        stage_error "no delay cell of the hold_cells setting is in the libraries"
+    }
+    unset_dont_use $cells
+    repair_timing -hold {*}$args
+    set_dont_use $cells
 }
 
 proc save_stage {name} {

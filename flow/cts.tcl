@@ -1,4 +1,5 @@
-# Clock tree, with the macros' clock pins hung on it early, and repair at both corners
+# Clock tree, with the macros' clock pins hung on it early. The scan stage
+# then orders the chains on it, and the repair stage repairs timing.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -173,29 +174,11 @@ foreach macro $macros {
 }
 close $report
 
-# Timing behind the tree
-# The constraints are read again with the tree built, so that port budgets
-# count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_constraints $env(SDC_FILE)
-check_constraints cts
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose -report_file_name $reports_dir/cts_legality.txt
-check_supplies
-
-# Reports
+# Reports of the tree alone
 estimate_parasitics -placement
 foreach corner [dict keys $corner_tags] {
     report_clock_skew -scenes $corner > $reports_dir/cts_skew_$corner.txt
-    report_checks -scene $corner -path_delay max -group_path_count 10 -digits 1 > $reports_dir/cts_setup_$corner.txt
-    report_checks -scene $corner -path_delay min -group_path_count 10 -digits 1 > $reports_dir/cts_hold_$corner.txt
 }
 write_clock_report $reports_dir/cts.txt
-set report [open $reports_dir/cts.txt a]
-write_slack_figures $report
-close $report
 
 save_stage cts

@@ -64,7 +64,7 @@ if {[info exists env(ECO_EDITS)] && $env(ECO_EDITS) ne ""} {
 } else {
     repair_design
     repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # Only new and resized cells move

@@ -1,4 +1,5 @@
-# Placement: global placement, scan stitching, repair and legalization
+# Placement: global placement, port buffers, repair and legalization. The
+# scan chains are stitched later, on the clock tree (scan stage).
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -12,9 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 proc um {value} { return [expr {double($value) / [$::block getDbUnitsPerMicron]}] }
 
-# First placement, for the scan order
+# First placement, for the port buffers
 global_placement -density $place_density -random_seed $place_seed -skip_io
-source [file join [file dirname [info script]] scan_stitch.tcl]
 check_constraints place
 
 # Ports and placement

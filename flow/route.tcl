@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 read_kit_corners
-read_db $results_dir/cts.odb
+read_db $results_dir/repair.odb
 set ::clock_tree_built 1
 read_constraints $env(SDC_FILE)
 source $platform_dir/setRC.tcl
@@ -34,7 +34,7 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -verbose -congestion_report_file $reports_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/route_legality.txt
 global_route -start_incremental

@@ -46,9 +46,15 @@ set macro_power {fakeram7_256x256 9.0e-3 fakeregfile_128x64 2.0e-3}
 set input_activity 0.1
 
 # Scan
+# The chains are stitched in the scan stage, after the clock tree; scan_in
+# gets a buffer at its pin and scan_out an AND with scan_en.
 set core_chains 16
 set apb_chain 16
 set reset_sync_pattern {u_rst_core* u_rst_apb*}
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+# Flops nearest the scan pins that each core chain takes first and last
+set scan_inner_flops 16
 
 # Placement
 set place_density 0.66
@@ -71,6 +77,15 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 50.0
 set hold_margin 10.0
+
+# Hold repair
+# The kit's delay cells are barred with the rest of the xp cells above. Hold
+# repair alone may use them: in a trial at the repair stage of run R24 they
+# met the same 570 endpoints' hold with 300 cells where buffers took 745, at
+# no more area (HB1 to HB4 are 0.216 to 0.378 um wide, BUFx2 and BUFx4 0.27
+# and 0.378) and with setup slack unchanged. Setup repair and sizing keep
+# away from them: they are slow by design.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set route_layer_adjustment 0.2

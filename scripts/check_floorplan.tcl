@@ -226,7 +226,21 @@ proc source_of {net} {
     return {none {}}
 }
 
+# The flop's centre and a port's pin centre, in um
+proc centre_of {object} {
+    set box [$object getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc apart {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A chain starts and ends near its pins when its first and last flops lie
+# within this distance of them (Manhattan, from pin centre to cell centre)
+set near_pin_um 50.0
+
 set chained [dict create]
+set core_lengths {}
 for {set chain 0} {$chain < 17} {incr chain} {
     set clock [expr {$chain == $apb_chain ? "pclk" : "clk"}]
     set out [$block findBTerm "scan_out\[$chain\]"]
@@ -267,7 +281,21 @@ for {set chain 0} {$chain < 17} {incr chain} {
     judge chain/$chain/clock [expr {$clocks eq [list $clock]}] "clocked by [expr {$clocks eq "" ? "nothing" : $clocks}], wanted $clock"
     set last [lindex $flops 0]
     judge chain/$chain/last [expr {![regexp {sync.*stage1} $last]}] "ends on [expr {$last eq "" ? "nothing" : $last}]"
+    if {$chain != $apb_chain} { lappend core_lengths [llength $flops] }
+
+    # Ends near the pins
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {[llength $flops] > 0 && $scan_in ne "NULL" && $out ne "NULL"} {
+        set first [apart [centre_of $scan_in] [centre_of [$block findInst [lindex $flops end]]]]
+        set final [apart [centre_of [$block findInst [lindex $flops 0]]] [centre_of $out]]
+        judge chain/$chain/near_pins [expr {$first <= $near_pin_um && $final <= $near_pin_um}] \
+            "first flop [format %.1f $first] um from scan_in, last [format %.1f $final] um from scan_out (at most $near_pin_um)"
+    } else {
+        judge chain/$chain/near_pins 0 "no flops or no pins to measure"
+    }
 }
+set spread [expr {[llength $core_lengths] == 0 ? -1 : [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+judge chains/balance [expr {$spread >= 0 && $spread <= 1}] "core chains of [lsort -integer -unique $core_lengths] flops, wanted within one flop of each other"
 
 # Every flop is a scan flop on exactly one chain, but the reset synchronizers
 set loose {}

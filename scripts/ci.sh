@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Gozo-BRU continuous integration checks: the functional sign-off with
-# coverage, the layout flow through placement, equivalence, the early
-# sign-off of the placed layout and the floorplan check. Prints one line
+# coverage, the layout flow through the clock tree and the scan stage,
+# equivalence, the early sign-off of that layout and the floorplan and scan
+# check. Prints one line
 # per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -38,37 +39,41 @@ signoff run signoff/bru.toml -j 4 --only lock,design,bench,coverage,mutants --ou
     > "$OUT/signoff-function.log" 2>&1 &
 function_job=$!
 
-# Layout flow through global placement and scan stitching
-make place > "$OUT/flow.log" 2>&1
+# Layout flow through placement, the clock tree and the scan stage, which
+# stitches the chains on the tree. Hold repair and routing come later and
+# are not run here.
+make scan > "$OUT/flow.log" 2>&1
 flow=$?
 tail -5 "$OUT/flow.log"
-record "flow through global placement" $flow
+record "flow through the clock tree and the scan chains" $flow
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the stitched netlist with the RTL
 if [ $flow -eq 0 ]; then
     make equiv > "$OUT/equiv.log" 2>&1
     equiv=$?
     tail -5 "$OUT/equiv.log"
 else
     equiv=1
-    echo "ci: no placed netlist to prove"
+    echo "ci: no stitched netlist to prove"
 fi
 record "equivalence with the RTL" $equiv
 
-# Constraints and taps on the placed layout
+# Constraints and taps on the stitched layout
 if [ $flow -eq 0 ]; then
-    signoff run signoff/bru.toml -j 4 --early build/bru/place.def --out "$OUT/signoff-early" > "$OUT/signoff-early.log" 2>&1
+    signoff run signoff/bru.toml -j 4 --early build/bru/scan.def --out "$OUT/signoff-early" > "$OUT/signoff-early.log" 2>&1
     early=$?
     grep -E "^(PASS|FAIL|N/A|ERROR|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-early.log"
 else
     early=1
     echo "ci: no placed layout to judge"
 fi
-record "early sign-off of the placed layout" $early
+record "early sign-off of the stitched layout" $early
 
-# Floorplan and scan targets
+# Floorplan and scan targets, on the chains as the scan stage left them:
+# this sees their order, ends, clocks and balance, not the hold cells that
+# repair adds to them later nor the routed wires
 if [ $flow -eq 0 ]; then
-    PLACED_DEF=build/bru/place.def SYNTH_NETLIST=build/bru/synth.v \
+    PLACED_DEF=build/bru/scan.def SYNTH_NETLIST=build/bru/synth.v \
         openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > "$OUT/floorplan.log" 2>&1
     floorplan=$?
     grep -E "^FAIL|^check_floorplan" "$OUT/floorplan.log"

@@ -1,5 +1,6 @@
 # Faults: a narrow channel, a flipped bank, a bank off the north edge, an ingress pin on the east edge,
-# a west pin off the east slots, unmirrored south pins, no supply pins and a chain that crosses clocks
+# a west pin off the east slots, unmirrored south pins, no supply pins, a chain that crosses clocks and
+# starts far from its scan_in pin, and no other core chains (so none balanced)
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -16,7 +17,7 @@ COMPONENTS 9 ;
     - u_header_store.u_regfile.u_macro fakeregfile_128x64 + FIXED ( 32400 40000 ) N ;
     - u_regs.u_req_sync.stage1_q SDFHx1_ASAP7_75t_L + PLACED ( 60000 20250 ) N ;
     - u_apb.u_ack_sync.stage1_q SDFHx1_ASAP7_75t_L + PLACED ( 95040 20250 ) N ;
-    - u_apb.held_q SDFHx1_ASAP7_75t_L + PLACED ( 96040 20250 ) N ;
+    - u_apb.held_q SDFHx1_ASAP7_75t_L + PLACED ( 160000 20250 ) N ;
     - u_rst_core.u_stage1 DFFASRHQNx1_ASAP7_75t_R + PLACED ( 94000 20520 ) FS ;
 END COMPONENTS
 PINS 9 ;
