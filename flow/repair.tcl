@@ -1,4 +1,8 @@
-# Timing repair at both corners behind the clock tree and the scan chains
+# Setup repair at both corners behind the clock tree and the scan chains.
+# Hold waits for the global routes (route stage): on placement estimates,
+# with the tree's wires unrouted, run R25 padded paths here that the routed
+# tree did not need (a pair-to-union path ended with 42 ps of hold slack
+# after its 14 ps cell, so 28 ps without it).
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -19,7 +23,6 @@ read_constraints $env(SDC_FILE)
 check_constraints repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/repair_legality.txt
 check_supplies

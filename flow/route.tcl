@@ -34,7 +34,10 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -verbose -congestion_report_file $reports_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_hold -hold_margin $hold_margin
+# Hold, once and here: only the ends that miss the margin get cells. With
+# slack kept in hand at the ends that met it, run R25's repair here put 823
+# cells on 296 missing ends.
+repair_hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/route_legality.txt
 global_route -start_incremental

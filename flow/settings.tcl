@@ -59,7 +59,11 @@ set scan_inner_flops 16
 # Placement
 set place_density 0.66
 set place_seed 1
-set setup_margin 15
+# Setup slack that placement and the repair behind the tree aim for. At 15 ps
+# the repair stage of run R25 reached +31 ps with 2,033 new buffers and the
+# final layout came out at +21 ps; at 5 ps (run R27) the final layout had
+# +27 ps with 1,332 new buffers and 800 fewer placed cells.
+set setup_margin 5
 set slvt_limit 32.0
 
 # Clock tree
@@ -76,6 +80,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set clock_max_skew 50.0
+# Hold slack that the hold repair aims for at FF and SS. Hold is repaired
+# once, on global routes, and only at the ends that miss this margin
+# (route stage).
 set hold_margin 10.0
 
 # Hold repair
