@@ -349,7 +349,8 @@ foreach index [lsort -integer [dict keys $chains]] {
     }
 
     # The RTL ties scan_out low: drop the tie and its buffer, and drive the
-    # port from the chain through an AND with scan_en at its pin. The chain
+    # port from the chain through an AND with scan_en and a buffer, both at
+    # its pin (every port has a buffer between it and the logic). The chain
     # ends on flops without reset, so the gate keeps scan_out at 0, as in
     # the RTL, outside shift mode.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -362,8 +363,13 @@ foreach index [lsort -integer [dict keys $chains]] {
     place_at_pin $gate $scan_out
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $scan_en_net
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated_net
+    set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    place_at_pin $out_buffer $scan_out
+    [$out_buffer findITerm A] connect $gated_net
     set out_net [odb::dbNet_create $block "scan_out_$index"]
-    [$gate findITerm Y] connect $out_net
+    [$out_buffer findITerm Y] connect $out_net
     $scan_out connect $out_net
 
     set start [distance [dict get $pins in $index] [centre [lindex $chain 0]]]

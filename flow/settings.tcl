@@ -47,7 +47,7 @@ set input_activity 0.1
 
 # Scan
 # The chains are stitched in the scan stage, after the clock tree; scan_in
-# gets a buffer at its pin and scan_out an AND with scan_en.
+# gets a buffer at its pin and scan_out an AND with scan_en and a buffer.
 set core_chains 16
 set apb_chain 16
 set reset_sync_pattern {u_rst_core* u_rst_apb*}
