@@ -28,7 +28,9 @@ First review
        cycles in which ``in_ready`` falls, and the testbench prints the
        numerator and the window.
      - ``workload`` (figure and ``in_ready`` count), and the same run with the
-       fault ``extra_stall``, which must fail
+       fault ``extra_stall``, which must fail: a fault of the sign-off
+       configuration, planted by the sign-off command in a copy of the
+       project, where the workload run failed (runs R31 and the release run)
    * - R2
      - With two lanes, completions three cycles apart overwrote a node's origin
        and codes while its children 6 and 7 were still being quantized. With

@@ -125,11 +125,11 @@ rest. The statement of work allows 2% static IR drop per rail in all, and the
 plan gave the block 1% (6.3 mV) from its M9 pins to its cells and the chip's
 grid the other 1%.
 
-Measured by the sign-off on the routed block (run R20, commit f7ed1d9):
+Measured by the sign-off on the routed block (run R31, commit a2a05e8):
 
-* power 67.1 mW over the sustained workload at the sign-off's power corner,
+* power 67.0 mW over the sustained workload at the sign-off's power corner,
   of which 56.2 mW are the macros (their Liberty, so an estimate) and
-  10.9 mW the logic and clock tree;
+  10.8 mW the logic and clock tree;
 * static IR drop 0.81% (5.1 mV) at the slow corner with the macros at their
   full-rate powers, with ideal supplies on every M9 pin shape.
 
@@ -159,7 +159,7 @@ Clocks and resets
        resets the APB side only.
 
 The block's clock trees, from the routed block's SPEF (own clock-tree check,
-run R20), give these insertion delays from the pin to the registers, as the
+run R31), give these insertion delays from the pin to the registers, as the
 mean over the registers, and the skew between the earliest and the latest
 register:
 
@@ -172,23 +172,23 @@ register:
      - ``pclk`` insertion
      - ``pclk`` skew
    * - SS
-     - 238.4 ps (largest)
-     - 65.0 ps
-     - 80.6 ps
-     - 4.0 ps
+     - 230.2 ps (largest)
+     - 64.7 ps
+     - 80.2 ps
+     - 2.9 ps
    * - TT
-     - 182.4 ps
-     - 48.1 ps
-     - 60.6 ps
-     - 5.1 ps
+     - 172.9 ps
+     - 46.8 ps
+     - 60.4 ps
+     - 3.7 ps
    * - FF
-     - 152.4 ps
-     - 41.1 ps
-     - 51.2 ps
-     - 6.8 ps
+     - 144.7 ps
+     - 39.7 ps
+     - 51.0 ps
+     - 5.5 ps
 
-The sign-off reads a mean ``clk`` arrival of 224.4 ps at SS, 169.9 ps at TT
-and 141.1 ps at FF (``pclk`` 89.2, 64.9 and 52.0 ps). The banks' and register
+The sign-off reads a mean ``clk`` arrival of 219.1 ps at SS, 165.5 ps at TT
+and 137.3 ps at FF (``pclk`` 90.4, 65.7 and 52.6 ps). The banks' and register
 file's clock pins are taken from the tree about 40 ps ahead of the registers
 (SS). The Liberty views carry these latencies in their arcs, so the chip
 balances its tree to the ``clk`` and ``pclk`` pins and times the ports with
@@ -289,9 +289,20 @@ Scan
 10 ns with ``scan_en`` at 1. ``scan_in[i]`` and ``scan_out[i]`` are the ends of
 chain i. Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``. Every scan
 flop has an inverting output, so each chain inverts its data once per flop.
-The four reset synchronizer flops are not in any chain. Chain lengths come
-from the stitching: chains 0 to 15 hold 806 flops each and chain 16 holds 91
-(12,987 flops; run R20's shift check). ``scan_en`` is held at 0 in the
+The four reset synchronizer flops are not in any chain. Chains 0 to 15 hold
+806 flops each and chain 16 holds 91 (12,987 flops).
+
+The chains are stitched by the layout's scan stage after the clock tree is
+built, so the order follows the tree: each core chain runs out from the scan
+pins through its sector of the die and back, taking the flops leaf buffer by
+leaf buffer within each clock gate's group. Of the 12,970 links between
+flops, 12,126 join two flops on one leaf buffer and 365 cross from one gate's
+group to another (run R30); 37 hold cells sit on the chains. Every chain's
+first flop lies within 50 um of its ``scan_in`` pin and its last within 50 um
+of its ``scan_out`` pin. ``build/bru/scan_chains.txt``, written by that
+stage, lists each chain's flops in shift order for the tester; the order
+changes with every layout, so a tester program must be regenerated from
+the file of the delivered layout. ``scan_en`` is held at 0 in the
 functional constraints and at 1 in shift mode, so it is timed in neither: the
 chip must switch it only with the clocks stopped, or at least one shift
 period (10 ns) before the next edge of either clock, and hold it there. In
@@ -340,8 +351,9 @@ stage's instead, which the sign-off does not read).
        orientation, and its x in the MY orientation
 
 The hand-off Liberty views were compared with flat timing of the routed
-block at each corner, port by port, by the project's own check (run R20,
-the same layout as R18; 1,027 arcs a corner, 3,081 in all, within 10 ps):
+block at each corner, port by port, by the project's own check (run R31;
+1,027 arcs a corner, 3,081 in all). Two setup arcs at SS miss the 10 ps
+that the check allows, both on the pessimistic side:
 
 .. list-table::
    :header-rows: 1
@@ -351,19 +363,23 @@ the same layout as R18; 1,027 arcs a corner, 3,081 in all, within 10 ps):
      - Worst hold
      - Worst clock to output
    * - SS
-     - +9.3 ps (``in_child[1]``)
-     - +3.6 ps (``in_child[1]``)
-     - -0.5 ps (``in_ready``)
+     - +10.9 ps (``in_child[1]``; ``in_child[2]`` +10.1 ps)
+     - +0.3 ps (``in_valid``)
+     - +0.3 ps (``l1_addr[1]``)
    * - TT
-     - +7.2 ps (``in_child[2]``)
-     - +5.1 ps (``in_child[1]``)
-     - +0.4 ps (``l1_data[200]``)
+     - +8.0 ps (``in_child[1]``)
+     - +1.4 ps (``l1_ready``)
+     - +0.5 ps (``in_ready``)
    * - FF
-     - +5.8 ps (``in_child[2]``)
-     - +5.8 ps (``in_child[1]``)
-     - +0.4 ps (``l1_last``)
+     - +6.5 ps (``in_child[1]``)
+     - +0.2 ps (``in_valid``)
+     - +0.4 ps (``in_ready``)
 
-A positive gap means the view is more pessimistic than flat timing. Not
+A positive gap means the view is more pessimistic than flat timing. The
+view pairs each input's longest path with the earliest clock among its
+capture registers; ``in_child[1]``'s are clocked about 11 ps apart at SS,
+so the view asks 10.9 ps more setup of that pin than the block needs. The
+chip loses that much of its budget on the pin and nothing else. Not
 compared: the scan ports, which have no arcs in the functional view, and the
 early (minimum) clock to output, which the check prints but does not judge,
 because a view arc carries one table for both (its worst gap was 0.5 ps).
@@ -383,6 +399,10 @@ Known limits
   cells in the GDS, to be replaced by the chip's memory layouts.
 * The sign-off ran the DRC deck on 72 of the die's 360 windows (its own
   draw); the rest were not checked on this layout.
-* The hand-off views are within 9.3 ps of flat timing at SS, inside the
-  10 ps limit with little to spare. Flat timing at the chip should take the
-  block's netlist and SPEF where a port path is critical.
+* The hand-off views are 10.9 ps more pessimistic than flat timing at SS
+  on the setup of ``in_child[1]`` (10.1 ps on ``in_child[2]``), over the
+  10 ps that the project's check allows; every other arc is within 8.0 ps.
+  Flat timing at the chip should take the block's netlist and SPEF where a
+  port path is critical.
+* The scan order follows the layout: ``scan_chains.txt`` of the delivered
+  layout is the tester's order, and changes with any new layout.

@@ -116,10 +116,12 @@ counts 8/3, three lanes do not divide four banks, and the child store would
 need a fourth entry (see Child store).
 The value is set by trial synthesis to come nearest 50,000 placed cells, and
 the figures below are given for both values. Two lanes place 52,381 cells
-after repair and 58,915 once routed, of which 5,717 are hold buffers, mostly
-on the banks' inputs and the scan paths (runs R17 and R19). So the planned
-size is about 52,000 placed cells before the clock tree and 59,000 routed,
-plus the five macros. Four lanes placed 65,914 and routed 72,021.
+after repair (run R17). Routed with the scan chains stitched before the
+clock tree they held 58,915 cells, of which 5,717 were hold buffers, mostly
+on the scan paths (run R20); with the chains ordered on the tree they hold
+54,188, of which 384 are hold cells (run R31). So the planned size is about
+52,000 placed cells before the clock tree and 55,000 routed, plus the five
+macros. Four lanes placed 65,914 and routed 72,021.
 
 .. list-table::
    :header-rows: 1
@@ -775,8 +777,9 @@ unions (192 bits a slice), the origin and codes (120 bits, registered again in
 each lane) and the quantized bytes (192 bits a lane) cross between the two
 halves. The placer finds this arrangement from the netlist alone, with no
 region or fence. The placement picture in runs/, coloured by unit, shows lane
-1 wholly in the east half and 85% of lane 0 in the west half, with the rest
-of lane 0 in the south centre beside the union merges (run R18).
+1 wholly in the east half and 89% of lane 0 in the west half, with the rest
+of lane 0 east of the centre, beside lane 1 and the node writer (run R31;
+85% in run R18, when the chains were still stitched during placement).
 
 South band. The band below the banks is 88.80 um tall at a height of
 172.80 um. It holds the rest in the order of the data flow. The ingress buffer,
@@ -878,10 +881,13 @@ chain. The reset synchronizer flops (DFFASRHQNx1, with asynchronous set and
 reset) stay outside the chains. The two-flop synchronizers of the APB handshake
 are ordinary scan flops, and no chain ends on a synchronizer's first stage.
 
-There are 17 chains. Chains 0 to 15 are on ``clk`` and hold about 850 flops
-each, chain 16 holds the ``pclk`` flops, so no chain crosses a clock. At
-100 MHz a full load of the longest chain takes about 8.5 us. Chains are stitched
-by location after the first global placement. The clock gates take
+There are 17 chains. Chains 0 to 15 are on ``clk`` and hold 806 flops each
+(balanced to within one flop), chain 16 holds the 91 ``pclk`` flops, so no
+chain crosses a clock. At 100 MHz a full load of the longest chain takes about
+8.1 us. Chains are stitched after the clock tree is built, leaf buffer by leaf
+buffer within each clock gate's group, so that neighbours in a chain share
+their clock path and need no hold cells; each chain starts near its
+``scan_in`` pin and ends near its ``scan_out`` pin. The clock gates take
 ``scan_en`` on their test enable, so every gated clock runs while the chains
 shift. Shift mode runs both clocks at 10 ns with ``scan_en`` high. The RTL has
 the scan ports, with ``scan_out`` tied low, and the layout connects them.

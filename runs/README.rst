@@ -268,3 +268,107 @@ R06 onwards were rebuilt from committed files on the new machine.
        grid, one window-closing call in the case generator: the power-grid
        database, DEFs, LEF, Liberty, pictures and bench cases came out
        byte-identical, so R20 and R21 stand for this commit; sign-off not rerun
+   * - R23
+     - 9d11f29
+     - census of R20's final database
+     - as R20
+     - 0
+     - as R20
+     - n/a
+     - n/a
+     - 9,719
+     - 5,717 hold buffers: 4,557 on scan paths (4,520 on links across gate
+       groups, none on the 3,620 links within a leaf), 1,160 functional
+       (1,133 on input ports) (record ``r23_hold_recovery.rst``)
+   * - R24
+     - 02c1b50 (first form)
+     - final
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - chains on the tree in sectors, buffers for hold: 1,552 hold buffers
+       (131 on scan paths), 55,618 placed cells; two chains began 86 and
+       114 um from their pins. Trial: delay cells for hold, 300 cells where
+       buffers took 745
+   * - R25
+     - 02c1b50
+     - final
+     - +21.3
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - n/a
+     - chains start and end within 48 um of their pins; delay cells: 1,203
+       hold cells (120 on scan paths), 55,303 placed cells, over 55,000
+   * - R26
+     - 02c1b50 + trials
+     - final (one), tree (two)
+     - +15.3
+     - 0
+     - +9.7
+     - 20 edges (free tracks)
+     - 0
+     - n/a
+     - the tree: skew limit 25 ps gave 1,398 hold cells and 55,240 placed
+       cells; repair_clock_tree and useful skew stopped (see record); none
+       kept
+   * - R27
+     - 02c1b50 + trial
+     - final
+     - +27.1
+     - 0
+     - +8.0
+     - 30 edges (free tracks)
+     - 0
+     - n/a
+     - setup margin 5 ps: 1,107 hold cells, 54,459 placed cells
+   * - R28
+     - 02c1b50 + trial
+     - final
+     - +28.6
+     - 0
+     - -2.9
+     - 22 edges (free tracks)
+     - 0
+     - n/a
+     - hold only where it misses, at both repairs: 358 hold cells, 53,710
+       placed cells, hold missed at FF; rejected
+   * - R29
+     - 02c1b50 + trial
+     - final
+     - +7.5
+     - 0
+     - +7.9
+     - 15 edges (free tracks)
+     - 0
+     - n/a
+     - hold once, on global routes, where it misses: 374 hold cells (37 on
+       scan paths), 53,574 placed cells
+   * - R30
+     - 95466de
+     - final
+     - +7.5
+     - 0
+     - +7.9
+     - 15 edges (free tracks)
+     - 0
+     - n/a
+     - R29's settings committed, the same layout as R29; sign-off stopped
+       after electrical failed port_buffers (17 scan_out ports driven by
+       their AND gates with no buffer)
+   * - R31
+     - a2a05e8
+     - sign-off
+     - +28.7
+     - 0
+     - +6.9
+     - 36 edges (free tracks)
+     - sign-off 0
+     - 9,334
+     - SIGNOFF PASS, 29 groups, recorded; 54,188 placed cells, 384 hold
+       cells (38 on scan paths), 67.048 mW; own checks 8 of 9: hand-off
+       Liberty views 10.9 ps from flat timing at SS (limit 10), listed

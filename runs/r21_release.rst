@@ -1,7 +1,7 @@
 R21: release run of release 1.0
 ================================
 
-Release 1.0 is commit dae6d24 (tag ``v1.0``). The release run cloned it
+Release 1.0 is commit dae6d24. The release run cloned it
 afresh, with an empty build folder, and ran::
 
     make signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/so-release

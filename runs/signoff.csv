@@ -2,16 +2,16 @@ name,figure,value
 bru,bench_cycles,5022
 bru,bench_latency_cycles,16
 bru,bench_throughput_pct,100
-bru,cell_area_um2,9719.41
+bru,cell_area_um2,9333.75
 bru,core_area_um2,34338.8
 bru,die_area_um2,34338.8
 bru,excepted_endpoints,785
 bru,exceptions,17
-bru,hold_slack_ns,0.007882
+bru,hold_slack_ns,0.006935
 bru,max_delays_ns,4.941
 bru,period_ns,0.941
-bru,power_mw,67.1426
-bru,setup_slack_ns,0.035209
+bru,power_mw,67.0484
+bru,setup_slack_ns,0.028685
 bru,synth_cells,47534
 bru,timed_endpoints,54894
-bru,wire_length_um,494985
+bru,wire_length_um,526958

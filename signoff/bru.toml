@@ -67,7 +67,7 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the clock tree is built"
 
 # Reset synchronizers
 [[crossing]]

@@ -9,61 +9,93 @@ placed 96 times on the chip, half of them mirrored. The specification is in
 `doc/` (the specification, the interface specification, the design review and
 the integration notes).
 
-![Routed layout, run R20](runs/layout.png)
+![Routed layout, run R31](runs/layout.png)
 
 ## Status
 
-**Release 1.0, SIGNOFF PASS with the release bars** (run R21): commit
-dae6d24, tag `v1.0`, cloned afresh with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release`: 29 groups passed (the locked limits compared),
-nothing open, the own checks 9 of 9, 1,376 s from clone to the last check.
-It rebuilt the same netlist, layout and views as run R20 (`make signoff
-SIGNOFF_FLAGS=--record` on commit f7ed1d9, two lanes), whose figures are in
-`runs/signoff.csv` and which the release run's record group matched, 18 of
-18. The figures below are R20's and hold for the release.
+**Release 1.1 candidate, SIGNOFF PASS** (run R31, `make signoff
+SIGNOFF_FLAGS=--record` on commit a2a05e8): 29 groups passed with the locked
+limits compared, nothing open under the sign-off command; the own checks 8
+of 9 (the hand-off Liberty views miss their 10 ps by 0.9 ps, listed below).
+Its figures are in `runs/signoff.csv`. Release 1.1 orders the scan chains on
+the clock tree and recovers the hold buffers of release 1.0 (record
+`runs/r23_hold_recovery.rst`); its release run from a fresh clone follows
+this commit and is recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.941 ns | setup slack +35.2 ps (sign-off, all modes and corners) | R20 |
-| Hold | 0 | +7.9 ps (sign-off, FF) | R20 |
-| Throughput | 100% | 100.00%, with the lane waits that the 8/lanes clause allows | R20 bench |
-| Latency | 16 cycles without contention | 16 cycles (15 without a wait for S0) | R20 bench |
-| Placed cells | about 50,000 | 52,381 after placement (R17), 58,915 routed with 5,717 hold buffers | R17, R20 |
+| Clock | 0.941 ns | setup slack +28.7 ps (sign-off, all modes and corners) | R31 |
+| Hold | 0 | +6.9 ps (sign-off, FF) | R31 |
+| Hold cells | at most 500 on scan links, 1,700 in all | 38 on scan paths, 384 in all (R20: 4,557 and 5,717) | R31 census |
+| Placed cells | at most 55,000 (planned about 50,000) | 54,188 (R20: 58,915) | R31 |
+| Power | no higher than R20's 67.1 mW | 67.05 mW: logic and clock 10.80 mW, macros 56.25 mW from their Liberty | R31 |
+| Throughput | 100% | 100.00%, with the lane waits that the 8/lanes clause allows | R31 bench |
+| Latency | 16 cycles without contention | 16 cycles (15 without a wait for S0) | R31 bench |
 | Lane count | 2 to 4 | 2, set by trial synthesis (four lanes placed 65,914) | R17 |
-| Starting utilization | 56 +- 2.5% | 55.9% | R20 own check |
-| SLVT share | at most 32% | 20.4% | R20 own check |
-| Die | roughly square, goal at most 37,624 um2 | 198.72 x 172.80 um (34,339 um2) | R20 |
-| Cell area | - | 9,719 um2 routed; macros 11,453 um2 | R20 |
-| Clock insertion, skew | 350 ps, 80 ps | 238.4 ps, 65.0 ps over SS, TT, FF (own check) | R20 |
-| Static IR drop | 2% (block's planned share 1%) | 0.81% (5.1 mV) | R20 |
-| Power | - | 67.1 mW (sign-off's corner; macros 56.2 mW from their Liberty) | R20 |
-| DRC, LVS | clean | pass (deck on 72 of 360 windows); LVS with macros as black boxes | R20 |
-| Liberty views vs flat timing | 10 ps | 9.3 ps (hand-off views), 2.6 ps (check's own), SS, TT, FF | R20 own check |
-| Pin match, abstract | both orientations | every pin on track in R0 and MY; every shape inside the outline | R20 own check |
-| Coverage, mutants | 90%, 85% | lines 100%, branches 98.5%; mutants 90.0% | R20 |
+| Starting utilization | 56 +- 2.5% | 55.9% (60.9% placed) | R31 own check |
+| SLVT share | at most 32% | 23.7% | R31 own check |
+| Die | roughly square, goal at most 34,339 um2 | 198.72 x 172.80 um (34,339 um2) | R31 |
+| Cell area | - | 9,334 um2 routed; macros 11,453 um2 | R31 |
+| Clock insertion, skew | 350 ps, 80 ps | 230.2 ps, 64.7 ps over SS, TT, FF (own check) | R31 |
+| Static IR drop | 2% (block's planned share 1%) | 0.81% (5.1 mV) | R31 |
+| DRC, LVS | clean | pass (deck on 72 of 360 windows); LVS with macros as black boxes | R31 |
+| Liberty views vs flat timing | 10 ps | **missed**: 10.9 ps (hand-off views, setup of `in_child[1]` at SS); 2.7 ps (check's own views) | R31 own check |
+| Pin match, abstract | both orientations | every pin on track in R0 and MY; every shape inside the outline | R31 own check |
+| Scan | 17 chains, shift through every chain | 16 x 806 flops on clk, 91 on pclk; every chain shifts; ends within 50 um of their pins | R31 own check, scan stage |
+| Coverage, mutants | 90%, 85% | lines 100%, branches 98.5%; mutants 90.0%; the extra_stall fault caught | R31 |
 
-Commits after `v1.0` change scripts only: a rebuild of the power grid, the
-pictures and the bench cases gave the same bytes (run R22), so the figures
-hold for them; the sign-off was not rerun after `v1.0`.
+RTL freeze: the RTL is frozen at commit a080cd9, the one that made the lane
+count a parameter, and release 1.1 changes none of it. After it an RTL
+change needs a reason from a report, a review or a failing test.
 
-RTL freeze: the RTL is frozen again at commit a080cd9, the one that made the
-lane count a parameter. After it an RTL change needs a reason from a report,
-a review or a failing test.
+### Releases
+
+| Release | Commit | Release run | What changed |
+|---|---|---|---|
+| 1.0 | dae6d24 | R21 (`runs/r21_release.rst`) | two lanes at the planned size, hand-off views |
+| 1.1 | pending its release run | pending | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
+
+Release 1.0 stays buildable from its commit: a clone checked out at dae6d24
+ran `make final PLACE_THREADS=4` and rebuilt R20's synthesized netlist and
+final DEF byte for byte (its GDS differs only in the date stamps of its
+library and cell records). Its limits file carries the die goal of that
+time (37,624 um2), so a sign-off of that commit would not match today's
+locked limits in its lock group; that sign-off was not rerun.
 
 ### Open
 
-- Placed cells: two lanes come nearest the planned 50,000 (R17), but the
-  routed block holds 58,915, of which 5,717 are hold buffers. The
-  specification's planned size is corrected to about 52,000 placed and
-  59,000 routed.
-- Mutant survivors of R20's draw (27 of 30 killed): 5 clocks entry 2 of the
+- Hand-off Liberty views: 10.9 ps more pessimistic than flat timing at SS
+  on the setup of `in_child[1]` (10.1 ps on `in_child[2]`), against the
+  project's 10 ps (R20 had 9.3 ps on the same pin). The router's view
+  writer pairs each input's longest path with the earliest clock among its
+  capture registers, and `in_child[1]`'s are clocked 11 ps apart. OpenROAD's
+  writer met setup exactly but wrote each clock to output from the late
+  paths, 129 ps above the early flat figure of `in_ready`, which would hide
+  hold misses at the chip, so it was not taken (record R31). Listed in
+  `tb/pending`.
+- Functional hold cells left: 323 on input ports (their budget lets an
+  input change 0 ps after the mean clock, so each capture register's hold
+  time, uncertainty and clock derate must come from the input path) and 23
+  between `u_union`'s gate groups (7 to 11 ps of skew between two gates;
+  three tree trials made this worse). The flow's hold census
+  (`make hold-census`) lists them by endpoint.
+- The scan order changes with each layout: `scan_chains.txt` of the
+  delivered layout is the tester's order. CI's floorplan and scan check sees
+  the chains at the scan stage (order, ends, clocks, balance, ends near the
+  pins); it does not see the hold cells that routing adds to them or the
+  routed wires, which the sign-off and the scan shift check on the final
+  netlist cover.
+- Wire length rose from 494,980 to 526,958 um (R20 to R31); how much of it
+  the new chain order takes was not measured.
+- Mutant survivors of the draw (27 of 30 killed): 5 clocks entry 2 of the
   internal arrival queue on the falling edge, which the queue's bound makes
   harmless (specification, Internal arrivals; an argument, not a tool's
   proof); 6 and 24 change a trailing-zero constant of the exact difference
   (7 read as 6, and 21 read as 23) and are proved equivalent by SAT
   (`tests/mutants/prove_sticky_constant.sh`).
-- Lane 0's cells: 85% lie below its banks; the rest sit in the south centre
-  beside the union merges (placement picture, `runs/placement_units.png`).
+- Lane 0's cells: 89% lie in the west half below its banks; the rest sit
+  east of the centre beside lane 1 and the node writer (placement picture,
+  `runs/placement_units.png`).
 - The SRAM models have a typical view only; they are timed with a 10% derate,
   and every figure that rests on them (timing through them, power, IR drop)
   is an estimate.
@@ -72,8 +104,6 @@ a review or a failing test.
   see inside them.
 - The sign-off's drc group runs the deck on 72 of the die's 360 windows,
   drawn by a seed; the others were not checked on this layout.
-- The hand-off Liberty views are within 9.3 ps of flat timing at SS (setup
-  of `in_child[1]`), close to the 10 ps limit.
 - The lane-to-child mapping is written twice in the RTL, in the top's
   result assembly and in the child store's lane port, and the child store
   takes the pass count as a second parameter that follows from the lane
@@ -84,12 +114,7 @@ a review or a failing test.
 - The sign-off's functional mode holds scan_en low; the free scan_en is only
   the layout's own view.
 
-## Release 1.0
-
-Release 1.0 is commit dae6d24, tagged `v1.0`. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone with an empty build folder, is
-run R21 (`runs/r21_release.rst`), with its verdict lines, figures, own checks
-and elapsed time.
+## Hand-off views
 
 The hand-off views are built by `make views` from the database that the
 sign-off reads (the final stage's), into `build/bru/views`:
@@ -103,20 +128,23 @@ sign-off reads (the final stage's), into `build/bru/views`:
 | `bru.spef` | parasitics of the routed block |
 | `bru_func.sdc`, `bru_shift.sdc` | constraints of both modes |
 | `bru_pins.csv` | every signal pin: direction, edge, layer, position in R0 and in MY |
+| `scan_chains.txt` (in `build/bru`) | each chain's flops in shift order, for the tester |
 
-The netlist, SPEF and GDS are built, not committed. The figures are those of
-the table above, the integration notes (`doc/integration.rst`) give what the
-chip needs (orientation and abutment, clocks per corner, power, resets,
-scan, the Liberty comparison per corner and the known limits), and the open
-items are listed above.
+The netlist, SPEF and GDS are built, not committed. The integration notes
+(`doc/integration.rst`) give what the chip needs (orientation and abutment,
+clocks per corner, power, resets, scan, the Liberty comparison per corner
+and the known limits).
 
 ## Use
 
 - Test command (CI): `make ci`. `.ci/run` installs what it needs and calls it.
-- `make final` builds synthesis to the routed GDS under `build/bru`; `make eco`
+- `make final` builds synthesis to the routed GDS under `build/bru` (stages
+  synth, floorplan, pdn, place, cts, scan, repair, route, final); `make eco`
   the scripted ECO stage; `make views` the hand-off views (GDS, LEF, Liberty
   at SS, TT and FF, netlists, SPEF, SDC of both modes, pin map) under
-  `build/bru/views`; `make checks` the project's own checks (`checks/`).
+  `build/bru/views`; `make checks` the project's own checks (`checks/`);
+  `make hold-census` classes every hold cell of the final database by the
+  path that it pads.
 - `make place LANES=4` builds a trial with four lanes beside the main build.
 - Sign-off: `make signoff` rebuilds what changed, then runs
   `signoff run signoff/bru.toml` and the own checks on the final layout.
