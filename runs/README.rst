@@ -372,3 +372,15 @@ R06 onwards were rebuilt from committed files on the new machine.
      - SIGNOFF PASS, 29 groups, recorded; 54,188 placed cells, 384 hold
        cells (38 on scan paths), 67.048 mW; own checks 8 of 9: hand-off
        Liberty views 10.9 ps from flat timing at SS (limit 10), listed
+   * - R32
+     - 8b8cf05
+     - release run, fresh clone
+     - +28.7
+     - 0
+     - +6.9
+     - 36 edges (free tracks)
+     - sign-off 0
+     - 9,334
+     - **release 1.1**: SIGNOFF PASS with the release bars, 30 groups, lock
+       compared; rebuilt R31 byte for byte; own checks 8 of 9 (hand-off
+       Liberty views 10.9 ps, listed); 1,411 s (record ``r32_release.rst``)

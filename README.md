@@ -13,14 +13,18 @@ the integration notes).
 
 ## Status
 
-**Release 1.1 candidate, SIGNOFF PASS** (run R31, `make signoff
-SIGNOFF_FLAGS=--record` on commit a2a05e8): 29 groups passed with the locked
-limits compared, nothing open under the sign-off command; the own checks 8
-of 9 (the hand-off Liberty views miss their 10 ps by 0.9 ps, listed below).
-Its figures are in `runs/signoff.csv`. Release 1.1 orders the scan chains on
-the clock tree and recovers the hold buffers of release 1.0 (record
-`runs/r23_hold_recovery.rst`); its release run from a fresh clone follows
-this commit and is recorded in `runs/`.
+**Release 1.1, SIGNOFF PASS with the release bars** (run R32): commit
+8b8cf05, cloned afresh beside the locked limits with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--release`: 30 groups passed (lock compared, the
+extra_stall fault caught, the record matched 18 of 18), nothing of the
+command's open; the own checks 8 of 9 (the hand-off Liberty views miss
+their 10 ps by 0.9 ps, listed below); 1,411 s. It rebuilt run R31's netlist,
+layout, chain order and views byte for byte (R31: `make signoff
+SIGNOFF_FLAGS=--record` on commit a2a05e8, figures in `runs/signoff.csv`).
+Release 1.1 orders the scan chains on the clock tree and recovers release
+1.0's hold buffers (records `runs/r23_hold_recovery.rst` and
+`runs/r32_release.rst`). The figures below are R31's and hold for the
+release. Commits after 8b8cf05 change only the records and this file.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,7 +57,7 @@ change needs a reason from a report, a review or a failing test.
 | Release | Commit | Release run | What changed |
 |---|---|---|---|
 | 1.0 | dae6d24 | R21 (`runs/r21_release.rst`) | two lanes at the planned size, hand-off views |
-| 1.1 | pending its release run | pending | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
+| 1.1 | 8b8cf05 | R32 (`runs/r32_release.rst`) | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
 
 Release 1.0 stays buildable from its commit: a clone checked out at dae6d24
 ran `make final PLACE_THREADS=4` and rebuilt R20's synthesized netlist and
