@@ -21,6 +21,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
+# Nothing here is timed, but the legalization at the end reads the kit's
+# views and the routing layers as every stage does: without them the new
+# port cells land elsewhere, so they stay.
 read_kit_corners
 read_db $results_dir/cts.odb
 set ::clock_tree_built 1
@@ -118,7 +121,7 @@ proc flop_record {inst} {
     set dx [expr {$x - [lindex $origin 0]}]
     set dy [expr {$y - [lindex $origin 1]}]
     set leaf [[$inst findITerm CLK] getNet]
-    return [dict create inst $inst x $x y $y angle [expr {atan2($dy, $dx)}] radius [expr {hypot($dx, $dy)}] \
+    return [dict create inst $inst angle [expr {atan2($dy, $dx)}] radius [expr {hypot($dx, $dy)}] \
         leaf [$leaf getName] gate [gate_of $leaf]]
 }
 

@@ -2,8 +2,7 @@
 # Gozo-BRU continuous integration checks: the functional sign-off with
 # coverage, the layout flow through the clock tree and the scan stage,
 # equivalence, the early sign-off of that layout and the floorplan and scan
-# check. Prints one line
-# per step and a closing count.
+# check. Prints one line per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -65,7 +64,7 @@ if [ $flow -eq 0 ]; then
     grep -E "^(PASS|FAIL|N/A|ERROR|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-early.log"
 else
     early=1
-    echo "ci: no placed layout to judge"
+    echo "ci: no stitched layout to judge"
 fi
 record "early sign-off of the stitched layout" $early
 
@@ -79,7 +78,7 @@ if [ $flow -eq 0 ]; then
     grep -E "^FAIL|^check_floorplan" "$OUT/floorplan.log"
 else
     floorplan=1
-    echo "ci: no placed layout to check"
+    echo "ci: no stitched layout to check"
 fi
 record "floorplan and scan targets" $floorplan
 

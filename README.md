@@ -24,7 +24,9 @@ SIGNOFF_FLAGS=--record` on commit a2a05e8, figures in `runs/signoff.csv`).
 Release 1.1 orders the scan chains on the clock tree and recovers release
 1.0's hold buffers (records `runs/r23_hold_recovery.rst` and
 `runs/r32_release.rst`). The figures below are R31's and hold for the
-release. Commits after 8b8cf05 change only the records and this file.
+release. Commits after 8b8cf05 change only the records, this file, CI's
+messages and a comment and an unused field in the scan stage, whose
+database came out byte-identical again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
