@@ -12,6 +12,11 @@ run_layout = laypnr -threads $(PLACE_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 # Inputs that change what the tools do
 TOOLS_INPUTS := tools/tools.mk tools/synth.tcl
 
+# Timer setting of the layout tool for the hand-off Liberty views (sourced
+# by flow/timing_view.tcl; see the file)
+VIEW_TIMING_HOOK := tools/view_timing.tcl
+export VIEW_TIMING_HOOK_FILE := $(abspath $(VIEW_TIMING_HOOK))
+
 # Equivalence of the placed netlist with the RTL (eqcheck). The checker
 # refuses paths through a link and inputs in its working folder, so it runs
 # in the real build folder with its inputs one folder below.
