@@ -216,7 +216,7 @@ $(STAMPS)/views: $(BUILD)/$(VIEW_STAGE).odb FORCE
 	@$(STAMP) $@ -t "$(VIEW_STAGE)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/views.tcl $<
 
 $(STAMPS)/timing_views: $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).spef FORCE
-	@$(STAMP) $@ -t "$(VIEW_STAGE)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/timing_view.tcl $(SDC) \
+	@$(STAMP) $@ -t "$(VIEW_STAGE)" $(TOOLS_INPUTS) $(VIEW_TIMING_HOOK) $(FLOW_COMMON) flow/timing_view.tcl $(SDC) \
 	    $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).spef
 
 $(VIEWS)/bru.lef $(VIEWS)/bru.v $(VIEWS)/bru_pg.v $(VIEWS)/bru_pins.csv &: $(STAMPS)/views | $(LOGS)

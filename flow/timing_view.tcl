@@ -37,8 +37,17 @@ set_propagated_clock [all_clocks]
 read_spef $results_dir/$stage.spef
 
 # Characterized at a 20 ps transition on every input, as the project's check
-# of the views writes them
+# of the views times them
 set_input_transition 20 [all_inputs]
+
+# Timer settings that the layout tool needs to time the block as the
+# sign-off timer does, kept with the tools (VIEW_TIMING_HOOK_FILE). Without
+# them, inputs of a gate that carry one signal were timed as switching
+# together, and the views stood up to 10.9 ps from flat timing (run R33).
+if {[info exists env(VIEW_TIMING_HOOK_FILE)] && $env(VIEW_TIMING_HOOK_FILE) ne ""} {
+    source $env(VIEW_TIMING_HOOK_FILE)
+    puts "timing_view: timer settings from $env(VIEW_TIMING_HOOK_FILE)"
+}
 
 write_timing_model -library_name bru_$corner -cell_name bru $views_dir/bru_$corner.lib
 
