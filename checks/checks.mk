@@ -15,9 +15,8 @@ CHECK_SDC ?= constraints/func.sdc
 CHECK_SETTINGS ?= flow/settings.tcl
 MACRO_MODELS ?= rtl/models/fakeram7_256x256.v rtl/models/fakeregfile_128x64.v
 
-# Hand-off Liberty views (make views), compared with the same flat timing
-# as the check's own views when they exist
-CHECK_HANDOFF_VIEW ?= $(if $(wildcard $(CHECK_BLOCK)/views/bru_SS.lib),$(CHECK_BLOCK)/views/bru_%s.lib)
+# Hand-off Liberty views (make views), with %s for the corner
+CHECK_VIEWS ?= $(CHECK_BLOCK)/views/bru_%s.lib
 
 # Parasitics per corner, with %s for SS, TT or FF; empty: estimated from placement
 CHECK_SPEF ?=
@@ -70,13 +69,8 @@ LIBERTY_VIEWS = OPENROAD="$(OPENROAD)" STA="$(STA)" $(CHECK_PYTHON) checks/liber
 
 check-liberty-views: | $(CHECKS_DIR)
 	$(call check-input,$(CHECK_DEF),liberty_views,DEF)
-	$(LIBERTY_VIEWS)
-	@if [ -n "$(CHECK_HANDOFF_VIEW)" ]; then \
-	    echo "hand-off views $(CHECK_HANDOFF_VIEW) against the same flat timing:"; \
-	    $(LIBERTY_VIEWS) --compare-only --view $(CHECK_HANDOFF_VIEW); \
-	else \
-	    echo "liberty_views: no hand-off views under $(CHECK_BLOCK)/views; they were not compared"; \
-	fi
+	$(call check-input,$(wildcard $(subst %s,SS,$(CHECK_VIEWS))),liberty_views,hand-off Liberty views (make views))
+	$(LIBERTY_VIEWS) --view $(CHECK_VIEWS)
 
 # Netlist of the layout stage, with the stitched scan chains
 CHECK_NETLIST := $(CHECKS_DIR)/$(notdir $(basename $(CHECK_DEF))).v

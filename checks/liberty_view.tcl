@@ -1,4 +1,4 @@
-# Liberty view of one corner, and flat port timing of the block at that corner
+# Flat port timing of the block at one corner, and OpenROAD's Liberty view of it if asked
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] port_timing.tcl]
@@ -41,9 +41,13 @@ proc load_parasitics {} {
 }
 load_parasitics
 
-# View, characterized at the same port transition as the timing below
-set_input_transition $port_transition [all_inputs]
-write_timing_model -library_name bru_$corner -cell_name bru $work/bru_$corner.lib
+# OpenROAD's view (--own-view), characterized at the same port transition
+# as the timing below
+if {[info exists env(CHECK_WRITE_VIEW)]} {
+    set_input_transition $port_transition [all_inputs]
+    write_timing_model -library_name bru_$corner -cell_name bru $work/bru_$corner.lib
+    puts "VIEW $corner $work/bru_$corner.lib"
+}
 
 # The clock of each data port, from its worst path under the constraints
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
@@ -113,4 +117,3 @@ puts $stream "endmodule"
 close $stream
 
 puts "PARASITICS $corner $parasitics"
-puts "VIEW $corner $work/bru_$corner.lib"

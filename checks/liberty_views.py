@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Liberty views at SS, TT and FF against flat timing of the block, port by port."""
+"""Liberty views at SS, TT and FF against flat timing of the block, port by port.
+
+Flat timing comes from one OpenROAD session a corner on the layout (DEF and
+SPEF). The views compared are the hand-off views that --view names, or with
+--own-view those that OpenROAD's writer makes in the same session. Every
+timed port's setup and hold, and late and early clock to output, must be
+within the limit.
+"""
 
 import argparse
 import os
@@ -102,11 +109,15 @@ def main():
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
     parser.add_argument("--compare-only", action="store_true",
                         help="keep the flat timing and views already in the work folder")
-    parser.add_argument("--view", default="", help="compare this view (%%s for the corner) in place of the written one")
+    parser.add_argument("--view", default="", help="the views to compare, with %%s for the corner (SS, TT, FF)")
+    parser.add_argument("--own-view", action="store_true",
+                        help="compare the views that OpenROAD's writer makes in the flat session instead")
     parser.add_argument("--corners", default=",".join(CORNERS))
     args = parser.parse_args()
 
     corners = args.corners.split(",")
+    if bool(args.view) == args.own_view:
+        layout.fail_to_run(NAME, "give either --view (the hand-off views) or --own-view")
     os.makedirs(args.work, exist_ok=True)
     work = os.path.abspath(args.work)
     sdc = os.path.join(work, "view.sdc")
@@ -121,9 +132,16 @@ def main():
             env["CHECK_SPEF"] = os.path.abspath(args.spef.replace("%s", corner))
         if args.view:
             env["CHECK_VIEW"] = os.path.abspath(args.view.replace("%s", corner))
+        if args.own_view:
+            env["CHECK_WRITE_VIEW"] = "1"
         return env
 
-    # One session a corner for the view and flat timing, then one for the view alone
+    if args.view:
+        for corner in corners:
+            if not os.path.isfile(args.view.replace("%s", corner)):
+                layout.fail_to_run(NAME, "no view %s" % args.view.replace("%s", corner))
+
+    # One session a corner for flat timing (and OpenROAD's view), then one for the view alone
     if not args.compare_only:
         if not os.path.isfile(args.sdc):
             layout.fail_to_run(NAME, "no constraints %s" % args.sdc)
@@ -178,8 +196,6 @@ def main():
                 key = (corner, arc)
                 if key not in worst or abs(gap) > abs(worst[key][0]):
                     worst[key] = (gap, name, flat_value, model_value)
-                if arc == "early clock to output":
-                    continue
                 compared += 1
                 if abs(gap) > LIMIT_PS:
                     problems.append("%s %s %s: view %.1f ps, flat %.1f ps (%+.1f)"
@@ -188,8 +204,7 @@ def main():
     print("%-4s %-22s %9s  %s" % ("", "arc", "worst gap", "port (view, flat)"))
     for (corner, arc), (gap, name, flat_value, model_value) in sorted(worst.items(), key=lambda item: (
             corners.index(item[0][0]), item[0][1])):
-        judged = "" if arc != "early clock to output" else "  not judged: one table a view arc"
-        print("%-4s %-22s %+7.1f ps  %s (%.1f, %.1f)%s" % (corner, arc, gap, name, model_value, flat_value, judged))
+        print("%-4s %-22s %+7.1f ps  %s (%.1f, %.1f)" % (corner, arc, gap, name, model_value, flat_value))
     print("parasitics: " + "; ".join("%s %s" % (corner, parasitics.get(corner, "unknown")) for corner in corners))
     for text in problems[:20]:
         print("  " + text)
@@ -198,11 +213,13 @@ def main():
     if notes:
         print("  %d arcs in the views have no flat counterpart (ports the constraints leave untimed), such as %s"
               % (len(notes), notes[0]))
-    judged = [abs(item[0]) for (corner, arc), item in worst.items() if arc != "early clock to output"]
+    judged = [abs(item[0]) for item in worst.values()]
     verdict = "FAIL" if problems or not judged else "PASS"
     source = "SPEF" if args.spef else "estimated parasitics"
-    print("%s %s: worst setup, hold and clock to output gap %.1f ps (limit %.0f) over %d arcs at %s, %s, %d misses"
-          % (verdict, NAME, max(judged) if judged else float("nan"), LIMIT_PS, compared, ", ".join(corners),
+    views = "OpenROAD's views" if args.own_view else args.view
+    print("%s %s: %s: worst setup, hold, late and early clock to output gap %.1f ps (limit %.0f) over %d arcs "
+          "at %s, %s, %d misses"
+          % (verdict, NAME, views, max(judged) if judged else float("nan"), LIMIT_PS, compared, ", ".join(corners),
              source, len(problems)))
     return 1 if verdict == "FAIL" else 0
 

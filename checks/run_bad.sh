@@ -11,14 +11,25 @@ mkdir -p "$work"
 passed=0
 failed=0
 
+# NAME, or NAME:CASE where a check has several bad inputs (each its own
+# log); MISS, if given, is a line that the check must print among its misses
 expect_fail() {
-    local name=$1
+    local name=${1%%:*}
+    local log=$work/${1//:/_}.log
     shift
-    local log=$work/$name.log
+    local miss=""
+    if [ "$1" = "--miss" ]; then
+        miss=$2
+        shift 2
+    fi
     "$@" > "$log" 2>&1
     local status=$?
     local line
     line=$(grep -m1 "^FAIL $name:" "$log")
+    if [ -n "$miss" ] && ! grep -q -F "$miss" "$log"; then
+        line=""
+        echo "          no '$miss' in $log"
+    fi
     if [ "$status" -eq 1 ] && [ -n "$line" ]; then
         echo "detected  $line"
         passed=$((passed + 1))
@@ -38,8 +49,13 @@ expect_fail clock_tree $python checks/clock_tree.py $cases/clock.def --sdc $case
     --work "$work/clock_tree"
 expect_fail scan_shift $python checks/scan_shift.py $cases/scan.v $cases/scan_chains.txt --work "$work/scan_shift"
 expect_fail xstate $python checks/xstate.py $cases/xstate.v --work "$work/xstate"
-expect_fail liberty_views $python checks/liberty_views.py $cases/clock.def --sdc $cases/clock.sdc --settings "" \
+expect_fail liberty_views --miss "SS in_valid setup" $python checks/liberty_views.py $cases/clock.def --sdc $cases/clock.sdc --settings "" \
     --corners SS --view "$cases/views_%s.lib" --work "$work/liberty_views"
+# A view whose clock to output comes from the late paths alone: OpenROAD's
+# writer gives a port one clock-to-output table, which the timer reads for
+# the early figure too
+expect_fail liberty_views:early --miss "SS l1_valid early clock to output" $python checks/liberty_views.py $cases/clock_out.def --sdc $cases/clock.sdc --settings "" \
+    --corners SS --own-view --work "$work/liberty_views_early"
 
 echo "checks_bad: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
