@@ -173,6 +173,23 @@ hold-census: | $(LOGS)
 	    $(call run_layout,flow/hold_census.tcl,$(LOGS)/hold_census_$(CENSUS_STAGE).log) || (tail -20 $(LOGS)/hold_census_$(CENSUS_STAGE).log; exit 1)
 	cat $(CENSUS_DIR)/hold_census.txt
 
+# Clock spread at the ports of a stage's database (default: final), at SS,
+# TT and FF, one session a corner, under the functional constraints as
+# committed: for each input the capture registers and gates that it reaches
+# within one cycle, for each output its launching registers. It reads what
+# the stage left and builds nothing.
+SPREAD_STAGE ?= final
+SPREAD_DIR ?= $(REPORTS)/port_spread_$(SPREAD_STAGE)
+.PHONY: port-spread
+port-spread: | $(LOGS)
+	test -s $(BUILD)/$(SPREAD_STAGE).odb || (echo "no $(BUILD)/$(SPREAD_STAGE).odb"; exit 1)
+	for corner in SS TT FF; do \
+	    SPREAD_STAGE=$(SPREAD_STAGE) SPREAD_DIR=$(abspath $(SPREAD_DIR)) SPREAD_CORNER=$$corner \
+	        $(call run_layout,flow/port_spread.tcl,$(LOGS)/port_spread_$${corner}.log) || \
+	        { tail -20 $(LOGS)/port_spread_$${corner}.log; exit 1; }; \
+	done
+	python3 scripts/port_spread_table.py $(SPREAD_DIR)
+
 # Pictures of the placed and the final block, drawn by OpenROAD from the DEF
 $(BUILD)/place.png: $(STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place.def IMAGE_FILE=$(abspath $@) \
