@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Gozo-BRU continuous integration checks: the functional sign-off with
 # coverage, the layout flow through the clock tree and the scan stage,
-# equivalence, the early sign-off of that layout and the floorplan and scan
-# check. Prints one line per step and a closing count.
+# equivalence, the early sign-off of that layout, the floorplan and scan
+# check, and the own checks on their bad inputs. Prints one line per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -99,6 +99,12 @@ if [ $bad -ne 0 ] && grep -q "^check_floorplan: FAIL" "$OUT/floorplan_bad.log"; 
     done < $case_dir/expected.txt
 fi
 record "floorplan check fails its bad case" $((1 - caught))
+
+# Each own check of the finished layout must fail its bad input
+make -s checks-bad CHECKS_DIR=$OUT/checks > "$OUT/checks_bad.log" 2>&1
+checks_bad=$?
+grep -E "^(detected|MISSED|checks_bad:)|^ {10}" "$OUT/checks_bad.log"
+record "own checks fail their bad inputs" $checks_bad
 
 # Sources, once their run ends
 wait $function_job
