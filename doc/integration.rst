@@ -331,14 +331,18 @@ stage's instead, which the sign-off does not read).
        and ``VSS`` pins, all inside the outline. The project's abstract check
        holds it so.
    * - ``bru_SS.lib``, ``bru_TT.lib``, ``bru_FF.lib``
-     - the functional timing view at each corner, each written in a session
-       that loads that corner alone, from the extracted routed block. The
-       constraints are the functional ones without driving cells, loads,
-       derates and uncertainty, which the chip adds, and with ``scan_en``
-       held low, so the scan ports have no arcs. Inputs are characterized at
-       a 20 ps transition. The project's own check writes views the same way
-       and compares each port's setup, hold and clock to output with flat
-       timing of the block (within 10 ps; runs/ records the result).
+     - the functional timing view at each corner, written by the layout
+       tool from the extracted routed block (``flow/timing_view.tcl``), each
+       in a session that loads that corner alone. The constraints are the
+       functional ones without driving cells, loads, derates and
+       uncertainty, which the chip adds, and with ``scan_en`` held low, so
+       the scan ports have no arcs. Inputs are characterized at a 20 ps
+       transition. The layout tool's timer is set, for the views only, to
+       time the inputs of one gate that carry one signal one by one, as the
+       sign-off timer does (``tools/``). Each output has a late and an early
+       clock-to-output table. The project's own check compares each port's
+       setup, hold, and late and early clock to output with flat timing of
+       the block (within 10 ps).
    * - ``bru.v``, ``bru_pg.v``
      - the final netlist with scan, without and with supply connections
    * - ``bru.spef``
@@ -351,9 +355,9 @@ stage's instead, which the sign-off does not read).
        orientation, and its x in the MY orientation
 
 The hand-off Liberty views were compared with flat timing of the routed
-block at each corner, port by port, by the project's own check (run R31;
-1,027 arcs a corner, 3,081 in all). Two setup arcs at SS miss the 10 ps
-that the check allows, both on the pessimistic side:
+block at each corner, port by port, by the project's own check (runs R33
+and R34; 1,424 arcs a corner, 4,272 in all, the early clock to output of
+each output included). Every arc is within 0.5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -362,27 +366,36 @@ that the check allows, both on the pessimistic side:
      - Worst setup
      - Worst hold
      - Worst clock to output
+     - Worst early clock to output
    * - SS
-     - +10.9 ps (``in_child[1]``; ``in_child[2]`` +10.1 ps)
-     - +0.3 ps (``in_valid``)
+     - +0.2 ps (``in_data[137]``)
+     - -0.2 ps (``in_child[0]``)
      - +0.3 ps (``l1_addr[1]``)
+     - -0.5 ps (``l1_addr[31]``)
    * - TT
-     - +8.0 ps (``in_child[1]``)
-     - +1.4 ps (``l1_ready``)
+     - +0.2 ps (``in_child[0]``)
+     - +0.1 ps (``in_data[77]``)
      - +0.5 ps (``in_ready``)
+     - -0.4 ps (``l1_addr[36]``)
    * - FF
-     - +6.5 ps (``in_child[1]``)
-     - +0.2 ps (``in_valid``)
+     - -0.1 ps (``in_data[182]``)
+     - +0.1 ps (``in_data[34]``)
      - +0.4 ps (``in_ready``)
+     - -0.2 ps (``l1_addr[36]``)
 
-A positive gap means the view is more pessimistic than flat timing. The
-view pairs each input's longest path with the earliest clock among its
-capture registers; ``in_child[1]``'s are clocked about 11 ps apart at SS,
-so the view asks 10.9 ps more setup of that pin than the block needs. The
-chip loses that much of its budget on the pin and nothing else. Not
-compared: the scan ports, which have no arcs in the functional view, and the
-early (minimum) clock to output, which the check prints but does not judge,
-because a view arc carries one table for both (its worst gap was 0.5 ps).
+A positive gap means the view is more pessimistic than flat timing. Release
+1.1's views were up to 10.9 ps pessimistic on ``in_child[1]`` and
+``in_child[2]`` at SS: the layout tool's timer had counted two inputs of one
+gate on a port's path, driven by one net, as switching together. Not
+compared: the scan ports, which have no arcs in the functional view.
+
+The views, like the block's sign-off, time such tied inputs one at a time.
+Synthesis ties inputs so in 9,033 cells of the block, most of them AO32,
+OA332 and OA331 cells (run R33). On the block's worst paths it matters
+little: the layout tool's timer reads the routed block at +20.9 ps setup
+(SS) counting joint switching and +21.3 ps without, and +3.4 ps hold (FF)
+either way. On the port paths of ``in_child[1]`` and ``in_child[2]`` it is
+10.6 ps.
 
 Figures that rest on the banks' and register file's typical-only models are
 estimates, and the views' timing through the macros rests on those models
@@ -399,10 +412,10 @@ Known limits
   cells in the GDS, to be replaced by the chip's memory layouts.
 * The sign-off ran the DRC deck on 72 of the die's 360 windows (its own
   draw); the rest were not checked on this layout.
-* The hand-off views are 10.9 ps more pessimistic than flat timing at SS
-  on the setup of ``in_child[1]`` (10.1 ps on ``in_child[2]``), over the
-  10 ps that the project's check allows; every other arc is within 8.0 ps.
-  Flat timing at the chip should take the block's netlist and SPEF where a
-  port path is critical.
+* Tied inputs: 9,033 cells have two inputs on one net (run R33). The
+  sign-off and the hand-off views time them with the kit's one-input
+  tables; the layout tool's timer counts them as switching together, which
+  costs up to 10.6 ps on a path through one of them (``in_child[1]`` and
+  ``in_child[2]``) and 0.4 ps of the block's worst setup slack.
 * The scan order follows the layout: ``scan_chains.txt`` of the delivered
   layout is the tester's order, and changes with any new layout.

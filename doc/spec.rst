@@ -968,7 +968,7 @@ scripts cover what it does not measure:
 * insertion delay and skew,
 * the pin match of the two orientations,
 * the Liberty views at SS, TT and FF against flat timing of the routed block,
-  each port's setup, hold and clock to output within 10 ps.
+  each port's setup, hold, and late and early clock to output within 10 ps.
 
 Figures that rest on the banks' or register file's typical-only models (the
 bank read and write paths, macro power) are estimates.

@@ -384,3 +384,29 @@ R06 onwards were rebuilt from committed files on the new machine.
      - **release 1.1**: SIGNOFF PASS with the release bars, 30 groups, lock
        compared; rebuilt R31 byte for byte; own checks 8 of 9 (hand-off
        Liberty views 10.9 ps, listed); 1,411 s (record ``r32_release.rst``)
+   * - R33
+     - 0db3429 to 603b982
+     - views and measurements on R31's layout
+     - +28.7
+     - 0
+     - +6.9
+     - 36 edges (free tracks)
+     - sign-off 0
+     - 9,334
+     - clock spread at every port (``make port-spread``): not the cause;
+       the router's timer counted tied inputs as switching together (10.6
+       ps on ``in_child[1]``); views written with them timed one by one:
+       0.5 ps from flat timing over 4,272 arcs; layout rebuilt byte for
+       byte; chain wire of releases 1.0 and 1.1 measured (record
+       ``r33_liberty_views.rst``)
+   * - R34
+     - 025b992
+     - sign-off
+     - +28.7
+     - 0
+     - +6.9
+     - 36 edges (free tracks)
+     - sign-off 0
+     - 9,334
+     - SIGNOFF PASS, 29 groups, recorded (figures as R31's); own checks
+       9 of 9, hand-off Liberty views within 0.5 ps; 1,468 s

@@ -9,76 +9,82 @@ placed 96 times on the chip, half of them mirrored. The specification is in
 `doc/` (the specification, the interface specification, the design review and
 the integration notes).
 
-![Routed layout, run R31](runs/layout.png)
+![Routed layout, runs R31 and R34 (the same layout)](runs/layout.png)
 
 ## Status
 
-**Release 1.1, SIGNOFF PASS with the release bars** (run R32): commit
-8b8cf05, cloned afresh beside the locked limits with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release`: 30 groups passed (lock compared, the
-extra_stall fault caught, the record matched 18 of 18), nothing of the
-command's open; the own checks 8 of 9 (the hand-off Liberty views miss
-their 10 ps by 0.9 ps, listed below); 1,411 s. It rebuilt run R31's netlist,
-layout, chain order and views byte for byte (R31: `make signoff
-SIGNOFF_FLAGS=--record` on commit a2a05e8, figures in `runs/signoff.csv`).
-Release 1.1 orders the scan chains on the clock tree and recovers release
-1.0's hold buffers (records `runs/r23_hold_recovery.rst` and
-`runs/r32_release.rst`). The figures below are R31's and hold for the
-release. Commits after 8b8cf05 change only the records, this file, CI's
-messages and a comment and an unused field in the scan stage, whose
-database came out byte-identical again.
+**Release 1.2 (the commit that brings this line): not yet signed off as a
+whole; its release run has not been made.** Run R34 on this layout gave
+SIGNOFF PASS without the release bars and all 9 own checks. Signed off as
+a whole means the sign-off command's SIGNOFF PASS with the release bars and
+every own check passing, on the same build.
+
+Release 1.2 closes release 1.1's one miss: its hand-off Liberty views stood
+10.9 ps from flat timing at SS (limit 10). The cause was not the clock tree
+(run R33 measured the clock spread at every port) but the layout tool's
+timer, which counted two inputs of one gate driven by one net as switching
+together; the views are now written with such inputs timed one by one, as
+the sign-off timer does, and are within 0.5 ps at SS, TT and FF. The layout
+is release 1.1's, rebuilt byte for byte; the figures below are R34's
+(`make signoff SIGNOFF_FLAGS=--record` on commit 025b992, figures in
+`runs/signoff.csv`; record `runs/r33_liberty_views.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 0.941 ns | setup slack +28.7 ps (sign-off, all modes and corners) | R31 |
-| Hold | 0 | +6.9 ps (sign-off, FF) | R31 |
-| Hold cells | at most 500 on scan links, 1,700 in all | 38 on scan paths, 384 in all (R20: 4,557 and 5,717) | R31 census |
-| Placed cells | at most 55,000 (planned about 50,000) | 54,188 (R20: 58,915) | R31 |
-| Power | no higher than R20's 67.1 mW | 67.05 mW: logic and clock 10.80 mW, macros 56.25 mW from their Liberty | R31 |
-| Throughput | 100% | 100.00%, with the lane waits that the 8/lanes clause allows | R31 bench |
-| Latency | 16 cycles without contention | 16 cycles (15 without a wait for S0) | R31 bench |
+| Clock | 0.941 ns | setup slack +28.7 ps (sign-off, all modes and corners) | R34 |
+| Hold | 0 | +6.9 ps (sign-off, FF) | R34 |
+| Hold cells | at most 500 on scan links, 1,700 in all | 38 on scan paths, 384 in all (R20: 4,557 and 5,717) | R34 census |
+| Placed cells | at most 55,000 (planned about 50,000) | 54,188 (R20: 58,915) | R34 |
+| Power | no higher than R20's 67.1 mW | 67.05 mW: logic and clock 10.80 mW, macros 56.25 mW from their Liberty | R34 |
+| Throughput | 100% | 100.00%, with the lane waits that the 8/lanes clause allows | R34 bench |
+| Latency | 16 cycles without contention | 16 cycles (15 without a wait for S0) | R34 bench |
 | Lane count | 2 to 4 | 2, set by trial synthesis (four lanes placed 65,914) | R17 |
-| Starting utilization | 56 +- 2.5% | 55.9% (60.9% placed) | R31 own check |
-| SLVT share | at most 32% | 23.7% | R31 own check |
-| Die | roughly square, goal at most 34,339 um2 | 198.72 x 172.80 um (34,339 um2) | R31 |
-| Cell area | - | 9,334 um2 routed; macros 11,453 um2 | R31 |
-| Clock insertion, skew | 350 ps, 80 ps | 230.2 ps, 64.7 ps over SS, TT, FF (own check) | R31 |
-| Static IR drop | 2% (block's planned share 1%) | 0.81% (5.1 mV) | R31 |
-| DRC, LVS | clean | pass (deck on 72 of 360 windows); LVS with macros as black boxes | R31 |
-| Liberty views vs flat timing | 10 ps | **missed**: 10.9 ps (hand-off views, setup of `in_child[1]` at SS); 2.7 ps (check's own views) | R31 own check |
-| Pin match, abstract | both orientations | every pin on track in R0 and MY; every shape inside the outline | R31 own check |
-| Scan | 17 chains, shift through every chain | 16 x 806 flops on clk, 91 on pclk; every chain shifts; ends within 50 um of their pins | R31 own check, scan stage |
-| Coverage, mutants | 90%, 85% | lines 100%, branches 98.5%; mutants 90.0%; the extra_stall fault caught | R31 |
+| Starting utilization | 56 +- 2.5% | 55.9% (60.9% placed) | R34 own check |
+| SLVT share | at most 32% | 23.7% | R34 own check |
+| Die | roughly square, goal at most 34,339 um2 | 198.72 x 172.80 um (34,339 um2) | R34 |
+| Cell area | - | 9,334 um2 routed; macros 11,453 um2 | R34 |
+| Clock insertion, skew | 350 ps, 80 ps | 230.2 ps, 64.7 ps over SS, TT, FF (own check) | R34 |
+| Static IR drop | 2% (block's planned share 1%) | 0.81% (5.1 mV) | R34 |
+| DRC, LVS | clean | pass (deck on 72 of 360 windows); LVS with macros as black boxes | R34 |
+| Liberty views vs flat timing | 10 ps, each port's setup, hold, late and early clock to output, SS, TT, FF | 0.5 ps worst over 4,272 arcs (R31: 10.9 ps) | R34 own check |
+| Pin match, abstract | both orientations | every pin on track in R0 and MY; every shape inside the outline | R34 own check |
+| Scan | 17 chains, shift through every chain | 16 x 806 flops on clk, 91 on pclk; every chain shifts; ends within 50 um of their pins | R34 own check, scan stage |
+| Coverage, mutants | 90%, 85% | lines 100%, branches 98.5%; mutants 90.0%; the extra_stall fault caught | R34 |
 
 RTL freeze: the RTL is frozen at commit a080cd9, the one that made the lane
-count a parameter, and release 1.1 changes none of it. After it an RTL
+count a parameter, and releases 1.1 and 1.2 change none of it. After it an RTL
 change needs a reason from a report, a review or a failing test.
 
 ### Releases
 
-| Release | Commit | Release run | What changed |
-|---|---|---|---|
-| 1.0 | dae6d24 | R21 (`runs/r21_release.rst`) | two lanes at the planned size, hand-off views |
-| 1.1 | 8b8cf05 | R32 (`runs/r32_release.rst`) | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
+A release is signed off as a whole when its release run gives SIGNOFF PASS
+with the release bars and every own check passes on the same build.
 
-Release 1.0 stays buildable from its commit: a clone checked out at dae6d24
-ran `make final PLACE_THREADS=4` and rebuilt R20's synthesized netlist and
-final DEF byte for byte (its GDS differs only in the date stamps of its
-library and cell records). Its limits file carries the die goal of that
-time (37,624 um2), so a sign-off of that commit would not match today's
-locked limits in its lock group; that sign-off was not rerun.
+| Release | Commit | Release run | Signed off as a whole | What changed |
+|---|---|---|---|---|
+| 1.0 | dae6d24 | R21 (`runs/r21_release.rst`) | yes (own Liberty check then judged setup, hold and late clock to output only) | two lanes at the planned size, hand-off views |
+| 1.1 | 8b8cf05 | R32 (`runs/r32_release.rst`) | no: SIGNOFF PASS with the release bars, own checks 8 of 9 (hand-off Liberty views 10.9 ps from flat timing, limit 10) | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
+| 1.2 | the commit that adds this row | not yet made | not yet | hand-off Liberty views written with tied inputs timed as the sign-off does (0.5 ps from flat timing), the early clock to output judged too; same layout as 1.1 |
+
+Release 1.1 stays buildable from its commit: release 1.2 rebuilt its
+netlist, layout, SPEF and chain order byte for byte (R33, R35), and differs
+from it only in how the Liberty views are written and checked. Release 1.0
+stays buildable from its commit: a clone checked out at dae6d24 ran `make
+final PLACE_THREADS=4` and rebuilt R20's synthesized netlist and final DEF
+byte for byte (its GDS differs only in the date stamps of its library and
+cell records). Its limits file carries the die goal of that time (37,624
+um2), so a sign-off of that commit would not match today's locked limits in
+its lock group; that sign-off was not rerun.
 
 ### Open
 
-- Hand-off Liberty views: 10.9 ps more pessimistic than flat timing at SS
-  on the setup of `in_child[1]` (10.1 ps on `in_child[2]`), against the
-  project's 10 ps (R20 had 9.3 ps on the same pin). The router's view
-  writer pairs each input's longest path with the earliest clock among its
-  capture registers, and `in_child[1]`'s are clocked 11 ps apart. OpenROAD's
-  writer met setup exactly but wrote each clock to output from the late
-  paths, 129 ps above the early flat figure of `in_ready`, which would hide
-  hold misses at the chip, so it was not taken (record R31). Listed in
-  `tb/pending`.
+- Tied inputs: synthesis drives two inputs of 9,033 cells from one net
+  (mostly AO32, OA332 and OA331). The sign-off timer and the hand-off
+  Liberty views time them with the kit's one-input tables; the layout
+  tool's timer counts them as switching together, which costs up to
+  10.6 ps on a path through one (`in_child[1]`, `in_child[2]`) and 0.4 ps
+  of the block's worst setup slack (R33). Whether the joint switching is
+  real for these cells was not simulated.
 - Functional hold cells left: 323 on input ports (their budget lets an
   input change 0 ps after the mean clock, so each capture register's hold
   time, uncertainty and clock derate must come from the input path) and 23
@@ -91,8 +97,12 @@ locked limits in its lock group; that sign-off was not rerun.
   pins); it does not see the hold cells that routing adds to them or the
   routed wires, which the sign-off and the scan shift check on the final
   netlist cover.
-- Wire length rose from 494,980 to 526,958 um (R20 to R31); how much of it
-  the new chain order takes was not measured.
+- Wire length rose from 494,980 to 526,958 um (R20 to R31). Measured on
+  both final layouts (R33, `scripts/chain_wire.py`): the links of the new
+  chain order are 68,294 um from flop to flop against release 1.0's
+  24,179, and the nets that carry a chain link gained 23,818 um of routed
+  wire, 74% of the rise. That is an upper bound of the chain's part, since
+  most of those nets also carry a flop's functional fanout.
 - Mutant survivors of the draw (27 of 30 killed): 5 clocks entry 2 of the
   internal arrival queue on the falling edge, which the queue's bound makes
   harmless (specification, Internal arrivals; an argument, not a tool's
@@ -129,7 +139,7 @@ sign-off reads (the final stage's), into `build/bru/views`:
 |---|---|
 | `bru.gds` | routed block merged with the kit's cells; banks and register file as empty cells |
 | `bru.lef` | abstract: outline, pins on their tracks, M9 supply pins, obstructions M1 to M8, all inside the outline |
-| `bru_SS.lib`, `bru_TT.lib`, `bru_FF.lib` | functional timing view per corner, each written in a session of its own |
+| `bru_SS.lib`, `bru_TT.lib`, `bru_FF.lib` | functional timing view per corner, each written in a session of its own, tied inputs timed as the sign-off does; late and early clock to output |
 | `bru.v`, `bru_pg.v` | final netlist with scan, without and with supply connections |
 | `bru.spef` | parasitics of the routed block |
 | `bru_func.sdc`, `bru_shift.sdc` | constraints of both modes |
@@ -150,7 +160,9 @@ and the known limits).
   at SS, TT and FF, netlists, SPEF, SDC of both modes, pin map) under
   `build/bru/views`; `make checks` the project's own checks (`checks/`);
   `make hold-census` classes every hold cell of the final database by the
-  path that it pads.
+  path that it pads; `make port-spread` lists the clock spread over each
+  port's registers at SS, TT and FF; `scripts/chain_wire.py` measures the
+  scan chains' wire in a final DEF.
 - `make place LANES=4` builds a trial with four lanes beside the main build.
 - Sign-off: `make signoff` rebuilds what changed, then runs
   `signoff run signoff/bru.toml` and the own checks on the final layout.
