@@ -410,3 +410,15 @@ R06 onwards were rebuilt from committed files on the new machine.
      - 9,334
      - SIGNOFF PASS, 29 groups, recorded (figures as R31's); own checks
        9 of 9, hand-off Liberty views within 0.5 ps; 1,468 s
+   * - R35
+     - ce3bafb
+     - release run, fresh clone
+     - +28.7
+     - 0
+     - +6.9
+     - 36 edges (free tracks)
+     - sign-off 0
+     - 9,334
+     - **release 1.2**: SIGNOFF PASS with the release bars, 30 groups, lock
+       compared; rebuilt R34 byte for byte; own checks 9 of 9, signed off
+       as a whole; 1,569 s (record ``r35_release.rst``)

@@ -13,11 +13,16 @@ the integration notes).
 
 ## Status
 
-**Release 1.2 (the commit that brings this line): not yet signed off as a
-whole; its release run has not been made.** Run R34 on this layout gave
-SIGNOFF PASS without the release bars and all 9 own checks. Signed off as
-a whole means the sign-off command's SIGNOFF PASS with the release bars and
-every own check passing, on the same build.
+**Release 1.2 (commit ce3bafb) is signed off as a whole: the sign-off
+command's SIGNOFF PASS with the release bars and all 9 own checks, on one
+build** (release run R35: a fresh clone beside the locked limits with an
+empty build folder, `make signoff SIGNOFF_FLAGS=--release`; 30 groups
+passed, lock compared, the extra_stall fault caught, the record matched 18
+of 18, nothing open; own checks 9 of 9; 1,569 s; record
+`runs/r35_release.rst`). It rebuilt run R34's netlist, layout, SPEF, chain
+order and views byte for byte. Commits after ce3bafb change only the
+records and this file. Signed off as a whole means the command's SIGNOFF
+PASS with the release bars and every own check passing, on the same build.
 
 Release 1.2 closes release 1.1's one miss: its hand-off Liberty views stood
 10.9 ps from flat timing at SS (limit 10). The cause was not the clock tree
@@ -64,11 +69,11 @@ with the release bars and every own check passes on the same build.
 |---|---|---|---|---|
 | 1.0 | dae6d24 | R21 (`runs/r21_release.rst`) | yes (own Liberty check then judged setup, hold and late clock to output only) | two lanes at the planned size, hand-off views |
 | 1.1 | 8b8cf05 | R32 (`runs/r32_release.rst`) | no: SIGNOFF PASS with the release bars, own checks 8 of 9 (hand-off Liberty views 10.9 ps from flat timing, limit 10) | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
-| 1.2 | the commit that adds this row | not yet made | not yet | hand-off Liberty views written with tied inputs timed as the sign-off does (0.5 ps from flat timing), the early clock to output judged too; same layout as 1.1 |
+| 1.2 | ce3bafb | R35 (`runs/r35_release.rst`) | yes: SIGNOFF PASS with the release bars, own checks 9 of 9 | hand-off Liberty views written with tied inputs timed as the sign-off does (0.5 ps from flat timing), the early clock to output judged too; same layout as 1.1 |
 
-Release 1.1 stays buildable from its commit: release 1.2 rebuilt its
-netlist, layout, SPEF and chain order byte for byte (R33, R35), and differs
-from it only in how the Liberty views are written and checked. Release 1.0
+Release 1.1 stays buildable from its commit (8b8cf05): release 1.2 rebuilt
+its netlist, layout, SPEF and chain order byte for byte (R33, R35), and
+differs from it only in how the Liberty views are written and checked. Release 1.0
 stays buildable from its commit: a clone checked out at dae6d24 ran `make
 final PLACE_THREADS=4` and rebuilt R20's synthesized netlist and final DEF
 byte for byte (its GDS differs only in the date stamps of its library and
@@ -85,6 +90,12 @@ its lock group; that sign-off was not rerun.
   10.6 ps on a path through one (`in_child[1]`, `in_child[2]`) and 0.4 ps
   of the block's worst setup slack (R33). Whether the joint switching is
   real for these cells was not simulated.
+- The layout tool's timer and the sign-off timer disagree on the block's
+  worst paths beyond tied inputs: on the same database, SPEF and
+  constraints the layout tool reads setup +21.3 ps at SS (tied inputs one
+  by one) and hold +3.4 ps at FF, the sign-off +28.7 and +6.9 ps (R33).
+  The cause was not looked into; the flow's repair aims at the more
+  cautious figure.
 - Functional hold cells left: 323 on input ports (their budget lets an
   input change 0 ps after the mean clock, so each capture register's hold
   time, uncertainty and clock derate must come from the input path) and 23
