@@ -71,8 +71,12 @@ with the release bars and every own check passes on the same build.
 | 1.1 | 8b8cf05 | R32 (`runs/r32_release.rst`) | no: SIGNOFF PASS with the release bars, own checks 8 of 9 (hand-off Liberty views 10.9 ps from flat timing, limit 10) | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
 | 1.2 | ce3bafb | R35 (`runs/r35_release.rst`) | yes: SIGNOFF PASS with the release bars, own checks 9 of 9 | hand-off Liberty views written with tied inputs timed as the sign-off does (0.5 ps from flat timing), the early clock to output judged too; same layout as 1.1 |
 
-Release 1.1 stays buildable from its commit (8b8cf05): release 1.2 rebuilt
-its netlist, layout, SPEF and chain order byte for byte (R33, R35), and
+Release 1.1 stays buildable from its commit: a clone checked out at
+8b8cf05 ran `make final views PLACE_THREADS=4` and rebuilt the synthesized
+netlist, final DEF, netlist and SPEF, chain order and LEF byte for byte as
+R34 and R35, and its Liberty views byte for byte as R32's (which today's
+check fails at 10.9 ps, as listed for that release); its GDS differs from
+R34's only in the date stamps of its library and cell records. Release 1.2
 differs from it only in how the Liberty views are written and checked. Release 1.0
 stays buildable from its commit: a clone checked out at dae6d24 ran `make
 final PLACE_THREADS=4` and rebuilt R20's synthesized netlist and final DEF
