@@ -346,8 +346,11 @@ stage's instead, which the sign-off does not read).
    * - ``bru.v``, ``bru_pg.v``
      - the final netlist with scan, without and with supply connections
    * - ``bru.spef``
-     - parasitics of the routed block. The kit has one set of extraction
-       rules, so one file serves every corner.
+     - parasitics of the routed block, from the flow's extraction. The kit
+       has one set of extraction rules, so one file serves every corner.
+       The hand-off views come from it. It reads the block more cautiously
+       than the sign-off's own extraction: worst setup +21.4 against
+       +28.7 ps at SS, hold +3.5 against +5.1 ps at FF (run R33).
    * - ``bru_func.sdc``, ``bru_shift.sdc``
      - the block's constraints for functional and shift mode
    * - ``bru_pins.csv``

@@ -120,12 +120,20 @@ passed at all three corners, so no second one was made.
 
 What the views now leave out: the router's timer, on the same final
 database, SPEF and functional constraints, reads setup +20.9 ps at SS with
-joint switching and +21.3 ps without, and hold +3.4 ps at FF either way
-(the sign-off reads +28.7 and +6.9 ps; the rest of the difference between
-the two timers on the worst paths was not looked into). Joint switching of
-tied inputs thus costs 0.4 ps of the block's worst setup slack, and up to
-10.6 ps on a path through such a gate. The views and the sign-off agree
-with each other; neither counts it (listed in the README).
+joint switching and +21.3 ps without, and hold +3.4 ps at FF either way.
+Joint switching of tied inputs thus costs 0.4 ps of the block's worst
+setup slack, and up to 10.6 ps on a path through such a gate. The views
+and the sign-off agree with each other; neither counts it (listed in the
+README).
+
+The sign-off's +28.7 ps is not a third timer's reading but another
+extraction: OpenROAD's timer gives +21.4 ps setup (SS) and +3.5 ps hold
+(FF) on the flow's SPEF, the one that is delivered and that the views and
+the check use, and +28.7 and +5.1 ps on the SPEF that the sign-off
+extracts itself (``build/signoff/parasitics``). On the worst setup path
+(``u_union.union_q[151]`` to ``u_exponent.g_axis[1].mag_q[22]``) the two
+timers agree on the flow's SPEF within 0.13 ps. Why the extractions differ
+was not looked into; the delivered one is the more cautious.
 
 Early clock to output (review finding F3)
 -----------------------------------------

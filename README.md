@@ -21,7 +21,7 @@ passed, lock compared, the extra_stall fault caught, the record matched 18
 of 18, nothing open; own checks 9 of 9; 1,569 s; record
 `runs/r35_release.rst`). It rebuilt run R34's netlist, layout, SPEF, chain
 order and views byte for byte. Commits after ce3bafb change only the
-records and this file. Signed off as a whole means the command's SIGNOFF
+records, this file and remarks in the integration notes. Signed off as a whole means the command's SIGNOFF
 PASS with the release bars and every own check passing, on the same build.
 
 Release 1.2 closes release 1.1's one miss: its hand-off Liberty views stood
@@ -94,12 +94,14 @@ its lock group; that sign-off was not rerun.
   10.6 ps on a path through one (`in_child[1]`, `in_child[2]`) and 0.4 ps
   of the block's worst setup slack (R33). Whether the joint switching is
   real for these cells was not simulated.
-- The layout tool's timer and the sign-off timer disagree on the block's
-  worst paths beyond tied inputs: on the same database, SPEF and
-  constraints the layout tool reads setup +21.3 ps at SS (tied inputs one
-  by one) and hold +3.4 ps at FF, the sign-off +28.7 and +6.9 ps (R33).
-  The cause was not looked into; the flow's repair aims at the more
-  cautious figure.
+- Two extractions: the delivered SPEF (the flow's extraction, which the
+  hand-off views and the Liberty check's flat timing also use) reads the
+  block more cautiously than the sign-off's own extraction. OpenROAD's
+  timer with the functional constraints gives setup +21.4 ps at SS and
+  hold +3.5 ps at FF on the delivered SPEF, and +28.7 and +5.1 ps on the
+  sign-off's (the layout tool's timer agrees on the delivered one, +21.3
+  and +3.4 ps). Why the two extractions differ (the sign-off sets via
+  resistances of its own) was not looked into (R33).
 - Functional hold cells left: 323 on input ports (their budget lets an
   input change 0 ps after the mean clock, so each capture register's hold
   time, uncertainty and clock derate must come from the input path) and 23
