@@ -76,9 +76,10 @@ Release 1.1 stays buildable from its commit: a clone checked out at
 netlist, final DEF, netlist and SPEF, chain order and LEF byte for byte as
 R34 and R35, and its Liberty views byte for byte as R32's (which today's
 check fails at 10.9 ps, as listed for that release); its GDS differs from
-R34's only in the date stamps of its library and cell records. Release 1.2
-differs from it only in how the Liberty views are written and checked. Release 1.0
-stays buildable from its commit: a clone checked out at dae6d24 ran `make
+R34's only in the date stamps of its library and cell records. Of what
+release 1.2 builds, only the Liberty views differ from it.
+
+Release 1.0 stays buildable from its commit: a clone checked out at dae6d24 ran `make
 final PLACE_THREADS=4` and rebuilt R20's synthesized netlist and final DEF
 byte for byte (its GDS differs only in the date stamps of its library and
 cell records). Its limits file carries the die goal of that time (37,624
