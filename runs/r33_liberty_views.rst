@@ -165,10 +165,10 @@ byte; release 1.1: R31's)::
     figure                                   release 1.0   release 1.1   change
     links (17 from the scan_in ports)              12,987        12,987
     flop to flop, Manhattan (um)                   24,179        68,294   +44,115
-    routed wire, scan-only nets (um)               12,069        19,873    +7,804
-      (nets)                                        5,616         1,262
-    routed wire, nets shared with logic (um)       90,379       106,393   +16,014
-      (nets; share of the chain not known)         12,486        12,237
+    routed wire, scan-only nets (um)                4,002        10,021    +6,019
+      (nets)                                        4,860           410
+    routed wire, nets shared with logic (um)       98,447       116,245   +17,798
+      (nets; share of the chain not known)         13,242        13,089
     all routed signal wire (um)                   494,985       526,958   +31,973
 
 The new order links flops leaf by leaf of the clock tree, not by place, so
@@ -178,6 +178,11 @@ is an upper bound of the chain's part, since the shared nets (a flop's QN
 driving its logic and the next SI) also carry functional wire that can
 change between layouts. The other 8,155 um lie on nets without a chain
 link.
+
+A first version of the script (commit f1d5689) counted any buffer on a
+link's nets as part of the link, so it took some shared nets for scan-only
+ones (12,069 and 19,873 um); the sum of the two kinds, and so the 23,818 um,
+did not change when that was mended.
 
 R34: closing sign-off
 ---------------------

@@ -27,8 +27,6 @@ class DefError(Exception):
 def read_def(path):
     components = {}
     nets = {}
-    units = None
-    section = None
     with open(path) as stream:
         text = stream.read()
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -60,7 +58,7 @@ def read_def(path):
         name = head.split()[1]
         pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         nets[name] = (pins, wire_length(routing, path, name) / units if routing else 0.0)
-    return components, nets
+    return components, nets, units
 
 
 def wire_length(routing, path, net):
@@ -82,7 +80,7 @@ def wire_length(routing, path, net):
 
 
 def measure(path):
-    components, nets = read_def(path)
+    components, nets, units = read_def(path)
     net_of = {}
     driver_of = {}
     for name, (pins, _) in nets.items():
@@ -103,6 +101,7 @@ def measure(path):
         if net is None:
             raise DefError("%s: %s has no SI net" % (path, comp))
         on_way = [net]
+        way_cells = set()
         source = driver_of.get(net)
         for _ in range(64):
             if source is None:
@@ -110,21 +109,19 @@ def measure(path):
             inst, pin = source
             if inst == "PIN" or not BUFFER.match(components[inst][0]):
                 break
+            way_cells.add(inst)
             upstream = net_of.get((inst, "A"))
             on_way.append(upstream)
             source = driver_of.get(upstream)
+        else:
+            raise DefError("%s: %s: no flop or port within 64 cells up its SI" % (path, comp))
         inst, pin = source
         links += 1
         if inst == "PIN":
             from_ports += 1
         else:
             _, sx, sy = components[inst]
-            manhattan += (abs(sx - x) + abs(sy - y)) / 1000.0
-        way_cells = set()
-        for name in on_way:
-            for load, load_pin in nets[name][0]:
-                if load != "PIN" and BUFFER.match(components[load][0]):
-                    way_cells.add(load)
+            manhattan += (abs(sx - x) + abs(sy - y)) / units
         for name in on_way:
             loads = [(c, p) for c, p in nets[name][0] if (c, p) != driver_of.get(name)]
             scan_only = all(p == "SI" or c in way_cells for c, p in loads)
