@@ -18,6 +18,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] stage_timing.tcl]
 
 set stage $env(CENSUS_STAGE)
 set out_dir $env(CENSUS_DIR)
@@ -26,17 +27,7 @@ file mkdir $out_dir
 read_kit_lefs
 define_corners fast
 read_kit_libs FF -corner fast
-read_db $results_dir/$stage.odb
-set ::clock_tree_built 1
-read_constraints $env(SDC_FILE)
-source $platform_dir/setRC.tcl
-if {[file exists $results_dir/$stage.spef]} {
-    read_spef $results_dir/$stage.spef
-    set parasitics "extracted ($stage.spef)"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimates"
-}
+set parasitics [read_stage_for_timing $stage]
 
 set block [ord::get_db_block]
 

@@ -14,6 +14,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] stage_timing.tcl]
 
 set stage $env(SPREAD_STAGE)
 set corner $env(SPREAD_CORNER)
@@ -26,17 +27,7 @@ file mkdir $out_dir
 read_kit_lefs
 define_corners $corner
 read_kit_libs $corner -corner $corner
-read_db $results_dir/$stage.odb
-set ::clock_tree_built 1
-read_constraints $env(SDC_FILE)
-source $platform_dir/setRC.tcl
-if {[file exists $results_dir/$stage.spef]} {
-    read_spef $results_dir/$stage.spef
-    set parasitics "extracted ($stage.spef)"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimates"
-}
+set parasitics [read_stage_for_timing $stage]
 
 set block [ord::get_db_block]
 proc ps {seconds} { return [expr {$seconds * 1e12}] }
@@ -55,13 +46,13 @@ proc clock_place {inst_name} {
     return {- -}
 }
 
-# Timing ends of a port's paths: register, macro and output checks, with
-# path delay bounds left out
-proc port_ends {port min_max direction} {
+# Timing ends of a port's setup paths (or an output's late paths):
+# register, macro and output checks, with path delay bounds left out
+proc port_ends {port direction} {
     if {$direction eq "input"} {
-        set ends [find_timing_paths -from $port -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1]
+        set ends [find_timing_paths -from $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
     } else {
-        set ends [find_timing_paths -to $port -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1]
+        set ends [find_timing_paths -to $port -path_delay max -group_path_count 100000 -endpoint_path_count 1]
     }
     set kept {}
     foreach end $ends {
@@ -82,53 +73,43 @@ foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name in $clock_ports} { continue }
     set direction [get_property $port direction]
+    set ends [port_ends $port $direction]
+    if {[llength $ends] == 0} { continue }
+    # Each register's clock and name, and the worst arc: for an input the
+    # largest data arrival + setup - capture clock over its ends, for an
+    # output its latest arrival
+    set clocks {}
+    set flat ""
     if {$direction eq "input"} {
-        # Setup: the worst arc is the largest data arrival + setup - capture
-        # clock over the ends.
-        set ends [port_ends $port max input]
-        if {[llength $ends] == 0} { continue }
-        set clocks {}
-        set leaves {}
-        set gates {}
-        set flat ""
         foreach end $ends {
             set clock [ps [$end target_clk_delay]]
-            set data [expr {[ps [$end data_arrival_time]] + [ps [$end margin]]}]
-            set arc [expr {$data - $clock}]
+            set arc [expr {[ps [$end data_arrival_time]] + [ps [$end margin]] - $clock}]
             set end_name [get_full_name [[$end pin] instance]]
             lappend clocks [list $clock $end_name]
-            lassign [clock_place $end_name] leaf gate
-            lappend leaves $leaf
-            lappend gates $gate
             if {$flat eq "" || $arc > [lindex $flat 0]} { set flat [list $arc $end_name $clock] }
         }
     } else {
-        # Clock to output: the spread of the launching registers' clocks
-        set ends [port_ends $port max output]
-        if {[llength $ends] == 0} { continue }
-        set clocks {}
-        set leaves {}
-        set gates {}
-        set flat ""
         foreach end $ends {
             set arc [ps [$end data_arrival_time]]
             if {$flat eq "" || $arc > [lindex $flat 0]} { set flat [list $arc - -] }
         }
-        set starts [get_fanin -to $port -startpoints_only]
-        foreach start $starts {
-            set start_name [get_full_name $start]
-            if {[string first / $start_name] < 0} { continue }
+        foreach start [get_fanin -to $port -startpoints_only] {
+            if {[string first / [get_full_name $start]] < 0} { continue }
             set inst_name [get_full_name [$start instance]]
             set clock_pin [get_pins -quiet $inst_name/CLK]
             if {$clock_pin eq ""} { continue }
             set clock [clock_arrival $clock_pin $corner]
             if {$clock eq ""} { continue }
             lappend clocks [list $clock $inst_name]
-            lassign [clock_place $inst_name] leaf gate
-            lappend leaves $leaf
-            lappend gates $gate
         }
         if {[llength $clocks] == 0} { continue }
+    }
+    set leaves {}
+    set gates {}
+    foreach item $clocks {
+        lassign [clock_place [lindex $item 1]] leaf gate
+        lappend leaves $leaf
+        lappend gates $gate
     }
     set clocks [lsort -real -index 0 $clocks]
     set early [lindex $clocks 0]
