@@ -69,7 +69,6 @@ LIBERTY_VIEWS = OPENROAD="$(OPENROAD)" STA="$(STA)" $(CHECK_PYTHON) checks/liber
 
 check-liberty-views: | $(CHECKS_DIR)
 	$(call check-input,$(CHECK_DEF),liberty_views,DEF)
-	$(call check-input,$(wildcard $(subst %s,SS,$(CHECK_VIEWS))),liberty_views,hand-off Liberty views (make views))
 	$(LIBERTY_VIEWS) --view $(CHECK_VIEWS)
 
 # Netlist of the layout stage, with the stitched scan chains

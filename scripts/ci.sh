@@ -2,7 +2,8 @@
 # Gozo-BRU continuous integration checks: the functional sign-off with
 # coverage, the layout flow through the clock tree and the scan stage,
 # equivalence, the early sign-off of that layout, the floorplan and scan
-# check, and the own checks on their bad inputs. Prints one line per step and a closing count.
+# check, and the own checks on their bad inputs. Prints one line per step
+# and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
