@@ -20,8 +20,12 @@ empty build folder, `make signoff SIGNOFF_FLAGS=--release`; 30 groups
 passed, lock compared, the extra_stall fault caught, the record matched 18
 of 18, nothing open; own checks 9 of 9; 1,569 s; record
 `runs/r35_release.rst`). It rebuilt run R34's netlist, layout, SPEF, chain
-order and views byte for byte. Commits after ce3bafb change only the
-records, this file and remarks in the integration notes. Signed off as a whole means the command's SIGNOFF
+order and views byte for byte. Commits after ce3bafb change the
+records, this file, remarks in the integration notes, and, after a last
+read of the change, the chain-wire script (its split of scan-only and
+shared wire; R33's total stands), the measurement scripts' shared reading
+of a stage, the Liberty check's test for missing views and comments; no
+layout stage's input changed, and the views were rewritten byte for byte. Signed off as a whole means the command's SIGNOFF
 PASS with the release bars and every own check passing, on the same build.
 
 Release 1.2 closes release 1.1's one miss: its hand-off Liberty views stood
