@@ -456,7 +456,9 @@ register, completes with ``apb_slverr`` = 1 and changes nothing.
      - RO
      -
      - [0] busy, [1] a header waits for its slot, [8:2] slot of the waiting
-       header, [16:9] open slots, [24:17] slot limit in force
+       header, [16:9] open slots, [24:17] slot limit in force, [25] errors
+       (from release 1.3): 1 while any of ERR_SLOT, ERR_CLOSED, ERR_CHILD and
+       ERR_REF is non-zero
    * - 0x00C
      - NODES
      - RW
@@ -466,8 +468,9 @@ register, completes with ``apb_slverr`` = 1 and changes nothing.
      - ERR_SLOT
      - RW
      - 0
-     - [15:0] headers dropped for a slot at or above the limit, saturating; a
-       write clears it
+     - [15:0] headers dropped for a slot at or above the limit, saturating;
+       [22:16] (from release 1.3) slot of the most recent such header, 0 if
+       there was none; a write clears both fields
    * - 0x014
      - ERR_CLOSED
      - RW
@@ -490,6 +493,24 @@ register, completes with ``apb_slverr`` = 1 and changes nothing.
 Unused bits read as 0. Busy is 1 while any slot is open, any transfer is
 buffered, a completion is waiting or any node is in the pipeline or the egress
 buffer.
+
+Registers in each release. Releases 1.0 to 1.2 have the registers above
+without STATUS[25] and ERR_SLOT[22:16], which read as 0 there. Release 1.3
+adds both by a functional ECO on release 1.2's layout (ECO 1); nothing else
+at the ports or in the registers changes.
+
+ERR_SLOT's slot field (release 1.3). Every header dropped for a slot at or
+above the limit in force writes its ``in_slot`` to ERR_SLOT[22:16], also once
+the count has saturated, so the field holds the slot of the most recent such
+drop since the core reset or the last write to ERR_SLOT. A core reset and a
+write to ERR_SLOT clear count and slot together; an APB reset leaves them.
+Slot 0 can never be dropped (the limit is at least 1), so a field of 0 means
+that no header was dropped.
+
+Errors flag (release 1.3). STATUS[25] is the OR of every bit of ERR_SLOT,
+ERR_CLOSED, ERR_CHILD and ERR_REF as they stand when the read is served in
+the core domain; it falls once the last of them has been cleared. It is
+read-only, as the rest of STATUS.
 
 Slot limit. A raised limit takes effect at once. A lowered limit takes effect
 only when the core is idle (busy = 0), so that no open tree loses a node whose
@@ -529,3 +550,7 @@ Where requests meet
        reaching the core; nothing accepted is dropped
    * - Write to SLOT_LIMIT in mid-traffic
      - raise at once, lower when idle (above)
+   * - Header dropped for its slot in the core cycle in which a write to
+       ERR_SLOT takes effect (release 1.3)
+     - the write wins: count and slot both read 0 afterwards, and that drop
+       is lost, as an event on any other counter is
