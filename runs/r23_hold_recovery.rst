@@ -271,6 +271,20 @@ of in_ready at SS (70 ps at FF), which would hide hold misses at the chip;
 that writer was not kept. The miss is listed in tb/pending and in the
 README.
 
+.. note::
+
+   Correction, added after run R33 (record ``runs/r33_liberty_views.rst``).
+   The cause given above is wrong. R33 timed every capture register of
+   in_child[1] at SS, TT and FF and found ``present_q[1]`` clocked earliest
+   of its three (198.0 ps against 201.9 and 203.2 ps at SS, a spread of
+   5.2 ps); the 190.9 ps for the gated registers was not reproduced. The
+   10.9 ps came from the router's timer, which times the tied inputs A2
+   and A3 of ``u_ingress._0335_`` (AO332x1) as switching together, where
+   OpenROAD's timer and the sign-off time them one at a time. The views of
+   release 1.2 are written with that setting of the router's timer, and
+   lie within 0.5 ps of flat timing. The paragraph above is kept as it
+   was written for R31.
+
 Before and after (release 1.0's run R20 against R31):
 
 .. list-table::
