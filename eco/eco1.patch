@@ -13,7 +13,7 @@ index 8e6e8c3..9115d3c 100644
          .err_child(err_child),
          .err_ref(err_ref),
 diff --git a/rtl/bru_regs.v b/rtl/bru_regs.v
-index 583daba..531eb0c 100644
+index 583daba..961f762 100644
 --- a/rtl/bru_regs.v
 +++ b/rtl/bru_regs.v
 @@ -2,7 +2,8 @@
@@ -53,18 +53,19 @@ index 583daba..531eb0c 100644
      always @(posedge err_closed_clk) begin
          if (rst || clear_err_closed)
              err_closed_count <= 16'd0;
-@@ -212,7 +226,9 @@ module bru_regs (
+@@ -212,7 +226,10 @@ module bru_regs (
  
      // read data
      wire [6:0]  wait_slot = hdr_wait ? hdr_wait_slot : 7'd0;
 -    wire [31:0] status = {7'd0, limit_active, open_count, wait_slot, hdr_wait, busy};
-+    wire        errors = (|err_slot_count) | (|err_slot_last) | (|err_closed_count) |
-+                         (|err_child_count) | (|err_ref_count);
++    // A slot field is written only by a drop, which also counts, and both clear together, so
++    // ERR_SLOT is non-zero exactly when its count is
++    wire        errors = (|err_slot_count) | (|err_closed_count) | (|err_child_count) | (|err_ref_count);
 +    wire [31:0] status = {6'd0, errors, limit_active, open_count, wait_slot, hdr_wait, busy};
      reg  [31:0] read_value;
  
      always @(*) begin
-@@ -221,7 +237,7 @@ module bru_regs (
+@@ -221,7 +238,7 @@ module bru_regs (
              3'd1: read_value = {24'd0, limit_request};
              3'd2: read_value = status;
              3'd3: read_value = nodes;
