@@ -172,7 +172,7 @@ RELEASE_BUILD := build/$(DESIGN)
 ECO_BUILD := build/$(DESIGN)-$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/$(ECO).patch
-ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_STAMPS := $(ECO_BUILD)/eco-stamps
 # The patch changes the register block alone (bru_regs, instance u_regs);
 # in bru it only connects a port
 ECO_SCOPE := u_regs
@@ -180,6 +180,9 @@ ECO_TREE := design.json $(sort $(wildcard rtl/*.v rtl/models/*.v tb/* tests/mode
 ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# The views of the ECO layout are made by make itself with BUILD set to
+# the ECO's folder, where these rules stay out of the way
+ifeq ($(BUILD),$(RELEASE_BUILD))
 .PHONY: eco-src eco-synth eco-layout eco-views eco-checks
 eco-src: $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -243,6 +246,7 @@ $(ECO_BUILD)/$(ECO).png: $(ECO_STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/$(ECO).def IMAGE_FILE=$(abspath $@) \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || (tail $(ECO_BUILD)/logs/picture.log; exit 1)
 	test -s $@
+endif
 
 # Hand-off views of the ECO layout, by the same rules as release 1.2's
 eco-views: $(ECO_BUILD)/$(ECO).gds
@@ -348,19 +352,28 @@ $(VIEWS)/bru_%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# Sign-off of the finished block: the sign-off command in full on the
-# routed layout, then the project's own checks on the same layout with its
-# extracted parasitics (one set of extraction rules serves every corner).
-# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv.
-SIGNOFF_JOBS ?= 8
+# Sign-off of both layouts: the sign-off command in full on release 1.2's
+# final layout and on the ECO 1 layout, side by side, then the project's own
+# checks on the ECO layout, which release 1.3 delivers, with its extracted
+# parasitics (one set of extraction rules serves every corner).
+# SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv, one after the
+# other, since both write that file.
+SIGNOFF_JOBS ?= 7
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: $(BUILD)/final.gds views
-	signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/final.spef || status=1; \
-	exit $$status
+signoff: $(BUILD)/final.gds views eco-views
+	@release_status=0; eco_status=0; \
+	echo "signoff: release 1.2 in $(SIGNOFF_OUT), ECO 1 in $(SIGNOFF_OUT)-$(ECO)"; \
+	signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & release=$$!; \
+	case " $(SIGNOFF_FLAGS) " in *" --record "*) wait $$release; release_status=$$?; release="";; esac; \
+	signoff run signoff/bru_$(ECO).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$(ECO) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_OUT)-$(ECO).log 2>&1 || eco_status=1; \
+	if [ -n "$$release" ]; then wait $$release || release_status=1; fi; \
+	cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT)-$(ECO).log; \
+	$(MAKE) --no-print-directory eco-checks || eco_status=1; \
+	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
 
 # The small picture of the final layout that the README shows, made from the
 # final stage's picture by ImageMagick

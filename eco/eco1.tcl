@@ -357,6 +357,13 @@ foreach inst $kept {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 set repair_added [expr {[llength [$block getInsts]] - $start_cells - [llength $added] + [llength $removed]}]
+set moved_by_legalizing {}
+foreach inst $added {
+    lassign [dict get $position [$inst getName]] x y
+    lassign [$inst getLocation] legal_x legal_y
+    lappend moved_by_legalizing [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / double([$block getDbUnitsPerMicron])}]
+}
+set moved_by_legalizing [lsort -real $moved_by_legalizing]
 
 # Wires of every net whose pins changed or moved are routed again
 set after [net_signatures]
@@ -394,6 +401,8 @@ set change [open $reports_dir/eco1_change.txt w]
 puts $change "cells of the change: [llength $added] added ([llength $added_registers] registers), [llength $removed] removed"
 puts $change "cells added by repair: $repair_added"
 puts $change "nets routed again: [llength $rerouted]"
+puts $change [format "legalizing moved the new cells from their first places by %.2f um in the median, %.2f um at most" \
+    [lindex $moved_by_legalizing [expr {[llength $moved_by_legalizing] / 2}]] [lindex $moved_by_legalizing end]]
 puts $change "removed:"
 foreach name $removed { puts $change "  $name" }
 puts $change "clock leaves:"

@@ -2,8 +2,8 @@
 # Gozo-BRU continuous integration checks: the functional sign-off with
 # coverage, the layout flow through the clock tree and the scan stage,
 # equivalence, the early sign-off of that layout, the floorplan and scan
-# check, and the own checks on their bad inputs. Prints one line per step
-# and a closing count.
+# check, the own checks on their bad inputs, and ECO 1's patched sources.
+# Prints one line per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -112,6 +112,22 @@ wait $function_job
 function=$?
 grep -E "^(PASS|FAIL|N/A|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-function.log"
 record "sign-off of design, testbench, coverage and mutants" $function
+
+# ECO 1: the patch must still apply to the tree, and the patched design and
+# its testbench must pass
+make eco-src > "$OUT/eco_src.log" 2>&1
+eco_src=$?
+tail -3 "$OUT/eco_src.log"
+if [ $eco_src -eq 0 ]; then
+    signoff run signoff/bru_eco1.toml -j 4 --only lock,design,bench --out "$OUT/signoff-eco1" \
+        > "$OUT/signoff-eco1.log" 2>&1
+    eco=$?
+    grep -E "^(PASS|FAIL|N/A|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-eco1.log"
+else
+    eco=1
+    echo "ci: the ECO 1 patch does not apply"
+fi
+record "ECO 1 patch, its design and testbench" $eco
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

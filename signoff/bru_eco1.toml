@@ -12,8 +12,19 @@ gds = "build/bru-eco1/eco1.gds"
 [frozen]
 start = "build/bru/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 replaces the read logic of ERR_SLOT[22:16] and STATUS[25] and adds seven flops on the ERR_SLOT counter's gated clock leaf"
+except = [
+    # read data of ERR_SLOT[22:16] and STATUS[25]: the old multiplexer cells of
+    # rdata_core[16] to [22] and [25], removed once their copies from the
+    # patched netlist drive those flops
+    "u_regs._1003_", "u_regs._1004_", "u_regs._1007_", "u_regs._1010_", "u_regs._1013_",
+    "u_regs._1016_", "u_regs._1018_", "u_regs._1020_", "u_regs._1026_",
+    # the slot field: seven new flops on the leaf of the ERR_SLOT counter's clock gate
+    "u_regs.err_slot_last[0]$_SDFFE_PP0P_", "u_regs.err_slot_last[1]$_SDFFE_PP0P_",
+    "u_regs.err_slot_last[2]$_SDFFE_PP0P_", "u_regs.err_slot_last[3]$_SDFFE_PP0P_",
+    "u_regs.err_slot_last[4]$_SDFFE_PP0P_", "u_regs.err_slot_last[5]$_SDFFE_PP0P_",
+    "u_regs.err_slot_last[6]$_SDFFE_PP0P_",
+]
+reason = "ECO 1 replaces the read logic of ERR_SLOT[22:16] and STATUS[25], and adds the seven flops of the slot field on the ERR_SLOT counter's gated clock leaf"
 
 # Targets of the ECO
 [[goal]]
