@@ -201,7 +201,7 @@ foreach inst $added {
     }
     dict set place [$inst getName] [lsort -unique $neighbours]
 }
-set position [dict create]
+set first_place [dict create]
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $added {
         set sum_x 0.0
@@ -210,8 +210,8 @@ for {set round 0} {$round < 20} {incr round} {
         foreach other [dict get $place [$inst getName]] {
             set other_name [$other getName]
             if {[dict exists $is_new $other_name]} {
-                if {![dict exists $position $other_name]} { continue }
-                lassign [dict get $position $other_name] x y
+                if {![dict exists $first_place $other_name]} { continue }
+                lassign [dict get $first_place $other_name] x y
             } else {
                 lassign [cell_centre $other] x y
             }
@@ -220,13 +220,13 @@ for {set round 0} {$round < 20} {incr round} {
             incr count
         }
         if {$count > 0} {
-            dict set position [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+            dict set first_place [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         }
     }
 }
 foreach inst $added {
-    if {![dict exists $position [$inst getName]]} { stage_error "[$inst getName] has no placed neighbour" }
-    lassign [dict get $position [$inst getName]] x y
+    if {![dict exists $first_place [$inst getName]]} { stage_error "[$inst getName] has no placed neighbour" }
+    lassign [dict get $first_place [$inst getName]] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
 }
@@ -359,7 +359,7 @@ foreach inst $kept {
 set repair_added [expr {[llength [$block getInsts]] - $start_cells - [llength $added] + [llength $removed]}]
 set moved_by_legalizing {}
 foreach inst $added {
-    lassign [dict get $position [$inst getName]] x y
+    lassign [dict get $first_place [$inst getName]] x y
     lassign [$inst getLocation] legal_x legal_y
     lappend moved_by_legalizing [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / double([$block getDbUnitsPerMicron])}]
 }

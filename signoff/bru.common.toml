@@ -101,7 +101,3 @@ reason = "answer held by the core side from before ack rises until the next acce
 what = "unread_input"
 names = ["apb_enable"]
 reason = "an access takes several pclk cycles through the handshake, so apb_ready can never rise in the setup phase and the slave needs no apb_enable; only an assertion reads it"
-
-# Power from the sustained workload
-[power]
-workload = "test=workload"

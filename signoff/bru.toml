@@ -17,3 +17,7 @@ gds = "$layout.gds"
 [[fault]]
 patch = "tests/faults/extra_stall.patch"
 fails = "bench:run/test=workload"
+
+# Power from the sustained workload
+[power]
+workload = "test=workload"

@@ -7,6 +7,11 @@ synth = "build/bru-eco1/synth.v"
 def = "build/bru-eco1/eco1.def"
 gds = "build/bru-eco1/eco1.gds"
 
+# Power from the sustained workload (the run's name carries the copy's
+# cases)
+[power]
+workload = "test=workload,cases=cases"
+
 # Release 1.2's final layout is the start. Ports, pins and their order, the
 # outline, every placed cell and the clock tree stay as they were.
 [frozen]
