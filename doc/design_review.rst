@@ -265,3 +265,143 @@ L1 predates the change.
      - The case generator schedules the ingress, the arrival stage,
        admission and S0 cycle by cycle after the cycle table.
      - ``workload`` and ``burst``
+
+Review of ECO 1
+---------------
+
+ECO 1 (release 1.3) was reviewed against the statement of work and the
+interface specification alone, with the RTL change, before the ECO was
+applied to the layout. The review simulated the changed register block on
+its own and proved by induction that a non-zero slot field implies a
+non-zero count; everything that needs the netlist or the layout is covered
+by the sign-off of the ECO layout (run R37). Run names are those of the
+testbench on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case or risk
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The slot field is right only if ``drop_slot`` carries the slot of the
+       header whose drop raises ``err_slot`` in the same cycle. Taken from
+       the port instead of the arrival stage, it would record the next or the
+       previous transfer's slot whenever the ingress buffer holds anything.
+     - high
+     - ``drop_slot`` is the header-write address of the arrival stage, which
+       is loaded every cycle from the transfer that the stage checked, as
+       ``err_slot`` is. The RTL comments say so.
+     - ``errors`` (drops to random slots 96 to 127 mixed into two open
+       trees, read in mid-traffic); a copy whose slot is taken one cycle
+       early fails ``errors``, ``slot_limit``, ``core_reset`` and
+       ``apb_reset``
+   * - E2
+     - STATUS[25] also ORed the slot field, which can never be non-zero
+       while the count is 0, so the term served nothing and its mutants
+       could never be caught.
+     - low
+     - The flag reads the four counts alone; the RTL comment gives the
+       reason.
+     - the induction proof of the review; STATUS[25] checks in ``errors``
+   * - E3
+     - The new loads on the header-write address nets slow paths into the
+       header store that were signed off.
+     - medium
+     - Those nets are routed again and repaired with the change.
+     - sign-off slack of the ECO layout, setup and hold in both modes at SS,
+       TT and FF
+   * - E4
+     - Seven more sinks on the ERR_SLOT gate's leaf move its latency and
+       skew, and the tree is frozen.
+     - medium
+     - The flops hang on that leaf and the tree is left as it is; a second
+       gate was not added, since the change asks for the counter's gate.
+     - sign-off clocks and the goals on insertion (350 ps) and skew (80 ps);
+       own clock tree check on the ECO layout
+   * - E5
+     - Hung below a gate whose enable held the saturation term, the slot
+       field would freeze once the count saturates.
+     - medium
+     - The gate's enable is ``rst | clear | err_slot`` with no saturation
+       term, and the ECO stage hangs the flops on the leaf below that gate.
+     - ``slot_limit`` (four drops after 65,536, each read back), in RTL and
+       in the sign-off's gate simulation of the ECO netlist
+   * - E6
+     - New paths from ungated or other leaves into the gated leaf can miss
+       hold at FF.
+     - medium
+     - Hold repair of the ECO stage on the touched nets.
+     - sign-off slack, hold in both modes at FF
+   * - E7
+     - Seven flops in one chain would make it seven flops longer; a new flop
+       at a chain's end would drive ``scan_out``.
+     - medium
+     - One flop a chain, each between two flops of a link, so the chains
+       stay within one flop of each other and no chain ends on a new flop.
+       The tester's chain file is written again. The stuck-at patterns of
+       the tester must be generated again; the project makes none.
+     - own scan shift check through every chain of the ECO netlist; the
+       chain file
+   * - E8
+     - A script can swap bits or take the wrong decode.
+     - high
+     - The cones are copied from the patched netlist by register name.
+     - sign-off equivalence and RTL checks of the ECO netlist; ``slot_limit``
+       drops slots 0x55, 0x2A, 0x40 and 0x01, so every bit is seen as 0 and
+       as 1
+   * - E9
+     - Routing the touched nets around a locked layout can detour, break a
+       rule or move the abstract.
+     - medium
+     - Incremental global and detailed routing of the touched nets only.
+     - sign-off routing, DRC and LVS; own abstract, pin match and Liberty
+       views checks on the ECO layout
+   * - E10
+     - Existing tests expected release 1.2's zeros in STATUS[25] and
+       ERR_SLOT[22:16].
+     - medium
+     - The model gives both fields; every expected read comes from it.
+     - every run; the release 1.2 RTL fails six runs of the patched copy
+   * - E11
+     - The specification did not say what a read sees of an event in the
+       cycle it is served.
+     - low
+     - New row in Where requests meet.
+     - not tested cycle-exactly: the testbench cannot place an APB access on
+       a given core cycle
+   * - E12
+     - The specification did not say which outcomes a drop near a write to
+       ERR_SLOT may have.
+     - low
+     - The row says that count and slot always come from the same drops.
+     - ``slot_limit`` and ``errors`` (a write posted into a stream of one
+       drop a cycle: the slot of the last drop and a count of only the drops
+       after the write). A copy in which only the slot field lets a meeting
+       drop win is not caught: that needs the core cycle of the write
+   * - E13
+     - "Nothing else at the ports changes" overlooked the longer chains.
+     - low
+     - The specification narrows the sentence, and the integration notes
+       give every chain's length.
+     - the chain file
+   * - E14
+     - Software cannot tell release 1.3 from 1.2.
+     - low
+     - The specification says that the integration data gives the release.
+     - none needed
+   * - E15
+     - A header checked in the cycle in which a raising write is served is
+       judged against the old limit (all releases).
+     - low
+     - New row in Where requests meet.
+     - not tested cycle-exactly, as E11
+   * - E16
+     - The RTL comment called the checked transfer "offered", a word that
+       the specification uses for the port.
+     - low
+     - The comment now names the transfer that the arrival stage checked.
+     - none needed

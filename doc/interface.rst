@@ -496,8 +496,12 @@ buffer.
 
 Registers in each release. Releases 1.0 to 1.2 have the registers above
 without STATUS[25] and ERR_SLOT[22:16], which read as 0 there. Release 1.3
-adds both by a functional ECO on release 1.2's layout (ECO 1); nothing else
-at the ports or in the registers changes.
+adds both by a functional ECO on release 1.2's layout (ECO 1). No other
+register or functional port behaves differently; seven core scan chains are
+one flop longer (integration notes, Scan). There is no identification
+register: software learns the release from the integration data. A non-zero
+ERR_SLOT count with a slot field of 0 can only come from releases 1.0 to
+1.2.
 
 ERR_SLOT's slot field (release 1.3). Every header dropped for a slot at or
 above the limit in force writes its ``in_slot`` to ERR_SLOT[22:16], also once
@@ -553,4 +557,13 @@ Where requests meet
    * - Header dropped for its slot in the core cycle in which a write to
        ERR_SLOT takes effect (release 1.3)
      - the write wins: count and slot both read 0 afterwards, and that drop
-       is lost, as an event on any other counter is
+       is lost, as an event on any other counter is. A drop in a later cycle
+       sets both, so count and slot always come from the same drops
+   * - Counter event in the core cycle in which a read is served
+     - the read returns the registers as they were before that cycle, and the
+       next read sees the event. ERR_SLOT's count and slot are read from one
+       cycle
+   * - Header checked in the core cycle in which a write that raises
+       SLOT_LIMIT is served
+     - judged against the old limit: the new limit is in force from the next
+       cycle
