@@ -10,6 +10,30 @@ edge. The ports, formats and registers are defined in the interface
 specification (Gozo-BRU interface). These notes cover what the chip needs to
 place, connect, clock, power and program it.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with one functional ECO (ECO 1), made
+on the routed database without a new layout. For the chip:
+
+* Registers: ERR_SLOT[22:16] gives the slot of the most recent header
+  dropped for a slot at or above the limit in force, and STATUS[25] is 1
+  while any error counter is non-zero (interface specification, Registers).
+  Both read 0 in releases 1.0 to 1.2. Software can poll STATUS once a refit
+  and read the counters only when bit 25 is set.
+* Ports, pins, pin order, outline and abstract are unchanged: the LEF and
+  the pin map of release 1.3 equal release 1.2's, so placement, abutment
+  and mirroring stay as they are.
+* Scan: chains 4 to 10 hold one flop more (807), the others are unchanged
+  (806 on ``clk``, 91 on ``pclk``). The tester's chain file of release 1.3
+  must replace release 1.2's, and the patterns must be generated again.
+* Clocks: the seven new flops hang on an existing leaf of the tree below
+  the ERR_SLOT counter's clock gate; the tree's cells and places are
+  unchanged.
+* The hand-off views come from the ECO database (``make eco-views``, into
+  ``build/bru-eco1/views``); their Liberty timing, like release 1.2's, is
+  checked against flat timing at SS, TT and FF.
+
 Outline
 -------
 
@@ -289,8 +313,10 @@ Scan
 10 ns with ``scan_en`` at 1. ``scan_in[i]`` and ``scan_out[i]`` are the ends of
 chain i. Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``. Every scan
 flop has an inverting output, so each chain inverts its data once per flop.
-The four reset synchronizer flops are not in any chain. Chains 0 to 15 hold
-806 flops each and chain 16 holds 91 (12,987 flops).
+The four reset synchronizer flops are not in any chain. In release 1.2,
+chains 0 to 15 hold 806 flops each and chain 16 holds 91 (12,987 flops). In
+release 1.3, ECO 1 put one new flop into each of chains 4 to 10, which hold
+807 (12,994 flops).
 
 The chains are stitched by the layout's scan stage after the clock tree is
 built, so the order follows the tree: each core chain runs out from the scan
@@ -300,9 +326,12 @@ flops, 12,126 join two flops on one leaf buffer and 365 cross from one gate's
 group to another (run R30); 37 hold cells sit on the chains. Every chain's
 first flop lies within 50 um of its ``scan_in`` pin and its last within 50 um
 of its ``scan_out`` pin. ``build/bru/scan_chains.txt``, written by that
-stage, lists each chain's flops in shift order for the tester; the order
-changes with every layout, so a tester program must be regenerated from
-the file of the delivered layout. ``scan_en`` is held at 0 in the
+stage, lists each chain's flops in shift order for the tester, and
+``build/bru-eco1/scan_chains.txt``, written by the ECO stage, lists release
+1.3's; the order changes with every layout, so a tester program must be
+regenerated from the file of the delivered layout. In release 1.3 each new
+flop sits between two flops of a link near it, so no chain starts or ends
+on one. ``scan_en`` is held at 0 in the
 functional constraints and at 1 in shift mode, so it is timed in neither: the
 chip must switch it only with the clocks stopped, or at least one shift
 period (10 ns) before the next edge of either clock, and hold it there. In
@@ -312,8 +341,9 @@ Hand-off views
 --------------
 
 ``make views`` writes them to ``build/bru/views`` from the final stage's
-database, the one that the sign-off reads (``VIEW_STAGE=eco`` takes the ECO
-stage's instead, which the sign-off does not read).
+database, the one that the sign-off of release 1.2 reads, and ``make
+eco-views`` to ``build/bru-eco1/views`` from the ECO 1 database, which
+release 1.3 delivers, by the same rules.
 
 .. list-table::
    :header-rows: 1
