@@ -1,19 +1,20 @@
 diff --git a/rtl/bru.v b/rtl/bru.v
-index 8e6e8c3..9115d3c 100644
+index 8e6e8c3..f68ed7a 100644
 --- a/rtl/bru.v
 +++ b/rtl/bru.v
-@@ -509,6 +509,9 @@ module bru #(
+@@ -509,6 +509,10 @@ module bru #(
          .open_count(open_count),
          .node_done(node_done),
          .err_slot(err_slot),
-+        // registered from every offered transfer's slot, so it holds the dropped
-+        // header's slot in the cycle in which err_slot is high
++        // loaded every cycle with the slot of the transfer that the arrival stage
++        // checked, as err_slot is, so it holds the dropped header's slot while
++        // err_slot is high
 +        .drop_slot(wr_hdr_addr),
          .err_closed(err_closed),
          .err_child(err_child),
          .err_ref(err_ref),
 diff --git a/rtl/bru_regs.v b/rtl/bru_regs.v
-index 583daba..961f762 100644
+index 583daba..b0b30e8 100644
 --- a/rtl/bru_regs.v
 +++ b/rtl/bru_regs.v
 @@ -2,7 +2,8 @@
@@ -39,7 +40,7 @@ index 583daba..961f762 100644
      end
  
 +    // Slot of the most recent dropped header: drop_slot is the slot of the header whose drop
-+    // raises err_slot in this cycle. It follows every drop, also once the count has
++    // raises err_slot in this cycle, taken by the arrival stage in the cycle before. It follows every drop, also once the count has
 +    // saturated, and a write to ERR_SLOT clears it with the count.
 +    reg [6:0] err_slot_last;
 +
@@ -74,6 +75,61 @@ index 583daba..961f762 100644
              3'd5: read_value = {16'd0, err_closed_count};
              3'd6: read_value = {16'd0, err_child_count};
              default: read_value = {16'd0, err_ref_count};
+diff --git a/tb/README.rst b/tb/README.rst
+index 507924f..944e760 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -96,11 +96,16 @@ Runs
+        flight, APB accesses during the reset and in the first cycle after it,
+        a second reset while disabled and with a lowered limit, and a third
+        after five of ten back-to-back completions, followed by a fresh burst
+-       in a throughput window
++       in a throughput window; from release 1.3, resets with the ERR_SLOT
++       slot field set, two APB resets alone that keep it and STATUS[25] (read
++       in the first cycle after each), and six core resets shorter than one
++       ``pclk`` cycle, each meeting an APB read
+    * - ``+test=apb_reset``
+      - APB resets cutting a write in its access phase, a read in its setup
+        phase and no access, each followed by an access in the first cycle
+-       after the reset, while the core keeps counting
++       after the reset, while the core keeps counting; from release 1.3 with
++       the ERR_SLOT slot field non-zero throughout, and ERR_SLOT and STATUS
++       read in the first cycle after the last two resets
+    * - ``+test=float``
+      - Infinities, NaN, subnormals, -0, zero and 2^-126 extents, +-3e38, the
+        largest extent, inverted boxes, the specification's example and a
+@@ -110,12 +115,16 @@ Runs
+    * - ``+test=slot_limit``
+      - Limit lowered and raised while busy and while idle, refused values
+        (the whole written word must lie in 1 to 128, so 0x180 is refused),
+-       ERR_SLOT up to saturation
++       ERR_SLOT up to saturation; from release 1.3, the slot field of drops
++       after saturation and of the last drop after a write posted into a
++       stream of one drop a cycle
+    * - ``+test=errors``
+      - Every arrival error, from external and internal arrivals, child
+        metadata with references above 64 KiB and outside the window, node
+        addresses that wrap, ERR_CLOSED and ERR_CHILD up to saturation,
+-       counters cleared by writes
++       counters cleared by writes; from release 1.3, drops to random slots in
++       mid-traffic with ERR_SLOT read and cleared, a write posted into a
++       stream of drops, and STATUS[25] through clearing each counter in turn
+    * - ``+test=registers``
+      - Reset values, every register written and read, refused and unmapped
+        accesses, CTRL.enable while idle and in mid-traffic, 128 open slots
+@@ -412,8 +421,10 @@ What the bench does not check
+ 
+ * A repeated child index (rule 3 of the ingress) is not sent, because the
+   stale data that it leaves is not defined at the ports.
+-* The outcome of a counter write that meets an event in the same cycle, and
+-  the wrap of NODES at 2^32.
++* The outcome of a counter write that meets an event in the same cycle,
++  except as far as a write posted into a stream of one ERR_SLOT drop a cycle
++  shows it (the count of the drops after the write and the slot of the last
++  one), and the wrap of NODES at 2^32.
+ * Which transfers were accepted around a core reset: nodes that complete
+   between the last drain and the reset may be lost, so they are optional.
+ * The order of nodes that complete through internal arrivals, relative to
 diff --git a/tests/model/bru_model.py b/tests/model/bru_model.py
 index d6710bb..3c639e6 100644
 --- a/tests/model/bru_model.py
