@@ -186,7 +186,7 @@ ifeq ($(BUILD),$(RELEASE_BUILD))
 .PHONY: eco-src eco-synth eco-layout eco-views eco-checks
 eco-src: $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
-eco-layout: $(ECO_BUILD)/$(ECO).gds $(ECO_BUILD)/$(ECO).png
+eco-layout: $(ECO_BUILD)/$(ECO).gds $(ECO_BUILD)/$(ECO).png $(ECO_BUILD)/$(ECO)_cells.png
 
 $(ECO_STAMPS)/src: FORCE
 	@mkdir -p $(ECO_STAMPS)
@@ -245,6 +245,16 @@ $(ECO_STAMPS)/picture: $(ECO_BUILD)/$(ECO).def FORCE
 $(ECO_BUILD)/$(ECO).png: $(ECO_STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/$(ECO).def IMAGE_FILE=$(abspath $@) \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || (tail $(ECO_BUILD)/logs/picture.log; exit 1)
+	test -s $@
+
+# The ECO's cells over the placed block
+$(ECO_STAMPS)/cells_picture: $(ECO_BUILD)/$(ECO).def FORCE
+	@$(STAMP) $@ eco/picture.tcl $(FLOW_COMMON) $< $(ECO_BUILD)/reports/$(ECO)_change.txt
+
+$(ECO_BUILD)/$(ECO)_cells.png: $(ECO_STAMPS)/cells_picture
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/$(ECO).def IMAGE_FILE=$(abspath $@) \
+	    CHANGE_REPORT=$(ECO_BUILD)/reports/$(ECO)_change.txt \
+	    openroad -no_init -no_splash -exit eco/picture.tcl > $(ECO_BUILD)/logs/cells_picture.log 2>&1 || (tail $(ECO_BUILD)/logs/cells_picture.log; exit 1)
 	test -s $@
 endif
 
@@ -379,6 +389,10 @@ signoff: $(BUILD)/final.gds views eco-views
 # final stage's picture by ImageMagick
 runs/layout.png: $(BUILD)/final.png
 	convert $< -resize 800x -colors 256 $@
+
+# The ECO's cells over release 1.3's layout, for the run records
+runs/eco1_cells.png: $(ECO_BUILD)/$(ECO)_cells.png
+	convert $< -resize 1000x -colors 256 $@
 
 # The unit picture that the floorplan section of the specification refers to
 runs/placement_units.png: $(BUILD)/place_units.png

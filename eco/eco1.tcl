@@ -46,7 +46,9 @@ proc net_signatures {} {
 remove_fillers
 set before [net_signatures]
 set kept_names {}
+set start_names [dict create]
 foreach inst [$block getInsts] {
+    dict set start_names [$inst getName] 1
     if {[$inst getPlacementStatus] eq "PLACED"} { lappend kept_names [$inst getName] }
 }
 set start_cells [llength [$block getInsts]]
@@ -357,6 +359,13 @@ foreach inst $kept {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 set repair_added [expr {[llength [$block getInsts]] - $start_cells - [llength $added] + [llength $removed]}]
+set repair_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_names $name] && ![dict exists $is_new $name]} {
+        lappend repair_cells "$name [[$inst getMaster] getName]"
+    }
+}
 set moved_by_legalizing {}
 foreach inst $added {
     lassign [dict get $first_place [$inst getName]] x y
@@ -403,6 +412,8 @@ puts $change "cells added by repair: $repair_added"
 puts $change "nets routed again: [llength $rerouted]"
 puts $change [format "legalizing moved the new cells from their first places by %.2f um in the median, %.2f um at most" \
     [lindex $moved_by_legalizing [expr {[llength $moved_by_legalizing] / 2}]] [lindex $moved_by_legalizing end]]
+puts $change "repair cells:"
+foreach line $repair_cells { puts $change "  $line" }
 puts $change "removed:"
 foreach name $removed { puts $change "  $name" }
 puts $change "clock leaves:"

@@ -7,6 +7,13 @@ synth = "build/bru-eco1/synth.v"
 def = "build/bru-eco1/eco1.def"
 gds = "build/bru-eco1/eco1.gds"
 
+# A fault special to the ECO: the patch loses bit 0 of the dropped slot,
+# which the copy's slot_limit run must catch
+[[fault]]
+patch = "tests/faults/eco1_slot_bit.patch"
+build = "make eco-src"
+fails = "bench:run/test=slot_limit,cases=cases"
+
 # Power from the sustained workload (the run's name carries the copy's
 # cases)
 [power]
