@@ -385,9 +385,9 @@ signoff: $(BUILD)/final.gds views eco-views
 	$(MAKE) --no-print-directory eco-checks || eco_status=1; \
 	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
 
-# The small picture of the final layout that the README shows, made from the
-# final stage's picture by ImageMagick
-runs/layout.png: $(BUILD)/final.png
+# The small picture of the delivered layout (release 1.3, the ECO's) that
+# the README shows, made from the stage's picture by ImageMagick
+runs/layout.png: $(ECO_BUILD)/$(ECO).png
 	convert $< -resize 800x -colors 256 $@
 
 # The ECO's cells over release 1.3's layout, for the run records

@@ -422,3 +422,17 @@ R06 onwards were rebuilt from committed files on the new machine.
      - **release 1.2**: SIGNOFF PASS with the release bars, 30 groups, lock
        compared; rebuilt R34 byte for byte; own checks 9 of 9, signed off
        as a whole; 1,569 s (record ``r35_release.rst``)
+   * - R36
+     - 03c0516 to c2e524b
+     - ECO 1 on R34's final database
+     - +20.7
+     - 0
+     - +4.0
+     - n/a (incremental)
+     - 0
+     - 9,347
+     - two ECO attempts: 142 and then 146 cells of the change, 9 removed,
+       5 and 6 hold cells, 322 and 327 nets routed again; the second kept
+       (STATUS[25] from the counts alone, after the review). Sign-off trial
+       of the ECO configuration: every group but the first record; own
+       checks 9 of 9 on the ECO layout (record ``r36_eco1.rst``)
