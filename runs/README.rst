@@ -436,3 +436,16 @@ R06 onwards were rebuilt from committed files on the new machine.
        (STATUS[25] from the counts alone, after the review). Sign-off trial
        of the ECO configuration: every group but the first record; own
        checks 9 of 9 on the ECO layout (record ``r36_eco1.rst``)
+   * - R37
+     - eb6a57a
+     - sign-off of both layouts
+     - +28.7
+     - 0
+     - +6.9
+     - n/a (incremental)
+     - sign-off 0
+     - 9,347
+     - release 1.2: SIGNOFF PASS, 29 groups, figures as R34's; ECO 1:
+       SIGNOFF PASS, 30 groups, first recorded (152 cells added, 9 removed,
+       0 moved, 358 nets routed again, power 67.053 mW); own checks 9 of 9
+       on the ECO layout; 2,566 s (record ``r36_eco1.rst``)

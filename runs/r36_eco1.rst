@@ -223,3 +223,120 @@ the gated clock ticks only on reset, clear or a drop; branch coverage stays
 above R34's because the short core resets of ``core_reset`` reach the APB
 side's time-out branch, which depends on the clock phases (3 of 6 resets
 reach it).
+
+R37: the closing sign-off
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit eb6a57a rebuilt what had
+changed (release 1.2's database and views, and the ECO layout, were
+unchanged) and signed off both configurations, one after the other since
+both write ``runs/signoff.csv``, then ran the own checks on the ECO layout.
+
+Release 1.2 (``signoff/bru.toml``): SIGNOFF PASS, 29 groups, figures equal
+to R34's (``runs/signoff.csv`` unchanged for ``bru``).
+
+ECO 1 (``signoff/bru_eco1.toml``), first recorded::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  frozen       7 of 7 items passed
+            placement: frozen.except allows 9 changes
+            clock_tree: frozen.except allows 7 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  goals        14 of 14 items passed
+    PASS  faults       1 of 1 items passed
+            eco1_slot_bit caught by bench:run/test=slot_limit,cases=cases:
+            read 007e0004, expected 007f0004
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bru_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+(the other groups, placement, size, structure, grid, crossings,
+parasitics, electrical, corners, macros, routing, constrained, exceptions,
+clocks and sdc, passed as well). The goal on branch coverage was written as
+98.51% for R37 and tightened to R34's 98.513% after it; the figure is
+98.529%.
+
+Before and after, release 1.2 (R34) against release 1.3 (R37):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R34
+     - R37
+   * - setup slack, worst (ps)
+     - +28.7
+     - +28.7
+   * - hold slack, worst (ps)
+     - +6.9
+     - +6.9
+   * - cells added, removed, moved, resized
+     - n/a
+     - 152, 9, 0, 0
+   * - nets routed again
+     - n/a
+     - 358
+   * - placed cells
+     - 54,188
+     - 54,331
+   * - registers (synthesis)
+     - 12,991
+     - 12,998
+   * - cell area (um2)
+     - 9,333.8
+     - 9,346.9
+   * - wire length (um)
+     - 526,958
+     - 527,982
+   * - power (mW)
+     - 67.048
+     - 67.053
+   * - clock insertion, skew, sign-off at SS (ps)
+     - 219.1, 31.6
+     - 219.2, 31.6
+   * - clock insertion, skew, own check over SS, TT, FF (ps)
+     - 230.2, 64.7
+     - 230.2, 64.7
+   * - IR drop
+     - 0.81%
+     - 0.81%
+   * - lines, branches, mutants
+     - 100%, 98.51%, 90%
+     - 100%, 98.53%, 90%
+   * - Liberty views against flat timing (ps)
+     - 0.5
+     - 0.4
+   * - scan flops, chains
+     - 12,987; 16 x 806, 91
+     - 12,994; 7 x 807, 9 x 806, 91
+
+Own checks on the ECO layout in the same make run, all 9 passed (``checks:
+all 9 passed``); make ended with status 0 after 2,566 s::
+
+    PASS utilization: placed 61.0%, starting 55.9% (target 56 +- 2.5%)
+    PASS slvt_share: 23.7% SLVT (12861 of 54331 cells, limit 32%)
+    PASS clock_tree: worst insertion 230.2 ps (limit 350), worst skew 64.7 ps
+      (limit 80) over SS, TT and FF, parasitics from SPEF
+    PASS pin_match: west 269, east 363, south 120; ... off track R0 0, MY 0
+    PASS abstract: 0 shapes outside the outline or misplaced
+    PASS scan_shift: 17 chains, 12994 flops (netlist 12998 flops, 4
+      synchronizer flops), 0 chains shift wrongly
+    PASS xstate: 0 of 6 control outputs unknown after the reset
+    PASS liberty_views: build/bru-eco1/views/bru_%s.lib: worst setup, hold,
+      late and early clock to output gap 0.4 ps (limit 10) over 4272 arcs at
+      SS, TT, FF, SPEF, 0 misses
+    PASS routing_layers: 55809 of 55923 signal nets routed, 0 on M8 or M9
+
+CI (``.ci/run`` in a fresh clone, empty HOME) passed 9 of 9 on commit
+c2e524b, the ECO step included (the patch applies, and the ECO
+configuration's lock, design and bench groups pass).

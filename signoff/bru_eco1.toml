@@ -82,4 +82,4 @@ min = 100
 
 [[goal]]
 figure = "branches_percent"
-min = 98.51
+min = 98.513

@@ -9,60 +9,60 @@ placed 96 times on the chip, half of them mirrored. The specification is in
 `doc/` (the specification, the interface specification, the design review and
 the integration notes).
 
-![Routed layout, runs R31 and R34 (the same layout)](runs/layout.png)
+![Routed layout of release 1.3 (ECO 1 on release 1.2's layout), run R37](runs/layout.png)
 
 ## Status
 
-**Release 1.2 (commit ce3bafb) is signed off as a whole: the sign-off
-command's SIGNOFF PASS with the release bars and all 9 own checks, on one
-build** (release run R35: a fresh clone beside the locked limits with an
-empty build folder, `make signoff SIGNOFF_FLAGS=--release`; 30 groups
-passed, lock compared, the extra_stall fault caught, the record matched 18
-of 18, nothing open; own checks 9 of 9; 1,569 s; record
-`runs/r35_release.rst`). It rebuilt run R34's netlist, layout, SPEF, chain
-order and views byte for byte. Commits after ce3bafb change the
-records, this file, remarks in the integration notes, and, after a last
-read of the change, the chain-wire script (its split of scan-only and
-shared wire; R33's total stands), the measurement scripts' shared reading
-of a stage, the Liberty check's test for missing views and comments; no
-layout stage's input changed, and the views were rewritten byte for byte. Signed off as a whole means the command's SIGNOFF
-PASS with the release bars and every own check passing, on the same build.
+**Release 1.3 is signed off by run R37 (both configurations SIGNOFF PASS,
+own checks 9 of 9 on the ECO layout); its release run from a fresh clone
+with the release bars is R38, at the commit that adds this text**
+(`runs/r38_release.rst` once it has run). Signed off as a whole means the
+command's SIGNOFF PASS with the release bars and every own check passing,
+on the same build.
 
-Release 1.2 closes release 1.1's one miss: its hand-off Liberty views stood
-10.9 ps from flat timing at SS (limit 10). The cause was not the clock tree
-(run R33 measured the clock spread at every port) but the layout tool's
-timer, which counted two inputs of one gate driven by one net as switching
-together; the views are now written with such inputs timed one by one, as
-the sign-off timer does, and are within 0.5 ps at SS, TT and FF. The layout
-is release 1.1's, rebuilt byte for byte; the figures below are R34's
-(`make signoff SIGNOFF_FLAGS=--record` on commit 025b992, figures in
-`runs/signoff.csv`; record `runs/r33_liberty_views.rst`).
+Release 1.3 is release 1.2's routed layout with one functional ECO (ECO 1):
+ERR_SLOT[22:16] keeps the slot of the most recent dropped header and
+STATUS[25] flags any non-zero error counter (interface specification,
+Registers). Release 1.2 stays frozen: its RTL, testbench and layout scripts
+are as they were, `make final` rebuilds its database byte for byte, and
+`make signoff` signs it off beside the ECO layout (`signoff/bru.toml`). The
+change is a patch (`eco/eco1.patch`) that make applies to a copy; the copy is
+synthesized, the change is found by comparing that netlist with release
+1.2's register by register, and a scripted stage applies it to release
+1.2's final database with every other cell locked (`eco/README.rst`,
+`signoff/bru_eco1.toml` with `[frozen]` on release 1.2's layout). The
+figures below are R37's (`make signoff SIGNOFF_FLAGS=--record` on commit
+eb6a57a, both configurations recorded in `runs/signoff.csv`; record
+`runs/r36_eco1.rst`); the ECO's cells are drawn in `runs/eco1_cells.png`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (release 1.3) | Run |
 |---|---|---|---|
-| Clock | 0.941 ns | setup slack +28.7 ps (sign-off, all modes and corners) | R34 |
-| Hold | 0 | +6.9 ps (sign-off, FF) | R34 |
-| Hold cells | at most 500 on scan links, 1,700 in all | 38 on scan paths, 384 in all (R20: 4,557 and 5,717) | R34 census |
-| Placed cells | at most 55,000 (planned about 50,000) | 54,188 (R20: 58,915) | R34 |
-| Power | no higher than R20's 67.1 mW | 67.05 mW: logic and clock 10.80 mW, macros 56.25 mW from their Liberty | R34 |
-| Throughput | 100% | 100.00%, with the lane waits that the 8/lanes clause allows | R34 bench |
-| Latency | 16 cycles without contention | 16 cycles (15 without a wait for S0) | R34 bench |
+| Sign-off of the ECO layout | SIGNOFF PASS, locked limits | PASS, 31 groups: frozen, equivalence with the patched RTL, both modes at SS, TT and FF | R37 |
+| Release 1.2 still signed off | SIGNOFF PASS, R34's database | PASS; layout rebuilt byte for byte | R37 |
+| ECO: unchanged cells moved | none | 0 moved, 0 resized | R37 |
+| ECO: cells added, removed | at most 300, at most 100 | 152 (146 of the change, 6 hold cells), 9 | R37 |
+| ECO: nets routed again | at most 1,000 | 358 | R37 |
+| ECO: ports, pins, pin order, outline, clock tree | unchanged, but the new flops on the tree | unchanged; the 7 new flops on the ERR_SLOT gate's leaf, listed by name | R37 |
+| Clock | 0.941 ns | setup slack +28.7 ps (sign-off, all modes and corners) | R37 |
+| Hold | 0 | +6.9 ps (sign-off, FF) | R37 |
+| Clock insertion, skew | 350 ps, 80 ps | 230.2 ps, 64.7 ps over SS, TT, FF (own check) | R37 |
+| Power | no higher than 67.1 mW | 67.05 mW (R34: 67.05) | R37 |
+| Placed cells | at most 55,000 | 54,331 (R34: 54,188) | R37 |
+| Throughput | 100% | 100.00% | R37 bench |
+| Latency | 16 cycles without contention | 16 cycles | R37 bench |
+| Coverage, mutants | at least R34's; 85% | lines 100%, branches 98.5% (R34: 98.5%); mutants 90.0%; the extra_stall and eco1_slot_bit faults caught | R37 |
+| Liberty views vs flat timing | 10 ps, each port's setup, hold, late and early clock to output, SS, TT, FF | 0.4 ps worst over 4,272 arcs | R37 own check |
+| Pin match, abstract | both orientations | every pin on track in R0 and MY; every shape inside the outline; LEF and pin map equal release 1.2's | R37 own check |
+| Scan | 17 chains, balanced, shift through every chain | chains 4 to 10 at 807 flops, the other core chains at 806, chain 16 at 91; every chain shifts | R37 own check |
 | Lane count | 2 to 4 | 2, set by trial synthesis (four lanes placed 65,914) | R17 |
-| Starting utilization | 56 +- 2.5% | 55.9% (60.9% placed) | R34 own check |
-| SLVT share | at most 32% | 23.7% | R34 own check |
-| Die | roughly square, goal at most 34,339 um2 | 198.72 x 172.80 um (34,339 um2) | R34 |
-| Cell area | - | 9,334 um2 routed; macros 11,453 um2 | R34 |
-| Clock insertion, skew | 350 ps, 80 ps | 230.2 ps, 64.7 ps over SS, TT, FF (own check) | R34 |
-| Static IR drop | 2% (block's planned share 1%) | 0.81% (5.1 mV) | R34 |
-| DRC, LVS | clean | pass (deck on 72 of 360 windows); LVS with macros as black boxes | R34 |
-| Liberty views vs flat timing | 10 ps, each port's setup, hold, late and early clock to output, SS, TT, FF | 0.5 ps worst over 4,272 arcs (R31: 10.9 ps) | R34 own check |
-| Pin match, abstract | both orientations | every pin on track in R0 and MY; every shape inside the outline | R34 own check |
-| Scan | 17 chains, shift through every chain | 16 x 806 flops on clk, 91 on pclk; every chain shifts; ends within 50 um of their pins | R34 own check, scan stage |
-| Coverage, mutants | 90%, 85% | lines 100%, branches 98.5%; mutants 90.0%; the extra_stall fault caught | R34 |
+| Starting utilization | 56 +- 2.5% | 55.9% (61.0% placed) | R37 own check |
+| SLVT share | at most 32% | 23.7% | R37 own check |
+| Die | roughly square, goal at most 34,339 um2 | 198.72 x 172.80 um (34,339 um2) | R37 |
+| Static IR drop | 2% (block's planned share 1%) | 0.81% (5.1 mV) | R37 |
+| DRC, LVS | clean | pass (deck on 72 of 360 windows); LVS with macros as black boxes | R37 |
 
-RTL freeze: the RTL is frozen at commit a080cd9, the one that made the lane
-count a parameter, and releases 1.1 and 1.2 change none of it. After it an RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze: release 1.2's RTL is frozen at commit a080cd9 and stays so;
+release 1.3's RTL is that RTL with `eco/eco1.patch` applied.
 
 ### Releases
 
@@ -74,6 +74,13 @@ with the release bars and every own check passes on the same build.
 | 1.0 | dae6d24 | R21 (`runs/r21_release.rst`) | yes (own Liberty check then judged setup, hold and late clock to output only) | two lanes at the planned size, hand-off views |
 | 1.1 | 8b8cf05 | R32 (`runs/r32_release.rst`) | no: SIGNOFF PASS with the release bars, own checks 8 of 9 (hand-off Liberty views 10.9 ps from flat timing, limit 10) | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
 | 1.2 | ce3bafb | R35 (`runs/r35_release.rst`) | yes: SIGNOFF PASS with the release bars, own checks 9 of 9 | hand-off Liberty views written with tied inputs timed as the sign-off does (0.5 ps from flat timing), the early clock to output judged too; same layout as 1.1 |
+| 1.3 | this commit | R38 (`runs/r38_release.rst`) | release run pending | functional ECO 1 on release 1.2's layout: ERR_SLOT[22:16] and STATUS[25]; 152 cells added, 9 removed, 358 nets routed again, seven chains one flop longer |
+
+Release 1.2 stays buildable from its commit and from this one: `make final
+views` rebuilds its database and views, and `make signoff` signs them off
+with `signoff/bru.toml` (R37 signed off R34's database, which no input of
+release 1.2's stages had changed; R38 rebuilds it in a fresh clone). Its hand-off views are those of `build/bru/views`; release 1.3's
+are in `build/bru-eco1/views`.
 
 Release 1.1 stays buildable from its commit: a clone checked out at
 8b8cf05 ran `make final views PLACE_THREADS=4` and rebuilt the synthesized
@@ -92,6 +99,27 @@ its lock group; that sign-off was not rerun.
 
 ### Open
 
+- ECO 1: a copy in which only the slot field lets a drop that meets an
+  ERR_SLOT write win is not caught by the testbench; it needs the core cycle
+  in which the write takes effect, which the bench cannot place through the
+  asynchronous APB crossing (the count's version of that fault is caught).
+- ECO 1: ERR_SLOT is not read in the first core cycle after a core reset
+  (the bench's access there is a fixed read of CTRL); it is read 16 `pclk`
+  cycles later. The slot field's hold branch cannot be reached, as for the
+  other counters; branch coverage stays at R34's because the short core
+  resets of `core_reset` reach the APB side's time-out branch in 3 of 6
+  resets, which depends on the clock phases.
+- ECO 1: the change is found within the unit that the patch changes
+  (`ECO_SCOPE`, `u_regs`). Synthesis of the unchanged RTL shared some logic
+  differently (18 endpoints in the requantizer lanes and `u_union`); those
+  keep release 1.2's logic, which the sign-off's equivalence and RTL checks
+  of the whole ECO netlist prove against the patched RTL.
+- ECO 1: the copied read decode adds loads to the APB address flops'
+  outputs, and shift mode's worst setup moved from +205.4 to +149.8 ps (the
+  pclk-to-clk bound from `u_apb.addr_hold[3]` to `u_regs.limit_active[2]`);
+  functional timing is unchanged.
+- ECO 1: the tester's stuck-at patterns must be generated again for release
+  1.3's chains; the project makes none.
 - Tied inputs: synthesis drives two inputs of 9,033 cells from one net
   (mostly AO32, OA332 and OA331). The sign-off timer and the hand-off
   Liberty views time them with the kit's one-input tables; the layout
@@ -154,8 +182,10 @@ its lock group; that sign-off was not rerun.
 
 ## Hand-off views
 
-The hand-off views are built by `make views` from the database that the
-sign-off reads (the final stage's), into `build/bru/views`:
+Release 1.3's hand-off views are built by `make eco-views` from the ECO
+database that the sign-off of `signoff/bru_eco1.toml` reads, into
+`build/bru-eco1/views`, by the same rules as release 1.2's (`make views`,
+from the final stage's database, into `build/bru/views`):
 
 | View | Contents |
 |---|---|
@@ -166,7 +196,7 @@ sign-off reads (the final stage's), into `build/bru/views`:
 | `bru.spef` | parasitics of the routed block |
 | `bru_func.sdc`, `bru_shift.sdc` | constraints of both modes |
 | `bru_pins.csv` | every signal pin: direction, edge, layer, position in R0 and in MY |
-| `scan_chains.txt` (in `build/bru`) | each chain's flops in shift order, for the tester |
+| `scan_chains.txt` (in `build/bru-eco1`; release 1.2's in `build/bru`) | each chain's flops in shift order, for the tester |
 
 The netlist, SPEF and GDS are built, not committed. The integration notes
 (`doc/integration.rst`) give what the chip needs (orientation and abutment,
@@ -176,9 +206,12 @@ and the known limits).
 ## Use
 
 - Test command (CI): `make ci`. `.ci/run` installs what it needs and calls it.
-- `make final` builds synthesis to the routed GDS under `build/bru` (stages
-  synth, floorplan, pdn, place, cts, scan, repair, route, final); `make eco`
-  the scripted ECO stage; `make views` the hand-off views (GDS, LEF, Liberty
+- `make final` builds synthesis to release 1.2's routed GDS under
+  `build/bru` (stages synth, floorplan, pdn, place, cts, scan, repair,
+  route, final); `make eco` the scripted repair ECO stage; `make
+  eco-layout` release 1.3's layout under `build/bru-eco1` (the patched
+  copy, its synthesis, the change and the ECO stage, `eco/README.rst`),
+  `make eco-views` its views and `make eco-checks` the own checks on it; `make views` the hand-off views (GDS, LEF, Liberty
   at SS, TT and FF, netlists, SPEF, SDC of both modes, pin map) under
   `build/bru/views`; `make checks` the project's own checks (`checks/`);
   `make hold-census` classes every hold cell of the final database by the
@@ -186,8 +219,9 @@ and the known limits).
   port's registers at SS, TT and FF; `scripts/chain_wire.py` measures the
   scan chains' wire in a final DEF.
 - `make place LANES=4` builds a trial with four lanes beside the main build.
-- Sign-off: `make signoff` rebuilds what changed, then runs
-  `signoff run signoff/bru.toml` and the own checks on the final layout.
+- Sign-off: `make signoff` rebuilds what changed, then runs `signoff run`
+  on `signoff/bru.toml` (release 1.2's layout) and `signoff/bru_eco1.toml`
+  (the ECO layout, release 1.3) and the own checks on the ECO layout.
 - The testbench: `make bench` (every run in both simulators, at the RTL's
   lane count; `LANES=4 tests/run_bench.sh` for the other).
 
