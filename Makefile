@@ -267,6 +267,25 @@ eco-checks: eco-views
 	$(MAKE) --no-print-directory checks CHECK_BLOCK=$(ECO_BUILD) CHECK_DEF=$(ECO_BUILD)/$(ECO).def \
 	    CHECK_ROUTED_DEF=$(ECO_BUILD)/$(ECO).def CHECK_SPEF=$(ECO_BUILD)/$(ECO).spef CHECKS_DIR=build/checks-$(ECO)
 
+# Digests of both layouts' deterministic results (netlists, DEFs,
+# parasitics, chain files, the change, abstract, pin maps and Liberty views)
+# in runs/build.sha256, so that a build on another machine can be compared
+# with a signed-off one byte for byte. make digest writes the file from the
+# build as it stands (DIGEST_LABEL names its run); make digest-check compares
+# the build with it. Neither builds anything.
+DIGEST_FILE ?= runs/build.sha256
+DIGEST_LABEL ?= no run named
+DIGEST_VIEWS := bru.lef bru.v bru_pg.v bru_pins.csv bru_SS.lib bru_TT.lib bru_FF.lib
+DIGEST_FILES := $(addprefix $(RELEASE_BUILD)/,synth.v final.def final.v final.spef scan_chains.txt) \
+	$(addprefix $(RELEASE_BUILD)/views/,$(DIGEST_VIEWS)) \
+	$(addprefix $(ECO_BUILD)/,synth.v change.tcl $(ECO).def $(ECO).v $(ECO).spef scan_chains.txt) \
+	$(addprefix $(ECO_BUILD)/views/,$(DIGEST_VIEWS))
+.PHONY: digest digest-check
+digest:
+	scripts/digest.sh write $(DIGEST_FILE) "$(DIGEST_LABEL)" $(DIGEST_FILES)
+digest-check:
+	scripts/digest.sh check $(DIGEST_FILE) $(DIGEST_FILES)
+
 # Hold census of a stage's database (default: final): every hold buffer,
 # followed to the pins that it reaches and classified by the path that it
 # pads, at FF. It reads what the stage left and builds nothing.

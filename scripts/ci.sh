@@ -2,7 +2,8 @@
 # Gozo-BRU continuous integration checks: the functional sign-off with
 # coverage, the layout flow through the clock tree and the scan stage,
 # equivalence, the early sign-off of that layout, the floorplan and scan
-# check, the own checks on their bad inputs, and ECO 1's patched sources.
+# check, the own checks on their bad inputs, the digest comparison, and
+# ECO 1's patched sources.
 # Prints one line per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -106,6 +107,32 @@ make -s checks-bad CHECKS_DIR=$OUT/checks > "$OUT/checks_bad.log" 2>&1
 checks_bad=$?
 grep -E "^(detected|MISSED|checks_bad:)|^ {10}" "$OUT/checks_bad.log"
 record "own checks fail their bad inputs" $checks_bad
+
+# The digest comparison must pass on equal files and fail on a changed
+# byte, a missing file and a file left out (on small files of its own, since
+# CI builds no final layout)
+digest_dir=$OUT/digest
+mkdir -p $digest_dir
+printf 'a\n' > $digest_dir/one.txt
+printf 'b\n' > $digest_dir/two.txt
+digest=1
+if scripts/digest.sh write $digest_dir/ok.sha256 "CI" $digest_dir/one.txt $digest_dir/two.txt > "$OUT/digest.log" 2>&1 &&
+    scripts/digest.sh check $digest_dir/ok.sha256 $digest_dir/one.txt $digest_dir/two.txt >> "$OUT/digest.log" 2>&1; then
+    digest=0
+    printf 'c\n' > $digest_dir/two.txt
+    if scripts/digest.sh check $digest_dir/ok.sha256 $digest_dir/one.txt $digest_dir/two.txt >> "$OUT/digest.log" 2>&1; then
+        echo "ci: the digest check passed a changed file"; digest=1
+    fi
+    if scripts/digest.sh check $digest_dir/ok.sha256 $digest_dir/one.txt $digest_dir/none.txt >> "$OUT/digest.log" 2>&1; then
+        echo "ci: the digest check passed a missing file"; digest=1
+    fi
+    if scripts/digest.sh check $digest_dir/ok.sha256 $digest_dir/one.txt >> "$OUT/digest.log" 2>&1; then
+        echo "ci: the digest check passed with a file left out"; digest=1
+    fi
+else
+    echo "ci: the digest check failed on equal files"
+fi
+record "digest check passes equal files and fails changed ones" $digest
 
 # Sources, once their run ends
 wait $function_job
