@@ -21,8 +21,9 @@ on the routed database without a new layout. For the chip:
   while any error counter is non-zero (interface specification, Registers).
   Both read 0 in releases 1.0 to 1.2. Software can poll STATUS once a refit
   and read the counters only when bit 25 is set.
-* Ports, pins, pin order, outline and abstract are unchanged: the LEF and
-  the pin map of release 1.3 equal release 1.2's, so placement, abutment
+* Ports, pins, pin order, outline and abstract are unchanged: the LEF of
+  release 1.3 equals release 1.2's byte for byte, and its pin map does but
+  for the header line that names the database it was written from, so placement, abutment
   and mirroring stay as they are.
 * Scan: chains 4 to 10 hold one flop more (807), the others are unchanged
   (806 on ``clk``, 91 on ``pclk``). The tester's chain file of release 1.3

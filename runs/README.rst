@@ -9,7 +9,9 @@ the router's own check unless they say "sign-off".
 
 Runs R02 to R05 were made before the machine was replaced; their builds and
 logs went with it, and only the figures written down at the time remain.
-R06 onwards were rebuilt from committed files on the new machine.
+R06 onwards were rebuilt from committed files on the new machine. That
+machine was replaced again after R37: R38 rebuilt everything from committed
+files in an empty cache, and ``build.sha256`` holds its digests.
 
 .. list-table::
    :header-rows: 1
@@ -449,3 +451,17 @@ R06 onwards were rebuilt from committed files on the new machine.
        SIGNOFF PASS, 30 groups, first recorded (152 cells added, 9 removed,
        0 moved, 358 nets routed again, power 67.053 mW); own checks 9 of 9
        on the ECO layout; 2,566 s (record ``r36_eco1.rst``)
+   * - R38
+     - f89542d
+     - release run, fresh clone, empty cache
+     - +28.7
+     - 0
+     - +6.9
+     - n/a (incremental)
+     - sign-off 0
+     - 9,347
+     - **release 1.3**: SIGNOFF PASS with the release bars for the ECO
+       layout (31 groups) and release 1.2's (30 groups), lock compared,
+       record groups 18 of 18 each; own checks 9 of 9 on the ECO layout,
+       signed off as a whole; a second build from an empty cache equal in
+       all 25 digested files; 3,222 s (record ``r38_release.rst``)

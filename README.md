@@ -13,10 +13,12 @@ the integration notes).
 
 ## Status
 
-**Release 1.3 is signed off by run R37 (both configurations SIGNOFF PASS,
-own checks 9 of 9 on the ECO layout); its release run from a fresh clone
-with the release bars is R38, at the commit that adds this text**
-(`runs/r38_release.rst` once it has run). Signed off as a whole means the
+**Release 1.3 (commit f89542d) is signed off as a whole by its release run
+R38**: from a fresh clone with an empty build cache, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for the ECO
+layout (31 groups, `signoff/bru_eco1.toml`) and for release 1.2's layout
+(30 groups, `signoff/bru.toml`), and the own checks passed 9 of 9 on the
+ECO layout (`runs/r38_release.rst`). Signed off as a whole means the
 command's SIGNOFF PASS with the release bars and every own check passing,
 on the same build.
 
@@ -31,35 +33,37 @@ synthesized, the change is found by comparing that netlist with release
 1.2's register by register, and a scripted stage applies it to release
 1.2's final database with every other cell locked (`eco/README.rst`,
 `signoff/bru_eco1.toml` with `[frozen]` on release 1.2's layout). The
-figures below are R37's (`make signoff SIGNOFF_FLAGS=--record` on commit
-eb6a57a, both configurations recorded in `runs/signoff.csv`; record
-`runs/r36_eco1.rst`); the ECO's cells are drawn in `runs/eco1_cells.png`.
+figures below are R38's (the release run on commit f89542d); they equal
+those that R37 (`make signoff SIGNOFF_FLAGS=--record` on commit eb6a57a)
+recorded in `runs/signoff.csv`, which R38's record groups compared, 18 of 18
+for each configuration (records `runs/r36_eco1.rst`, `runs/r38_release.rst`).
+The ECO's cells are drawn in `runs/eco1_cells.png`.
 
 | Target | Limit | Measured (release 1.3) | Run |
 |---|---|---|---|
-| Sign-off of the ECO layout | SIGNOFF PASS, locked limits | PASS, 31 groups: frozen, equivalence with the patched RTL, both modes at SS, TT and FF | R37 |
-| Release 1.2 still signed off | SIGNOFF PASS, R34's database | PASS; layout rebuilt byte for byte | R37 |
-| ECO: unchanged cells moved | none | 0 moved, 0 resized | R37 |
-| ECO: cells added, removed | at most 300, at most 100 | 152 (146 of the change, 6 hold cells), 9 | R37 |
-| ECO: nets routed again | at most 1,000 | 358 | R37 |
-| ECO: ports, pins, pin order, outline, clock tree | unchanged, but the new flops on the tree | unchanged; the 7 new flops on the ERR_SLOT gate's leaf, listed by name | R37 |
-| Clock | 0.941 ns | setup slack +28.7 ps (sign-off, all modes and corners) | R37 |
-| Hold | 0 | +6.9 ps (sign-off, FF) | R37 |
-| Clock insertion, skew | 350 ps, 80 ps | 230.2 ps, 64.7 ps over SS, TT, FF (own check) | R37 |
-| Power | no higher than 67.1 mW | 67.05 mW (R34: 67.05) | R37 |
-| Placed cells | at most 55,000 | 54,331 (R34: 54,188) | R37 |
-| Throughput | 100% | 100.00% | R37 bench |
-| Latency | 16 cycles without contention | 16 cycles | R37 bench |
-| Coverage, mutants | at least R34's; 85% | lines 100%, branches 98.5% (R34: 98.5%); mutants 90.0%; the extra_stall and eco1_slot_bit faults caught | R37 |
-| Liberty views vs flat timing | 10 ps, each port's setup, hold, late and early clock to output, SS, TT, FF | 0.4 ps worst over 4,272 arcs | R37 own check |
-| Pin match, abstract | both orientations | every pin on track in R0 and MY; every shape inside the outline; LEF and pin map equal release 1.2's | R37 own check |
-| Scan | 17 chains, balanced, shift through every chain | chains 4 to 10 at 807 flops, the other core chains at 806, chain 16 at 91; every chain shifts | R37 own check |
+| Sign-off of the ECO layout | SIGNOFF PASS, locked limits | PASS with the release bars, 31 groups: lock, frozen, equivalence with the patched RTL, both modes at SS, TT and FF | R38 |
+| Release 1.2 still signed off | SIGNOFF PASS, R34's database | PASS with the release bars; figures equal R34's; the layout equal byte for byte in two builds from empty caches (see below) | R38 |
+| ECO: unchanged cells moved | none | 0 moved, 0 resized | R38 |
+| ECO: cells added, removed | at most 300, at most 100 | 152 (146 of the change, 6 hold cells), 9 | R38 |
+| ECO: nets routed again | at most 1,000 | 358 | R38 |
+| ECO: ports, pins, pin order, outline, clock tree | unchanged, but the new flops on the tree | unchanged; the 7 new flops on the ERR_SLOT gate's leaf, listed by name | R38 |
+| Clock | 0.941 ns | setup slack +28.7 ps (sign-off, all modes and corners) | R38 |
+| Hold | 0 | +6.9 ps (sign-off, FF) | R38 |
+| Clock insertion, skew | 350 ps, 80 ps | 230.2 ps, 64.7 ps over SS, TT, FF (own check) | R38 |
+| Power | no higher than 67.1 mW | 67.05 mW (R34: 67.05) | R38 |
+| Placed cells | at most 55,000 | 54,331 (R34: 54,188) | R38 |
+| Throughput | 100% | 100.00% | R38 bench |
+| Latency | 16 cycles without contention | 16 cycles | R38 bench |
+| Coverage, mutants | at least R34's; 85% | lines 100%, branches 98.5% (R34: 98.5%); mutants 90.0%; the extra_stall and eco1_slot_bit faults caught | R38 |
+| Liberty views vs flat timing | 10 ps, each port's setup, hold, late and early clock to output, SS, TT, FF | 0.4 ps worst over 4,272 arcs | R38 own check |
+| Pin match, abstract | both orientations | every pin on track in R0 and MY; every shape inside the outline; LEF equal to release 1.2's, pin map too but for its header line | R38 own check |
+| Scan | 17 chains, balanced, shift through every chain | chains 4 to 10 at 807 flops, the other core chains at 806, chain 16 at 91; every chain shifts | R38 own check |
 | Lane count | 2 to 4 | 2, set by trial synthesis (four lanes placed 65,914) | R17 |
-| Starting utilization | 56 +- 2.5% | 55.9% (61.0% placed) | R37 own check |
-| SLVT share | at most 32% | 23.7% | R37 own check |
-| Die | roughly square, goal at most 34,339 um2 | 198.72 x 172.80 um (34,339 um2) | R37 |
-| Static IR drop | 2% (block's planned share 1%) | 0.81% (5.1 mV) | R37 |
-| DRC, LVS | clean | pass (deck on 72 of 360 windows); LVS with macros as black boxes | R37 |
+| Starting utilization | 56 +- 2.5% | 55.9% (61.0% placed) | R38 own check |
+| SLVT share | at most 32% | 23.7% | R38 own check |
+| Die | roughly square, goal at most 34,339 um2 | 198.72 x 172.80 um (34,339 um2) | R38 |
+| Static IR drop | 2% (block's planned share 1%) | 0.81% (5.1 mV) | R38 |
+| DRC, LVS | clean | pass (deck on 72 of 360 windows); LVS with macros as black boxes | R38 |
 
 RTL freeze: release 1.2's RTL is frozen at commit a080cd9 and stays so;
 release 1.3's RTL is that RTL with `eco/eco1.patch` applied.
@@ -74,13 +78,22 @@ with the release bars and every own check passes on the same build.
 | 1.0 | dae6d24 | R21 (`runs/r21_release.rst`) | yes (own Liberty check then judged setup, hold and late clock to output only) | two lanes at the planned size, hand-off views |
 | 1.1 | 8b8cf05 | R32 (`runs/r32_release.rst`) | no: SIGNOFF PASS with the release bars, own checks 8 of 9 (hand-off Liberty views 10.9 ps from flat timing, limit 10) | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
 | 1.2 | ce3bafb | R35 (`runs/r35_release.rst`) | yes: SIGNOFF PASS with the release bars, own checks 9 of 9 | hand-off Liberty views written with tied inputs timed as the sign-off does (0.5 ps from flat timing), the early clock to output judged too; same layout as 1.1 |
-| 1.3 | this commit | R38 (`runs/r38_release.rst`) | release run pending | functional ECO 1 on release 1.2's layout: ERR_SLOT[22:16] and STATUS[25]; 152 cells added, 9 removed, 358 nets routed again, seven chains one flop longer |
+| 1.3 | f89542d | R38 (`runs/r38_release.rst`) | yes: SIGNOFF PASS with the release bars for the ECO layout and for release 1.2's, own checks 9 of 9 on the ECO layout | functional ECO 1 on release 1.2's layout: ERR_SLOT[22:16] and STATUS[25]; 152 cells added, 9 removed, 358 nets routed again, seven chains one flop longer |
 
-Release 1.2 stays buildable from its commit and from this one: `make final
-views` rebuilds its database and views, and `make signoff` signs them off
-with `signoff/bru.toml` (R37 signed off R34's database, which no input of
-release 1.2's stages had changed; R38 rebuilds it in a fresh clone). Its hand-off views are those of `build/bru/views`; release 1.3's
-are in `build/bru-eco1/views`.
+Release 1.2 stays buildable from its commit and from release 1.3's: `make
+final views` rebuilds its database and views, and `make signoff` signs them
+off with `signoff/bru.toml`. R38 rebuilt it in a fresh clone of f89542d with
+an empty build cache and signed it off with the release bars (figures equal
+to R34's, the record group 18 of 18). R34's own files were not kept, so
+byte identity with them rests on what R38 could compare: a second build
+from an empty cache equals the release build in all 25 files of `make
+digest` (netlists, DEFs, SPEF, chain files, LEF, pin maps and Liberty views
+of both layouts), and the ECO DEF, which keeps every unchanged cell and wire
+of release 1.2's database, has the MD5 that R37's build gave.
+`runs/build.sha256` holds R38's digests: `make digest-check` compares a
+build with them, byte for byte (GDS files left out, as they carry the
+stream's date). Release 1.2's hand-off views are those of
+`build/bru/views`; release 1.3's are in `build/bru-eco1/views`.
 
 Release 1.1 stays buildable from its commit: a clone checked out at
 8b8cf05 ran `make final views PLACE_THREADS=4` and rebuilt the synthesized
@@ -118,6 +131,11 @@ its lock group; that sign-off was not rerun.
   outputs, and shift mode's worst setup moved from +205.4 to +149.8 ps (the
   pclk-to-clk bound from `u_apb.addr_hold[3]` to `u_regs.limit_active[2]`);
   functional timing is unchanged.
+- Byte identity with R34's and R37's own build files could not be checked:
+  they stayed on the machine that made them. R38 compared what it could
+  (a second build from an empty cache, the ECO DEF's MD5, the recorded
+  figures; see Releases); from R38 on, `runs/build.sha256` holds the
+  digests that later builds are compared with.
 - ECO 1: the tester's stuck-at patterns must be generated again for release
   1.3's chains; the project makes none.
 - Tied inputs: synthesis drives two inputs of 9,033 cells from one net
@@ -217,7 +235,9 @@ and the known limits).
   `make hold-census` classes every hold cell of the final database by the
   path that it pads; `make port-spread` lists the clock spread over each
   port's registers at SS, TT and FF; `scripts/chain_wire.py` measures the
-  scan chains' wire in a final DEF.
+  scan chains' wire in a final DEF; `make digest-check` compares the
+  build with the digests of R38's release build (`runs/build.sha256`,
+  written by `make digest`), byte for byte.
 - `make place LANES=4` builds a trial with four lanes beside the main build.
 - Sign-off: `make signoff` rebuilds what changed, then runs `signoff run`
   on `signoff/bru.toml` (release 1.2's layout) and `signoff/bru_eco1.toml`
