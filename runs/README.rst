@@ -464,4 +464,5 @@ files in an empty cache, and ``build.sha256`` holds its digests.
        layout (31 groups) and release 1.2's (30 groups), lock compared,
        record groups 18 of 18 each; own checks 9 of 9 on the ECO layout,
        signed off as a whole; a second build from an empty cache equal in
-       all 25 digested files; 3,222 s (record ``r38_release.rst``)
+       all 25 digested files; 3,222 s; CI 10 of 10 on 38134f8 (record
+       ``r38_release.rst``)

@@ -18,7 +18,8 @@ R38**: from a fresh clone with an empty build cache, `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for the ECO
 layout (31 groups, `signoff/bru_eco1.toml`) and for release 1.2's layout
 (30 groups, `signoff/bru.toml`), and the own checks passed 9 of 9 on the
-ECO layout (`runs/r38_release.rst`). Signed off as a whole means the
+ECO layout (`runs/r38_release.rst`). CI passed 10 of 10 on commit 38134f8
+in a fresh clone with an empty HOME. Signed off as a whole means the
 command's SIGNOFF PASS with the release bars and every own check passing,
 on the same build.
 
