@@ -174,7 +174,13 @@ file. What was compared:
   release 1.2's final database, so a different release 1.2 database would
   have given a different ECO DEF;
 - the record groups matched R34's and R37's recorded figures, 18 of 18
-  each.
+  each;
+- a clone checked out at release 1.2's own commit, ce3bafb, ran ``make
+  final views`` from an empty cache (334 s) and rebuilt the 12 files of
+  release 1.2 in ``runs/build.sha256`` byte for byte (its synthesized
+  netlist, final DEF, netlist and SPEF, chain file, LEF, netlists, pin map
+  and Liberty views at SS, TT and FF), compared with ``scripts/digest.sh
+  check`` on those entries, since that commit has no digest rule.
 
 ``runs/build.sha256`` (written by ``scripts/digest.sh``, the rule of ``make
 digest``, from the release build, which was made from a commit without that

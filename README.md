@@ -90,7 +90,9 @@ byte identity with them rests on what R38 could compare: a second build
 from an empty cache equals the release build in all 25 files of `make
 digest` (netlists, DEFs, SPEF, chain files, LEF, pin maps and Liberty views
 of both layouts), and the ECO DEF, which keeps every unchanged cell and wire
-of release 1.2's database, has the MD5 that R37's build gave.
+of release 1.2's database, has the MD5 that R37's build gave. A clone at
+release 1.2's own commit, ce3bafb, rebuilt the same 12 release 1.2 files
+byte for byte (`make final views`, empty cache).
 `runs/build.sha256` holds R38's digests: `make digest-check` compares a
 build with them, byte for byte (GDS files left out, as they carry the
 stream's date). Release 1.2's hand-off views are those of
