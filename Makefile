@@ -177,8 +177,6 @@ ECO_STAMPS := $(ECO_BUILD)/eco-stamps
 # in bru it only connects a port
 ECO_SCOPE := u_regs
 ECO_TREE := design.json $(sort $(wildcard rtl/*.v rtl/models/*.v tb/* tests/model/*.py))
-ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # The views of the ECO layout are made by make itself with BUILD set to
 # the ECO's folder, where these rules stay out of the way
@@ -219,7 +217,7 @@ $(ECO_STAMPS)/change: $(ECO_BUILD)/synth.v FORCE
 	@$(STAMP) $@ -t "$(ECO_SCOPE)" eco/find_change.py $(RELEASE_BUILD)/synth.v $(ECO_BUILD)/synth.v
 
 $(ECO_BUILD)/change.tcl: $(ECO_STAMPS)/change $(RELEASE_BUILD)/synth.v
-	python3 eco/find_change.py $(RELEASE_BUILD)/synth.v $(ECO_BUILD)/synth.v --lef $(ECO_LEFS) \
+	python3 eco/find_change.py $(RELEASE_BUILD)/synth.v $(ECO_BUILD)/synth.v --lef $(KIT_LEFS) \
 	    --scope $(ECO_SCOPE) --tcl $@ --report $(ECO_BUILD)/reports/change.txt > /dev/null
 
 # The ECO layout, from release 1.2's final database and its parasitics

@@ -23,8 +23,8 @@ on the routed database without a new layout. For the chip:
   and read the counters only when bit 25 is set.
 * Ports, pins, pin order, outline and abstract are unchanged: the LEF of
   release 1.3 equals release 1.2's byte for byte, and its pin map does but
-  for the header line that names the database it was written from, so placement, abutment
-  and mirroring stay as they are.
+  for the header line that names the database it was written from, so
+  placement, abutment and mirroring stay as they are.
 * Scan: chains 4 to 10 hold one flop more (807), the others are unchanged
   (806 on ``clk``, 91 on ``pclk``). The tester's chain file of release 1.3
   must replace release 1.2's, and the patterns must be generated again.

@@ -73,6 +73,11 @@ release 1.2.
    router runs incrementally (global, then detailed). Fill, the routing and
    antenna checks and extraction follow, as in the final stage.
 
+``eco1.tcl`` repeats a few steps of the repair ECO stage ``flow/eco.tcl``
+(the nets' pin signatures, the rerouting of nets whose pins changed, fill
+and its checks) instead of sharing them, because ``flow/`` stays as release
+1.2 has it.
+
 ``reports/eco1_change.txt`` lists the cells added and removed, the repair's
 cells, the nets routed again, the clock leaves and the scan links;
 ``reports/eco1_before.txt`` and ``reports/eco1.txt`` give the slack before

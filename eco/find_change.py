@@ -106,13 +106,13 @@ class Netlist:
     def is_sequential(self, name):
         return bool(SEQUENTIAL.match(self.cells[name][0]))
 
-    def endpoints(self, directions):
+    def endpoints(self):
         found = {}
         for name, (master, pins) in self.cells.items():
             if not self.is_sequential(name):
                 continue
             for pin_name, net in pins.items():
-                if directions[master][pin_name] == "INPUT":
+                if self.directions[master][pin_name] == "INPUT":
                     found[f"{name}/{pin_name}"] = net
         for port in self.outputs:
             found[f"port:{port}"] = port
@@ -183,8 +183,8 @@ def main():
     if old.inputs != new.inputs or old.outputs != new.outputs:
         sys.exit("find_change: the ports differ")
 
-    old_endpoints = old.endpoints(directions)
-    new_endpoints = new.endpoints(directions)
+    old_endpoints = old.endpoints()
+    new_endpoints = new.endpoints()
     changed = []
     outside = []
     for endpoint, net in sorted(new_endpoints.items()):

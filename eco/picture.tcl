@@ -11,13 +11,7 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-# Added cells: the copied logic (named eco1_ after its unit), the new flops
-# and the delay cells that the ECO's hold repair placed
-set groups {
-    {"copied read and slot logic" {*eco1_*}             0 #00ff00}
-    {"slot field flops"           {u_regs.err_slot_last*} 4 #ff0000}
-    {"ECO hold cells"             {hold*}               2 #00ffff}
-}
+# The hold cells of the ECO's repair, as its change report lists them
 set hold_names {}
 set report [open $env(CHANGE_REPORT)]
 set in_list 0
@@ -28,23 +22,26 @@ while {[gets $report line] >= 0} {
 }
 close $report
 
+# Added cells: the copied logic (named eco1_ after its unit), the new flops
+# and the delay cells that the ECO's hold repair placed
+set groups [list \
+    [list "copied read and slot logic" {*eco1_*}                 0 #00ff00] \
+    [list "slot field flops"           {u_regs.err_slot_last*}   4 #ff0000] \
+    [list "ECO hold cells"             $hold_names               2 #00ffff]]
+
 gui::show {
     gui::set_display_controls {Nets/*} visible false
     gui::set_display_controls {Layers/*} visible false
     gui::set_display_controls {Misc/Instances/Names} visible false
 
     foreach group $groups {
-        lassign $group name pattern highlight colour
+        lassign $group name patterns highlight colour
         set count 0
-        if {$pattern eq "hold*"} {
-            foreach cell $hold_names {
-                incr count [select -type Inst -name $cell -highlight $highlight]
-            }
-        } else {
+        foreach pattern $patterns {
             incr count [select -type Inst -name $pattern -highlight $highlight]
         }
         if {$count == 0} {
-            error "no cells of $name ($pattern)"
+            error "no cells of $name ($patterns)"
         }
         puts [format "%-28s %4d cells" $name $count]
     }
@@ -53,7 +50,7 @@ gui::show {
     set legend_x [expr {$die_width + 6.0}]
     set legend_y [expr {$die_height - 8.0}]
     foreach group $groups {
-        lassign $group name pattern highlight colour
+        lassign $group name patterns highlight colour
         add_label -position [list $legend_x $legend_y] -anchor {left center} -color $colour -size 16 "\u25a0 $name"
         set legend_y [expr {$legend_y - 9.0}]
     }

@@ -14,8 +14,9 @@ layout's views, then runs ``signoff run signoff/bru.toml --release`` and
 ``signoff run signoff/bru_eco1.toml --release`` side by side (7 jobs each)
 and the own checks on the ECO layout. It took 3,222 s from the first
 synthesis to the last check (the build about 600 s, the two sign-offs about
-2,200 s, the own checks the rest), and make ended with status 0. The machine's build cache was empty
-when the run began: nothing was taken from an earlier build.
+2,200 s, the own checks the rest), and make ended with status 0. The
+machine's build cache was empty when the run began, so nothing was taken
+from an earlier build.
 
 Release 1.2: ``signoff/bru.toml``
 ---------------------------------
