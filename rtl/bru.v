@@ -509,6 +509,10 @@ module bru #(
         .open_count(open_count),
         .node_done(node_done),
         .err_slot(err_slot),
+        // loaded every cycle with the slot of the transfer that the arrival stage
+        // checked, as err_slot is, so it holds the dropped header's slot while
+        // err_slot is high
+        .drop_slot(wr_hdr_addr),
         .err_closed(err_closed),
         .err_child(err_child),
         .err_ref(err_ref),

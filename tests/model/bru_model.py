@@ -193,6 +193,9 @@ class BruModel:
         self.limit_in_force = 128
         self.nodes_counter = 0
         self.err_slot = 0
+        # ERR_SLOT[22:16] (release 1.3): slot of the most recent header dropped for a slot at
+        # or above the limit in force, 0 when there was none since the reset or the last write
+        self.err_slot_last = 0
         self.err_closed = 0
         self.err_child = 0
         self.err_ref = 0
@@ -207,6 +210,8 @@ class BruModel:
             raise ModelError("header to open slot %d" % slot)
         if slot >= self.limit_in_force:
             self.err_slot = min(0xFFFF, self.err_slot + 1)
+            # every such drop, also once the count has saturated
+            self.err_slot_last = slot
             return None
         if slot >= self.limit_requested and self.idle_since_lowered:
             raise ModelError("slot %d meets a lowered limit that may be in force" % slot)
@@ -282,7 +287,9 @@ class BruModel:
         elif address == NODES:
             self.nodes_counter = 0
         elif address == ERR_SLOT:
+            # count and slot together
             self.err_slot = 0
+            self.err_slot_last = 0
         elif address == ERR_CLOSED:
             self.err_closed = 0
         elif address == ERR_CHILD:
@@ -300,7 +307,7 @@ class BruModel:
             SLOT_LIMIT: self.limit_requested,
             STATUS: self.status(),
             NODES: self.nodes_counter,
-            ERR_SLOT: self.err_slot,
+            ERR_SLOT: self.err_slot_word(),
             ERR_CLOSED: self.err_closed,
             ERR_CHILD: self.err_child,
             ERR_REF: self.err_ref,
@@ -309,12 +316,25 @@ class BruModel:
             return 0, True
         return values[address], False
 
+    def apb_reset(self):
+        """An APB reset alone: the core registers, counters included, keep their values."""
+
+    def err_slot_word(self):
+        """ERR_SLOT as read: [15:0] the count, [22:16] the slot of the most recent drop."""
+        return self.err_slot | (self.err_slot_last << 16)
+
+    def errors(self):
+        """STATUS[25] (release 1.3): any bit of ERR_SLOT, ERR_CLOSED, ERR_CHILD or ERR_REF."""
+        return int(bool(self.err_slot_word() or self.err_closed or self.err_child
+                        or self.err_ref))
+
     def status(self, waiting_slot=None):
         word = int(self._busy() or waiting_slot is not None)
         if waiting_slot is not None:
             word |= 2 | (waiting_slot << 2)
         word |= self.open_slots() << 9
         word |= self.limit_in_force << 17
+        word |= self.errors() << 25
         return word
 
 

@@ -2,6 +2,7 @@
 """Writes the testbench's command and expected-node files to tests/cases/."""
 
 import argparse
+import contextlib
 import copy
 import os
 import random
@@ -346,6 +347,17 @@ class Run:
                                                        other[:8]))
             self.windows[lanes] = window
 
+    @contextlib.contextmanager
+    def own_random(self, tag):
+        """Draws from a stream of its own, so that the random parts after it stay as
+        they were."""
+        saved = self.rng
+        self.rng = random.Random("%s/%s" % (self.name, tag))
+        try:
+            yield self.rng
+        finally:
+            self.rng = saved
+
     def core_reset(self, hold=150, apb=True):
         if self.timed is not None:
             raise ModelError("core reset inside the cycle timing of %s" % self.name)
@@ -375,6 +387,7 @@ class Run:
         data |= (address << 64) | (expected << 96)
         self.command(OP_APB_RESET, data, flags=flags, a=hold,
                      b=self.rng.randrange(100, 3900), c=self.rng.randrange(100, 3900))
+        self.model.apb_reset()
 
     # resources
 
@@ -686,7 +699,7 @@ def build_burst():
         follower = run.tree(single(True), root_slot=root_slot)
         run.send_all(chain)
         run.send(follower[0])
-        expected = 1 | 2 | (root_slot << 2) | (run.model.limit_in_force << 17)
+        expected = run.model.status(waiting_slot=root_slot)
         run.apb_read(STATUS, expected, mask=~(0xFF << 9) & 0xFFFFFFFF, blocking=False)
         run.send_all(follower[1:])
         run.command(OP_APB_WAIT)
@@ -801,7 +814,7 @@ def build_backpressure(seed):
     run.l1(L1_STALL, cycles=400)
     for _ in range(3):
         run.send_all(run.tree(single(False)))
-    run.apb_read(STATUS, 1 | (run.model.limit_in_force << 17))
+    run.apb_read(STATUS, run.model.status() | 1)
     run.drain()
 
     # a stall long enough to stop the ingress
@@ -834,6 +847,104 @@ def few_errors(run):
         run.send_all(transfers[1:])
 
 
+# ERR_SLOT's slot field and the errors flag
+
+STATUS_UPPER = 0xFFFE0000
+ERR_SLOT_FIELD = 0x7F << 16
+
+
+def drops_among_traffic(run, rounds=2):
+    """Headers dropped for several slots among two open trees, with ERR_SLOT and STATUS
+    read and ERR_SLOT written in mid-traffic. Each access comes two legal transfers after
+    the last drop, so that the drop has left the ingress buffer by then."""
+    rng = run.rng
+    limit = run.model.limit_in_force
+    assert limit < 128
+    for _ in range(rounds):
+        legal = interleave(rng, [run.tree(random_shape(rng, 1)) for _ in range(2)])
+        third = len(legal) // 3
+        parts = [legal[:third], legal[third:2 * third], legal[2 * third:]]
+        for index, part in enumerate(parts):
+            drops = [run.header(rng.randrange(limit, 128), run.block())
+                     for _ in range(2 + index)]
+            run.send_all(interleave(rng, [part[:-2], drops]) + part[-2:])
+            if index == 2:
+                break
+            run.apb_read(ERR_SLOT)
+            run.apb_read(STATUS, mask=STATUS_UPPER)
+            if index == 0:
+                run.apb_write(ERR_SLOT, rng.getrandbits(32))
+                run.apb_read(ERR_SLOT)
+                run.apb_read(STATUS, mask=STATUS_UPPER)
+        run.drain()
+        run.apb_read(ERR_SLOT)
+        run.apb_read(STATUS)
+
+
+def write_meets_drops(run, slot, count=300):
+    """A write to ERR_SLOT posted just before a stream of headers dropped one a cycle on a
+    quiet core, so that it takes effect in a cycle with a drop.
+
+    Where the write lands is not known here. The write wins in its cycle, so afterwards
+    the count is that of the drops after it, below 512, and the slot field holds the
+    stream's slot. The count before is 512 or more, so that a lost write shows."""
+    assert run.quiet and run.model.err_slot >= 512 and count < 512
+    run.command(OP_APB, flags=APB_WRITE, a=ERR_SLOT, b=run.rng.getrandbits(32))
+    run.model.write(ERR_SLOT, 0)
+    run.repeat(run.header(slot, run.block()), count)
+    run.command(OP_APB_WAIT)
+    run.drain()
+    run.apb_read(ERR_SLOT, slot << 16, mask=ERR_SLOT_FIELD | (0xFFFF & ~511))
+    run.apb_read(STATUS)
+
+    # back to a known count
+    run.apb_write(ERR_SLOT, 0)
+    run.apb_read(ERR_SLOT)
+    run.apb_read(STATUS)
+
+
+def every_error(run, drop_slot):
+    """One more of each error: a dropped header, a box to a closed slot, a bad child
+    index and a reference outside the metadata window."""
+    assert drop_slot >= run.model.limit_in_force
+    node = run.tree(single(False))
+    run.send(node[0])
+    run.send(run.header(drop_slot, run.block()))
+    run.send(run.box(node[0][1], 7, run.leaf_box(), 0))
+    run.send_all(node[1:])
+    run.send(run.box(drop_slot, run.rng.randrange(8), run.leaf_box(), 0))
+    base = run.rng.randrange(1 << 20, 1 << 39)
+    run.send_all(reference_node(run, [base, base + 2048 + run.rng.randrange(4096)]))
+
+
+def errors_flag_rounds(run):
+    """Every error register set, then cleared one at a time with STATUS read after each
+    write. The order turns, so that each register is the last one left in some round."""
+    registers = [ERR_SLOT, ERR_CLOSED, ERR_CHILD, ERR_REF]
+    limit = run.model.limit_in_force
+    for turn, drop_slot in enumerate((127, limit, 0x55 | limit, 0x2A | limit)):
+        every_error(run, drop_slot)
+        run.drain()
+        run.apb_read(STATUS)
+        for address in registers[turn:] + registers[:turn]:
+            run.apb_write(address, run.rng.getrandbits(32))
+            run.apb_read(STATUS)
+            run.apb_read(address)
+        run.read_all()
+
+
+def reads_after_core_reset(run):
+    """ERR_SLOT and STATUS once the core is out of reset. The first transfer is accepted
+    only after the release, and the reads wait 16 pclk cycles more, because an access that
+    meets the end of the reset may be refused."""
+    node = run.tree(single(False))
+    run.send(node[0])
+    run.apb_delay(16)
+    run.apb_read(ERR_SLOT)
+    run.apb_read(STATUS, mask=STATUS_UPPER)
+    run.send_all(node[1:])
+
+
 def build_core_reset():
     run = Run("core_reset")
     run.read_all()
@@ -859,6 +970,8 @@ def build_core_reset():
     run.apb_read(CTRL, blocking=False, either=True)
     run.send_all(transfers[cut - 8:cut])
     run.core_reset(hold=160)
+    with run.own_random("first reset"):
+        reads_after_core_reset(run)
     traffic(run, 200)
     run.drain()
     run.read_all()
@@ -866,9 +979,21 @@ def build_core_reset():
     # reset while disabled and with a lowered limit
     run.apb_write(SLOT_LIMIT, 64)
     run.drain()
+
+    # APB resets alone, with the slot field set
+    with run.own_random("apb resets"):
+        drops_among_traffic(run, rounds=1)
+        run.apb_reset(5, ("access", ERR_SLOT, None), (ERR_SLOT, None))
+        run.command(OP_APB_WAIT)
+        run.apb_reset(4, None, (STATUS, None))
+        run.command(OP_APB_WAIT)
+        run.read_all()
+
     run.apb_write(CTRL, 0)
     run.read_all()
     run.core_reset(hold=40, apb=False)
+    with run.own_random("second reset"):
+        reads_after_core_reset(run)
     traffic(run, 150)
     run.drain()
     run.read_all()
@@ -885,6 +1010,23 @@ def build_core_reset():
     run.send_all([t[-1] for t in fresh])
     end_window(run, 4)
     run.read_all()
+
+    # Core resets shorter than a pclk cycle, each while an APB read is in progress. The APB
+    # side may miss such a reset and then gives the read up after its timeout.
+    with run.own_random("short resets"):
+        for idle in (3, 5, 7, 9, 11, 13):
+            run.apb_write(SLOT_LIMIT, 100)
+            run.drain()
+            run.send(run.header(run.rng.randrange(100, 128), run.block()))
+            run.send_all(run.tree(single(False)))
+            run.drain()
+            run.apb_read(ERR_SLOT)
+            run.apb_read(CTRL, blocking=False, either=True)
+            run.idle(idle)
+            run.core_reset(hold=0, apb=False)
+            reads_after_core_reset(run)
+            run.drain()
+        run.read_all()
     return run
 
 
@@ -893,6 +1035,9 @@ def build_apb_reset():
     run.apb_write(SLOT_LIMIT, 120)
     run.drain()
     few_errors(run)
+    for slot in (0x7A, 0x7D):
+        run.send(run.header(slot, run.block()))
+    run.send_all(run.tree(single(True)))
     run.drain()
 
     run.apb_reset(6, ("access", SLOT_LIMIT, 120), (SLOT_LIMIT, None))
@@ -905,6 +1050,16 @@ def build_apb_reset():
     few_errors(run)
     traffic(run, 100)
     run.drain()
+    run.read_all()
+
+    # ERR_SLOT and STATUS on an idle core, each read first after a reset
+    run.send(run.header(0x79, run.block()))
+    run.send_all(run.tree(single(False)))
+    run.drain()
+    run.apb_reset(7, ("access", ERR_SLOT, None), (ERR_SLOT, None))
+    run.command(OP_APB_WAIT)
+    run.apb_reset(5, ("setup", ERR_SLOT, None), (STATUS, None))
+    run.command(OP_APB_WAIT)
     run.read_all()
     return run
 
@@ -1411,6 +1566,17 @@ def build_slot_limit():
     run.drain()
     run.read_all()
 
+    # the slot field goes on following drops once the count has saturated
+    for slot in (0x55, 0x2A, 0x40, 0x01):
+        node = run.tree(single(False), root_slot=0)
+        run.send_all(node[:3])
+        run.send(run.header(slot, run.block()))
+        run.send_all(node[3:])
+        run.drain()
+        run.apb_read(ERR_SLOT)
+    run.apb_read(STATUS)
+    write_meets_drops(run, 0x3C)
+
     # raised at once while busy, in mid-traffic
     held = run.tree(single(False), root_slot=0)
     run.send_all(held[:4])
@@ -1503,6 +1669,11 @@ def build_errors():
         run.send(run.box(slot, rng.randrange(8), run.leaf_box(), 0))
         if i % 8 == 0:
             run.send_all(run.tree(single(False)))
+    run.send_all(run.tree(single(True)))
+    drops_among_traffic(run)
+    run.repeat(run.header(0x61, run.block()), 600)
+    run.drain()
+    write_meets_drops(run, 0x7E)
     run.apb_write(SLOT_LIMIT, 128)
     run.slot_high = 128
     run.drain()
@@ -1554,6 +1725,13 @@ def build_errors():
     run.send_all(node[1:])
     run.drain()
     run.read_all()
+
+    # the errors flag while the error registers are cleared in turn
+    run.apb_write(SLOT_LIMIT, 112)
+    run.drain()
+    errors_flag_rounds(run)
+    run.apb_write(SLOT_LIMIT, 128)
+    run.drain()
 
     # a write clears each counter
     for address in (NODES, ERR_SLOT, ERR_CLOSED, ERR_CHILD, ERR_REF):

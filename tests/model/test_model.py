@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bru_model import (BruModel, ModelError, ArrivalTiming, compute_node, exponent_code,
                        sanitize, value, box_data, header_data, split_box, ERR_SLOT, SLOT_LIMIT,
-                       STATUS, LOST_INTERNAL, LOST_READ, LOST_LANE_WAIT)
+                       STATUS, CTRL, NODES, ERR_CLOSED, ERR_CHILD, ERR_REF, LOST_INTERNAL, LOST_READ, LOST_LANE_WAIT)
 import gen_cases as sweeps
 
 failures = []
@@ -139,7 +139,8 @@ model.idle()
 check(model.limit_in_force == 10, "a lowered limit takes effect when idle")
 model.header(10, header_data(0x200))
 check(model.err_slot == 1, "a header at the limit is ERR_SLOT")
-check(model.read(STATUS)[0] == 10 << 17, "STATUS shows the limit in force")
+check(model.read(STATUS)[0] == 10 << 17 | 1 << 25,
+      "STATUS shows the limit in force, and errors (ERR_SLOT is 1)")
 check(model.read(0x020) == (0, True), "unlisted address is refused")
 check(model.write(STATUS, 1), "STATUS is read-only")
 model.err_slot = 0xFFFF
@@ -147,6 +148,90 @@ model.header(11, header_data(0x300))
 check(model.err_slot == 0xFFFF, "error counters saturate")
 model.write(ERR_SLOT, 1234)
 check(model.err_slot == 0, "a write clears a counter")
+
+# ERR_SLOT's slot field and STATUS[25] (release 1.3, ECO 1)
+model = BruModel()
+check(model.read(ERR_SLOT) == (0, False), "ERR_SLOT reads 0 after reset")
+check(model.read(STATUS)[0] >> 25 == 0, "STATUS[25] reads 0 after reset")
+model.write(SLOT_LIMIT, 100)
+model.idle()
+model.header(100, header_data(0x100))
+check(model.read(ERR_SLOT)[0] == 1 | 100 << 16, "a drop sets the count and the slot field")
+check((model.read(STATUS)[0] >> 25) & 1 == 1, "STATUS[25] follows ERR_SLOT")
+check(model.read(STATUS)[0] >> 26 == 0, "STATUS[31:26] read 0")
+model.header(127, header_data(0x200))
+model.header(101, header_data(0x300))
+check(model.read(ERR_SLOT)[0] == 3 | 101 << 16, "the slot field holds the most recent drop")
+model.header(5, header_data(0x400))
+check(model.read(ERR_SLOT)[0] == 3 | 101 << 16, "a header that opens its slot leaves ERR_SLOT")
+model.box(5, 0, box_data([0] * 6, 0))
+check(model.read(ERR_SLOT)[0] == 3 | 101 << 16, "other errors leave ERR_SLOT")
+model = BruModel()
+model.write(SLOT_LIMIT, 1)
+model.idle()
+for k in range(0x10001):
+    model.header(1 + k % 127, header_data(0x100))
+check(model.err_slot == 0xFFFF and model.err_slot_last == 1 + 0x10000 % 127,
+      "the slot field follows every drop up to saturation")
+for slot in (0x55, 0x2A, 127, 1):
+    model.header(slot, header_data(0x100))
+    check(model.read(ERR_SLOT)[0] == 0xFFFF | slot << 16,
+          "the slot field follows a drop once the count has saturated (slot %d)" % slot)
+check(model.write(ERR_SLOT, 0) is False, "ERR_SLOT is writable")
+check(model.read(ERR_SLOT)[0] == 0, "a write to ERR_SLOT clears count and slot together")
+check(model.read(STATUS)[0] >> 25 == 0, "STATUS[25] falls with ERR_SLOT cleared")
+model.header(64, header_data(0x100))
+model.write(ERR_SLOT, 0xFFFFFFFF)
+check(model.read(ERR_SLOT)[0] == 0, "any written value clears ERR_SLOT")
+model.header(64, header_data(0x100))
+model.apb_reset()
+check(model.read(ERR_SLOT)[0] == 1 | 64 << 16 and (model.read(STATUS)[0] >> 25) & 1,
+      "an APB reset leaves ERR_SLOT and STATUS[25]")
+model.reset()
+check(model.read(ERR_SLOT)[0] == 0 and model.read(STATUS)[0] >> 25 == 0,
+      "a core reset clears ERR_SLOT and STATUS[25]")
+
+# STATUS[25] is the OR of the four error registers, whichever is left
+def set_error(model, address):
+    if address == ERR_SLOT:
+        model.err_slot, model.err_slot_last = 1, 99
+    elif address == ERR_CLOSED:
+        model.box(3, 0, box_data([0] * 6, 0))
+    elif address == ERR_CHILD:
+        model.header(4, header_data(0x500, eight=False))
+        model.box(4, 7, box_data([0] * 6, 0))
+        for k in range(6):
+            model.box(4, k, box_data([0] * 6, 0x10 * k))
+    else:
+        model.header(6, header_data(0x600, eight=False))
+        for k in range(6):
+            model.box(6, k, box_data([0] * 6, 0x1000 + 4096 * k))
+
+
+registers = [ERR_SLOT, ERR_CLOSED, ERR_CHILD, ERR_REF]
+for last in registers:
+    model = BruModel()
+    model.write(NODES, 0)
+    for address in registers:
+        set_error(model, address)
+    check(all(model.read(a)[0] for a in registers), "every error register set")
+    order = [a for a in registers if a != last] + [last]
+    for address in order:
+        check((model.read(STATUS)[0] >> 25) & 1 == 1,
+              "STATUS[25] holds while %03x is set" % address)
+        model.write(address, 0)
+    check(model.read(STATUS)[0] >> 25 == 0, "STATUS[25] falls after the last clear (%03x)" % last)
+model = BruModel()
+set_error(model, ERR_CHILD)
+check(model.write(STATUS, 0) is True and (model.read(STATUS)[0] >> 25) & 1,
+      "STATUS[25] is read-only")
+model.write(NODES, 0)
+model.write(CTRL, 1)
+check((model.read(STATUS)[0] >> 25) & 1, "writes to other registers leave STATUS[25]")
+model = BruModel()
+model.err_slot_last = 0x7F
+check((model.read(STATUS)[0] >> 25) & 1, "STATUS[25] sees the slot field alone")
+check(model.read(ERR_SLOT)[0] == 0x7F << 16, "ERR_SLOT[31:23] read 0")
 
 # internal arrival
 model = BruModel()
