@@ -17,6 +17,10 @@ STAMPS := $(BUILD)/stamps
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC ?= constraints/func.sdc
+# The core clock period in ps that the layout is built and checked at: the
+# 1.125 GHz grade's. The constraints read it from the environment; the
+# sign-off configurations set it for each grade.
+CLK_PERIOD_PS ?= 888
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 PLACE_THREADS ?= 8
@@ -34,6 +38,7 @@ export PLATFORM_DIR
 export DESIGN_TOP := $(DESIGN)
 export RTL_FILES
 export SDC_FILE := $(abspath $(SDC))
+export CLK_PERIOD_PS
 export MACRO_NAMES := fakeram7_256x256 fakeregfile_128x64
 export SYNTH_THREADS
 export SYNTH_EFFORT
@@ -73,31 +78,31 @@ $(BUILD) $(LOGS) $(REPORTS):
 
 # Stamps hold the sums of each stage's inputs and change only with them
 $(STAMPS)/synth: $(RTL_FILES) $(SDC) FORCE
-	@$(STAMP) $@ -t "$(RTL_FILES) $(PLATFORM_DIR) $(SYNTH_EFFORT) $(LANES)" $(TOOLS_INPUTS) $(SDC) $(RTL_FILES)
+	@$(STAMP) $@ -t "$(RTL_FILES) $(PLATFORM_DIR) $(SYNTH_EFFORT) $(LANES)" $(TOOLS_INPUTS) $(SDC) -t "period $(CLK_PERIOD_PS)" $(RTL_FILES)
 
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
-	@$(STAMP) $@ -t "$(PLATFORM_DIR)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(SDC) $<
+	@$(STAMP) $@ -t "$(PLATFORM_DIR)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
 
 $(STAMPS)/pdn: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/pdn.tcl $<
 
 $(STAMPS)/place: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/place.tcl $(SDC) $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/place.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/cts.tcl $(SDC) $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/cts.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
 
 $(STAMPS)/scan: $(BUILD)/cts.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/scan.tcl $(SDC) $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/scan.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
 
 $(STAMPS)/repair: $(BUILD)/scan.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/repair.tcl $(SDC) $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/repair.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
 
 $(STAMPS)/route: $(BUILD)/repair.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/route.tcl $(SDC) $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/route.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
 
 $(STAMPS)/final: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/final.tcl $(SDC) $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/final.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
 
 $(STAMPS)/picture: $(BUILD)/place.def FORCE
 	@$(STAMP) $@ flow/picture.tcl $(FLOW_COMMON) $<
@@ -149,7 +154,7 @@ $(BUILD)/final.gds: $(STAMPS)/final_gds | $(LOGS)
 # the incremental repair; ECO_SPEF the parasitics to start from (%s for the
 # corner), by default the final stage's.
 $(STAMPS)/eco: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
-	@$(STAMP) $@ -t "$(ECO_EDITS) $(ECO_SPEF)" $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/eco.tcl $(SDC) \
+	@$(STAMP) $@ -t "$(ECO_EDITS) $(ECO_SPEF)" $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/eco.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" \
 	    $(BUILD)/final.odb $(BUILD)/final.spef $(ECO_EDITS)
 
 $(BUILD)/eco.odb $(BUILD)/eco.def &: $(STAMPS)/eco | $(LOGS) $(REPORTS)
@@ -161,112 +166,11 @@ $(STAMPS)/eco_gds: $(BUILD)/eco.def FORCE
 $(BUILD)/eco.gds: $(STAMPS)/eco_gds | $(LOGS)
 	$(call stream,$(BUILD)/eco.def,$@,$(LOGS)/eco_gds.log) || (tail $(LOGS)/eco_gds.log; exit 1)
 
-# ECO 1: release 1.3 is release 1.2's final layout with the functional
-# change of eco/eco1.patch. The patched sources live in a copy under
-# $(ECO_BUILD), so that the tree as committed still builds release 1.2; the
-# copy is synthesized, the change is found by comparing that netlist with
-# release 1.2's register by register, and eco/eco1.tcl applies it to the
-# final database.
-ECO := eco1
-RELEASE_BUILD := build/$(DESIGN)
-ECO_BUILD := build/$(DESIGN)-$(ECO)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCH := eco/$(ECO).patch
-ECO_STAMPS := $(ECO_BUILD)/eco-stamps
-# The patch changes the register block alone (bru_regs, instance u_regs);
-# in bru it only connects a port
-ECO_SCOPE := u_regs
-ECO_TREE := design.json $(sort $(wildcard rtl/*.v rtl/models/*.v tb/* tests/model/*.py))
+# Functional ECOs on the final layout (eco/README.rst)
+include eco/eco.mk
 
-# The views of the ECO layout are made by make itself with BUILD set to
-# the ECO's folder, where these rules stay out of the way
-ifeq ($(BUILD),$(RELEASE_BUILD))
-.PHONY: eco-src eco-synth eco-layout eco-views eco-checks
-eco-src: $(ECO_BUILD)/design.json
-eco-synth: $(ECO_BUILD)/synth.v
-eco-layout: $(ECO_BUILD)/$(ECO).gds $(ECO_BUILD)/$(ECO).png $(ECO_BUILD)/$(ECO)_cells.png
-
-$(ECO_STAMPS)/src: FORCE
-	@mkdir -p $(ECO_STAMPS)
-	@$(STAMP) $@ $(ECO_PATCH) eco/design_json.py $(ECO_TREE)
-
-# The copy: the tree's sources, the patch applied exactly, and the bench
-# cases generated again from the patched model
-$(ECO_BUILD)/design.json: $(ECO_STAMPS)/src
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r design.json rtl tb tests $(ECO_SRC)/
-	rm -rf $(ECO_SRC)/tests/cases/*.hex
-	cd $(ECO_SRC) && patch -p1 -s --fuzz=0 --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
-	cd $(ECO_SRC) && python3 tests/model/gen_cases.py > /dev/null
-	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
-
-$(ECO_STAMPS)/synth: $(ECO_BUILD)/design.json FORCE
-	@$(STAMP) $@ -t "$(PLATFORM_DIR) $(SYNTH_EFFORT)" $(TOOLS_INPUTS) $(SDC) $(ECO_BUILD)/design.json \
-	    $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
-
-$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
-	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	RESULTS_DIR=$(abspath $(ECO_BUILD)) REPORTS_DIR=$(abspath $(ECO_BUILD)/reports) NETLIST=$(abspath $@) \
-	    RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')" \
-	    $(FLOW_ENV) $(call synthesize,$(ECO_BUILD)/logs/synth.log) || (tail -20 $(ECO_BUILD)/logs/synth.log; exit 1)
-
-# The change: new registers, and the cones of the endpoints in the scope
-# whose logic reads other registers than before
-$(ECO_STAMPS)/change: $(ECO_BUILD)/synth.v FORCE
-	@$(STAMP) $@ -t "$(ECO_SCOPE)" eco/find_change.py $(RELEASE_BUILD)/synth.v $(ECO_BUILD)/synth.v
-
-$(ECO_BUILD)/change.tcl: $(ECO_STAMPS)/change $(RELEASE_BUILD)/synth.v
-	python3 eco/find_change.py $(RELEASE_BUILD)/synth.v $(ECO_BUILD)/synth.v --lef $(KIT_LEFS) \
-	    --scope $(ECO_SCOPE) --tcl $@ --report $(ECO_BUILD)/reports/change.txt > /dev/null
-
-# The ECO layout, from release 1.2's final database and its parasitics
-$(ECO_STAMPS)/layout: $(ECO_BUILD)/change.tcl $(RELEASE_BUILD)/final.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) eco/$(ECO).tcl $(SDC) $(ECO_BUILD)/change.tcl \
-	    $(RELEASE_BUILD)/final.odb $(RELEASE_BUILD)/final.spef $(RELEASE_BUILD)/scan_chains.txt
-
-$(ECO_BUILD)/$(ECO).odb $(ECO_BUILD)/$(ECO).def $(ECO_BUILD)/$(ECO).spef $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/layout
-	ECO_START_DB=$(abspath $(RELEASE_BUILD)/final.odb) ECO_START_SPEF=$(abspath $(RELEASE_BUILD)/final.spef) \
-	    ECO_START_CHAINS=$(abspath $(RELEASE_BUILD)/scan_chains.txt) ECO_CHANGE=$(abspath $(ECO_BUILD)/change.tcl) \
-	    RESULTS_DIR=$(abspath $(ECO_BUILD)) REPORTS_DIR=$(abspath $(ECO_BUILD)/reports) \
-	    $(FLOW_ENV) $(call run_layout,eco/$(ECO).tcl,$(ECO_BUILD)/logs/$(ECO).log) || (tail -20 $(ECO_BUILD)/logs/$(ECO).log; exit 1)
-
-$(ECO_STAMPS)/gds: $(ECO_BUILD)/$(ECO).def FORCE
-	@$(STAMP) $@ -t "$(PLATFORM_DIR)" scripts/gds_merge.py $<
-
-$(ECO_BUILD)/$(ECO).gds: $(ECO_STAMPS)/gds
-	$(call stream,$(ECO_BUILD)/$(ECO).def,$@,$(ECO_BUILD)/logs/gds.log) || (tail $(ECO_BUILD)/logs/gds.log; exit 1)
-
-$(ECO_STAMPS)/picture: $(ECO_BUILD)/$(ECO).def FORCE
-	@$(STAMP) $@ flow/picture.tcl $(FLOW_COMMON) $<
-
-$(ECO_BUILD)/$(ECO).png: $(ECO_STAMPS)/picture
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/$(ECO).def IMAGE_FILE=$(abspath $@) \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || (tail $(ECO_BUILD)/logs/picture.log; exit 1)
-	test -s $@
-
-# The ECO's cells over the placed block
-$(ECO_STAMPS)/cells_picture: $(ECO_BUILD)/$(ECO).def FORCE
-	@$(STAMP) $@ eco/picture.tcl $(FLOW_COMMON) $< $(ECO_BUILD)/reports/$(ECO)_change.txt
-
-$(ECO_BUILD)/$(ECO)_cells.png: $(ECO_STAMPS)/cells_picture
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/$(ECO).def IMAGE_FILE=$(abspath $@) \
-	    CHANGE_REPORT=$(ECO_BUILD)/reports/$(ECO)_change.txt \
-	    openroad -no_init -no_splash -exit eco/picture.tcl > $(ECO_BUILD)/logs/cells_picture.log 2>&1 || (tail $(ECO_BUILD)/logs/cells_picture.log; exit 1)
-	test -s $@
-endif
-
-# Hand-off views of the ECO layout, by the same rules as release 1.2's
-eco-views: $(ECO_BUILD)/$(ECO).gds
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) VIEW_STAGE=$(ECO) views
-
-# The project's own checks on the ECO layout
-eco-checks: eco-views
-	$(MAKE) --no-print-directory checks CHECK_BLOCK=$(ECO_BUILD) CHECK_DEF=$(ECO_BUILD)/$(ECO).def \
-	    CHECK_ROUTED_DEF=$(ECO_BUILD)/$(ECO).def CHECK_SPEF=$(ECO_BUILD)/$(ECO).spef CHECKS_DIR=build/checks-$(ECO)
-
-# Digests of both layouts' deterministic results (netlists, DEFs,
-# parasitics, chain files, the change, abstract, pin maps and Liberty views)
+# Digests of the layout's deterministic results (netlists, DEF,
+# parasitics, chain file, abstract, pin map and Liberty views)
 # in runs/build.sha256, so that a build on another machine can be compared
 # with a signed-off one byte for byte. make digest writes the file from the
 # build as it stands (DIGEST_LABEL names its run); make digest-check compares
@@ -274,10 +178,8 @@ eco-checks: eco-views
 DIGEST_FILE ?= runs/build.sha256
 DIGEST_LABEL ?= no run named
 DIGEST_VIEWS := bru.lef bru.v bru_pg.v bru_pins.csv bru_SS.lib bru_TT.lib bru_FF.lib
-DIGEST_FILES := $(addprefix $(RELEASE_BUILD)/,synth.v final.def final.v final.spef scan_chains.txt) \
-	$(addprefix $(RELEASE_BUILD)/views/,$(DIGEST_VIEWS)) \
-	$(addprefix $(ECO_BUILD)/,synth.v change.tcl $(ECO).def $(ECO).v $(ECO).spef scan_chains.txt) \
-	$(addprefix $(ECO_BUILD)/views/,$(DIGEST_VIEWS))
+DIGEST_FILES := $(addprefix $(BUILD)/,synth.v final.def final.v final.spef scan_chains.txt) \
+	$(addprefix $(VIEWS)/,$(DIGEST_VIEWS))
 .PHONY: digest digest-check
 digest:
 	scripts/digest.sh write $(DIGEST_FILE) "$(DIGEST_LABEL)" $(DIGEST_FILES)
@@ -313,6 +215,23 @@ port-spread: | $(LOGS)
 	done
 	python3 scripts/port_spread_table.py $(SPREAD_DIR)
 
+# Worst setup path of every core clock endpoint of a stage's database
+# (default: final), at SS under the functional constraints as committed,
+# classed by the units that it starts and ends in. It reads what the stage
+# left and builds nothing.
+CLASS_STAGE ?= final
+CLASS_DIR ?= $(REPORTS)/path_classes_$(CLASS_STAGE)
+CLASS_PATHS ?= 20000
+# classes whose worst path has less slack than this (ps) are reported in full
+CLASS_REPORT_SLACK ?= 60
+.PHONY: path-classes
+path-classes: | $(LOGS)
+	test -s $(BUILD)/$(CLASS_STAGE).odb || (echo "no $(BUILD)/$(CLASS_STAGE).odb"; exit 1)
+	CLASS_STAGE=$(CLASS_STAGE) CLASS_DIR=$(abspath $(CLASS_DIR)) CLASS_PATHS=$(CLASS_PATHS) CLASS_REPORT_SLACK=$(CLASS_REPORT_SLACK) \
+	    $(call run_layout,flow/path_classes.tcl,$(LOGS)/path_classes_$(CLASS_STAGE).log) || \
+	    (tail -20 $(LOGS)/path_classes_$(CLASS_STAGE).log; exit 1)
+	python3 scripts/path_classes.py $(CLASS_DIR)/paths.tsv | tee $(CLASS_DIR)/classes.txt
+
 # Pictures of the placed and the final block, drawn by OpenROAD from the DEF
 $(BUILD)/place.png: $(STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/place.def IMAGE_FILE=$(abspath $@) \
@@ -347,7 +266,9 @@ $(BUILD)/place_units.png: $(STAMPS)/unit_picture | $(LOGS)
 VIEW_STAGE ?= final
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(addprefix $(VIEWS)/,bru.gds bru.lef bru.v bru_pg.v bru_pins.csv bru.spef bru_func.sdc bru_shift.sdc) \
+VIEW_GRADES := 888 941
+VIEW_FILES := $(addprefix $(VIEWS)/,bru.gds bru.lef bru.v bru_pg.v bru_pins.csv bru.spef) \
+	$(foreach mode,func shift,$(foreach grade,$(VIEW_GRADES),$(VIEWS)/bru_$(mode)_$(grade).sdc)) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bru_$(corner).lib)
 
 views: $(VIEW_FILES)
@@ -356,7 +277,7 @@ $(STAMPS)/views: $(BUILD)/$(VIEW_STAGE).odb FORCE
 	@$(STAMP) $@ -t "$(VIEW_STAGE)" $(TOOLS_INPUTS) $(FLOW_COMMON) flow/views.tcl $<
 
 $(STAMPS)/timing_views: $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).spef FORCE
-	@$(STAMP) $@ -t "$(VIEW_STAGE)" $(TOOLS_INPUTS) $(VIEW_TIMING_HOOK) $(FLOW_COMMON) flow/timing_view.tcl $(SDC) \
+	@$(STAMP) $@ -t "$(VIEW_STAGE)" $(TOOLS_INPUTS) $(VIEW_TIMING_HOOK) $(FLOW_COMMON) flow/timing_view.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" \
 	    $(BUILD)/$(VIEW_STAGE).odb $(BUILD)/$(VIEW_STAGE).spef
 
 $(VIEWS)/bru.lef $(VIEWS)/bru.v $(VIEWS)/bru_pg.v $(VIEWS)/bru_pins.csv &: $(STAMPS)/views | $(LOGS)
@@ -375,41 +296,48 @@ $(VIEWS)/bru.spef: $(BUILD)/$(VIEW_STAGE).spef
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/bru_%.sdc: constraints/%.sdc
+# The constraints of each mode at each grade, with the period written in
+$(VIEWS)/bru_func_%.sdc: constraints/func.sdc scripts/grade_sdc.py
 	mkdir -p $(VIEWS)
-	cp $< $@
+	python3 scripts/grade_sdc.py $< $@ --period-ps $*
 
-# Sign-off of both layouts: the sign-off command in full on release 1.2's
-# final layout and on the ECO 1 layout, side by side, then the project's own
-# checks on the ECO layout, which release 1.3 delivers, with its extracted
-# parasitics (one set of extraction rules serves every corner).
-# SIGNOFF_FLAGS=--record adds the runs to runs/signoff.csv, one after the
-# other, since both write that file.
+$(VIEWS)/bru_shift_%.sdc: constraints/shift.sdc scripts/grade_sdc.py
+	mkdir -p $(VIEWS)
+	python3 scripts/grade_sdc.py $< $@ --period-ps $*
+
+# Drop-in: the abstract's outline, pins and power pins and the pin map
+# equal to release 1.3's (views/README.rst)
+.PHONY: dropin
+dropin: $(VIEWS)/bru.lef $(VIEWS)/bru_pins.csv
+	python3 scripts/dropin.py check $(VIEWS)/bru.lef $(VIEWS)/bru_pins.csv views/release13_abstract.txt views/release13_pins.csv
+
+# Sign-off of the layout at both speed grades: the sign-off command in full
+# at 888 ps (signoff/bru_1125.toml) and at 941 ps (signoff/bru.toml), side
+# by side, then the project's own checks. SIGNOFF_FLAGS=--record runs them
+# one after the other, since both write runs/signoff.csv.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: $(BUILD)/final.gds views eco-views
-	@release_status=0; eco_status=0; \
-	echo "signoff: release 1.2 in $(SIGNOFF_OUT), ECO 1 in $(SIGNOFF_OUT)-$(ECO)"; \
-	signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & release=$$!; \
-	case " $(SIGNOFF_FLAGS) " in *" --record "*) wait $$release; release_status=$$?; release="";; esac; \
-	signoff run signoff/bru_$(ECO).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-$(ECO) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_OUT)-$(ECO).log 2>&1 || eco_status=1; \
-	if [ -n "$$release" ]; then wait $$release || release_status=1; fi; \
-	cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT)-$(ECO).log; \
-	$(MAKE) --no-print-directory eco-checks || eco_status=1; \
-	[ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]
+signoff: $(BUILD)/final.gds views
+	@fast_status=0; slow_status=0; \
+	echo "signoff: 888 ps in $(SIGNOFF_OUT)-1125, 941 ps in $(SIGNOFF_OUT)"; \
+	signoff run signoff/bru_1125.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-1125 $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_OUT)-1125.log 2>&1 & fast=$$!; \
+	case " $(SIGNOFF_FLAGS) " in *" --record "*) wait $$fast; fast_status=$$?; fast="";; esac; \
+	signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_OUT).log 2>&1 || slow_status=1; \
+	if [ -n "$$fast" ]; then wait $$fast || fast_status=1; fi; \
+	cat $(SIGNOFF_OUT)-1125.log $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory checks CHECK_SPEF=$(BUILD)/final.spef || slow_status=1; \
+	$(MAKE) --no-print-directory dropin || slow_status=1; \
+	[ $$fast_status -eq 0 ] && [ $$slow_status -eq 0 ]
 
-# The small picture of the delivered layout (release 1.3, the ECO's) that
-# the README shows, made from the stage's picture by ImageMagick
-runs/layout.png: $(ECO_BUILD)/$(ECO).png
+# The small picture of the delivered layout that the README shows, made
+# from the final stage's picture by ImageMagick
+runs/layout.png: $(BUILD)/final.png
 	convert $< -resize 800x -colors 256 $@
-
-# The ECO's cells over release 1.3's layout, for the run records
-runs/eco1_cells.png: $(ECO_BUILD)/$(ECO)_cells.png
-	convert $< -resize 1000x -colors 256 $@
 
 # The unit picture that the floorplan section of the specification refers to
 runs/placement_units.png: $(BUILD)/place_units.png
@@ -419,6 +347,14 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# The 1.125 GHz grade's design description, generated from design.json
+GRADE_DESIGN := python3 scripts/grade_design.py design.json designs/bru_1125.json --period-ns 0.888
+.PHONY: designs designs-check
+designs:
+	$(GRADE_DESIGN)
+designs-check:
+	$(GRADE_DESIGN) --check
 
 # Checks that CI runs on every landing (the README's test command)
 .PHONY: ci bench

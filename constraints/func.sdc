@@ -1,7 +1,17 @@
 # Gozo-BRU functional mode (times in ps, loads in fF)
 
+# The core clock's period is the speed grade's: 888 ps at 1.125 GHz and
+# 941 ps at 1.0625 GHz (the specification's speed grades). It comes from
+# CLK_PERIOD_PS, which each sign-off configuration sets for its modes and the
+# layout flow in its environment; constraints without it are refused rather
+# than given a default.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is integer -strict $::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS (the core clock period in ps) is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+
 # Clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 4000 [get_ports pclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
@@ -55,7 +65,7 @@ set_output_delay {*}$outside -min 0 $apb_out
 # so each is bounded to one period of its own clock instead of being timed
 # against it. The bound also covers the assertion through the synchronizer's
 # clear to in_ready, l1_valid and apb_ready.
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports presetn]
 
 # Release is resolved by the two synchronizer stages, so removal and hold
@@ -68,8 +78,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # synchronized req or ack qualifies it, and the crossing check of the
 # sign-off holds each one to that structure. Each path is bounded to one core
 # period, less than the two-stage synchronizer takes to pass the qualifier.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 
 # A synchronizer takes a new level on one edge or the next, and held data
 # stays stable for cycles around its qualifier, so hold between the two

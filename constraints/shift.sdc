@@ -1,5 +1,15 @@
 # Gozo-BRU scan shift mode (times in ps, loads in fF)
 
+# The core clock's period is the speed grade's: 888 ps at 1.125 GHz and
+# 941 ps at 1.0625 GHz (the specification's speed grades). It comes from
+# CLK_PERIOD_PS, which each sign-off configuration sets for its modes and the
+# layout flow in its environment; constraints without it are refused rather
+# than given a default.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is integer -strict $::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS (the core clock period in ps) is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+
 # Clocks
 # The tester runs both clocks at 100 MHz while the chains shift.
 create_clock -name clk -period 10000 [get_ports clk]
@@ -55,7 +65,7 @@ set_output_delay {*}$outside -min 0 $apb_out
 # Resets
 # rst_n and presetn stay asynchronous while the chains shift, so they keep
 # the functional bound of one functional period of their own clock.
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports presetn]
 
 # Release is resolved by the two synchronizer stages, so removal and hold
@@ -66,8 +76,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # No chain crosses between the clocks. The functional paths between them end
 # on data inputs that scan_en deselects, and keep the functional bound of
 # one core period so that the two clock trees need not be balanced.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 
 # The functional data inputs are deselected while shifting, so hold between
 # the two clocks is not checked.

@@ -42,7 +42,8 @@ set macro_m5_strap {fakeram7_256x256 {width 0.12 pitch 2.16} fakeregfile_128x64 
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set supply_voltage 0.63
 set ir_drop_limit 0.02
-set macro_power {fakeram7_256x256 9.0e-3 fakeregfile_128x64 2.0e-3}
+# the macros at full rate at the 1.125 GHz grade (9 and 2 mW at 941 ps, times 941/888)
+set macro_power {fakeram7_256x256 9.54e-3 fakeregfile_128x64 2.12e-3}
 set input_activity 0.1
 
 # Scan

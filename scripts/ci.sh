@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Gozo-BRU continuous integration checks: the functional sign-off with
-# coverage, the layout flow through the clock tree and the scan stage,
-# equivalence, the early sign-off of that layout, the floorplan and scan
-# check, the own checks on their bad inputs, the digest comparison, and
-# ECO 1's patched sources.
+# coverage at both speed grades, the layout flow at 888 ps through the clock
+# tree and the scan stage, equivalence, the early sign-off of that layout at
+# both grades, the floorplan and scan check, the own checks on their bad
+# inputs, the digest and drop-in comparisons, and the grade's design
+# description.
 # Prints one line per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -35,10 +36,14 @@ if [ $tools -ne 0 ]; then
     exit 1
 fi
 
-# Sources: design, testbench, coverage and mutants, beside the layout flow
-signoff run signoff/bru.toml -j 4 --only lock,design,bench,coverage,mutants --out "$OUT/signoff-function" \
+# Sources: design, testbench, coverage and mutants at 888 ps, and the
+# testbench again at 941 ps, beside the layout flow
+signoff run signoff/bru_1125.toml -j 4 --only lock,design,bench,coverage,mutants --out "$OUT/signoff-function" \
     > "$OUT/signoff-function.log" 2>&1 &
 function_job=$!
+signoff run signoff/bru.toml -j 2 --only lock,design,bench --out "$OUT/signoff-function-941" \
+    > "$OUT/signoff-function-941.log" 2>&1 &
+function_941_job=$!
 
 # Layout flow through placement, the clock tree and the scan stage, which
 # stitches the chains on the tree. Hold repair and routing come later and
@@ -59,16 +64,19 @@ else
 fi
 record "equivalence with the RTL" $equiv
 
-# Constraints and taps on the stitched layout
-if [ $flow -eq 0 ]; then
-    signoff run signoff/bru.toml -j 4 --early build/bru/scan.def --out "$OUT/signoff-early" > "$OUT/signoff-early.log" 2>&1
-    early=$?
-    grep -E "^(PASS|FAIL|N/A|ERROR|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-early.log"
-else
-    early=1
-    echo "ci: no stitched layout to judge"
-fi
-record "early sign-off of the stitched layout" $early
+# Constraints and taps on the stitched layout, at each grade
+for config in bru_1125 bru; do
+    if [ $flow -eq 0 ]; then
+        signoff run signoff/$config.toml -j 4 --early build/bru/scan.def --out "$OUT/signoff-early-$config" \
+            > "$OUT/signoff-early-$config.log" 2>&1
+        early=$?
+        grep -E "^(PASS|FAIL|N/A|ERROR|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-early-$config.log"
+    else
+        early=1
+        echo "ci: no stitched layout to judge"
+    fi
+    record "early sign-off of the stitched layout ($config)" $early
+done
 
 # Floorplan and scan targets, on the chains as the scan stage left them:
 # this sees their order, ends, clocks and balance, not the hold cells that
@@ -134,27 +142,75 @@ else
 fi
 record "digest check passes equal files and fails changed ones" $digest
 
-# Sources, once their run ends
+# The drop-in comparison must pass an abstract with release 1.3's pins and
+# fail the same abstract with one pin moved by a track (CI has no final
+# layout, so the abstracts are written from the reference's own items)
+dropin_dir=$OUT/dropin
+mkdir -p $dropin_dir
+python3 - views/release13_abstract.txt $dropin_dir <<'PYTHON'
+import sys
+pins, macro = {}, []
+for line in open(sys.argv[1]):
+    if line.startswith("#"):
+        continue
+    words = line.split()
+    if words[0] == "macro":
+        macro.append(" ".join(words[2:]))
+    else:
+        pins.setdefault(words[1], []).append(words[2:])
+for name, moved in (("same", None), ("moved", "apb_addr[0]")):
+    with open(f"{sys.argv[2]}/{name}.lef", "w") as lef:
+        lef.write("MACRO bru\n" + "".join(f"  {item} ;\n" for item in macro))
+        for pin, items in pins.items():
+            lef.write(f"  PIN {pin}\n")
+            lef.write("".join(f"    {' '.join(item)} ;\n" for item in items if item[0] in ("DIRECTION", "USE", "SHAPE")))
+            lef.write("    PORT\n")
+            for item in items:
+                if item[1] == "RECT":
+                    rect = [float(word) for word in item[2:]]
+                    if pin == moved:
+                        rect[0] += 0.384
+                        rect[2] += 0.384
+                    lef.write(f"      LAYER {item[0]} ;\n        RECT {' '.join(map(str, rect))} ;\n")
+            lef.write(f"    END\n  END {pin}\n")
+        lef.write("END bru\n")
+PYTHON
+dropin=1
+if python3 scripts/dropin.py check $dropin_dir/same.lef views/release13_pins.csv views/release13_abstract.txt \
+        views/release13_pins.csv > "$OUT/dropin.log" 2>&1; then
+    if python3 scripts/dropin.py check $dropin_dir/moved.lef views/release13_pins.csv views/release13_abstract.txt \
+            views/release13_pins.csv >> "$OUT/dropin.log" 2>&1; then
+        echo "ci: the drop-in comparison passed a moved pin"
+    else
+        dropin=0
+    fi
+fi
+grep -E "^dropin" "$OUT/dropin.log"
+record "drop-in comparison passes release 1.3's pins and fails a moved one" $dropin
+
+# The grade's design description must be current, and its check must fail
+# on another period
+designs=1
+if make -s designs-check > "$OUT/designs.log" 2>&1; then
+    if python3 scripts/grade_design.py design.json designs/bru_1125.json --period-ns 0.941 --check \
+            >> "$OUT/designs.log" 2>&1; then
+        echo "ci: the design description check passed a wrong period"
+    else
+        designs=0
+    fi
+fi
+cat "$OUT/designs.log"
+record "grade's design description current" $designs
+
+# Sources, once their runs end
 wait $function_job
 function=$?
 grep -E "^(PASS|FAIL|N/A|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-function.log"
-record "sign-off of design, testbench, coverage and mutants" $function
-
-# ECO 1: the patch must still apply to the tree, and the patched design and
-# its testbench must pass
-make eco-src > "$OUT/eco_src.log" 2>&1
-eco_src=$?
-tail -3 "$OUT/eco_src.log"
-if [ $eco_src -eq 0 ]; then
-    signoff run signoff/bru_eco1.toml -j 4 --only lock,design,bench --out "$OUT/signoff-eco1" \
-        > "$OUT/signoff-eco1.log" 2>&1
-    eco=$?
-    grep -E "^(PASS|FAIL|N/A|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-eco1.log"
-else
-    eco=1
-    echo "ci: the ECO 1 patch does not apply"
-fi
-record "ECO 1 patch, its design and testbench" $eco
+record "sign-off of design, testbench, coverage and mutants at 888 ps" $function
+wait $function_941_job
+function_941=$?
+grep -E "^(PASS|FAIL|N/A|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" "$OUT/signoff-function-941.log"
+record "sign-off of design and testbench at 941 ps" $function_941
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

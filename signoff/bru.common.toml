@@ -1,13 +1,4 @@
-# Gozo-BRU sign-off settings that release 1.2's layout and the ECO 1 layout share
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Gozo-BRU sign-off settings that both speed grades share
 
 # Port drivers and loads, in every mode (the reasons are in the SDC)
 [[timing.port]]
