@@ -119,10 +119,13 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
     # their gates hold them at 0 while scan_en is low.
     set_false_path -from [get_ports scan_in*]
 } else {
-    # In the layout's view scan_en is free, and through the APB chain's
-    # output gate it reaches scan_out[16], which carries the pclk budget: a
-    # crossing from clk to pclk. scan_en is a static test control, set
-    # before shifting starts and held through it, and both sign-off modes
-    # hold it constant, so the crossing carries no timed transition.
-    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[16]}]
+    # In the layout's view scan_en is free and reaches every scan_out port
+    # through the chains' output gates, against budgets of 380 ps each way
+    # (1,800 ps and a crossing for scan_out[16]), which leaves about 100 ps
+    # at 888 ps. scan_en is a static test control, set before shifting
+    # starts and held through it, and both sign-off modes hold it constant
+    # (0 in functional mode, 1 in shift mode), so these paths never carry
+    # a timed transition. Without this exception they were the layout's
+    # worst paths at -42.7 ps, ahead of every functional one (run R39).
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 }

@@ -8,7 +8,11 @@ set tap_master TAPCELL_ASAP7_75t_L
 set bank_master fakeram7_256x256
 set regfile_master fakeregfile_128x64
 set macro_masters [list $bank_master $regfile_master]
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL* DFFASRHQN*}
+# Repair may resize the scan flops (SDFH, any drive and Vt) but never
+# bring in a negative-edge one. At 888 ps, synthesis' LVT choice for a
+# union register cost the union-to-exponent path 76 ps of clock to output
+# (run R39).
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG* DHL* DLL* DFFASRHQN*}
 
 # Floorplan
 set target_utilization 0.56
