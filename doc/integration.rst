@@ -27,7 +27,8 @@ on the routed database without a new layout. For the chip:
   placement, abutment and mirroring stay as they are.
 * Scan: chains 4 to 10 hold one flop more (807), the others are unchanged
   (806 on ``clk``, 91 on ``pclk``). The tester's chain file of release 1.3
-  must replace release 1.2's, and the patterns must be generated again.
+  must replace release 1.2's, and the stuck-at patterns must be generated
+  again for the new chains. The project makes no patterns.
 * Clocks: the seven new flops hang on an existing leaf of the tree below
   the ERR_SLOT counter's clock gate; the tree's cells and places are
   unchanged.
@@ -344,7 +345,8 @@ Hand-off views
 ``make views`` writes them to ``build/bru/views`` from the final stage's
 database, the one that the sign-off of release 1.2 reads, and ``make
 eco-views`` to ``build/bru-eco1/views`` from the ECO 1 database, which
-release 1.3 delivers, by the same rules.
+release 1.3 delivers, by the same rules. The views are built, not
+committed.
 
 .. list-table::
    :header-rows: 1

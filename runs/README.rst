@@ -12,6 +12,8 @@ logs went with it, and only the figures written down at the time remain.
 R06 onwards were rebuilt from committed files on the new machine. That
 machine was replaced again after R37: R38 rebuilt everything from committed
 files in an empty cache, and ``build.sha256`` holds its digests.
+``history.rst`` keeps the rebuilds of the older releases and the open items
+that belong to no single run.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,9 @@ so the command read the functional constraints with scan_en free. The run
 timed a superset of the functional paths and still passed, but it was not
 the documented functional mode, so its figures were not kept. Commit
 d122a4a takes SCAN_EN_FREE out of the sign-off command's environment, and
-out of CI's sign-off runs, which had the same fault.
+out of CI's sign-off runs, which had the same fault. From then on the
+sign-off's functional mode holds scan_en low, and the free scan_en is the
+layout's own view only.
 
 R14
 ---

@@ -140,6 +140,12 @@ Hold repair uses the delay cells.
   into the banks). Placed cells 55,303, still over 55,000.
 - Flow's final slack: setup +21.3 ps at SS, hold +10.8 ps at FF.
 
+From commit 02c1b50 on, CI's floorplan and scan check reads the chains as
+the scan stage leaves them: their order, ends, clocks and balance, and how
+near their ends lie to the pins. It does not see the hold cells that routing
+adds to the chains, nor the routed wires. The sign-off and the scan shift
+check on the final netlist cover those.
+
 Two causes of the remaining cells showed in the logs:
 
 - The repair behind the tree started from -47 ps (a clock-gate enable fed
@@ -374,6 +380,13 @@ Functional hold cells left (census of R31's final database), by cause:
   pair registers): skew between two gates' subtrees of 7 to 11 ps at FF.
   The tree trials of R26 made this class worse, not better. Left.
 - Into the banks: none since R29 (54 in R24, 44 in R25).
+
+``make hold-census`` lists every one of them by endpoint.
+
+The placement picture of this layout, coloured by unit
+(``runs/placement_units.png``), has 89% of lane 0's cells in the west half
+below its banks. The rest sit east of the centre, beside lane 1 and the
+node writer.
 
 The targets of the job: hold cells on scan links at most 500 (38), at most
 1,700 in all (384), placed_cells at most 55,000 (54,188), power no higher

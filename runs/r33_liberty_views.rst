@@ -124,7 +124,8 @@ joint switching and +21.3 ps without, and hold +3.4 ps at FF either way.
 Joint switching of tied inputs thus costs 0.4 ps of the block's worst
 setup slack, and up to 10.6 ps on a path through such a gate. The views
 and the sign-off agree with each other; neither counts it (listed in the
-README).
+README). Whether the two inputs of these cells really switch together, and
+what that costs, was not simulated.
 
 The sign-off's +28.7 ps is not a third timer's reading but another
 extraction: OpenROAD's timer gives +21.4 ps setup (SS) and +3.5 ps hold
@@ -133,7 +134,8 @@ the check use, and +28.7 and +5.1 ps on the SPEF that the sign-off
 extracts itself (``build/signoff/parasitics``). On the worst setup path
 (``u_union.union_q[151]`` to ``u_exponent.g_axis[1].mag_q[22]``) the two
 timers agree on the flow's SPEF within 0.13 ps. Why the extractions differ
-was not looked into; the delivered one is the more cautious.
+was not looked into (the sign-off sets via resistances of its own); the
+delivered one is the more cautious.
 
 Early clock to output (review finding F3)
 -----------------------------------------

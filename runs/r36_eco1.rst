@@ -5,11 +5,22 @@ Release 1.3 adds two register fields without a new layout: ERR_SLOT[22:16]
 keeps the slot of the most recent header dropped for a slot at or above the
 limit, and STATUS[25] flags any non-zero error counter (interface
 specification, Registers). The change is made on release 1.2's final
-database, the one that run R34 signed off and that make still rebuilds from
-the frozen tree. The RTL, model, case generator and bench README changes are
-``eco/eco1.patch``, applied to a copy under ``build/bru-eco1/src``; the ECO
-stage is ``eco/eco1.tcl``; the sign-off configuration is
-``signoff/bru_eco1.toml``.
+database, the one that run R34 signed off and that make rebuilds from
+release 1.2's commit and from release 1.3's. The RTL, model, case generator
+and bench README changes are ``eco/eco1.patch``, applied to a copy under
+``build/bru-eco1/src``; the ECO stage is ``eco/eco1.tcl``; the sign-off
+configuration is ``signoff/bru_eco1.toml``.
+
+Release 1.2 was left frozen through this work. Its RTL (commit a080cd9),
+testbench and layout scripts stayed as they were, ``make final`` rebuilt its
+database byte for byte, and ``make signoff`` signed it off with
+``signoff/bru.toml`` beside the ECO layout. Release 1.3's RTL is that RTL
+with the patch applied. The copy is synthesized, the change is found by
+comparing its netlist with release 1.2's register by register, and the
+scripted stage applies it to release 1.2's final database with every other
+cell locked, which the sign-off holds it to with ``[frozen]`` on release
+1.2's layout (``eco/README.rst`` gives the stage's steps). The ECO's cells
+are drawn over the layout in ``runs/eco1_cells.png``.
 
 The change in the RTL
 ---------------------
@@ -50,9 +61,10 @@ The 18 endpoints outside ``u_regs`` are ``exp_q[7]`` of four requantizer
 planes and 14 ``u_union.bank_union_q`` bits: synthesis of the unchanged
 RTL shared their logic differently this time, so one plane's cone reads
 390 more registers and another's 390 fewer. Their RTL did not change, so
-release 1.2's logic is kept for them; the sign-off's equivalence and RTL
-checks of the whole ECO netlist against the patched RTL are what show that
-this is right, and both pass.
+release 1.2's logic is kept for them, because the change is taken only
+within the unit that the patch changes (``ECO_SCOPE``, here ``u_regs``).
+The sign-off's equivalence and RTL checks of the whole ECO netlist against
+the patched RTL are what show that this is right, and both pass.
 
 ECO attempts
 ------------
