@@ -1,34 +1,44 @@
-# ECO 1: release 1.3 is release 1.2's final layout with the functional
-# change of eco/eco1.patch. The patched sources live in a copy under
-# $(ECO_BUILD), so that the tree as committed still builds release 1.2; the
-# copy is synthesized, the change is found by comparing that netlist with
-# release 1.2's register by register, and eco/eco1.tcl applies it to the
-# final database.
-ECO := eco1
-RELEASE_BUILD := build/$(DESIGN)
-ECO_BUILD := build/$(DESIGN)-$(ECO)
+# Functional ECOs on a release's final layout (eco/README.rst), such as
+#   make eco-layout ECO=eco2 ECO_SCOPE=u_regs
+ECO ?= eco2
+ECO_PATCH ?= eco/$(ECO).patch
+ECO_BASE ?= build/$(DESIGN)
+ECO_BUILD ?= build/$(DESIGN)-$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCH := eco/$(ECO).patch
 ECO_STAMPS := $(ECO_BUILD)/eco-stamps
-# The patch changes the register block alone (bru_regs, instance u_regs);
-# in bru it only connects a port
-ECO_SCOPE := u_regs
 ECO_TREE := design.json $(sort $(wildcard rtl/*.v rtl/models/*.v tb/* tests/model/*.py))
+
+# The views of an ECO are made with VIEW_STAGE=$(ECO) in its own folder, where
+# a stage's name would pick up that stage's rules
+ifneq ($(filter $(ECO),synth floorplan pdn place cts scan repair route final eco),)
+$(error ECO=$(ECO) is the name of a layout stage; choose another, such as eco2)
+endif
+
+# The instances whose RTL the patch changes. It has no default, because a
+# wrong scope does not fail: it only leaves changed endpoints out.
+ECO_SCOPE ?=
+ifneq ($(filter eco-layout eco-views eco-checks,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_SCOPE)),)
+$(error ECO_SCOPE is not set: name the instances that $(ECO_PATCH) changes, as in make eco-layout ECO=$(ECO) ECO_SCOPE=u_regs)
+endif
+endif
 
 # The views of the ECO layout are made by make itself with BUILD set to
 # the ECO's folder, where these rules stay out of the way
-ifeq ($(BUILD),$(RELEASE_BUILD))
+ifneq ($(BUILD),$(ECO_BUILD))
 .PHONY: eco-src eco-synth eco-layout eco-views eco-checks
-eco-src: $(ECO_BUILD)/design.json
+eco-src: $(ECO_BUILD)/design.json $(ECO_BUILD)/design_$(CLK_PERIOD_PS).json
 eco-synth: $(ECO_BUILD)/synth.v
 eco-layout: $(ECO_BUILD)/$(ECO).gds $(ECO_BUILD)/$(ECO).png $(ECO_BUILD)/$(ECO)_cells.png
 
 $(ECO_STAMPS)/src: FORCE
+	@test -f $(ECO_PATCH) || { echo "eco-src: no patch $(ECO_PATCH)"; exit 1; }
 	@mkdir -p $(ECO_STAMPS)
 	@$(STAMP) $@ $(ECO_PATCH) eco/design_json.py $(ECO_TREE)
 
 # The copy: the tree's sources, the patch applied exactly, and the bench
-# cases generated again from the patched model
+# cases generated again from the patched model. The tree itself keeps
+# building the release.
 $(ECO_BUILD)/design.json: $(ECO_STAMPS)/src
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
@@ -37,6 +47,11 @@ $(ECO_BUILD)/design.json: $(ECO_STAMPS)/src
 	cd $(ECO_SRC) && patch -p1 -s --fuzz=0 --no-backup-if-mismatch < $(abspath $(ECO_PATCH))
 	cd $(ECO_SRC) && python3 tests/model/gen_cases.py > /dev/null
 	python3 eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+# The copy's description at the layout's clock period, for a sign-off at
+# that grade
+$(ECO_BUILD)/design_$(CLK_PERIOD_PS).json: $(ECO_BUILD)/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< $@ --period-ns $$(python3 -c 'print($(CLK_PERIOD_PS) / 1000)')
 
 $(ECO_STAMPS)/synth: $(ECO_BUILD)/design.json FORCE
 	@$(STAMP) $@ -t "$(PLATFORM_DIR) $(SYNTH_EFFORT)" $(TOOLS_INPUTS) $(SDC) -t "period $(CLK_PERIOD_PS)" $(ECO_BUILD)/design.json \
@@ -49,24 +64,26 @@ $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth
 	    $(FLOW_ENV) $(call synthesize,$(ECO_BUILD)/logs/synth.log) || (tail -20 $(ECO_BUILD)/logs/synth.log; exit 1)
 
 # The change: new registers, and the cones of the endpoints in the scope
-# whose logic reads other registers than before
+# whose logic reads other registers than before. The base is read as it
+# stands and never rebuilt from here: its files are stamped, not made.
 $(ECO_STAMPS)/change: $(ECO_BUILD)/synth.v FORCE
-	@$(STAMP) $@ -t "$(ECO_SCOPE)" eco/find_change.py $(RELEASE_BUILD)/synth.v $(ECO_BUILD)/synth.v
+	@test -n "$(strip $(ECO_SCOPE))" || { echo "eco: ECO_SCOPE is not set"; exit 1; }
+	@$(STAMP) $@ -t "$(ECO_SCOPE)" eco/find_change.py $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v
 
-$(ECO_BUILD)/change.tcl: $(ECO_STAMPS)/change $(RELEASE_BUILD)/synth.v
-	python3 eco/find_change.py $(RELEASE_BUILD)/synth.v $(ECO_BUILD)/synth.v --lef $(KIT_LEFS) \
+$(ECO_BUILD)/change.tcl: $(ECO_STAMPS)/change
+	python3 eco/find_change.py $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v --lef $(KIT_LEFS) \
 	    --scope $(ECO_SCOPE) --tcl $@ --report $(ECO_BUILD)/reports/change.txt > /dev/null
 
-# The ECO layout, from release 1.2's final database and its parasitics
-$(ECO_STAMPS)/layout: $(ECO_BUILD)/change.tcl $(RELEASE_BUILD)/final.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) eco/$(ECO).tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $(ECO_BUILD)/change.tcl \
-	    $(RELEASE_BUILD)/final.odb $(RELEASE_BUILD)/final.spef $(RELEASE_BUILD)/scan_chains.txt
+# The ECO layout, from the base's final database, parasitics and chains
+$(ECO_STAMPS)/layout: $(ECO_BUILD)/change.tcl FORCE
+	@$(STAMP) $@ -t "$(ECO)" $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) eco/eco.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" \
+	    $(ECO_BUILD)/change.tcl $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/scan_chains.txt
 
 $(ECO_BUILD)/$(ECO).odb $(ECO_BUILD)/$(ECO).def $(ECO_BUILD)/$(ECO).spef $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/layout
-	ECO_START_DB=$(abspath $(RELEASE_BUILD)/final.odb) ECO_START_SPEF=$(abspath $(RELEASE_BUILD)/final.spef) \
-	    ECO_START_CHAINS=$(abspath $(RELEASE_BUILD)/scan_chains.txt) ECO_CHANGE=$(abspath $(ECO_BUILD)/change.tcl) \
+	ECO_NAME=$(ECO) ECO_START_DB=$(abspath $(ECO_BASE)/final.odb) ECO_START_SPEF=$(abspath $(ECO_BASE)/final.spef) \
+	    ECO_START_CHAINS=$(abspath $(ECO_BASE)/scan_chains.txt) ECO_CHANGE=$(abspath $(ECO_BUILD)/change.tcl) \
 	    RESULTS_DIR=$(abspath $(ECO_BUILD)) REPORTS_DIR=$(abspath $(ECO_BUILD)/reports) \
-	    $(FLOW_ENV) $(call run_layout,eco/$(ECO).tcl,$(ECO_BUILD)/logs/$(ECO).log) || (tail -20 $(ECO_BUILD)/logs/$(ECO).log; exit 1)
+	    $(FLOW_ENV) $(call run_layout,eco/eco.tcl,$(ECO_BUILD)/logs/$(ECO).log) || (tail -20 $(ECO_BUILD)/logs/$(ECO).log; exit 1)
 
 $(ECO_STAMPS)/gds: $(ECO_BUILD)/$(ECO).def FORCE
 	@$(STAMP) $@ -t "$(PLATFORM_DIR)" scripts/gds_merge.py $<
@@ -93,7 +110,7 @@ $(ECO_BUILD)/$(ECO)_cells.png: $(ECO_STAMPS)/cells_picture
 	test -s $@
 endif
 
-# Hand-off views of the ECO layout, by the same rules as release 1.2's
+# Hand-off views of the ECO layout, by the same rules as the release's
 eco-views: $(ECO_BUILD)/$(ECO).gds
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) VIEW_STAGE=$(ECO) views
 
@@ -101,8 +118,3 @@ eco-views: $(ECO_BUILD)/$(ECO).gds
 eco-checks: eco-views
 	$(MAKE) --no-print-directory checks CHECK_BLOCK=$(ECO_BUILD) CHECK_DEF=$(ECO_BUILD)/$(ECO).def \
 	    CHECK_ROUTED_DEF=$(ECO_BUILD)/$(ECO).def CHECK_SPEF=$(ECO_BUILD)/$(ECO).spef CHECKS_DIR=build/checks-$(ECO)
-
-# The ECO's cells over release 1.3's layout, for the run records
-runs/eco1_cells.png: $(ECO_BUILD)/$(ECO)_cells.png
-	convert $< -resize 1000x -colors 256 $@
-

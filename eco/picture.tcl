@@ -1,4 +1,4 @@
-# Picture of the ECO layout: the cells that ECO 1 added, over the placed block
+# Picture of an ECO layout: the cells that the ECO added, over the placed block
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -11,23 +11,27 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-# The hold cells of the ECO's repair, as its change report lists them
-set hold_names {}
+# Cell names of each section of the ECO stage's change report, kept as the
+# database writes them (brackets escaped)
+set sections [dict create]
+set section ""
 set report [open $env(CHANGE_REPORT)]
-set in_list 0
 while {[gets $report line] >= 0} {
-    if {[string match "repair cells:" $line]} { set in_list 1; continue }
-    if {$in_list && [string match "  *" $line]} { lappend hold_names [lindex $line 0]; continue }
-    set in_list 0
+    if {[regexp {^(\S.*):$} $line -> heading]} {
+        set section $heading
+        dict set sections $section {}
+    } elseif {$section ne "" && [regexp {^  (\S+)} $line -> name]} {
+        dict lappend sections $section $name
+    } else {
+        set section ""
+    }
 }
 close $report
 
-# Added cells: the copied logic (named eco1_ after its unit), the new flops
-# and the delay cells that the ECO's hold repair placed
 set groups [list \
-    [list "copied read and slot logic" {*eco1_*}                 0 #00ff00] \
-    [list "slot field flops"           {u_regs.err_slot_last*}   4 #ff0000] \
-    [list "ECO hold cells"             $hold_names               2 #00ffff]]
+    [list "new logic"     [dict get $sections "logic cells"]  0 #00ff00] \
+    [list "new registers" [dict get $sections registers]      4 #ff0000] \
+    [list "repair cells"  [dict get $sections "repair cells"] 2 #00ffff]]
 
 gui::show {
     gui::set_display_controls {Nets/*} visible false
@@ -35,27 +39,26 @@ gui::show {
     gui::set_display_controls {Misc/Instances/Names} visible false
 
     foreach group $groups {
-        lassign $group name patterns highlight colour
-        set count 0
-        foreach pattern $patterns {
-            incr count [select -type Inst -name $pattern -highlight $highlight]
+        lassign $group title names highlight colour
+        foreach name $names {
+            if {[select -type Inst -name $name -highlight $highlight] != 1} {
+                error "$title: no single cell $name in $env(DEF_FILE)"
+            }
         }
-        if {$count == 0} {
-            error "no cells of $name ($patterns)"
-        }
-        puts [format "%-28s %4d cells" $name $count]
+        puts [format "%-16s %4d cells" $title [llength $names]]
     }
     gui::clear_selections
 
     set legend_x [expr {$die_width + 6.0}]
     set legend_y [expr {$die_height - 8.0}]
     foreach group $groups {
-        lassign $group name patterns highlight colour
-        add_label -position [list $legend_x $legend_y] -anchor {left center} -color $colour -size 16 "\u25a0 $name"
+        lassign $group title names highlight colour
+        add_label -position [list $legend_x $legend_y] -anchor {left center} -color $colour -size 16 \
+            "\u25a0 $title ([llength $names])"
         set legend_y [expr {$legend_y - 9.0}]
     }
     add_label -position [list $legend_x $legend_y] -anchor {left center} -color #a0a0a4 -size 16 \
-        "\u25a1 release 1.2's cells"
+        "\u25a1 cells of the start layout"
 
     save_image -width 2000 -area [list 0 0 [expr {$die_width + 80.0}] $die_height] $env(IMAGE_FILE)
 } false

@@ -1,4 +1,4 @@
-# ECO 1 on release 1.2's final database: the netlist change found by
+# Functional ECO on a release's final database: the netlist change found by
 # eco/find_change.py, placed beside its logic with every other cell locked,
 # stitched into the scan chains, repaired where it touched, then routed
 # incrementally, filled and extracted
@@ -7,6 +7,12 @@ set flow_dir [file join [file dirname [info script]] .. flow]
 source [file join $flow_dir common.tcl]
 source [file join $flow_dir corners.tcl]
 source [file join $flow_dir clock_report.tcl]
+
+# The ECO's name prefixes its new cells and nets and names its files
+set eco $env(ECO_NAME)
+if {![regexp {^[A-Za-z][A-Za-z0-9_]*$} $eco]} {
+    stage_error "ECO name '$eco' is not a plain word"
+}
 
 read_kit_corners
 read_db $env(ECO_START_DB)
@@ -24,7 +30,7 @@ set db [ord::get_db]
 dict for {corner tag} $corner_tags {
     read_spef -corner $corner $env(ECO_START_SPEF)
 }
-set report [open $reports_dir/eco1_before.txt w]
+set report [open $reports_dir/${eco}_before.txt w]
 write_slack_figures $report
 close $report
 
@@ -60,8 +66,9 @@ source $env(ECO_CHANGE)
 # Database names escape the brackets of a register's bit
 proc db_name {name} { return [string map {[ \\[ ] \\]} $name] }
 proc eco_name {name} {
+    global eco
     set dot [string last . $name]
-    return [db_name "[string range $name 0 $dot]eco1_[string range $name [expr {$dot + 1}] end]"]
+    return [db_name "[string range $name 0 $dot]${eco}_[string range $name [expr {$dot + 1}] end]"]
 }
 
 proc sequential_master {name} { return [regexp {^(DFF|SDF|DHL|DLL|ICG|fake)} $name] }
@@ -110,20 +117,22 @@ foreach entry $eco_registers {
 }
 
 # Logic cells of the changed cones
+set added_logic {}
 foreach entry $eco_cells {
     lassign $entry name master pins
     set lib_master [$db findMaster $master]
     if {$lib_master eq "NULL"} { stage_error "no master $master" }
     set inst [odb::dbInst_create $block $lib_master [eco_name $name]]
     lappend added $inst
+    lappend added_logic $inst
     foreach {pin kind target} $pins {
         set net [expr {$kind eq "leaf" ? [leaf_net $target] : [changed_net $target]}]
         [$inst findITerm $pin] connect $net
     }
 }
 
-# Endpoints move to their new logic; a new register's clock goes to the
-# leaf of its gate's tree nearest to its data
+# Endpoints move to their new logic, except clock pins, which wait for
+# their leaves until the new cells are placed
 set old_nets {}
 set clock_endpoints {}
 foreach entry $eco_endpoints {
@@ -175,11 +184,18 @@ proc sweep {net} {
 }
 foreach net [lsort -unique $old_nets] { sweep $net }
 puts "ECO: [llength $added] cells added, [llength $removed] removed"
-set kept {}
-foreach name $kept_names {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { lappend kept $inst }
+
+# Cells of a list of names that are still there
+proc present {names} {
+    global block
+    set found {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { lappend found $inst }
+    }
+    return $found
 }
+set kept [present $kept_names]
 
 # Places
 # Each new cell starts at the mean place of the start cells on its nets, and
@@ -234,13 +250,19 @@ foreach inst $added {
 }
 
 # Clocks of the new registers
-# Each hangs on the leaf net, below its gate, whose sinks lie nearest.
-set leaves_of_gate [dict create]
+# Each hangs on the leaf net whose sinks lie nearest, among the leaves below
+# its clock gate, or among the ungated leaves of its clock port.
+proc leaf_group {net} {
+    set gate [gate_of $net]
+    if {[string match ungated:* $gate]} { return "port:[clock_port $net]" }
+    return $gate
+}
+set leaves_of_group [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $is_new [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} { continue }
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} { continue }
-    dict lappend leaves_of_gate [gate_of $net] $net
+    dict lappend leaves_of_group [leaf_group $net] $net
 }
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
@@ -248,12 +270,17 @@ proc distance {a b} {
 set clock_leaves {}
 foreach item $clock_endpoints {
     lassign $item inst target
-    regexp {^(.*)/GCLK$} $target -> gate_name
-    set gate [db_name $gate_name]
-    if {![dict exists $leaves_of_gate $gate]} { stage_error "no clock leaf below $gate_name" }
+    if {[string match port:* $target]} {
+        set group $target
+    } elseif {[regexp {^(.*)/GCLK$} $target -> gate_name]} {
+        set group [db_name $gate_name]
+    } else {
+        stage_error "clock of [$inst getName] comes from $target, neither a clock gate nor a port"
+    }
+    if {![dict exists $leaves_of_group $group]} { stage_error "no clock leaf below $target" }
     set best ""
     set best_distance 0
-    foreach net [lsort -unique [dict get $leaves_of_gate $gate]] {
+    foreach net [lsort -unique [dict get $leaves_of_group $group]] {
         foreach sink [$net getITerms] {
             if {[$sink isOutputSignal]} { continue }
             set d [distance [cell_centre [$sink getInst]] [cell_centre $inst]]
@@ -263,14 +290,16 @@ foreach item $clock_endpoints {
             }
         }
     }
-    [$inst findITerm CLK] connect $best
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $best
     lappend clock_leaves "[$inst getName] [$best getName]"
 }
 
 # Scan
-# Each new flop goes into a different core chain, so that the chains stay
-# within one flop of each other, between the two neighbours of a link that
-# lie nearest to it; it takes the scan enable of the link's first flop.
+# Each new flop joins a shortest chain of its clock, so that the core chains
+# stay within one flop of each other, between the two neighbours of a link
+# that lie nearest to it. It takes the scan enable of the link's first flop.
 set chains [dict create]
 set chain_clock [dict create]
 set chain_file [open $env(ECO_START_CHAINS)]
@@ -282,13 +311,20 @@ while {[gets $chain_file line] >= 0} {
     dict set chain_clock $chain $clock
 }
 close $chain_file
-set used_chains {}
 set scan_links {}
+set chains_used {}
 foreach inst $added_registers {
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    set shortest ""
+    dict for {chain names} $chains {
+        if {[dict get $chain_clock $chain] ne $clock} { continue }
+        if {$shortest eq "" || [llength $names] < $shortest} { set shortest [llength $names] }
+    }
+    if {$shortest eq ""} { stage_error "no scan chain on clock '$clock' for [$inst getName]" }
     set here [cell_centre $inst]
     set best {}
     dict for {chain names} $chains {
-        if {[dict get $chain_clock $chain] ne "clk" || $chain in $used_chains} { continue }
+        if {[dict get $chain_clock $chain] ne $clock || [llength $names] != $shortest} { continue }
         for {set index 0} {$index < [llength $names] - 1} {incr index} {
             set first [$block findInst [lindex $names $index]]
             set second [$block findInst [lindex $names [expr {$index + 1}]]]
@@ -296,7 +332,7 @@ foreach inst $added_registers {
             if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $chain $index] }
         }
     }
-    if {$best eq ""} { stage_error "no core chain is left for [$inst getName]" }
+    if {$best eq ""} { stage_error "no link of a scan chain on '$clock' takes [$inst getName]" }
     lassign $best d chain index
     set names [dict get $chains $chain]
     set first [$block findInst [lindex $names $index]]
@@ -307,12 +343,15 @@ foreach inst $added_registers {
     [$second findITerm SI] connect [[$inst findITerm QN] getNet]
     [$inst findITerm SE] connect [[$first findITerm SE] getNet]
     dict set chains $chain [linsert $names [expr {$index + 1}] [$inst getName]]
-    lappend used_chains $chain
+    lappend chains_used $chain
     lappend scan_links "[$inst getName] chain $chain after [$first getName]"
 }
+
+# The chain file keeps the start's header lines, an ECO's among them, and
+# adds its own before the column line
 set chain_file [open $results_dir/scan_chains.txt w]
-puts $chain_file [lindex $chain_header 0]
-puts $chain_file "# ECO 1 added [llength $added_registers] flops to chains [lsort -integer $used_chains]"
+foreach line [lrange $chain_header 0 end-1] { puts $chain_file $line }
+puts $chain_file "# ECO $eco added [llength $added_registers] flops to chains [lsort -integer -unique $chains_used]"
 puts $chain_file [lindex $chain_header end]
 foreach chain [lsort -integer [dict keys $chains]] {
     set position 0
@@ -326,7 +365,8 @@ global_connect
 
 # Repair, on what the change touched
 # Every start cell and every net that kept its pins is held, so that sizing
-# and buffering act on the new logic and its nets alone.
+# and buffering act on the new logic and its nets alone. Only hold misses
+# are mended, as in the route stage.
 set during [net_signatures]
 set free_nets 0
 foreach net [$block getNets] {
@@ -341,10 +381,13 @@ foreach net [$block getNets] {
 foreach inst $kept {
     $inst setDoNotTouch 1
 }
+set added_names [lmap inst $added {$inst getName}]
+set register_names [lmap inst $added_registers {$inst getName}]
+set logic_names [lmap inst $added_logic {$inst getName}]
 puts "ECO: repair on $free_nets nets"
 repair_design
 repair_timing -setup -setup_margin 0
-repair_hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin -hold_missed_only
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst $kept {
     $inst setDoNotTouch 0
@@ -358,6 +401,11 @@ detailed_placement
 foreach inst $kept {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+
+# Repair can take out a copied buffer, so the new cells are looked up again
+set added [present $added_names]
+set added_registers [present $register_names]
+set added_logic [present $logic_names]
 set repair_added [expr {[llength [$block getInsts]] - $start_cells - [llength $added] + [llength $removed]}]
 set repair_cells {}
 foreach inst [$block getInsts] {
@@ -386,32 +434,36 @@ dict for {name pins} $after {
 }
 puts "ECO: [llength $rerouted] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports_dir/eco1_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+detailed_route -output_drc $reports_dir/${eco}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # Fill, as in the final stage
 filler_placement $filler_cells
 global_connect
-check_placement -verbose -report_file_name $reports_dir/eco1_legality.txt
+check_placement -verbose -report_file_name $reports_dir/${eco}_legality.txt
 check_supplies
-set violations [routing_violations $reports_dir/eco1_drc_final.rpt]
+set violations [routing_violations $reports_dir/${eco}_drc_final.rpt]
 if {$violations > 0} {
-    write_db $results_dir/eco1_failed.odb
-    stage_error "$violations routing violations are left, see $reports_dir/eco1_drc_final.rpt"
+    write_db $results_dir/${eco}_failed.odb
+    stage_error "$violations routing violations are left, see $reports_dir/${eco}_drc_final.rpt"
 }
-set antennas [check_antennas -report_file $reports_dir/eco1_antennas.txt]
+set antennas [check_antennas -report_file $reports_dir/${eco}_antennas.txt]
 if {$antennas > 0} {
-    stage_error "$antennas antenna violations, see $reports_dir/eco1_antennas.txt"
+    stage_error "$antennas antenna violations, see $reports_dir/${eco}_antennas.txt"
 }
 
-save_stage eco1
+save_stage $eco
 
 # What changed
-set change [open $reports_dir/eco1_change.txt w]
+set change [open $reports_dir/${eco}_change.txt w]
 puts $change "cells of the change: [llength $added] added ([llength $added_registers] registers), [llength $removed] removed"
 puts $change "cells added by repair: $repair_added"
 puts $change "nets routed again: [llength $rerouted]"
 puts $change [format "legalizing moved the new cells from their first places by %.2f um in the median, %.2f um at most" \
     [lindex $moved_by_legalizing [expr {[llength $moved_by_legalizing] / 2}]] [lindex $moved_by_legalizing end]]
+puts $change "registers:"
+foreach inst $added_registers { puts $change "  [$inst getName] [[$inst getMaster] getName]" }
+puts $change "logic cells:"
+foreach inst $added_logic { puts $change "  [$inst getName] [[$inst getMaster] getName]" }
 puts $change "repair cells:"
 foreach line $repair_cells { puts $change "  $line" }
 puts $change "removed:"
@@ -423,5 +475,5 @@ foreach line $scan_links { puts $change "  $line" }
 close $change
 
 # Timing on extracted wires
-write_extracted_timing eco1 [list cells_added [expr {[llength $added] + $repair_added}] cells_removed [llength $removed] \
+write_extracted_timing $eco [list cells_added [expr {[llength $added] + $repair_added}] cells_removed [llength $removed] \
     nets_rerouted [llength $rerouted]]
