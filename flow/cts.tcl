@@ -174,6 +174,80 @@ foreach macro $macros {
 }
 close $report
 
+# Port gates
+# The registers that capture the ingress pins hang two levels below their
+# own clock gates, and the tree left them about 28 ps (FF) after the mean
+# arrival of all registers, which the port budgets count from. Inputs may
+# change at that mean, so hold repair padded 473 of their paths in run R40.
+# Each gate's clock pin is moved to the tree net that brings its registers
+# port_clock_advance ahead of the mean, judged by their timed arrival as the
+# macro pins are, with the delay that the move adds to the net's other loads.
+proc tree_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CKINV|INV)} $master]} {
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            } elseif {[regexp {^(SDFH|DFF)} $master]} {
+                lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $found
+}
+
+set register_mean [mean_arrival [sample [register_clock_pins clk] 512]]
+set report [open $reports_dir/cts_port_gates.txt w]
+foreach gate [get_cells $port_gates] {
+    set inst [$block findInst [get_full_name $gate]]
+    set clock_iterm [$inst findITerm CLK]
+    set sinks [sample [tree_sinks [[$inst findITerm GCLK] getNet]] 64]
+    if {[llength $sinks] == 0} {
+        stage_error "no register below the port gate [$inst getName]"
+    }
+    set old_net [$clock_iterm getNet]
+    set target [expr {$register_mean - $port_clock_advance}]
+    set before [mean_arrival $sinks]
+    set behind [expr {$before - [clock_arrival [get_pins [$inst getName]/CLK]]}]
+    set location [$clock_iterm getAvgXY]
+    set x [um [lindex $location 1]]
+    set y [um [lindex $location 2]]
+    set ranked {}
+    foreach driver [tree_drivers [$block findNet [get_full_name [get_nets -of_objects [get_ports clk]]]]] {
+        lassign $driver net arrival driver_x driver_y
+        if {[string match macro_clock_* [$net getName]]} { continue }
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        set guess [expr {$arrival + $behind + $macro_clock_ps_per_um * $distance}]
+        lappend ranked [list [expr {abs($guess - $target)}] $net]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]]
+    set best ""
+    foreach candidate [concat [list [list 0 $old_net]] $ranked] {
+        set net [lindex $candidate 1]
+        $clock_iterm disconnect
+        estimate_parasitics -placement
+        set loads_before [latest_load $net $inst]
+        $clock_iterm connect $net
+        estimate_parasitics -placement
+        set cost [expr {abs([mean_arrival $sinks] - $target) + max(0.0, [latest_load $net $inst] - $loads_before)}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex $best 1]
+    estimate_parasitics -placement
+    puts $report "[$inst getName] from [$old_net getName] to [[lindex $best 1] getName]: registers\
+        [format %.1f $before] -> [format %.1f [mean_arrival $sinks]] ps, target [format %.1f $target] ps\
+        (mean of all registers [format %.1f $register_mean] ps)"
+}
+close $report
+
 # Reports of the tree alone
 estimate_parasitics -placement
 foreach corner [dict keys $corner_tags] {

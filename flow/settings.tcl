@@ -80,6 +80,10 @@ set macro_clock_tries 8
 set macro_clock_samples 64
 set macro_clock_passes 4
 set macro_clock_tolerance 5.0
+# Clock gates of the registers that capture the input pins, and how far ahead
+# of the registers' mean arrival their registers are put
+set port_gates {u_ingress.g_ext*.u_gate.u_icg}
+set port_clock_advance 10.0
 set macro_clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
