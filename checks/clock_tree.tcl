@@ -15,11 +15,13 @@ read_kit_lefs
 if {[catch {read_corner_libs $corner} message]} { check_fail clock_tree $message }
 read_def $def_file
 
-# Only the clocks are taken from the constraints. Port budgets and derates
-# play no part in insertion delay, and reading them costs a minute.
+# Only the clocks, and the core clock's period that they read, are taken
+# from the constraints. Port budgets and derates play no part in insertion
+# delay, and reading them costs a minute.
 set stream [open $sdc_file]
 set clocks 0
 foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*set\s+clk_period\s} $line]} { eval $line }
     if {[regexp {^\s*create_clock\s} $line]} {
         eval $line
         incr clocks

@@ -17,9 +17,10 @@ read_liberty $view
 read_verilog $work/bru_view_top_$corner.v
 link_design bru_view_top
 
-# Clocks as in the constraints
+# Clocks as in the constraints, with the core clock's period that they read
 set stream [open $sdc_file]
 foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*set\s+clk_period\s} $line]} { eval $line }
     if {[regexp {^\s*create_clock\s} $line]} { eval $line }
 }
 close $stream
