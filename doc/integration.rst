@@ -10,6 +10,39 @@ edge. The ports, formats and registers are defined in the interface
 specification (Gozo-BRU interface). These notes cover what the chip needs to
 place, connect, clock, power and program it.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.3's RTL, closed at 888 ps, that
+serves both speed grades: 1.125 GHz (888 ps) and 1.0625 GHz (941 ps). The
+chip can bin parts with it and needs no second macro. For the chip:
+
+* Outline, pins and power pins are release 1.3's: ``make dropin`` compares
+  the abstract's outline, every pin's layer and shapes and the M9 power
+  pins, and the pin map but for its header line, with release 1.3's
+  (``views/``). Placement, abutment and mirroring stay as they are.
+* Constraints: only the core clock's period differs between the grades.
+  The hand-off has each mode's constraints at each grade
+  (``bru_func_888.sdc``, ``bru_func_941.sdc``, ``bru_shift_888.sdc``,
+  ``bru_shift_941.sdc``). The port budgets (380 ps in, 470 ps out on the
+  core clock, 1.8 ns on the APB side) are the same at both grades, since
+  they are the neighbours' timing. The crossings and ``rst_n`` are bounded
+  to one core period of the grade.
+* Liberty views: timed at 888 ps. Their arcs do not depend on the period,
+  so they serve both grades.
+* Power: at 888 ps and at 941 ps as the two sign-off runs give it (the
+  README's targets table, from the release run). The macros' full-rate power
+  scales with the clock: 9.54 and 2.12 mW at 888 ps.
+* Scan: a new layout orders the chains anew, so the tester needs release
+  2.0's chain file (``scan_chains.txt``) and new stuck-at patterns. The
+  chains keep their lengths (806 flops on ``clk`` but chains 4 to 10 with
+  807, and 91 on ``pclk``).
+* Clocks: the tree is rebuilt. The clock gates of the ingress buffer's
+  external entries are hung higher on the tree so that the registers that
+  capture ``in_*`` sit near the registers' mean arrival, which the port
+  budgets count from.
+* The hand-off views are made by ``make views`` into ``build/bru/views``.
+
 Release 1.3
 -----------
 
@@ -32,9 +65,9 @@ on the routed database without a new layout. For the chip:
 * Clocks: the seven new flops hang on an existing leaf of the tree below
   the ERR_SLOT counter's clock gate; the tree's cells and places are
   unchanged.
-* The hand-off views come from the ECO database (``make eco-views``, into
-  ``build/bru-eco1/views``); their Liberty timing, like release 1.2's, is
-  checked against flat timing at SS, TT and FF.
+* Its hand-off views came from the ECO database; they are rebuilt with
+  ``make eco-views`` in a clone of its commit, f89542d (Functional ECOs,
+  and Release history and open items in detail).
 
 Outline
 -------

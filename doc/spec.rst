@@ -9,12 +9,13 @@ and writes the 80-byte compressed node to L1. The union also returns to the
 parent's slot as one more child box, so a whole tree is refitted bottom-up
 without software.
 
-The block is hardened once in ASAP7 as the macro ``bru`` and runs at 941 ps
-(1.0625 GHz). The chip places it 96 times, half of the copies mirrored (MY) in
-paired streaming multiprocessors, so every square micron, pin and milliwatt is
-paid 96 times. The ports, transfer formats, node format, registers and ordering
-rules are defined in the interface specification (Gozo-BRU interface). This
-document is the plan behind them.
+The block is hardened once in ASAP7 as the macro ``bru``. From release 2.0 one
+layout serves two speed grades, 888 ps (1.125 GHz) and 941 ps (1.0625 GHz), on
+the outline and pins of release 1.3 (see Speed grades). The chip places it 96
+times, half of the copies mirrored (MY) in paired streaming multiprocessors, so
+every square micron, pin and milliwatt is paid 96 times. The ports, transfer
+formats, node format, registers and ordering rules are defined in the interface
+specification (Gozo-BRU interface). This document is the plan behind them.
 
 Units
 -----
@@ -121,7 +122,9 @@ clock tree they held 58,915 cells, of which 5,717 were hold buffers, mostly
 on the scan paths (run R20); with the chains ordered on the tree they hold
 54,188, of which 384 are hold cells (run R31). So the planned size is about
 52,000 placed cells before the clock tree and 55,000 routed, plus the five
-macros. Four lanes placed 65,914 and routed 72,021.
+macros. Four lanes placed 65,914 and routed 72,021. Closed at 888 ps, release
+2.0 holds 55,340 placed cells, 365 of them hold cells (run R43), within the
+57,000 that the faster grade was given.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +551,7 @@ quantized box. The exact extent avoids that.
 Clocks and resets
 -----------------
 
-There are two clocks. ``clk`` (941 ps) runs everything except the APB side,
+There are two clocks. ``clk`` (888 ps, or 941 ps at the slower grade) runs everything except the APB side,
 which runs on ``pclk`` (4 ns), asynchronous to ``clk``. Each has its own reset,
 ``rst_n`` and ``presetn``, both active low and asynchronous at the pins.
 
@@ -618,12 +621,12 @@ rises, ends the access with ``apb_ready`` and drops ``req``, and raises no new
 request until its synchronized ``ack`` is low again.
 
 Every path between the two clocks, and every path from a reset pin, is bounded
-with a maximum delay of one core period (941 ps, and 4 ns for ``presetn``) that
+with a maximum delay of one core period (888 or 941 ps, and 4 ns for ``presetn``) that
 ignores clock latency, and has no hold check. Held data launched with its
 qualifier must arrive before the qualifier can pass two synchronizer stages,
 which takes at least one full period of the receiving clock after it arrives.
-The shortest receiving period is 941 ps, so data bounded to 941 ps is always
-settled when it is used.
+The shortest receiving period is the core period, so data bounded to it is
+always settled when it is used.
 
 An access takes about six ``pclk`` cycles. After the setup cycle, ``req``
 crosses in two or three ``clk`` cycles, the core answers in one, ``ack``
@@ -648,33 +651,39 @@ every register on a port path must sit within 30 ps of the mean arrival.
      - Inside
    * - ingress inputs to the ingress buffer
      - 380 ps
-     - 941 - 380 = 561 ps, less 28 ps uncertainty and about 30 ps setup, leaves
-       about 500 ps for buffering and wire from the west pins
+     - 888 - 380 = 508 ps (561 ps at 941 ps), less 28 ps uncertainty and
+       about 30 ps setup, leaves about 450 ps for buffering and wire from the
+       west pins
    * - ``in_ready``
      - 380 ps
-     - 561 ps for clock to output, the reset gate and the wire to the west edge
+     - 508 ps (561 ps) for clock to output, the reset gate and the wire to
+       the west edge
    * - ``l1_valid``, ``l1_last``, ``l1_addr``, ``l1_data``
      - 470 ps
-     - 941 - 470 = 471 ps, less 28 ps, for clock to output of the head
-       register and the wire to the east edge
+     - 888 - 470 = 418 ps (471 ps), less 28 ps, for clock to output of the
+       head register and the wire to the east edge
    * - ``l1_ready``
      - 470 ps
-     - 471 ps, less 28 ps and setup, to the head's clock gate, the queue's
-       control flops and the freeze flop
+     - 418 ps (471 ps), less 28 ps and setup, to the head's clock gate, the
+       queue's control flops and the freeze flop
    * - APB inputs and outputs
      - 1.8 ns
      - 4.0 - 1.8 = 2.2 ns on ``pclk``
    * - bank write (arrival stage to bank pins)
-     - 
-     - 941 ps less the bank's 50 ps setup, its 40 ps clock advance and 28 ps,
-       about 820 ps for clock to output and wire to the farthest bank
+     -
+     - the period less the bank's 50 ps setup, its 40 ps clock advance and
+       28 ps, about 770 ps (820 ps) for clock to output and wire to the
+       farthest bank
    * - bank read (bank pins to child store)
-     - 
-     - 941 ps plus the 40 ps advance, less 218 ps clock to ``rd_out`` (240 ps
-       with the 10% margin on typical-only views), 28 ps and setup
+     -
+     - the period plus the 40 ps advance, less 218 ps clock to ``rd_out``
+       (240 ps with the 10% margin on typical-only views), 28 ps and setup
    * - crossings and reset pins
-     - 
-     - 941 ps maximum delay (4 ns from ``presetn``)
+     -
+     - one core period, maximum delay (4 ns from ``presetn``)
+
+The outside budgets are the neighbours' and do not scale with our clock, so
+the faster grade takes its 53 ps from the inside figures alone.
 
 The head register of the egress queue drives the ``l1_*`` outputs directly,
 and ``l1_ready`` reaches only the head's clock gate, the queue's control flops
@@ -686,26 +695,35 @@ back-to-back arrivals to one slot go without a stall. Its cycle is planned as:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Item
-     - Budget (ps)
+     - 888 ps grade
+     - 941 ps grade
    * - period
+     - 888
      - 941
    * - setup uncertainty
      - -28
+     - -28
    * - clock to QN (SDFHx1) and setup
      - -110
+     - -110
    * - OCV, 5% of the remainder
+     - -38
      - -40
    * - internal or external head select and decode of the slot number
      - -150
+     - -150
    * - 128-way select of open, eight and last, take decision
+     - -250
      - -250
    * - take to the ingress load enables and clock gates, and to the slot
        write enables
      - -150
+     - -150
    * - left for wire
+     - 162
      - 213
 
 Two choices in the arrival stage keep it to this. Each slot updates from its
@@ -713,6 +731,27 @@ own flops and the decoded slot number, so the 128-way select feeds only the
 take, the error pulses and the completion, never the write-back. The
 completion test compares the count with 5 or 7 before the select, which keeps
 the adder off that path. The first synthesis reports the slack of this loop.
+
+Speed grades
+------------
+
+The chip's top part runs its ray-tracing cores at 1.125 GHz, and the other
+parts at 1.0625 GHz. We build one layout, closed at 888 ps, and sign it off
+at both periods (``signoff/bru_1125.toml`` and ``signoff/bru.toml``), so the
+chip can bin parts without a second macro. Only the core clock's period
+changes between the grades. Uncertainty, OCV, the port budgets, the APB
+clock, scan shift and the limits on the clock tree, SLVT share, IR drop and
+the Liberty views are the same, except that the macro powers for IR drop
+scale with the clock (9.54 and 2.12 mW at 888 ps).
+
+The pipeline, the stage boundaries and the floorplan are release 1.3's.
+Latency (16 cycles from the completing arrival to the first egress beat) and
+throughput are counted in cycles, so the testbench's figures hold at both
+grades. The constraints take the period from ``CLK_PERIOD_PS``, which the
+flow sets to 888 and each sign-off configuration sets for its modes. The
+closure at 888 ps came from the layout flow (runs R39 to R41): setup repair
+may size the scan flops, and the layout's own view no longer times the
+static ``scan_en`` to the scan outputs.
 
 Floorplan
 ---------
@@ -834,8 +873,9 @@ stripes, each net every 2.16 um over a bank and every 1.08 um over the narrow
 register file.
 
 The IR budget is judged at SS. The banks take 9 mW each and the register file
-2 mW at full rate, 38 mW in all, and the logic and clock tree are planned at
-about 62 mW, near 100 mW for the block. That is about 3 W/mm2 and 159 mA at
+2 mW at full rate at 941 ps, 38 mW in all, and 9.54 and 2.12 mW at 888 ps
+(40.3 mW), the figures that the flow and the sign-off use. The logic and
+clock tree are planned at about 62 mW, near 100 mW for the block. That is about 3 W/mm2 and 159 mA at
 0.63 V. The statement of work allows 2% per rail (12.6 mV). Drops at the chip
 level and inside the block add, so the limit is shared. The block takes 1%
 (6.3 mV) from its M9 pins down to the cells, and the chip's grid down to those
@@ -866,7 +906,12 @@ fall short rather than to all of them. The advance costs the bank write path
 Clock gates (ICGx1, test enable tied to ``scan_en``) drive the ingress entries,
 the child store halves, the union and lane stages, the node writer, the egress
 queue and the APB and register blocks. The tree balances gated and ungated
-sinks together.
+sinks together, except for the two gates of the ingress buffer's external
+entries. Their registers capture the ``in_*`` pins, which may change at the
+registers' mean clock arrival, so the clock tree stage hangs these gates on
+the tree net that puts their registers about 10 ps ahead of the mean. Left
+where the tree put them they came 28 ps after it at FF, and hold repair then
+padded about 470 input paths (run R40).
 
 ``pclk`` drives about 90 flops around the APB block in the centre, on a small
 tree of its own.

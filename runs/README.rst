@@ -468,3 +468,59 @@ that belong to no single run.
        signed off as a whole; a second build from an empty cache equal in
        all 25 digested files; 3,222 s; CI 10 of 10 on 38134f8 (record
        ``r38_release.rst``)
+   * - R39
+     - eaf056b
+     - routed, 888 ps
+     - -42.7 (-0.2 functional)
+     - -677
+     - +6.9
+     - 0
+     - 0
+     - not kept
+     - trial at 888 ps: worst paths scan_en to scan_out in the layout's
+       view, child select and union to exponent near zero; 324 hold cells
+       (record ``r39_r42_1125_grade.rst``)
+   * - R40
+     - 7162703
+     - routed, 888 ps
+     - +17.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - not kept
+     - scan flops resizable by repair, scan_en to scan_out false in the
+       layout's view; 523 hold cells, over the job's 500
+   * - R41
+     - 7162703
+     - sign-off of R40 at 888 ps
+     - +26.5
+     - 0
+     - +8.2
+     - n/a
+     - sign-off 0
+     - n/a
+     - SIGNOFF PASS, 29 groups; placed 55,141, power 70.99 mW at 888 ps;
+       stopped before the 941 ps configuration
+   * - R42
+     - f5e3aef
+     - routed, 888 ps
+     - +19.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 9,469
+     - ingress port gates hung higher on the tree: 365 hold cells
+   * - R43
+     - f5e3aef
+     - sign-off of R42 at both grades
+     - +27.4
+     - 0
+     - +5.1
+     - n/a
+     - sign-off 0
+     - 9,469
+     - SIGNOFF PASS at 888 ps and at 941 ps (+80.4 ps), 29 groups each,
+       recorded; power 71.01 and 67.16 mW; placed 55,340; own checks 9 of
+       9 after the period fix of two of them; 3,734 s

@@ -9,43 +9,40 @@ chip places it 96 times, half of the copies mirrored. The Gozo-BRU
 specification and the Gozo-BRU interface (`doc/`) describe it, beside the
 design review and the integration notes.
 
-![Routed layout of release 1.3 (ECO 1 on release 1.2's layout), run R37](runs/layout.png)
+![Routed layout of release 2.0, run R42](runs/layout.png)
 
 ## Status
 
-**Release 1.3 is commit f89542d, signed off as a whole by its release run
-R38**: SIGNOFF PASS with the release bars and the own checks 9 of 9, on one
-build from a fresh clone with an empty cache
-([R38: release run of release 1.3](runs/r38_release.rst)). The tree now
-carries release 1.3's RTL (ECO 1 folded in) and is being closed at a second
-speed grade, 1.125 GHz (888 ps), on the same outline and pins, with figures
-that will come from its own runs.
+**Release 2.0 closes both speed grades on one layout**: the record run R43
+(`make signoff SIGNOFF_FLAGS=--record`, commit f5e3aef) gave SIGNOFF PASS at
+888 ps (`signoff/bru_1125.toml`) and at 941 ps (`signoff/bru.toml`), and the
+own checks pass 9 of 9 on the same build (R43, two of them after a fix to
+read the period), and the layout is a drop-in for release 1.3's
+([R39 onwards: the 1.125 GHz grade](runs/r39_r42_1125_grade.rst)). A
+release run from a fresh clone has not yet been made for it. Release
+1.3 (commit f89542d) is signed off as a whole by its release run R38.
 
-| Target | Limit | 1.0625 GHz (941 ps) measured, R38 | 1.125 GHz (888 ps) measured |
+| Target | Limit | 1.125 GHz (888 ps), R43 | 1.0625 GHz (941 ps), R43 |
 |---|---|---|---|
-| Sign-off of the ECO layout | SIGNOFF PASS, locked limits | PASS with the release bars, 31 groups (lock, frozen, equivalence with the patched RTL, both modes at SS, TT and FF) | not yet run |
-| Release 1.2 still signed off | SIGNOFF PASS, R34's database | PASS with the release bars, figures equal to R34's, layout equal byte for byte in two builds from empty caches | not yet run |
-| ECO: unchanged cells moved | none | 0 moved, 0 resized | not yet run |
-| ECO: cells added, removed | at most 300, at most 100 | 152 (146 of the change, 6 hold cells), 9 | not yet run |
-| ECO: nets routed again | at most 1,000 | 358 | not yet run |
-| ECO: ports, pins, pin order, outline, clock tree | unchanged, but the new flops on the tree | unchanged, the 7 new flops on the ERR_SLOT gate's leaf, listed by name | not yet run |
-| Clock period | 941 ps, 888 ps | setup slack +28.7 ps (sign-off, all modes and corners) | not yet run |
-| Hold | 0 | +6.9 ps (sign-off, FF) | not yet run |
-| Clock insertion, skew | 350 ps, 80 ps | 230.2 ps, 64.7 ps over SS, TT and FF (own check) | not yet run |
-| Power | release 1.3 no higher than 67.1 mW, the new layout at most 70.4 mW at 941 ps | 67.05 mW (R34: 67.05) | not yet run |
-| Placed cells | at most 55,000 | 54,331 (R34: 54,188) | not yet run |
-| Throughput | 100% | 100.00% (bench) | not yet run |
-| Latency | 16 cycles without contention | 16 cycles (bench) | not yet run |
-| Coverage, mutants | coverage at least R34's, mutants 85% | lines 100%, branches 98.5% (R34: 98.5%), mutants 90.0%, the extra_stall and eco1_slot_bit faults caught | not yet run |
-| Liberty views against flat timing | 10 ps on each port's setup, hold, late and early clock to output at SS, TT and FF | 0.4 ps worst over 4,272 arcs (own check) | not yet run |
-| Pin match, abstract | both orientations | every pin on track in R0 and MY, every shape inside the outline, LEF equal to release 1.2's and the pin map too but for its header line (own check) | not yet run |
-| Scan | 17 chains, balanced, shift through every chain | chains 4 to 10 at 807 flops, the other core chains at 806, chain 16 at 91, every chain shifts (own check) | not yet run |
-| Lane count | 2 to 4 | 2, set by trial synthesis in R17 (four lanes placed 65,914 cells) | not yet run |
-| Starting utilization | 56 +- 2.5% | 55.9%, 61.0% placed (own check) | not yet run |
-| SLVT share | at most 32% | 23.7% (own check) | not yet run |
-| Die | roughly square, goal at most 34,339 um2 | 198.72 x 172.80 um (34,339 um2) | not yet run |
-| Static IR drop | 2% (block's planned share 1%), with the banks and register file at 9 and 2 mW at 941 ps, 9.54 and 2.12 mW at 888 ps | 0.81% (5.1 mV) | not yet run |
-| DRC, LVS | clean | pass, the deck on 72 of 360 windows, LVS with the macros as black boxes | not yet run |
+| Sign-off | SIGNOFF PASS, the grade's locked limits | PASS, 29 groups | PASS, 29 groups |
+| Setup, both modes, SS, TT and FF | 0 | +27.4 ps (functional, SS) | +80.4 ps (functional, SS) |
+| Hold | 0 | +5.1 ps (shift mode, FF; functional +8.3 ps) | +5.1 ps (shift mode, FF; functional +8.3 ps) |
+| Port budgets | 380 ps in, 470 ps out, APB 1.8 ns | met (sign-off slack group) | met |
+| Clock insertion, skew | 350 ps, 80 ps | 224.2 ps, 61.8 ps over SS, TT and FF (own check) | same tree |
+| Power | recorded, plan 100 mW; at most 70.4 mW at 941 ps | 71.01 mW | 67.16 mW (release 1.3: 67.05) |
+| Placed cells | at most 57,000 | 55,340 (release 1.3: 54,331) | same layout |
+| Hold cells | at most 500 | 365, 42 on scan paths (flow's census) | same layout |
+| Throughput, latency | 100%, at most 16 cycles | 100%, 16 cycles (bench) | 100%, 16 cycles |
+| Coverage, mutants | lines 100%, branches 98.5%, mutants 85% | lines 100%, branches 98.53%, mutants 90%, both faults caught | the same |
+| Liberty views against flat timing | 10 ps, every port arc at SS, TT and FF | 0.5 ps worst over 4,272 arcs (own check, timed at 888 ps) | the views serve both grades |
+| Drop-in | outline, pins, power pins and pin map as release 1.3's | equal (`make dropin`) | same layout |
+| Pin match, abstract | both orientations | every pin on track in R0 and MY, every shape inside the outline (own checks) | same layout |
+| Scan | 17 chains, shift through every chain | 7 chains of 807 flops, 9 of 806, 1 of 91 on `pclk`, every chain shifts (own check) | same layout |
+| Starting utilization | 56 +- 2.5% | 56.0%, 61.3% placed (own check) | same layout |
+| SLVT share | at most 32% | 25.7% (own check) | same layout |
+| Die | 198.72 x 172.80 um (34,339 um2) | unchanged | unchanged |
+| Static IR drop | 2% per rail (block's share 1%), macros at the grade's full rate | 0.86% (5.4 mV), macros at 9.54 and 2.12 mW | 0.81% (5.1 mV), macros at 9 and 2 mW |
+| DRC, LVS | clean | pass, the deck on 72 of 360 windows, LVS with the macros as black boxes | pass |
 
 ### Releases
 
@@ -64,17 +61,20 @@ How releases 1.0 and 1.1 were rebuilt from their commits is in
 
 ### Open
 
-- ECO 1: a drop that beats a meeting ERR_SLOT write in the slot field alone is not caught by the testbench ([R36 onwards: functional ECO 1](runs/r36_eco1.rst), Tests of the patched copy).
-- ECO 1: ERR_SLOT is first read 16 `pclk` cycles after a core reset, and the slot field's hold branch cannot be reached ([R36 onwards](runs/r36_eco1.rst), Tests of the patched copy).
-- ECO 1: the change is taken within `u_regs` alone, and 18 endpoints elsewhere keep release 1.2's logic ([R36 onwards](runs/r36_eco1.rst), How the netlist change is found).
-- ECO 1: shift mode's worst setup fell from +205.4 to +149.8 ps, functional timing unchanged ([R36 onwards](runs/r36_eco1.rst), Sign-off trial of attempt 2).
-- ECO 1: the tester's stuck-at patterns must be generated again for release 1.3's chains ([integration notes](doc/integration.rst), Release 1.3).
+- Release 2.0: the tester's chain file is new and the stuck-at patterns must be made again for its chains; the project makes none ([integration notes](doc/integration.rst), Release 2.0).
+- Release 2.0: 301 hold cells remain on input-pin paths (the APB side's and the ingress entries' that still miss) and 22 between clock gate groups ([R39 onwards](runs/r39_r42_1125_grade.rst), Hold cells: attempt 2).
+- Release 2.0: the child select and union-to-exponent classes are the worst at 888 ps, about +20 ps in the flow's view; the child select could be registered one stage earlier if a later change needs the margin ([R39 onwards](runs/r39_r42_1125_grade.rst), The trial at 888 ps).
+- Release 2.0: the SLVT share at placement fell from 26.4% to 19.3% when repair could size the scan flops, for a cause not looked into ([R39 onwards](runs/r39_r42_1125_grade.rst), Attempt 1).
+- Release 2.0: two own checks (clock tree, Liberty views) could not read the period from the constraints in R43's first pass and failed as unable to run; fixed, and they passed on the same build ([R39 onwards](runs/r39_r42_1125_grade.rst), Sign-off).
+- Release 1.3, ECO 1: a drop that beats a meeting ERR_SLOT write in the slot field alone is not caught by the testbench ([R36 onwards: functional ECO 1](runs/r36_eco1.rst), Tests of the patched copy).
+- Release 1.3, ECO 1: ERR_SLOT is first read 16 `pclk` cycles after a core reset, and the slot field's hold branch cannot be reached ([R36 onwards](runs/r36_eco1.rst), Tests of the patched copy).
+- Release 1.3, ECO 1: shift mode's worst setup fell from +205.4 to +149.8 ps, functional timing unchanged ([R36 onwards](runs/r36_eco1.rst), Sign-off trial of attempt 2).
+- Release 1.3, ECO 1: the tester's stuck-at patterns must be generated again for release 1.3's chains ([integration notes](doc/integration.rst), Release 1.3).
 - Byte identity with R34's and R37's own build files could not be checked ([R38: release run of release 1.3](runs/r38_release.rst), Byte for byte).
 - Tied inputs: 9,033 cells have two inputs on one net, timed one at a time, and joint switching was not simulated ([R33 and R34](runs/r33_liberty_views.rst), The cause: two timers, and Attempt 1).
 - The delivered SPEF reads the block more cautiously than the sign-off's own extraction, for a cause not looked into ([R33 and R34](runs/r33_liberty_views.rst), Attempt 1).
-- 346 functional hold cells are left, 323 on input ports and 23 between `u_union`'s gate groups ([R23 onwards](runs/r23_hold_recovery.rst), R31).
 - The scan order changes with each layout, and CI's scan check sees the chains at the scan stage only ([integration notes](doc/integration.rst), Scan, and [R23 onwards](runs/r23_hold_recovery.rst), R25).
-- Wire length rose from 494,980 to 526,958 um (R20 to R31), 74% of it at most on nets that carry a chain link ([R33 and R34](runs/r33_liberty_views.rst), Chain wire of release 1.0).
+- Wire length rose from 494,980 to 526,958 um (R20 to R31; release 2.0: 512,574 um), 74% of it at most on nets that carry a chain link ([R33 and R34](runs/r33_liberty_views.rst), Chain wire of release 1.0).
 - Mutant survivors 5, 6 and 24 (27 of 30 killed): 5 is argued harmless ([R13 and R14](runs/r13_r14_signoff_pass.rst), R15) and 6 and 24 are proved equivalent by SAT ([R18 to R20](runs/r18_r20_two_lane_closure.rst), R20).
 - 89% of lane 0's cells lie in the west half below its banks ([R23 onwards](runs/r23_hold_recovery.rst), R31).
 - The SRAM models have a typical view only, so timing through them, power and IR drop are estimates ([integration notes](doc/integration.rst), Known limits).
