@@ -232,6 +232,51 @@ set chains [dict create]
 foreach inner $inner_sectors outer $outer_sectors index $chain_order {
     dict set chains $index [walk $inner $outer]
 }
+
+# Ends by the pins
+# A chain's scan_in pin lies about 39 um west of its scan_out pin, and a
+# sector west of the origin ended its chain up to 67 um from scan_out (R42's
+# layout, caught by CI's floorplan check). So each chain's last flop is the
+# one nearest its scan_out, and its first the one nearest its scan_in, taken
+# from any core chain's inner positions: a flop taken from another chain
+# trades places with the one it replaces, so the lengths stay. A
+# synchronizer first stage never ends a chain (see below).
+set ends [dict create]
+foreach index [lsort -integer [dict keys $chains]] {
+    foreach {side position} {out end in 0} {
+        set place [dict get $pins $side $index]
+        set best ""
+        foreach other [dict keys $chains] {
+            set order [dict get $chains $other]
+            for {set i 0} {$i < [llength $order]} {incr i} {
+                set inst [dict get [lindex $order $i] inst]
+                set name [$inst getName]
+                if {[dict exists $ends $name]} { continue }
+                if {$other != $index && ($i == 0 || $i == [llength $order] - 1)} { continue }
+                if {$side eq "out" && [dict exists $first_stages $name]} { continue }
+                set gap [distance [centre $inst] $place]
+                if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $other $i] }
+            }
+        }
+        if {$best eq ""} { stage_error "no flop to end scan chain $index at scan_$side" }
+        lassign $best gap other i
+        set own [dict get $chains $index]
+        set at [expr {$position eq "end" ? [llength $own] - 1 : 0}]
+        if {$other == $index} {
+            set record [lindex $own $i]
+            set own [lreplace $own $i $i]
+            set own [expr {$position eq "end" ? [concat $own [list $record]] : [concat [list $record] $own]}]
+        } else {
+            set donor [dict get $chains $other]
+            set record [lindex $donor $i]
+            set donor [lreplace $donor $i $i [lindex $own $at]]
+            set own [lreplace $own $at $at $record]
+            dict set chains $other $donor
+        }
+        dict set chains $index $own
+        dict set ends [[dict get $record inst] getName] 1
+    }
+}
 set pclk_records [lmap inst [dict get $flops pclk] {flop_record $inst}]
 dict set chains $apb_chain [walk {} $pclk_records]
 
