@@ -179,7 +179,7 @@ DIGEST_FILE ?= runs/build.sha256
 DIGEST_LABEL ?= no run named
 DIGEST_VIEWS := bru.lef bru.v bru_pg.v bru_pins.csv bru_SS.lib bru_TT.lib bru_FF.lib
 DIGEST_FILES := $(addprefix $(BUILD)/,synth.v final.def final.v final.spef scan_chains.txt) \
-	$(addprefix $(VIEWS)/,$(DIGEST_VIEWS))
+	$(addprefix $(BUILD)/views/,$(DIGEST_VIEWS))
 .PHONY: digest digest-check
 digest:
 	scripts/digest.sh write $(DIGEST_FILE) "$(DIGEST_LABEL)" $(DIGEST_FILES)
