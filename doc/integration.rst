@@ -30,9 +30,9 @@ chip can bin parts with it and needs no second macro. For the chip:
   to one core period of the grade.
 * Liberty views: timed at 888 ps. Their arcs do not depend on the period,
   so they serve both grades.
-* Power: at 888 ps and at 941 ps as the two sign-off runs give it (the
-  README's targets table, from the release run). The macros' full-rate power
-  scales with the clock: 9.54 and 2.12 mW at 888 ps.
+* Power, for the sign-off's sustained workload: 71.24 mW at 888 ps and
+  67.38 mW at 941 ps (release run R45; release 1.3: 67.05 mW). The macros'
+  full-rate power scales with the clock: 9.54 and 2.12 mW at 888 ps.
 * Scan: a new layout orders the chains anew, so the tester needs release
   2.0's chain file (``scan_chains.txt``) and new stuck-at patterns. The
   chains keep their lengths (806 flops on ``clk`` but chains 4 to 10 with
@@ -41,7 +41,9 @@ chip can bin parts with it and needs no second macro. For the chip:
   external entries are hung higher on the tree so that the registers that
   capture ``in_*`` sit near the registers' mean arrival, which the port
   budgets count from.
-* The hand-off views are made by ``make views`` into ``build/bru/views``.
+* The hand-off views are made by ``make views`` into ``build/bru/views``;
+  release 2.0 is commit 63bd455, signed off at both grades by its release
+  run R45.
 
 Release 1.3
 -----------
@@ -360,10 +362,10 @@ leaf buffer within each clock gate's group. Of the 12,970 links between
 flops, 12,126 join two flops on one leaf buffer and 365 cross from one gate's
 group to another (run R30); 37 hold cells sit on the chains. Every chain's
 first flop lies within 50 um of its ``scan_in`` pin and its last within 50 um
-of its ``scan_out`` pin. ``build/bru/scan_chains.txt``, written by that
-stage, lists each chain's flops in shift order for the tester, and
-``build/bru-eco1/scan_chains.txt``, written by the ECO stage, lists release
-1.3's; the order changes with every layout, so a tester program must be
+of its ``scan_out`` pin; from release 2.0 they are the flops nearest the
+pins. ``build/bru/scan_chains.txt``, written by that stage, lists each
+chain's flops in shift order for the tester (release 1.3's came from its ECO
+stage); the order changes with every layout, so a tester program must be
 regenerated from the file of the delivered layout. In release 1.3 each new
 flop sits between two flops of a link near it, so no chain starts or ends
 on one. ``scan_en`` is held at 0 in the

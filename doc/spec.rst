@@ -123,7 +123,7 @@ on the scan paths (run R20); with the chains ordered on the tree they hold
 54,188, of which 384 are hold cells (run R31). So the planned size is about
 52,000 placed cells before the clock tree and 55,000 routed, plus the five
 macros. Four lanes placed 65,914 and routed 72,021. Closed at 888 ps, release
-2.0 holds 55,340 placed cells, 365 of them hold cells (run R43), within the
+2.0 holds 54,661 placed cells, 369 of them hold cells (run R45), within the
 57,000 that the faster grade was given.
 
 .. list-table::
@@ -926,13 +926,16 @@ chain. The reset synchronizer flops (DFFASRHQNx1, with asynchronous set and
 reset) stay outside the chains. The two-flop synchronizers of the APB handshake
 are ordinary scan flops, and no chain ends on a synchronizer's first stage.
 
-There are 17 chains. Chains 0 to 15 are on ``clk`` and hold 806 flops each
-(balanced to within one flop), chain 16 holds the 91 ``pclk`` flops, so no
+There are 17 chains. Chains 0 to 15 are on ``clk`` and hold 806 or 807 flops
+each (balanced to within one flop), chain 16 holds the 91 ``pclk`` flops, so no
 chain crosses a clock. At 100 MHz a full load of the longest chain takes about
 8.1 us. Chains are stitched after the clock tree is built, leaf buffer by leaf
 buffer within each clock gate's group, so that neighbours in a chain share
-their clock path and need no hold cells; each chain starts near its
-``scan_in`` pin and ends near its ``scan_out`` pin. The clock gates take
+their clock path and need no hold cells. Each chain starts with the flop
+nearest its ``scan_in`` pin and ends with the one nearest its ``scan_out``
+pin, taken from any chain and traded place for place, since a chain's two
+pins lie about 39 um apart and its sector may lie to one side of them; both
+ends stay within 50 um of the pins. The clock gates take
 ``scan_en`` on their test enable, so every gated clock runs while the chains
 shift. Shift mode runs both clocks at 10 ns with ``scan_en`` high. The RTL has
 the scan ports, with ``scan_out`` tied low, and the layout connects them.

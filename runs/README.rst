@@ -524,3 +524,29 @@ that belong to no single run.
      - SIGNOFF PASS at 888 ps and at 941 ps (+80.4 ps), 29 groups each,
        recorded; power 71.01 and 67.16 mW; placed 55,340; own checks 9 of
        9 after the period fix of two of them; 3,734 s
+   * - R44
+     - e8a48f2
+     - CI, and a release run stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - CI 12 of 13: three chains ended 55 to 67 um from scan_out (limit
+       50); the scan stage now takes each chain's ends nearest its pins
+       (record ``r39_r42_1125_grade.rst``)
+   * - R45
+     - 63bd455
+     - release run, fresh clone, empty cache
+     - +25.6
+     - 0
+     - +4.7
+     - 0
+     - sign-off 0
+     - 9,484
+     - **release 2.0**: SIGNOFF PASS with the release bars at 888 ps and
+       at 941 ps (+78.6 ps), 30 groups each, record 18 of 18; own checks 9
+       of 9, drop-in equal to release 1.3; power 71.24 and 67.38 mW;
+       placed 54,661, 369 hold cells; a second build equal in all 12
+       digested files; 3,597 s; CI 13 of 13 (record ``r45_release.rst``)

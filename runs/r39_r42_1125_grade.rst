@@ -244,3 +244,29 @@ abstract inside the outline, 17 chains shifting (12,994 flops), no unknown
 control output after reset, the Liberty views 0.5 ps from flat timing over
 4,272 arcs, no signal on M8 or M9. ``make dropin`` passed: the abstract's
 2,308 items and the pin map's 753 rows equal release 1.3's.
+
+Chain ends (R44)
+----------------
+
+CI on commit e8a48f2 passed 12 of 13 steps; the floorplan and scan check
+failed on the stitched layout::
+
+    FAIL chain/0/near_pins: first flop 14.2 um from scan_in, last 67.0 um from scan_out (at most 50.0)
+    FAIL chain/1/near_pins: first flop 16.9 um from scan_in, last 55.5 um from scan_out (at most 50.0)
+    FAIL chain/3/near_pins: first flop 20.4 um from scan_in, last 62.6 um from scan_out (at most 50.0)
+
+The scan stage had not changed since release 1.1; the new placement did it.
+A chain's ``scan_in`` pin lies about 39 um west of its ``scan_out`` pin, and
+the chains take the die by sectors about the centre of all scan pins, so a
+chain whose sector lay west of that centre ended west of its ``scan_out``.
+Chain 0 had no flop of its own that was not a synchronizer first stage
+within 66 um of ``scan_out[0]``, so picking the end within the chain was
+not enough (a trial gave 66.5 um). The stage now takes each chain's last
+flop as the one nearest its ``scan_out`` and its first as the one nearest
+its ``scan_in``, from any core chain's inner positions, and trades it place
+for place with the flop it replaces, so the lengths stay (commit 63bd455).
+On R42's tree every core chain then started within 11.7 um and ended
+within 17.4 um of its pins, and the check passed. Links between clock gate
+groups went from 373 to 424 and the chains' wire from 68,601 to 69,845 um.
+The release run that had been started on e8a48f2 was stopped, and the
+layout of 63bd455 is release 2.0's candidate.

@@ -9,37 +9,36 @@ chip places it 96 times, half of the copies mirrored. The Gozo-BRU
 specification and the Gozo-BRU interface (`doc/`) describe it, beside the
 design review and the integration notes.
 
-![Routed layout of release 2.0, run R42](runs/layout.png)
+![Routed layout of release 2.0, run R45](runs/layout.png)
 
 ## Status
 
-**Release 2.0 closes both speed grades on one layout**: the record run R43
-(`make signoff SIGNOFF_FLAGS=--record`, commit f5e3aef) gave SIGNOFF PASS at
-888 ps (`signoff/bru_1125.toml`) and at 941 ps (`signoff/bru.toml`), and the
-own checks pass 9 of 9 on the same build (R43, two of them after a fix to
-read the period), and the layout is a drop-in for release 1.3's
-([R39 onwards: the 1.125 GHz grade](runs/r39_r42_1125_grade.rst)). A
-release run from a fresh clone has not yet been made for it. Release
-1.3 (commit f89542d) is signed off as a whole by its release run R38.
+**Release 2.0 is commit 63bd455, signed off as a whole at both speed grades
+by its release run R45**: SIGNOFF PASS with the release bars at 888 ps
+(`signoff/bru_1125.toml`) and at 941 ps (`signoff/bru.toml`), 30 groups
+each, the own checks 9 of 9 and the drop-in comparison with release 1.3 on
+the same build from a fresh clone with an empty cache
+([R45: release run of release 2.0](runs/r45_release.rst); the work behind it
+in [R39 onwards: the 1.125 GHz grade](runs/r39_r42_1125_grade.rst)).
 
-| Target | Limit | 1.125 GHz (888 ps), R43 | 1.0625 GHz (941 ps), R43 |
+| Target | Limit | 1.125 GHz (888 ps), R45 | 1.0625 GHz (941 ps), R45 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, the grade's locked limits | PASS, 29 groups | PASS, 29 groups |
-| Setup, both modes, SS, TT and FF | 0 | +27.4 ps (functional, SS) | +80.4 ps (functional, SS) |
-| Hold | 0 | +5.1 ps (shift mode, FF; functional +8.3 ps) | +5.1 ps (shift mode, FF; functional +8.3 ps) |
-| Port budgets | 380 ps in, 470 ps out, APB 1.8 ns | met (sign-off slack group) | met |
-| Clock insertion, skew | 350 ps, 80 ps | 224.2 ps, 61.8 ps over SS, TT and FF (own check) | same tree |
-| Power | recorded, plan 100 mW; at most 70.4 mW at 941 ps | 71.01 mW | 67.16 mW (release 1.3: 67.05) |
-| Placed cells | at most 57,000 | 55,340 (release 1.3: 54,331) | same layout |
-| Hold cells | at most 500 | 365, 42 on scan paths (flow's census) | same layout |
+| Sign-off | SIGNOFF PASS, the grade's locked limits, release bars | PASS, 30 groups | PASS, 30 groups |
+| Setup, both modes, SS, TT and FF | 0 | +25.6 ps (functional, SS) | +78.6 ps (functional, SS) |
+| Hold | 0 | +4.7 ps (FF) | +4.7 ps (FF) |
+| Port budgets | 380 ps in, 470 ps out, APB 1.8 ns | met (sign-off sdc and slack groups) | met |
+| Clock insertion, skew | 350 ps, 80 ps | 223.9 ps, 62.0 ps over SS, TT and FF (own check) | the same tree |
+| Power | recorded, plan 100 mW; at most 70.4 mW at 941 ps | 71.24 mW | 67.38 mW (release 1.3: 67.05) |
+| Placed cells | at most 57,000 | 54,661 (release 1.3: 54,331) | the same layout |
+| Hold cells | at most 500 | 369 (flow's count) | the same layout |
 | Throughput, latency | 100%, at most 16 cycles | 100%, 16 cycles (bench) | 100%, 16 cycles |
 | Coverage, mutants | lines 100%, branches 98.5%, mutants 85% | lines 100%, branches 98.53%, mutants 90%, both faults caught | the same |
-| Liberty views against flat timing | 10 ps, every port arc at SS, TT and FF | 0.5 ps worst over 4,272 arcs (own check, timed at 888 ps) | the views serve both grades |
-| Drop-in | outline, pins, power pins and pin map as release 1.3's | equal (`make dropin`) | same layout |
-| Pin match, abstract | both orientations | every pin on track in R0 and MY, every shape inside the outline (own checks) | same layout |
-| Scan | 17 chains, shift through every chain | 7 chains of 807 flops, 9 of 806, 1 of 91 on `pclk`, every chain shifts (own check) | same layout |
-| Starting utilization | 56 +- 2.5% | 56.0%, 61.3% placed (own check) | same layout |
-| SLVT share | at most 32% | 25.7% (own check) | same layout |
+| Liberty views against flat timing | 10 ps, every port arc at SS, TT and FF | 0.6 ps worst over 4,272 arcs (own check, timed at 888 ps) | the views serve both grades |
+| Drop-in | outline, pins, power pins and pin map as release 1.3's | equal (`make dropin`) | the same layout |
+| Pin match, abstract | both orientations | every pin on track in R0 and MY, every shape inside the outline (own checks) | the same layout |
+| Scan | 17 chains, ends within 50 um of their pins, shift through every chain | 7 chains of 807 flops, 9 of 806, 1 of 91 on `pclk`, ends within 17.4 um, every chain shifts (own check, CI) | the same layout |
+| Starting utilization | 56 +- 2.5% | 56.0%, 61.4% placed (own check) | the same layout |
+| SLVT share | at most 32% | 27.4% (own check) | the same layout |
 | Die | 198.72 x 172.80 um (34,339 um2) | unchanged | unchanged |
 | Static IR drop | 2% per rail (block's share 1%), macros at the grade's full rate | 0.86% (5.4 mV), macros at 9.54 and 2.12 mW | 0.81% (5.1 mV), macros at 9 and 2 mW |
 | DRC, LVS | clean | pass, the deck on 72 of 360 windows, LVS with the macros as black boxes | pass |
@@ -55,6 +54,7 @@ with the release bars and every own check passes on the same build.
 | 1.1 | 8b8cf05 | R32 (`runs/r32_release.rst`) | no: SIGNOFF PASS with the release bars, own checks 8 of 9 (hand-off Liberty views 10.9 ps from flat timing, limit 10) | scan chains ordered on the clock tree, hold repaired once on global routes with the kit's delay cells: 384 hold cells in place of 5,717 |
 | 1.2 | ce3bafb | R35 (`runs/r35_release.rst`) | yes: SIGNOFF PASS with the release bars, own checks 9 of 9 | hand-off Liberty views written with tied inputs timed as the sign-off does (0.5 ps from flat timing), the early clock to output judged too; same layout as 1.1 |
 | 1.3 | f89542d | R38 (`runs/r38_release.rst`) | yes: SIGNOFF PASS with the release bars for the ECO layout and for release 1.2's, own checks 9 of 9 on the ECO layout | functional ECO 1 on release 1.2's layout: ERR_SLOT[22:16] and STATUS[25]; 152 cells added, 9 removed, 358 nets routed again, seven chains one flop longer |
+| 2.0 | 63bd455 | R45 (`runs/r45_release.rst`) | yes: SIGNOFF PASS with the release bars at 888 ps and at 941 ps, own checks 9 of 9, drop-in equal to release 1.3 | a new layout of release 1.3's RTL closed at 888 ps for both speed grades: scan flops sized by repair, the ingress port gates hung higher on the tree (369 hold cells), chain ends nearest their pins |
 
 How releases 1.0 and 1.1 were rebuilt from their commits is in
 [Release history and open items in detail](runs/history.rst).
@@ -62,7 +62,7 @@ How releases 1.0 and 1.1 were rebuilt from their commits is in
 ### Open
 
 - Release 2.0: the tester's chain file is new and the stuck-at patterns must be made again for its chains; the project makes none ([integration notes](doc/integration.rst), Release 2.0).
-- Release 2.0: 301 hold cells remain on input-pin paths (the APB side's and the ingress entries' that still miss) and 22 between clock gate groups ([R39 onwards](runs/r39_r42_1125_grade.rst), Hold cells: attempt 2).
+- Release 2.0: most of its 369 hold cells sit on input-pin paths (the APB side's and the ingress entries' that still miss), as R42's census showed ([R39 onwards](runs/r39_r42_1125_grade.rst), Hold cells: attempt 2).
 - Release 2.0: the child select and union-to-exponent classes are the worst at 888 ps, about +20 ps in the flow's view; the child select could be registered one stage earlier if a later change needs the margin ([R39 onwards](runs/r39_r42_1125_grade.rst), The trial at 888 ps).
 - Release 2.0: the SLVT share at placement fell from 26.4% to 19.3% when repair could size the scan flops, for a cause not looked into ([R39 onwards](runs/r39_r42_1125_grade.rst), Attempt 1).
 - Release 2.0: two own checks (clock tree, Liberty views) could not read the period from the constraints in R43's first pass and failed as unable to run; fixed, and they passed on the same build ([R39 onwards](runs/r39_r42_1125_grade.rst), Sign-off).
