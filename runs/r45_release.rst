@@ -13,7 +13,8 @@ which builds the layout from synthesis to GDS and its hand-off views, runs
 signoff/bru.toml --release`` side by side (7 jobs each), then the own
 checks and the drop-in comparison. It took 3,597 s, and make ended with
 status 0. CI ran beside it on the same commit in a fresh clone with an
-empty HOME and passed 13 of 13 steps.
+empty HOME and passed 13 of 13 steps, and passed 13 of 13 again on commit
+5ddfd76, which adds this record.
 
 888 ps: ``signoff/bru_1125.toml``
 ---------------------------------
