@@ -35,8 +35,9 @@ chip can bin parts with it and needs no second macro. For the chip:
   full-rate power scales with the clock: 9.54 and 2.12 mW at 888 ps.
 * Scan: a new layout orders the chains anew, so the tester needs release
   2.0's chain file (``scan_chains.txt``) and new stuck-at patterns. The
-  chains keep their lengths (806 flops on ``clk`` but chains 4 to 10 with
-  807, and 91 on ``pclk``).
+  lengths move too: chains 0, 2, 4, 6, 9, 11 and 13 hold 807 flops, the
+  other core chains 806, and chain 16 holds 91 on ``pclk`` (release run
+  R45; in release 1.3 the 807-flop chains were 4 to 10).
 * Clocks: the tree is rebuilt. The clock gates of the ingress buffer's
   external entries are hung higher on the tree so that the registers that
   capture ``in_*`` sit near the registers' mean arrival, which the port
