@@ -749,9 +749,11 @@ Latency (16 cycles from the completing arrival to the first egress beat) and
 throughput are counted in cycles, so the testbench's figures hold at both
 grades. The constraints take the period from ``CLK_PERIOD_PS``, which the
 flow sets to 888 and each sign-off configuration sets for its modes. The
-closure at 888 ps came from the layout flow (runs R39 to R41): setup repair
-may size the scan flops, and the layout's own view no longer times the
-static ``scan_en`` to the scan outputs.
+closure at 888 ps came from the layout flow (runs R39 to R45): setup repair
+may size the scan flops, the layout's own view no longer times the static
+``scan_en`` to the scan outputs, the ingress port gates are hung higher on
+the tree (Clock tree), and each scan chain ends at the flops nearest its
+pins (Scan).
 
 Floorplan
 ---------
