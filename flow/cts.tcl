@@ -37,9 +37,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 estimate_parasitics -placement
 
-# Buffers of the tree below a net, with their output arrival and place
-proc tree_drivers {net} {
-    set found {}
+# Tree below a net: its buffers and its registers' clock pins
+proc tree_walk {net} {
+    set buffers {}
+    set registers {}
     set nets [list $net]
     while {[llength $nets] > 0} {
         set net [lindex $nets 0]
@@ -47,17 +48,86 @@ proc tree_drivers {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} { continue }
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} { continue }
-            set output [$inst getFirstOutput]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
-            lappend nets [$output getNet]
-            set arrival [clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]]]
-            if {$arrival eq ""} { continue }
-            set box [$inst getBBox]
-            lappend found [list [$output getNet] $arrival [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CKINV|INV)} $master]} {
+                set output [$inst getFirstOutput]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+                lappend nets [$output getNet]
+                lappend buffers $inst
+            } elseif {[regexp {^(SDFH|DFF)} $master]} {
+                lappend registers $iterm
+            }
         }
     }
-    return $found
+    return [list $buffers $registers]
+}
+
+proc sample {items count} {
+    set step [expr {max(1, [llength $items] / $count)}]
+    set picked {}
+    for {set i 0} {$i < [llength $items]} {incr i $step} { lappend picked [lindex $items $i] }
+    return $picked
+}
+
+# Latest arrival at the loads of a net, leaving out one instance
+proc latest_load {net skipped} {
+    set latest 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $skipped} { continue }
+        set inst [$iterm getInst]
+        set arrival [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        if {$arrival ne ""} { set latest [expr {max($latest, $arrival)}] }
+    }
+    return $latest
+}
+
+# Nets of the tree below root whose guessed edge at the pin is nearest the
+# target, best first. The guess is the driver's arrival plus delay plus the
+# distance at macro_clock_ps_per_um.
+proc rank_tree_nets {root iterm delay target} {
+    global macro_clock_ps_per_um macro_clock_tries
+    set location [$iterm getAvgXY]
+    set x [um [lindex $location 1]]
+    set y [um [lindex $location 2]]
+    set ranked {}
+    foreach inst [lindex [tree_walk $root] 0] {
+        set output [$inst getFirstOutput]
+        set arrival [clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]]]
+        if {$arrival eq "" || [string match macro_clock_* [[$output getNet] getName]]} { continue }
+        set box [$inst getBBox]
+        set distance [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $x) +
+                            abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y)}]
+        set guess [expr {$arrival + $delay + $macro_clock_ps_per_um * $distance}]
+        lappend ranked [list [expr {abs($guess - $target)}] [$output getNet]]
+    }
+    return [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]] {lindex $item 1}]
+}
+
+# Moves a clock pin to the best of its own net and the given nets, with each
+# of the masters for its cell ("" keeps the cell). A try costs the miss, an
+# expression in the caller's variables, plus the delay that the move adds at
+# the net's other loads. The pin's own net is tried first and wins a tie.
+proc try_tree_nets {iterm nets masters miss} {
+    set inst [$iterm getInst]
+    set best ""
+    foreach net [concat [list [$iterm getNet]] $nets] {
+        $iterm disconnect
+        estimate_parasitics -placement
+        set before [latest_load $net $inst]
+        $iterm connect $net
+        foreach master $masters {
+            if {$master ne ""} { $inst swapMaster [[ord::get_db] findMaster $master] }
+            estimate_parasitics -placement
+            set cost [expr {abs([uplevel 1 [list expr $miss]]) + max(0.0, [latest_load $net $inst] - $before)}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $master] }
+        }
+    }
+    lassign $best cost net master
+    $iterm disconnect
+    $iterm connect $net
+    if {$master ne ""} { $inst swapMaster [[ord::get_db] findMaster $master] }
+    estimate_parasitics -placement
+    return $net
 }
 
 # Macro clock pins
@@ -67,17 +137,9 @@ proc tree_drivers {net} {
 # without a buffer chain on every input. The nets whose arrival and distance
 # promise the nearest edge are tried with each buffer size, and timed.
 # A buffer with its long wire slows the other loads of the net that it
-# hangs on, and all registers below them. Each try is therefore judged by
-# its miss against the registers' arrival as it then stands, plus the delay
-# that it adds at the net's other loads. One that moves away speeds up its
-# old net, so further passes set again the pins that ended up off target.
-proc sample {items count} {
-    set step [expr {max(1, [llength $items] / $count)}]
-    set picked {}
-    for {set i 0} {$i < [llength $items]} {incr i $step} { lappend picked [lindex $items $i] }
-    return $picked
-}
-
+# hangs on, and all registers below them, so each try also pays the delay
+# that it adds there. One that moves away speeds up its old net, so further
+# passes set again the pins that ended up off target.
 set macros {}
 foreach item $hung {
     lassign $item iterm clock_net
@@ -93,18 +155,6 @@ proc macro_clock_miss {name launch} {
     return [expr {[clock_arrival [get_pins $name]] - ([mean_arrival $launch] - $::macro_clock_advance)}]
 }
 
-# Latest arrival at the loads of a net, leaving out one instance
-proc latest_load {net skipped} {
-    set latest 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getInst] eq $skipped} { continue }
-        set inst [$iterm getInst]
-        set arrival [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-        if {$arrival ne ""} { set latest [expr {max($latest, $arrival)}] }
-    }
-    return $latest
-}
-
 set buffers [dict create]
 for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
     set index 0
@@ -115,50 +165,20 @@ for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
         if {$pass > 1 && abs([macro_clock_miss $name $launch]) <= $macro_clock_tolerance} { continue }
         incr moved
         set target [expr {[mean_arrival $launch] - $macro_clock_advance}]
-        set location [$iterm getAvgXY]
-        set x [um [lindex $location 1]]
-        set y [um [lindex $location 2]]
-        set ranked {}
-        foreach driver [tree_drivers [$block findNet $clock_net]] {
-            lassign $driver net arrival driver_x driver_y
-            if {[string match macro_clock_* [$net getName]]} { continue }
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            set guess [expr {$arrival + $macro_clock_buffer_delay + $macro_clock_ps_per_um * $distance}]
-            lappend ranked [list [expr {abs($guess - $target)}] $net]
-        }
-        set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]]
+        set ranked [rank_tree_nets [$block findNet $clock_net] $iterm $macro_clock_buffer_delay $target]
         if {[llength $ranked] == 0} {
             stage_error "no tree net for $name"
         }
         if {$pass == 1} {
-            $iterm connect [lindex $ranked 0 1]
+            set location [$iterm getAvgXY]
+            $iterm connect [lindex $ranked 0]
             set buffer [insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] -load_pins [get_pins $name] \
-                -location [list [expr {$x - 1.0}] $y] -buffer_name macro_clock_$index -net_name macro_clock_$index]
+                -location [list [expr {[um [lindex $location 1]] - 1.0}] [um [lindex $location 2]]] \
+                -buffer_name macro_clock_$index -net_name macro_clock_$index]
             dict set buffers $name [$block findInst [get_full_name $buffer]]
         }
         set buffer [dict get $buffers $name]
-        set input [$buffer findITerm A]
-        set best ""
-        foreach candidate [concat [list [list 0 [$input getNet]]] $ranked] {
-            set net [lindex $candidate 1]
-            $input disconnect
-            estimate_parasitics -placement
-            set before [latest_load $net $buffer]
-            $input connect $net
-            foreach master $macro_clock_buffers {
-                $buffer swapMaster [[ord::get_db] findMaster $master]
-                estimate_parasitics -placement
-                set cost [expr {abs([macro_clock_miss $name $launch]) + max(0.0, [latest_load $net $buffer] - $before)}]
-                if {$best eq "" || $cost < [lindex $best 0]} {
-                    set best [list $cost $net $master]
-                }
-            }
-        }
-        lassign $best cost net master
-        $input disconnect
-        $input connect $net
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
+        try_tree_nets [$buffer findITerm A] $ranked $macro_clock_buffers {[macro_clock_miss $name $launch]}
     }
     if {$moved == 0} { break }
 }
@@ -180,69 +200,26 @@ close $report
 # arrival of all registers, which the port budgets count from. Inputs may
 # change at that mean, so hold repair padded 473 of their paths in run R40.
 # Each gate's clock pin is moved to the tree net that brings its registers
-# port_clock_advance ahead of the mean, judged by their timed arrival as the
-# macro pins are, with the delay that the move adds to the net's other loads.
-proc tree_sinks {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} { continue }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|CKINV|INV)} $master]} {
-                set output [$inst getFirstOutput]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-            } elseif {[regexp {^(SDFH|DFF)} $master]} {
-                lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    return $found
-}
-
+# port_clock_advance ahead of the mean, tried as the macro pins are.
+set clock_root [$block findNet [get_full_name [get_nets -of_objects [get_ports clk]]]]
 set register_mean [mean_arrival [sample [register_clock_pins clk] 512]]
+set target [expr {$register_mean - $port_clock_advance}]
 set report [open $reports_dir/cts_port_gates.txt w]
 foreach gate [get_cells $port_gates] {
     set inst [$block findInst [get_full_name $gate]]
     set clock_iterm [$inst findITerm CLK]
-    set sinks [sample [tree_sinks [[$inst findITerm GCLK] getNet]] 64]
+    set sinks [lmap iterm [sample [lindex [tree_walk [[$inst findITerm GCLK] getNet]] 1] 64] {
+        get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
     if {[llength $sinks] == 0} {
         stage_error "no register below the port gate [$inst getName]"
     }
     set old_net [$clock_iterm getNet]
-    set target [expr {$register_mean - $port_clock_advance}]
     set before [mean_arrival $sinks]
     set behind [expr {$before - [clock_arrival [get_pins [$inst getName]/CLK]]}]
-    set location [$clock_iterm getAvgXY]
-    set x [um [lindex $location 1]]
-    set y [um [lindex $location 2]]
-    set ranked {}
-    foreach driver [tree_drivers [$block findNet [get_full_name [get_nets -of_objects [get_ports clk]]]]] {
-        lassign $driver net arrival driver_x driver_y
-        if {[string match macro_clock_* [$net getName]]} { continue }
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        set guess [expr {$arrival + $behind + $macro_clock_ps_per_um * $distance}]
-        lappend ranked [list [expr {abs($guess - $target)}] $net]
-    }
-    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_tries - 1}]]
-    set best ""
-    foreach candidate [concat [list [list 0 $old_net]] $ranked] {
-        set net [lindex $candidate 1]
-        $clock_iterm disconnect
-        estimate_parasitics -placement
-        set loads_before [latest_load $net $inst]
-        $clock_iterm connect $net
-        estimate_parasitics -placement
-        set cost [expr {abs([mean_arrival $sinks] - $target) + max(0.0, [latest_load $net $inst] - $loads_before)}]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
-    }
-    $clock_iterm disconnect
-    $clock_iterm connect [lindex $best 1]
-    estimate_parasitics -placement
-    puts $report "[$inst getName] from [$old_net getName] to [[lindex $best 1] getName]: registers\
+    set ranked [rank_tree_nets $clock_root $clock_iterm $behind $target]
+    set net [try_tree_nets $clock_iterm $ranked {""} {[mean_arrival $sinks] - $target}]
+    puts $report "[$inst getName] from [$old_net getName] to [$net getName]: registers\
         [format %.1f $before] -> [format %.1f [mean_arrival $sinks]] ps, target [format %.1f $target] ps\
         (mean of all registers [format %.1f $register_mean] ps)"
 }
