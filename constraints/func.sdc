@@ -120,12 +120,12 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
     set_false_path -from [get_ports scan_in*]
 } else {
     # In the layout's view scan_en is free and reaches every scan_out port
-    # through the chains' output gates, against budgets of 380 ps each way
-    # (1,800 ps and a crossing for scan_out[16]), which leaves about 100 ps
-    # at 888 ps. scan_en is a static test control, set before shifting
-    # starts and held through it, and both sign-off modes hold it constant
-    # (0 in functional mode, 1 in shift mode), so these paths never carry
-    # a timed transition. Without this exception they were the layout's
-    # worst paths at -42.7 ps, ahead of every functional one (run R39).
-    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+    # through the chains' output gates. In full scan it falls for each
+    # capture and rises again, at the tester's pace: the tester strobes
+    # scan_out in shift cycles, at least one shift period (10 ns, shift
+    # mode) after scan_en has changed, and both sign-off modes hold it
+    # constant. So the path gets the shift period less the tester's 2 ns at
+    # each pin, not the functional budgets, against which it was the
+    # layout's worst at -42.7 ps (run R39).
+    set_max_delay 6000 -from [get_ports scan_en] -to [get_ports scan_out*]
 }
