@@ -87,7 +87,7 @@ $(STAMPS)/pdn: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/pdn.tcl $<
 
 $(STAMPS)/place: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/place.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/place.tcl flow/spares.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
 	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) flow/cts.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" $<
@@ -224,6 +224,13 @@ CLASS_DIR ?= $(REPORTS)/path_classes_$(CLASS_STAGE)
 CLASS_PATHS ?= 20000
 # classes whose worst path has less slack than this (ps) are reported in full
 CLASS_REPORT_SLACK ?= 60
+# Area and power of the spare cells on the final layout
+.PHONY: spare-cost
+spare-cost: | $(LOGS)
+	test -s $(BUILD)/final.odb || (echo "no $(BUILD)/final.odb"; exit 1)
+	$(call run_layout,flow/spare_cost.tcl,$(LOGS)/spare_cost.log) || (tail -20 $(LOGS)/spare_cost.log; exit 1)
+	cat $(REPORTS)/spare_cost.txt
+
 .PHONY: path-classes
 path-classes: | $(LOGS)
 	test -s $(BUILD)/$(CLASS_STAGE).odb || (echo "no $(BUILD)/$(CLASS_STAGE).odb"; exit 1)

@@ -36,7 +36,11 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+source [file join [file dirname [info script]] spares.tcl]
 detailed_placement
+foreach inst $spare_insts {
+    $inst setPlacementStatus LOCKED
+}
 check_placement -verbose -report_file_name $reports_dir/place_legality.txt
 check_supplies
 

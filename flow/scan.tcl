@@ -240,7 +240,8 @@ foreach inner $inner_sectors outer $outer_sectors index $chain_order {
 # one nearest its scan_out, and its first the one nearest its scan_in, taken
 # from any core chain's inner positions: a flop taken from another chain
 # trades places with the one it replaces, so the lengths stay. A
-# synchronizer first stage never ends a chain (see below).
+# synchronizer first stage never ends a chain (see below), nor does a spare
+# flop, whose use by an ECO would change a port's path.
 set ends [dict create]
 foreach index [lsort -integer [dict keys $chains]] {
     foreach {side position} {out end in 0} {
@@ -254,6 +255,7 @@ foreach index [lsort -integer [dict keys $chains]] {
                 if {[dict exists $ends $name]} { continue }
                 if {$other != $index && ($i == 0 || $i == [llength $order] - 1)} { continue }
                 if {$side eq "out" && [dict exists $first_stages $name]} { continue }
+                if {[string match ${::spare_prefix}* $name]} { continue }
                 set gap [distance [centre $inst] $place]
                 if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $other $i] }
             }
@@ -435,4 +437,14 @@ global_connect
 detailed_placement
 check_placement -verbose -report_file_name $reports_dir/scan_legality.txt
 check_supplies
+# Spare flops
+# They join the chains like any other flop. Once stitched they are kept
+# from resizing, as the spare gates are from placement on; the tree builder
+# stops at a flop that is kept, so this waits for the tree.
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 save_stage scan

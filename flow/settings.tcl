@@ -71,6 +71,43 @@ set place_seed 1
 set setup_margin 5
 set slvt_limit 32.0
 
+# Spare cells
+# Clusters on a grid over the south band, and more at the units that late
+# changes touch most. Every cluster holds each kind (specification, Spare
+# cells), and every input is tied low through the cluster's own tie cell.
+set spare_prefix spare_
+set spare_kinds {
+    inv INVx1_ASAP7_75t_L 5
+    and4 AND4x1_ASAP7_75t_L 2
+    or4 OR4x1_ASAP7_75t_L 2
+    ao22 AO22x1_ASAP7_75t_L 2
+    ao32 AO32x1_ASAP7_75t_L 1
+    xor2 XOR2x2_ASAP7_75t_L 1
+    buf BUFx2_ASAP7_75t_L 1
+    hb HB4xp67_ASAP7_75t_L 1
+    flop SDFHx1_ASAP7_75t_L 1
+}
+set spare_ties {lo TIELOx1_ASAP7_75t_L hi TIEHIx1_ASAP7_75t_L}
+set spare_grid {10 5}
+# Unit, extra clusters and the clock of their spare flops
+set spare_dense_units {u_regs 3 clk u_arrival 2 clk u_node_writer 2 clk u_ingress 2 clk u_apb 1 pclk}
+set spare_reach 20.0
+set spare_channel_reach 100.0
+set spare_macro_margin 4.0
+set spare_mouth_depth 12.0
+set spare_cluster_gap 2.0
+set spare_move_limit 15.0
+# The child select, union-to-exponent and arrival counter cones, by start
+# and end registers
+set spare_cones {
+    {stage_valid* stage_tag*} {g_lane*.u_lane.g_plane*.mag_q*}
+    {u_union.union_q*} {u_exponent.*}
+    {u_arrival.count_q*} {u_arrival.count_q*}
+}
+set spare_cone_clearance 2.0
+set spare_cone_window 20.0
+set spare_share_limit 2.0
+
 # Clock tree
 set macro_clock_pins {fakeram7_256x256 {clk} fakeregfile_128x64 {rclk wclk}}
 set macro_clock_advance 40.0
