@@ -21,7 +21,7 @@ CHECK_VIEWS ?= $(CHECK_BLOCK)/views/bru_%s.lib
 # Parasitics per corner, with %s for SS, TT or FF; empty: estimated from placement
 CHECK_SPEF ?=
 
-CHECK_NAMES := utilization slvt clock-tree pin-match abstract scan-shift xstate liberty-views routing-layers
+CHECK_NAMES := utilization slvt clock-tree pin-match abstract scan-shift xstate liberty-views routing-layers spares
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES))
 
@@ -58,6 +58,16 @@ check-abstract:
 check-routing-layers:
 	$(call check-input,$(CHECK_ROUTED_DEF),routing_layers,routed DEF)
 	$(CHECK_PYTHON) checks/routing_layers.py $(CHECK_ROUTED_DEF) --settings $(CHECK_SETTINGS) --flow flow
+
+# Spare cells against the placement stage beside the checked one. From the
+# scan stage on the spare flops must be in the chains.
+CHECK_PLACED_DEF ?= $(dir $(CHECK_DEF))place.def
+SPARE_CHAINS = $(if $(filter place cts,$(basename $(notdir $(CHECK_DEF)))),,--stitched)
+
+check-spares:
+	$(call check-input,$(CHECK_DEF),spares,DEF)
+	$(CHECK_PYTHON) checks/spares.py $(CHECK_DEF) --placed $(CHECK_PLACED_DEF) --settings $(CHECK_SETTINGS) \
+	    $(SPARE_CHAINS)
 
 check-clock-tree: | $(CHECKS_DIR)
 	$(call check-input,$(CHECK_DEF),clock_tree,DEF)

@@ -56,6 +56,11 @@ expect_fail liberty_views --miss "SS in_valid setup" $python checks/liberty_view
 # the early figure too
 expect_fail liberty_views:early --miss "SS l1_valid early clock to output" $python checks/liberty_views.py $cases/clock_out.def --sdc $cases/clock.sdc --settings "" \
     --corners SS --own-view --work "$work/liberty_views_early"
+# One spare cluster with an input left open and an inverter gone since placement
+expect_fail spares --miss "spare_c00_nand2_0/B is open" $python checks/spares.py $cases/spares.def \
+    --placed $cases/spares_placed.def --settings $cases/spares_settings.tcl
+expect_fail spares:removed --miss "spare_c00_inv_1 (INVx1_ASAP7_75t_R) was removed" $python checks/spares.py \
+    $cases/spares.def --placed $cases/spares_placed.def --settings $cases/spares_settings.tcl
 
 echo "checks_bad: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

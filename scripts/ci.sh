@@ -2,9 +2,9 @@
 # Gozo-BRU continuous integration checks: the functional sign-off with
 # coverage at both speed grades, the layout flow at 888 ps through the clock
 # tree and the scan stage, equivalence, the early sign-off of that layout at
-# both grades, the floorplan and scan check, the own checks on their bad
-# inputs, the digest and drop-in comparisons, and the grade's design
-# description.
+# both grades, the floorplan and scan check, the spare cells of the stitched
+# layout, the own checks on their bad inputs, the digest and drop-in
+# comparisons, and the grade's design description.
 # Prints one line per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -91,6 +91,17 @@ else
     echo "ci: no stitched layout to check"
 fi
 record "floorplan and scan targets" $floorplan
+
+# Spare cells of the stitched layout, against its placement stage
+if [ $flow -eq 0 ]; then
+    make -s check-spares CHECK_DEF=build/bru/scan.def > "$OUT/spares.log" 2>&1
+    spares=$?
+    grep -E "^(PASS|FAIL) spares:" "$OUT/spares.log"
+else
+    spares=1
+    echo "ci: no stitched layout to check"
+fi
+record "spare cells of the stitched layout" $spares
 
 # The floorplan check must fail its bad case, on each listed item
 case_dir=tests/cases/floorplan_bad
