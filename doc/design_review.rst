@@ -405,3 +405,119 @@ testbench on the patched copy.
      - low
      - The comment now names the transfer that the arrival stage checked.
      - none needed
+
+Review of the spare cells
+-------------------------
+
+The spare-cell plan of release 2.1 (the specification's Spare cells section
+in its first form, the placement settings and the insertion script) was
+reviewed against the statement of work and the specification alone, before
+the layout that it went into was kept. Each row gives the fix now in the plan
+and the run or check that shows it. Run R46 is the layout of the first form,
+R47 that of the plan as fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case or risk
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ECO 1 mapped onto the first kinds needs about 16 clusters' inverters
+       and 20 to 27 clusters' AND4s, half of all spares, and its three-input
+       AND-OR cells fit no kind. The plan stated no change that it serves.
+     - high
+     - Five inverters a cluster, an AO32 kind, three clusters at the
+       register block and one at the APB block. The specification states
+       what lies within 15, 25 and 40 um of the register block and that a
+       change of ECO 1's size is beyond metal-only reach.
+     - the rehearsal of a metal-only change (run record of the rehearsal);
+       ECO 1's size stays out of reach (README, Open)
+   * - S2
+     - The stated reach (16 um) did not hold by construction: the grid alone
+       gives 13.3 um, and moves of up to 15 um (21 um at a square ring's
+       corner) break it.
+     - high
+     - Moves are limited to a disc of 15 um. The placement stage measures
+       every kind's reach over every cell and stops when it is out of limit.
+       The reach is stated as measured: 20 um in the band, 100 um in the
+       channels.
+     - the placement stage's reach test; the spare check on every layout
+       from the scan stage on (R47: 18.7 and 98.3 um)
+   * - S3
+     - The cones kept only 4 paths an endpoint, the clearance was tested at
+       the cluster's centre only, and legalization can move cone cells next
+       to a cluster.
+     - medium
+     - Up to 50 paths an endpoint, the cluster's box tested with the
+       clearance. Spares are still locked after legalization, not before,
+       so a cone cell may end up beside one.
+     - the two classes' slack at the final layout against release 2.0's
+       (run record of the spare layout, path classes)
+   * - S4
+     - The arrival counter loop was no protected cone, and the arrival
+       control's extra clusters were aimed into it.
+     - medium
+     - The counter loop is a third cone.
+     - the arrival classes' slack at the final layout (path classes)
+   * - S5
+     - Spare flops on the ungated root have no ungated neighbour, need leaves
+       of their own and chain links across leaves; an ECO would move their
+       clock pin; no spare flop on ``pclk``.
+     - medium
+     - Each spare flop takes the clock net of the nearest chain flop of its
+       clock, so it shares that flop's leaf and chain neighbours. An ECO
+       keeps the clock pin and builds an enable as a recirculating AO22. One
+       spare flop on ``pclk`` in the APB block's cluster.
+     - hold cells of R47 (322, against 576 in R46 whose flops hung on the
+       root); the spare check traces each spare flop to its clock
+   * - S6
+     - Hold cannot be padded in metal alone with one buffer and four
+       inverters a cluster.
+     - medium
+     - One HB4xp67 delay cell a cluster.
+     - the rehearsal's hold at FF
+   * - S7
+     - RVT x1 spares are slow for a fix at 888 ps, and the flavour cannot
+       change in metal; the leakage argument for RVT does not weigh.
+     - medium
+     - All spares are LVT.
+     - spare cost at TT (run record of the spare layout)
+   * - S8
+     - The top grid row stood in the channels' mouths, where the read buses
+       turn into the child store.
+     - low
+     - No cluster within 12 um below a channel's mouth or 4 um to either
+       side of it.
+     - the placement stage's keep-out; the spare check's placement rule
+   * - S9
+     - Margins were tested at the cluster's centre, clusters could overlap,
+       and the cluster's rows were unequal.
+     - low
+     - The cluster's box is tested against every margin and kept 2 um from
+       other clusters; widest cells first, each into the shorter row.
+     - the spare check's placement rule (nearest macro 4.27 um in R47)
+   * - S10
+     - One tie cell drives every input of its cluster on a net that is kept
+       from repair.
+     - low
+     - Neither the kit nor the constraints limit a tie's fanout or load, so
+       one tie a cluster stands (39 inputs); the router's repair reports and
+       leaves them. The ECO route lifts and restores the keep marks.
+     - the sign-off's electrical group on the spare layout
+   * - S11
+     - Greedy nearest-spare binding is order-dependent, and the router may
+       move untouched nets.
+     - low
+     - The ECO route binds gates next to fixed pins first and says which
+       spares it used and how far; nets that the router moved are counted.
+     - the rehearsal's record
+   * - S12
+     - Chain lengths were not restated, and a spare flop could end a chain.
+     - low
+     - The specification gives the chains with spares (810 or 811, and 92);
+       no spare flop ends a chain.
+     - the scan stage's report; the shift check of every chain

@@ -928,9 +928,10 @@ chain. The reset synchronizer flops (DFFASRHQNx1, with asynchronous set and
 reset) stay outside the chains. The two-flop synchronizers of the APB handshake
 are ordinary scan flops, and no chain ends on a synchronizer's first stage.
 
-There are 17 chains. Chains 0 to 15 are on ``clk`` and hold 806 or 807 flops
-each (balanced to within one flop), chain 16 holds the 91 ``pclk`` flops, so no
-chain crosses a clock. At 100 MHz a full load of the longest chain takes about
+There are 17 chains. Chains 0 to 15 are on ``clk`` and hold 810 or 811 flops
+each (balanced to within one flop), chain 16 holds the 92 ``pclk`` flops, so no
+chain crosses a clock. These counts include the 60 spare flops (59 on ``clk``,
+see Spare cells); release 2.0 had 806 or 807 and 91. At 100 MHz a full load of the longest chain takes about
 8.1 us. Chains are stitched after the clock tree is built, leaf buffer by leaf
 buffer within each clock gate's group, so that neighbours in a chain share
 their clock path and need no hold cells. Each chain starts with the flop
@@ -941,6 +942,183 @@ ends stay within 50 um of the pins. The clock gates take
 ``scan_en`` on their test enable, so every gated clock runs while the chains
 shift. Shift mode runs both clocks at 10 ns with ``scan_en`` high. The RTL has
 the scan ports, with ``scan_out`` tied low, and the layout connects them.
+
+Spare cells
+-----------
+
+From release 2.1 the layout carries spare cells in its base layers, so that a
+change asked for once the chip's base masks are made can be done in metal
+alone: the cells and their places stay, and only wires change. The spares
+stand in clusters, each holding one set of every kind, and every input is tied
+low by the cluster's own tie cell. A metal-only ECO (see the ECO notes in
+``eco/``) maps the change onto these kinds, binds each new gate to the nearest
+free spare of its kind and routes the touched nets again.
+
+What a late change needs. ECO 1 of release 1.3 is the worked example. It
+added 7 registers and 139 logic cells in ``u_regs``, mostly address decode
+and read-data muxing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - ECO 1's cells
+   * - Inversion (the kit's flops have only QN)
+     - 61 INVx1
+   * - Wide AND (2 to 5 inputs)
+     - 39 (AND2 to AND5)
+   * - Wide OR (2 to 4 inputs)
+     - 16 (OR2 to OR4)
+   * - AND-OR and OR-AND (AO21, AO32, AO331, AO332, OA331, OA332)
+     - 21
+   * - XOR
+     - 1
+   * - Buffer
+     - 1
+
+The kinds. For each function we take the cell of the kit with the least area
+that the flow itself may use, with unused inputs tied to the cluster's ``hi``
+or ``lo`` net. The kit's xp cells are smaller still, but the flow bars them
+for their weak drive, and a spare often drives a longer wire than the cell it
+stands in for. The delay cell is the exception: hold repair uses that family
+alone, and so may a metal-only fix. All spares are LVT. The flavour cannot
+change in metal, and a late fix lands on paths that closed at 888 ps with
+LVT and SLVT where repair chose them; the 60 clusters' leakage is small
+against the block's at any flavour (see Size and cost).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Width (um)
+     - Per cluster
+     - Serves
+   * - ``inv``
+     - INVx1
+     - 0.162
+     - 5
+     - inversion, and a buffer as a pair
+   * - ``and4``
+     - AND4x1
+     - 0.378
+     - 2
+     - AND2 to AND4, with unused inputs tied high
+   * - ``or4``
+     - OR4x1
+     - 0.378
+     - 2
+     - OR2 to OR4, with unused inputs tied low
+   * - ``ao22``
+     - AO22x1
+     - 0.486
+     - 2
+     - AND-OR terms, a 2:1 mux (with one inverter) and a register's
+       recirculating enable
+   * - ``ao32``
+     - AO32x1
+     - 0.432
+     - 1
+     - AND-OR with a three-input term (AO21, AO31, AO32)
+   * - ``xor2``
+     - XOR2x2
+     - 0.594
+     - 1
+     - counters and compares (XOR2x1 is wider, 0.648)
+   * - ``buf``
+     - BUFx2
+     - 0.270
+     - 1
+     - long wires
+   * - ``hb``
+     - HB4xp67
+     - 0.378
+     - 1
+     - hold delay
+   * - ``flop``
+     - SDFHx1
+     - 1.350
+     - 1
+     - a new register
+   * - ``lo``, ``hi``
+     - TIELOx1, TIEHIx1
+     - 0.162 each
+     - 1 each
+     - ties; every spare input is on ``lo``, and ``hi`` is free for an ECO
+
+A cluster is 18 cells, 6.64 um of row in two rows of 3.29 and 3.35 um
+(widest cells first, each into the shorter row), and 1.79 um2. The ``lo``
+net carries 39 inputs. Neither the kit's Liberty nor the constraints give a
+tie output a fanout or capacitance limit, so the tie nets are kept as they
+are; the router's repair reports them (RSZ-9918) and leaves them.
+
+Spare flops. The spare flop is a scan flop in a chain, so a spare that an ECO
+uses is tested like any other register, and an unused one still shifts. Its
+clock pin is on the clock net of the nearest chain flop of its clock, gated
+or not, from placement on, so the tree builder puts it on that flop's leaf and
+the scan stage stitches it between flops of the same leaf, with no hold cells
+on either side. An ECO that needs a register keeps the spare flop's clock
+pin where it is and, where the register has its own enable, builds it as a
+recirculating AO22 mux; it moves the clock pin only to a leaf of the same
+gate. The tree builder stops at a flop that is kept from change, so the spare
+flops are left free until the chains are stitched and kept from resizing
+after that. No spare flop ends a chain, because a change that uses one would
+then alter a scan port's path. Nine clusters of ten have their flop on
+``clk``; the APB block's cluster has one on ``pclk``, in chain 16.
+
+Where the clusters stand. A grid of 10 by 5 clusters covers the south band
+(cells of 19.87 x 17.76 um), so that no point of the band lies more than
+13.3 um from a grid point. More clusters go to the units where late changes
+are most likely: three to the register block, two each to the arrival
+control, the node writer and the ingress, and one to the APB block, spread
+along the longer side of each unit's cells. No cluster's box goes:
+
+* over a macro or within 4 um of one, so that the register file's pins and
+  the banks' edges keep their room;
+* above the banks' lower edge, since the channels there carry the banks'
+  read buses (the start of the completion path) and their address and write
+  data, nor within 12 um below a channel's mouth (4 um to either side);
+* within 2 um of a cell of the child select, union-to-exponent or arrival
+  counter cones, taken as the cells on every path (up to 50 an endpoint)
+  within 20 ps of each class's worst at placement;
+* within 2 um of another cluster.
+
+A cluster that would land on any of these moves to the nearest clear point
+within 15 um. With a 30 ps window and 4 um of clearance the cones left no
+clear point within 15 um of the band's centre, so the window and clearance
+are the widest that place every cluster. In run R47 30 of the 60 clusters
+moved, by 3.3 um in the median and 10.8 um at most.
+
+Reach. Every standard cell of the south band lies within 20 um of a spare of
+each kind (centre to centre; 18.7 um at worst in run R47, at the band's top
+edge where the mouth keep-out pushes the top row down). Cells in the channels
+lie within 100 um (98.3 um), because spares are barred there; the union and
+child store that stand there change least. The placement stage measures the
+reach of every kind and stops when it is out of limit.
+
+Size and cost. 60 clusters hold 1,080 cells, 1.95% of the 55,439 placed
+cells of run R47 against a limit of 2%, and 108 um2, 1.2% of the
+standard-cell area at placement (9,181 um2). Spares are counted apart from the function's cells in the
+README and here. Their leakage and the clock power of the 60 spare flops are
+measured on the final layout (``make spare-cost``) and given in the run
+record.
+
+How they are kept. The placement stage puts the clusters in after global
+placement and repair and before legalization, and locks them. Spare gates,
+tie cells and tie nets are kept from removal and resizing throughout; spare
+flops from the scan stage on. The project's spare check holds every layout
+from the scan stage on to this plan: count and kinds, the share, the reach
+of every kind, no spare over a macro or in the channels, every input tied, and
+every spare of the placed layout still there, in its place and of its master.
+
+A change within reach. Around the register block (its cells' median at
+89.3, 11.6 um) 6 clusters lie within 15 um, 9 within 25 um and 14 within
+40 um. Within 25 um that is 135 gates (45 inverters, 18 each of ``and4``,
+``or4`` and ``ao22``, 9 each of the rest) and 9 flops, enough for a status
+bit, a counter's behaviour or a decode fix of up to about 30 cells. ECO 1
+would need about 60 inverters and 40 to 55 ``and4`` (16 and 20 to 27
+clusters' worth), so a change of that size reaches beyond 40 um or is made as
+a functional ECO with new base masks.
 
 Test and sign-off
 -----------------

@@ -66,7 +66,6 @@ How releases 1.0 and 1.1 were rebuilt from their commits is in
 - Release 2.0: the child select and union-to-exponent classes are the worst at 888 ps, about +20 ps in the flow's view; the child select could be registered one stage earlier if a later change needs the margin ([R39 onwards](runs/r39_r42_1125_grade.rst), The trial at 888 ps).
 - Release 2.0: the SLVT share at placement fell from 26.4% to 19.3% when repair could size the scan flops, for a cause not looked into ([R39 onwards](runs/r39_r42_1125_grade.rst), Attempt 1).
 - Release 2.0: the last `--record` run (R43) was on R42's layout; the released layout differs from it by the chain ends, and the release run compared its figures with that record (18 of 18 within 2% at each grade) without recording them anew ([R45: release run of release 2.0](runs/r45_release.rst), 941 ps).
-- Release 2.0: two own checks (clock tree, Liberty views) could not read the period from the constraints in R43's first pass and failed as unable to run; fixed, and they passed on the same build ([R39 onwards](runs/r39_r42_1125_grade.rst), Sign-off).
 - Release 1.3, ECO 1: a drop that beats a meeting ERR_SLOT write in the slot field alone is not caught by the testbench ([R36 onwards: functional ECO 1](runs/r36_eco1.rst), Tests of the patched copy).
 - Release 1.3, ECO 1: ERR_SLOT is first read 16 `pclk` cycles after a core reset, and the slot field's hold branch cannot be reached ([R36 onwards](runs/r36_eco1.rst), Tests of the patched copy).
 - Release 1.3, ECO 1: shift mode's worst setup fell from +205.4 to +149.8 ps, functional timing unchanged ([R36 onwards](runs/r36_eco1.rst), Sign-off trial of attempt 2).
