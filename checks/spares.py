@@ -130,7 +130,7 @@ class Plan:
         cells = []
         for kind, master, number in self.kinds:
             cells.extend(("%s_%s_%d" % (tag, kind, i), kind, master) for i in range(number))
-        cells.extend(("%s_%s" % (tag, kind), kind, master) for kind, master in self.ties)
+        cells.extend(("%s_tie%s" % (tag, kind), kind, master) for kind, master in self.ties)
         return tag, cells
 
 
@@ -513,7 +513,7 @@ def main():
             if net not in design.nets:
                 misses.append("no net %s" % net)
                 continue
-            outputs = {(tag + "_" + kind, pin) for pin in signal_pins(pins, master, "OUTPUT")}
+            outputs = {(tag + "_tie" + kind, pin) for pin in signal_pins(pins, master, "OUTPUT")}
             allowed = outputs | (loads[net] if kind == "lo" else set())
             strays = [item for item in design.nets[net] if item not in allowed]
             for inst, pin in strays:

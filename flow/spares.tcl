@@ -242,7 +242,9 @@ foreach place $wanted {
         expr {[string length [lindex $a 0]] == 2 ? -1 : [string length [lindex $b 0]] == 2 ? 1 : 0}
     }}} $layout] {
         lassign $item name master row offset
-        set inst [odb::dbInst_create $block $master ${tag}_$name]
+        # Tie cells and their nets need names of their own, since a netlist
+        # has one name space for both
+        set inst [odb::dbInst_create $block $master ${tag}_[expr {$name in {lo hi} ? "tie$name" : $name}]]
         set px [expr {$left + $offset}]
         $inst setLocation [expr {$px - $px % $site_width}] [expr {$bottom + $row * $row_height}]
         $inst setPlacementStatus PLACED

@@ -14,10 +14,10 @@ COMPONENTS 12 ;
     - u_inv INVx1_ASAP7_75t_R + PLACED ( 20250 10800 ) N ;
     - u_nand NAND2x1_ASAP7_75t_R + PLACED ( 21060 10800 ) N ;
     - u_far INVx1_ASAP7_75t_R + PLACED ( 10044 60210 ) FS ;
-    - spare_c00_lo TIELOx1_ASAP7_75t_R + FIXED ( 14040 14850 ) FS ;
+    - spare_c00_tielo TIELOx1_ASAP7_75t_R + FIXED ( 14040 14850 ) FS ;
     - spare_c00_inv_0 INVx1_ASAP7_75t_R + FIXED ( 14202 14850 ) FS ;
     - spare_c00_nand2_0 NAND2x1_ASAP7_75t_R + FIXED ( 14364 14850 ) FS ;
-    - spare_c00_hi TIEHIx1_ASAP7_75t_R + FIXED ( 14040 15120 ) N ;
+    - spare_c00_tiehi TIEHIx1_ASAP7_75t_R + FIXED ( 14040 15120 ) N ;
     - spare_c00_flop_0 SDFHx1_ASAP7_75t_R + FIXED ( 14364 15120 ) N ;
 END COMPONENTS
 PINS 4 ;
@@ -35,8 +35,8 @@ NETS 10 ;
     - n2 ( u_flop QN ) ( u_inv A ) ( u_nand B ) + USE SIGNAL ;
     - n3 ( u_inv Y ) ( u_far A ) + USE SIGNAL ;
     - out_data ( u_far Y ) ( PIN out_data ) + USE SIGNAL ;
-    - spare_c00_lo ( spare_c00_lo L ) ( spare_c00_inv_0 A ) ( spare_c00_nand2_0 A )
+    - spare_c00_lo ( spare_c00_tielo L ) ( spare_c00_inv_0 A ) ( spare_c00_nand2_0 A )
       ( spare_c00_flop_0 D ) + USE SIGNAL ;
-    - spare_c00_hi ( spare_c00_hi H ) + USE SIGNAL ;
+    - spare_c00_hi ( spare_c00_tiehi H ) + USE SIGNAL ;
 END NETS
 END DESIGN
