@@ -26,7 +26,8 @@ while {[gets $stream line] >= 0} {
     if {![regexp {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+(\S+)$} $line -> internal switching leakage total name]} {
         continue
     }
-    if {![regexp "^${spare_prefix}c\[0-9\]+_(\[a-z0-9\]+?)\[0-9\]*$" $name -> kind]} {
+    if {![regexp "^${spare_prefix}c\[0-9\]+_(\[a-z0-9\]+)_\[0-9\]+$" $name -> kind] &&
+        ![regexp "^${spare_prefix}c\[0-9\]+_(tielo|tiehi)$" $name -> kind]} {
         stage_error "spare cost: cannot read the kind of $name"
     }
     set inst [$block findInst $name]
