@@ -1103,6 +1103,11 @@ README and here. Their leakage and the clock power of the 60 spare flops are
 measured on the final layout (``make spare-cost``) and given in the run
 record.
 
+Names. Cluster NN's spares are ``spare_cNN_<kind>_<i>``, its ties
+``spare_cNN_tielo`` and ``spare_cNN_tiehi`` on the nets ``spare_cNN_lo`` and
+``spare_cNN_hi``. The chip's own flows must keep every cell named
+``spare_*``.
+
 How they are kept. The placement stage puts the clusters in after global
 placement and repair and before legalization, and locks them. Spare gates,
 tie cells and tie nets are kept from removal and resizing throughout; spare
