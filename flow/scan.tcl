@@ -42,6 +42,57 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Spare flops' clocks
+# Each spare flop joins the leaf of the nearest ungated flop of its clock.
+# Behind a clock gate its state would hold while the gate is closed, and the
+# sign-off's equivalence check could not decide such an extra register (45
+# undecided in run R48's trial); ungated, its tied data makes it constant.
+# Hung on the root before the tree, the spare flops took leaves of their own
+# and the hold repair needed 680 cells in place of 314 (run R49), so they
+# join the built tree here, where the scan order keeps them with that leaf.
+proc ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+set ungated_flops [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![ungated $net]} { continue }
+    set port [clock_port $net]
+    if {![dict exists $ungated_flops $port]} { continue }
+    dict lappend ungated_flops $port [list {*}[centre $inst] $net]
+}
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set iterm [$inst findITerm CLK]
+    set waiting [$iterm getNet]
+    if {$waiting eq "NULL" || ![regexp {_ck_(clk|pclk)$} [$waiting getName] -> clock]} {
+        stage_error "spare flop [$inst getName] has no clock to join"
+    }
+    set best ""
+    foreach flop [dict get $ungated_flops $clock] {
+        set gap [distance [centre $inst] [lrange $flop 0 1]]
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap [lindex $flop 2]] }
+    }
+    if {$best eq ""} {
+        stage_error "no ungated flop on $clock for spare flop [$inst getName]"
+    }
+    $iterm disconnect
+    odb::dbNet_destroy $waiting
+    $iterm connect [lindex $best 1]
+    puts "Spare flop [$inst getName] on [[lindex $best 1] getName], [format %.1f [lindex $best 0]] um from its flop"
+}
+
 # Flops of each clock
 proc is_sequential {master_name} { return [regexp {^(SDFH|DFF)} $master_name] }
 set flops [dict create clk {} pclk {}]

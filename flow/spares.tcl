@@ -183,30 +183,24 @@ foreach {unit count clock} $spare_dense_units {
     }
 }
 
-# Clock and scan enable of the nearest chain flop on the cluster's clock,
-# so that the spare flop shares its gate and leaf, and the chain that takes
-# it needs no hold cells on either side
+# Scan enable of the nearest chain flop, so that the spares hang on the
+# enable's buffer tree rather than on its port
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] fx fy
-        set clock_net [[$inst findITerm CLK] getNet]
-        lappend scan_flops [list [um $fx] [um $fy] $clock_net [[$inst findITerm SE] getNet] [clock_port $clock_net]]
+        lappend scan_flops [list [um $fx] [um $fy] [[$inst findITerm SE] getNet]]
     }
 }
-proc nearest_flop {x y clock} {
+proc nearest_enable {x y} {
     global scan_flops
     set best ""
     foreach flop $scan_flops {
-        lassign $flop fx fy clock_net enable port
-        if {$port ne $clock} { continue }
+        lassign $flop fx fy net
         set d [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $clock_net $enable] }
+        if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $net] }
     }
-    if {$best eq ""} {
-        stage_error "spare cells: no chain flop on $clock"
-    }
-    return [lrange $best 1 2]
+    return [lindex $best 1]
 }
 
 # Clusters
@@ -233,7 +227,10 @@ foreach place $wanted {
     puts $report [format "%s %s %s %.2f %.2f %.2f %.2f %.2f" $tag $origin $clock $wx $wy $x $y $moved]
 
     # Cells, ties first
-    lassign [nearest_flop $x $y $clock] clock_net enable
+    # The spare flop's clock pin waits on a net of its own, named after its
+    # clock, for the scan stage to join it to the built tree (see there)
+    set clock_net [odb::dbNet_create $block ${tag}_ck_$clock]
+    set enable [nearest_enable $x $y]
     set ties [dict create]
     set left [expr {int(($x - $half_width) * $dbu)}]
     set bottom [expr {int($y * $dbu) - $row_height}]
@@ -272,7 +269,7 @@ foreach place $wanted {
 }
 close $report
 
-# Spare flops stay free for the tree builder (see the scan stage)
+# Spare flops stay free until they are stitched (see the scan stage)
 foreach inst $spare_insts {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
