@@ -10,6 +10,11 @@ release's final database with every other cell locked. The result is a
 routed, filled and extracted layout whose cells and wires are the
 release's but for the change.
 
+Once the base masks are made, a change must leave every cell where it is.
+The metal-only mode (``ECO_MODE=metal``) finds the change in the same way,
+but builds it from the spare cells that the layout already holds and
+changes only metal and vias. It is described in its own section below.
+
 .. list-table::
    :header-rows: 1
 
@@ -27,6 +32,12 @@ release's but for the change.
      - the ECO stage on the base's final database
    * - ``picture.tcl``
      - draws the ECO's new logic, registers and repair cells over the layout
+       (the spares used, in metal-only mode)
+   * - ``spare_cone.py``
+     - metal-only mode: cuts the change down to the logic that the layout
+       lacks, and turns its mapping onto the spare kinds into Tcl lists
+   * - ``metal.tcl``
+     - metal-only mode: the ECO stage on the base's final database
 
 Make variables
 --------------
@@ -55,6 +66,9 @@ Make variables
    * - ``ECO_BUILD``
      - ``build/bru-$(ECO)``
      - the ECO's own folder
+   * - ``ECO_MODE``
+     - ``functional``
+     - ``functional`` adds and removes cells, ``metal`` only wires spares
 
 ``ECO_SCOPE`` has no default because a wrong scope does not fail. It only
 leaves changed endpoints out, and the layout would then be caught no
@@ -152,6 +166,168 @@ Restrictions
   scan flops already use, and a chain on its clock.
 - The cells picture fails when a cell that the change report lists is not
   in the DEF. An empty group is drawn with a count of 0.
+
+Metal-only ECOs
+---------------
+
+The layout carries clusters of spare cells in its base layers
+(specification, Spare cells). Every cluster holds the kinds of the
+settings' ``spare_kinds`` and a low and a high tie, and every spare input
+sits on the cluster's low tie. A metal-only ECO takes the change that
+``find_change.py`` finds, builds it from free spares of those kinds and
+routes again only the nets whose pins changed. No cell is added, removed,
+moved or resized, and the fill stays as it is.
+
+It is built as a functional ECO is, with ``ECO_MODE=metal``::
+
+    make eco-layout ECO=eco3 ECO_SCOPE=u_regs ECO_MODE=metal
+    make eco-views eco-checks ECO=eco3 ECO_SCOPE=u_regs ECO_MODE=metal
+
+The base folder must also hold ``final.v``, the final stage's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``ECO_REACH``
+     - twice ``spare_reach`` (40 um)
+     - how far, centre to centre, a spare may lie from the place that its
+       gate wants
+   * - ``SPARE_MASTERS``
+     - the masters of ``spare_kinds`` and ``spare_ties``
+     - the cells that the change may be built from. They must be exactly
+       the masters of the base's spares.
+   * - ``SPARE_HELPERS``
+     - from ``spare_cone.py helpers``
+     - cells that synthesis may use beside the spare kinds, each of which a
+       spare kind stands in for (step 3)
+
+How it is built
+~~~~~~~~~~~~~~~
+
+1. ``spare_cone.py cut`` compares the changed cones net by net with the
+   nets of the base's ``final.v``. Both netlists are simulated on random
+   words from their registers, ports and macro outputs, each word drawn
+   with its own bias so that wide decodes take both values, and a net of
+   the change is matched with layout nets of the same word (or its
+   complement) over the same registers. A match is taken only once z3 has
+   proved it, because random words cannot tell a 32-bit compare from a
+   constant. The walk starts at each changed endpoint and stops at the
+   first net that the layout already has, so only the logic above those
+   nets is kept. It is written as a small module, ``spares/change.v``,
+   with ``spares/ports.json`` naming the layout nets behind its inputs
+   (every proven candidate, such as a signal and its buffered copies) and
+   the endpoints behind its outputs. ``reports/spare_cone.txt`` lists the
+   cells kept, the nets taken and every proof.
+2. Synthesis maps that module onto the spare kinds, with the ties for
+   constants (``tools/``). A new register of the change is an input and an
+   output of the module, and maps onto a spare flop. The mapper will not
+   start without a two-input NAND or NOR, which the spare kinds lack, so it
+   is also given a few helpers: AND2, AND3, OR2, OR3, NAND2, NOR2 and AO21
+   of the spares' Vt, as far as the spare kinds can stand in for them.
+3. ``spare_cone.py tcl`` puts a spare in each helper's place (an AND2 is an
+   AND4 with two inputs on the high tie, a NAND2 the same AND4 and an
+   inverter), takes out inverter pairs, and has z3 prove every output of
+   the result equal to the mapped module. It writes the gates as Tcl lists
+   (``spares/change.tcl``). A tie becomes the tie of the cluster of the
+   spare that reads it.
+4. ``metal.tcl`` reads the base's ``final.odb`` and its parasitics. The
+   cone's position is the mean place of the changed pins and the drivers
+   of the nets that the change reads. Each gate wants the mean place of
+   the layout pins it connects to and of its neighbours in the change, and
+   is bound to the nearest free spare of its master within ``ECO_REACH``
+   of that place. New registers are bound first, since a cluster has one
+   flop. A spare gate is free while its output is open, a spare flop while
+   its D is on its cluster's low tie.
+5. Each bound spare's pins leave the tie and join the change's nets, and
+   each changed endpoint moves to the net that now drives it. A spare flop
+   for a new register leaves its own clock leaf for the nearest leaf below
+   the clock gate that the change names (or the ungated tree), unless it
+   already sits on one of those, and gets its D. Its scan input, enable
+   and chain link stay, so the chains and ``scan_chains.txt`` are
+   unchanged. Spares and tie nets are dont_touch, which also bars a change
+   of their connections, so the stage lifts the flag for the edit and sets
+   it again.
+6. The wires of every net whose pins changed are removed and the router
+   runs incrementally (global, then detailed) on M2 to M7. The routing and
+   antenna checks follow, as in the final stage, and any violation stops
+   the stage, because a metal-only change cannot add a diode.
+7. The stage compares every cell's master, place, orientation and
+   placement status with the start's and stops if any differs or a cell
+   was added or removed. It then writes the results and extracts.
+8. Slack at the changed pins is read at both corners. There is no repair,
+   because every repair command adds or resizes cells. A miss stops the
+   stage, and its results are kept as ``$(ECO)_failed.odb`` and the like,
+   so that the paths can be read and make does not take them for a
+   finished stage. A miss is mended by hand with spares, such as a spare
+   buffer on a long wire or, for hold, a spare buffer or inverter pair in
+   the path, and the change is made again.
+
+The results have the names of a functional ECO's. ``reports/$(ECO)_change.txt``
+lists the spares used, with their distance from the place that their gate
+wanted and from the cone, the clock leaves, the slack at the changed pins
+and the nets routed again.
+
+Reach
+~~~~~
+
+The plan puts a spare of each kind within ``spare_reach`` of every cell of
+the south band. A gate wants a place among the cells that it joins, so
+its first spare of a kind lies within that distance. The next ones come
+from the neighbouring clusters, about one grid pitch (20 um) farther, and
+twice ``spare_reach`` takes them in. On the base of the metal-only
+rehearsal (RNN, 60 clusters) every point of the south band had at least 4
+clusters within 40 um, nine in ten had 8 or more, and half had 13 or more.
+Farther spares cost more wire delay than the change's own gates, and such
+a change is better made with new base layers.
+
+A change can therefore count on four times a cluster's set near any one
+place (4 flops, 4 of each single kind, 8 of each two-per-cluster kind and
+20 inverters on that base), and on about twice that in most of the band.
+It gets fewer by the banks' channels, where no spare stands. When a kind
+runs short the stage stops with a line such as this one (wrapped here),
+forced with ``ECO_REACH=4``::
+
+    Error: no free AND4x1_ASAP7_75t_L within 4.0 um of (64.5, 17.7) um for gate:_02_;
+    the change needs 1 of that kind, 0 are free within 4.0 um of the cone at
+    (81.8, 18.5) um, and the nearest free one is spare_c03_and4_0 at 10.2 um
+
+Such a change is then split, or made as a functional ECO.
+
+Limits
+~~~~~~
+
+- Only changes of logic and new ``DFFHQN`` registers. A changed output
+  port, a changed clock of an existing register or a removed register
+  stops ``spare_cone.py``.
+- A new register needs a clock gate or ungated leaf that existing scan
+  flops already use. It keeps the spare flop's chain, and with it the
+  spare's scan enable.
+- Logic that the change no longer reads stays in place and keeps driving
+  its nets, now without a load at the changed pins.
+- The stage repairs no timing (see step 8).
+- ``z3`` must be installed. Without it no net is taken over and the cut
+  stops.
+
+Sign-off of a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Its configuration is written as a functional ECO's (next section), with
+these differences:
+
+- ``[frozen]`` keeps ``base_layers``, ``pins`` and ``outline`` against the
+  release's final layout, and needs no ``except``, since no cell is added,
+  removed or moved. Its start is the release's ``final.def``, which holds
+  the same layout as ``final.odb``: the sign-off's OpenROAD cannot read the
+  router's database (schema 0.139 against its 0.129).
+- The goals hold cells added, removed, moved and resized at 0.
+- The project writes no check of its own of what ``[frozen]`` checks.
+
+The rehearsal's configuration, ``signoff/bru_active.toml``, is an example.
+Its ``[vars]`` name the ECO's folder and the release's, so that a run on
+another folder gives them with ``-D``.
 
 The next ECO
 ------------

@@ -1,6 +1,12 @@
-# Functional ECOs on a release's final layout (eco/README.rst), such as
+# Functional and metal-only ECOs on a release's final layout
+# (eco/README.rst), such as
 #   make eco-layout ECO=eco2 ECO_SCOPE=u_regs
+#   make eco-layout ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal
 ECO ?= eco2
+ECO_MODE ?= functional
+ifeq ($(filter $(ECO_MODE),functional metal),)
+$(error ECO_MODE=$(ECO_MODE) is neither functional nor metal)
+endif
 ECO_PATCH ?= eco/$(ECO).patch
 ECO_BASE ?= build/$(DESIGN)
 ECO_BUILD ?= build/$(DESIGN)-$(ECO)
@@ -74,6 +80,7 @@ $(ECO_BUILD)/change.tcl: $(ECO_STAMPS)/change
 	python3 eco/find_change.py $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v --lef $(KIT_LEFS) \
 	    --scope $(ECO_SCOPE) --tcl $@ --report $(ECO_BUILD)/reports/change.txt > /dev/null
 
+ifeq ($(ECO_MODE),functional)
 # The ECO layout, from the base's final database, parasitics and chains
 $(ECO_STAMPS)/layout: $(ECO_BUILD)/change.tcl FORCE
 	@$(STAMP) $@ -t "$(ECO)" $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) eco/eco.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" \
@@ -84,6 +91,62 @@ $(ECO_BUILD)/$(ECO).odb $(ECO_BUILD)/$(ECO).def $(ECO_BUILD)/$(ECO).spef $(ECO_B
 	    ECO_START_CHAINS=$(abspath $(ECO_BASE)/scan_chains.txt) ECO_CHANGE=$(abspath $(ECO_BUILD)/change.tcl) \
 	    RESULTS_DIR=$(abspath $(ECO_BUILD)) REPORTS_DIR=$(abspath $(ECO_BUILD)/reports) \
 	    $(FLOW_ENV) $(call run_layout,eco/eco.tcl,$(ECO_BUILD)/logs/$(ECO).log) || (tail -20 $(ECO_BUILD)/logs/$(ECO).log; exit 1)
+
+else
+# Metal-only: the changed logic above the nets that the layout already
+# has, synthesized onto the spare kinds and wired to free spares
+include tools/spares.mk
+SPARE_SETTINGS := $(shell printf '%s\n' 'source flow/settings.tcl' \
+    'puts "$$spare_prefix [expr {2 * $$spare_reach}]"' \
+    'foreach {kind master count} $$spare_kinds {puts $$master}' \
+    'foreach {kind master} $$spare_ties {puts $$master}' | tclsh)
+SPARE_PREFIX := $(word 1,$(SPARE_SETTINGS))
+SPARE_MASTERS := $(wordlist 3,$(words $(SPARE_SETTINGS)),$(SPARE_SETTINGS))
+ifeq ($(strip $(SPARE_MASTERS)),)
+$(error ECO_MODE=metal: no spare kinds could be read from flow/settings.tcl)
+endif
+SPARE_HELPERS := $(shell python3 eco/spare_cone.py helpers --masters $(SPARE_MASTERS))
+# Twice the plan's reach (Functional ECOs, Metal-only ECOs, says why)
+ECO_REACH ?= $(word 2,$(SPARE_SETTINGS))
+ECO_LIBERTY := $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+
+$(ECO_STAMPS)/cone: $(ECO_BUILD)/change.tcl FORCE
+	@$(STAMP) $@ -t "$(ECO_SCOPE) $(ECO) $(SPARE_PREFIX) $(SPARE_MASTERS)" eco/spare_cone.py eco/find_change.py \
+	    $(ECO_BASE)/synth.v $(ECO_BASE)/final.v $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/spares/change.v: $(ECO_STAMPS)/cone
+	mkdir -p $(ECO_BUILD)/spares
+	python3 eco/spare_cone.py cut $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v $(ECO_BASE)/final.v --lef $(KIT_LEFS) \
+	    --liberty $(ECO_LIBERTY) --scope $(ECO_SCOPE) --spare-prefix $(SPARE_PREFIX) --masters $(SPARE_MASTERS) --top $(ECO)_change \
+	    --verilog $@ --ports $(ECO_BUILD)/spares/ports.json --report $(ECO_BUILD)/reports/spare_cone.txt > /dev/null
+
+$(ECO_STAMPS)/spare_synth: $(ECO_BUILD)/spares/change.v FORCE
+	@$(STAMP) $@ -t "$(PLATFORM_DIR) $(SPARE_MASTERS) $(SPARE_HELPERS)" $(SPARE_TOOLS_INPUTS) $<
+
+$(ECO_BUILD)/spares/mapped.v: $(ECO_STAMPS)/spare_synth
+	PATCH_TOP=$(ECO)_change PATCH_RTL=$(abspath $(ECO_BUILD)/spares/change.v) PATCH_NETLIST=$(abspath $@) \
+	    PATCH_REPORT=$(abspath $(ECO_BUILD)/reports/spare_cells.txt) SPARE_MASTERS="$(SPARE_MASTERS)" SPARE_HELPERS="$(SPARE_HELPERS)" \
+	    $(call spare_synthesize,$(ECO_BUILD)/logs/spare_synth.log) || (tail -20 $(ECO_BUILD)/logs/spare_synth.log; exit 1)
+
+$(ECO_BUILD)/spares/change.tcl: $(ECO_BUILD)/spares/mapped.v eco/spare_cone.py
+	python3 eco/spare_cone.py tcl $< --ports $(ECO_BUILD)/spares/ports.json --lef $(KIT_LEFS) \
+	    --liberty $(ECO_LIBERTY) --masters $(SPARE_MASTERS) --tcl $@
+
+# The metal-only layout, from the base's final database, parasitics and
+# chains
+$(ECO_STAMPS)/layout: $(ECO_BUILD)/spares/change.tcl FORCE
+	@$(STAMP) $@ -t "$(ECO) $(ECO_REACH)" $(TOOLS_INPUTS) $(FLOW_COMMON) $(FLOW_CORNERS) eco/metal.tcl $(SDC) -t "period $(CLK_PERIOD_PS)" \
+	    $(ECO_BUILD)/spares/change.tcl $(ECO_BASE)/final.odb $(ECO_BASE)/final.spef $(ECO_BASE)/scan_chains.txt
+
+$(ECO_BUILD)/$(ECO).odb $(ECO_BUILD)/$(ECO).def $(ECO_BUILD)/$(ECO).spef $(ECO_BUILD)/scan_chains.txt &: $(ECO_STAMPS)/layout
+	ECO_NAME=$(ECO) ECO_REACH=$(ECO_REACH) ECO_START_DB=$(abspath $(ECO_BASE)/final.odb) \
+	    ECO_START_SPEF=$(abspath $(ECO_BASE)/final.spef) ECO_START_CHAINS=$(abspath $(ECO_BASE)/scan_chains.txt) \
+	    ECO_CHANGE=$(abspath $(ECO_BUILD)/spares/change.tcl) \
+	    RESULTS_DIR=$(abspath $(ECO_BUILD)) REPORTS_DIR=$(abspath $(ECO_BUILD)/reports) \
+	    $(FLOW_ENV) $(call run_layout,eco/metal.tcl,$(ECO_BUILD)/logs/$(ECO).log) || (tail -20 $(ECO_BUILD)/logs/$(ECO).log; exit 1)
+endif
 
 $(ECO_STAMPS)/gds: $(ECO_BUILD)/$(ECO).def FORCE
 	@$(STAMP) $@ -t "$(PLATFORM_DIR)" scripts/gds_merge.py $<
@@ -101,11 +164,11 @@ $(ECO_BUILD)/$(ECO).png: $(ECO_STAMPS)/picture
 
 # The ECO's cells over the placed block
 $(ECO_STAMPS)/cells_picture: $(ECO_BUILD)/$(ECO).def FORCE
-	@$(STAMP) $@ eco/picture.tcl $(FLOW_COMMON) $< $(ECO_BUILD)/reports/$(ECO)_change.txt
+	@$(STAMP) $@ -t "$(ECO_MODE)" eco/picture.tcl $(FLOW_COMMON) $< $(ECO_BUILD)/reports/$(ECO)_change.txt
 
 $(ECO_BUILD)/$(ECO)_cells.png: $(ECO_STAMPS)/cells_picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/$(ECO).def IMAGE_FILE=$(abspath $@) \
-	    CHANGE_REPORT=$(ECO_BUILD)/reports/$(ECO)_change.txt \
+	    CHANGE_REPORT=$(ECO_BUILD)/reports/$(ECO)_change.txt ECO_MODE=$(ECO_MODE) \
 	    openroad -no_init -no_splash -exit eco/picture.tcl > $(ECO_BUILD)/logs/cells_picture.log 2>&1 || (tail $(ECO_BUILD)/logs/cells_picture.log; exit 1)
 	test -s $@
 endif

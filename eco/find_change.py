@@ -155,6 +155,30 @@ class Netlist:
         return cells, leaves
 
 
+def compare(old, new, scope):
+    """Changed endpoints of the new netlist within the scope, and those outside it."""
+    old_endpoints = old.endpoints()
+    new_endpoints = new.endpoints()
+    changed = []
+    outside = []
+    for endpoint, net in sorted(new_endpoints.items()):
+        cells, leaves = new.cone(net)
+        if endpoint not in old_endpoints:
+            changed.append((endpoint, net, cells, leaves, "new"))
+            continue
+        _, old_leaves = old.cone(old_endpoints[endpoint])
+        if leaves == old_leaves:
+            continue
+        gained = sorted(leaves - old_leaves)
+        lost = sorted(old_leaves - leaves)
+        why = f"reads {len(gained)} more ({', '.join(gained[:3])}) and {len(lost)} fewer ({', '.join(lost[:3])})"
+        if any(endpoint.startswith(prefix + ".") for prefix in scope):
+            changed.append((endpoint, net, cells, leaves, why))
+        else:
+            outside.append((endpoint, why))
+    return changed, outside
+
+
 def tcl_quote(text):
     return "{" + text + "}"
 
@@ -183,25 +207,7 @@ def main():
     if old.inputs != new.inputs or old.outputs != new.outputs:
         sys.exit("find_change: the ports differ")
 
-    old_endpoints = old.endpoints()
-    new_endpoints = new.endpoints()
-    changed = []
-    outside = []
-    for endpoint, net in sorted(new_endpoints.items()):
-        cells, leaves = new.cone(net)
-        if endpoint not in old_endpoints:
-            changed.append((endpoint, net, cells, leaves, "new"))
-            continue
-        _, old_leaves = old.cone(old_endpoints[endpoint])
-        if leaves == old_leaves:
-            continue
-        gained = sorted(leaves - old_leaves)
-        lost = sorted(old_leaves - leaves)
-        why = f"reads {len(gained)} more ({', '.join(gained[:3])}) and {len(lost)} fewer ({', '.join(lost[:3])})"
-        if any(endpoint.startswith(scope + ".") for scope in args.scope):
-            changed.append((endpoint, net, cells, leaves, why))
-        else:
-            outside.append((endpoint, why))
+    changed, outside = compare(old, new, args.scope)
 
     # Copied cells and the nets between them
     copied = []

@@ -28,10 +28,16 @@ while {[gets $report line] >= 0} {
 }
 close $report
 
+# A metal-only ECO adds no cell: its groups are the spares that it wires up
+if {[info exists env(ECO_MODE)] && $env(ECO_MODE) eq "metal"} {
+    set titles {"spare gates used" "spare flops used" "repair cells"}
+} else {
+    set titles {"new logic" "new registers" "repair cells"}
+}
 set groups [list \
-    [list "new logic"     [dict get $sections "logic cells"]  0 #00ff00] \
-    [list "new registers" [dict get $sections registers]      4 #ff0000] \
-    [list "repair cells"  [dict get $sections "repair cells"] 2 #00ffff]]
+    [list [lindex $titles 0] [dict get $sections "logic cells"]  0 #00ff00] \
+    [list [lindex $titles 1] [dict get $sections registers]      4 #ff0000] \
+    [list [lindex $titles 2] [dict get $sections "repair cells"] 2 #00ffff]]
 
 gui::show {
     gui::set_display_controls {Nets/*} visible false
