@@ -468,12 +468,16 @@ R47 that of the plan as fixed.
        of their own and chain links across leaves; an ECO would move their
        clock pin; no spare flop on ``pclk``.
      - medium
-     - Each spare flop takes the clock net of the nearest chain flop of its
-       clock, so it shares that flop's leaf and chain neighbours. An ECO
-       keeps the clock pin and builds an enable as a recirculating AO22. One
-       spare flop on ``pclk`` in the APB block's cluster.
-     - hold cells of R47 (322, against 576 in R46 whose flops hung on the
-       root); the spare check traces each spare flop to its clock
+     - Taken first as the clock net of the nearest chain flop (R48), which
+       the sign-off's equivalence check could not decide behind a gate.
+       Now each spare flop joins, after the tree, the leaf of the nearest
+       ungated flop of its clock, so it shares that leaf's chain neighbours;
+       an ECO keeps the clock pin and builds an enable as a recirculating
+       AO22. One spare flop on ``pclk`` in the APB block's cluster. Left:
+       stubs of up to 93 um where ungated flops are scarce.
+     - equivalence on R50's layout; hold cells 424 (R50) against 680 with
+       the flops on the root (R49); the spare check traces each spare flop
+       to its clock
    * - S6
      - Hold cannot be padded in metal alone with one buffer and four
        inverters a cluster.

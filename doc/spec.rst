@@ -1054,17 +1054,25 @@ are; the router's repair reports them (RSZ-9918) and leaves them.
 
 Spare flops. The spare flop is a scan flop in a chain, so a spare that an ECO
 uses is tested like any other register, and an unused one still shifts. Its
-clock pin is on the clock net of the nearest chain flop of its clock, gated
-or not, from placement on, so the tree builder puts it on that flop's leaf and
-the scan stage stitches it between flops of the same leaf, with no hold cells
-on either side. An ECO that needs a register keeps the spare flop's clock
-pin where it is and, where the register has its own enable, builds it as a
-recirculating AO22 mux; it moves the clock pin only to a leaf of the same
-gate. The tree builder stops at a flop that is kept from change, so the spare
-flops are left free until the chains are stitched and kept from resizing
-after that. No spare flop ends a chain, because a change that uses one would
-then alter a scan port's path. Nine clusters of ten have their flop on
-``clk``; the APB block's cluster has one on ``pclk``, in chain 16.
+clock is ungated. Behind a clock gate its state would hold while the gate is
+closed, which the sign-off's equivalence check cannot decide for an extra
+register (45 of 60 undecided on run R48's layout, where each took the leaf of
+the nearest chain flop, gated or not); ungated, its tied data makes it a
+constant. Hung on the clock root before the tree is built, the spare flops
+took leaves of their own, and hold repair then needed 680 cells (run R49). So
+the clock tree stage builds the tree without them, and the scan stage joins
+each one to the leaf of the nearest ungated flop of its clock, where the scan
+order keeps it among that leaf's flops. Ungated flops are scarce in the node
+writer and the lanes, so there the clock pin's stub runs far: 11 um in the
+median and 93 um at most (run R50). The stubs load 60 leaves, and the
+register spread at SS rose from 37.5 to 51.0 ps.
+
+An ECO that needs a register keeps the spare flop on its leaf and builds an
+enable as a recirculating AO22 mux, or moves the clock pin to the leaf that
+its change names. The spare flops are kept from resizing once they are
+stitched. No spare flop ends a chain, because a change that uses one would
+then alter a scan port's path. 59 spare flops are on ``clk``; the APB block's
+cluster has one on ``pclk``, in chain 16.
 
 Where the clusters stand. A grid of 10 by 5 clusters covers the south band
 (cells of 19.87 x 17.76 um), so that no point of the band lies more than
