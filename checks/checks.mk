@@ -60,9 +60,11 @@ check-routing-layers:
 	$(CHECK_PYTHON) checks/routing_layers.py $(CHECK_ROUTED_DEF) --settings $(CHECK_SETTINGS) --flow flow
 
 # Spare cells against the placement stage beside the checked one. From the
-# scan stage on the spare flops must be in the chains.
+# scan stage on the spare flops must be in the chains, and the share of
+# placed cells is judged on a routed layout only.
 CHECK_PLACED_DEF ?= $(dir $(CHECK_DEF))place.def
-SPARE_CHAINS = $(if $(filter place cts,$(basename $(notdir $(CHECK_DEF)))),,--stitched)
+SPARE_CHAINS = $(if $(filter place cts,$(basename $(notdir $(CHECK_DEF)))),,--stitched) \
+	$(if $(filter route final,$(basename $(notdir $(CHECK_DEF)))),,--unrouted)
 
 check-spares:
 	$(call check-input,$(CHECK_DEF),spares,DEF)

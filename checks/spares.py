@@ -355,6 +355,9 @@ def main():
     parser.add_argument("def_file", help="layout stage to check")
     parser.add_argument("--placed", help="placement stage of the same build (default: place.def beside def_file)")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--unrouted", action="store_true",
+                        help="the layout is not routed yet: the share is printed but not judged, since repair and "
+                             "hold cells still add placed cells before routing")
     parser.add_argument("--stitched", action="store_true",
                         help="the scan chains are stitched (scan stage and later): spare flops must be in them")
     args = parser.parse_args()
@@ -538,7 +541,12 @@ def main():
         misses.append("spares are %.2f%% of the placed standard cells" % share)
     if not placed_cells:
         misses.append("no placed standard cell")
-    report("share", misses,
+    if args.unrouted:
+        verdicts["share"] = True
+        print("NOTE %s: share: not judged before routing: %d of %d placed standard cells = %.2f%% (limit %.1f%% "
+              "of the routed block's)" % (NAME, len(placed_spares), len(placed_cells), share, plan.share_limit))
+    else:
+        report("share", misses,
            "%d of %d placed standard cells = %.2f%% (limit %.1f%%), spares counted among them and taps, fill, "
            "decaps and macros left out%s" % (len(placed_spares), len(placed_cells), share, plan.share_limit,
                                              ", %d cells unplaced" % unplaced if unplaced else ""))
@@ -647,6 +655,10 @@ def main():
     if failed:
         print("FAIL %s: %d of %d rules fail (%s)" % (NAME, len(failed), len(RULES), ", ".join(failed)))
         return 1
+    if args.unrouted:
+        print("PASS %s: all %d rules hold on %s, the share not judged" % (NAME, len(RULES) - 1,
+                                                                       os.path.basename(args.def_file)))
+        return 0
     print("PASS %s: all %d rules hold on %s" % (NAME, len(RULES), os.path.basename(args.def_file)))
     return 0
 

@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![ungated $net]} { continue }
     set port [clock_port $net]
     if {![dict exists $ungated_flops $port]} { continue }
-    dict lappend ungated_flops $port [list {*}[centre $inst] $net]
+    dict lappend ungated_flops $port [list {*}[centre $inst] $net [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]]
 }
 foreach inst [$block getInsts] {
     if {![string match ${spare_prefix}* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} { continue }
@@ -82,15 +82,44 @@ foreach inst [$block getInsts] {
     set best ""
     foreach flop [dict get $ungated_flops $clock] {
         set gap [distance [centre $inst] [lrange $flop 0 1]]
-        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap [lindex $flop 2]] }
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap [lindex $flop 2] [list [um [lindex $flop 3]] [um [lindex $flop 4]]]]
+        }
     }
     if {$best eq ""} {
         stage_error "no ungated flop on $clock for spare flop [$inst getName]"
     }
     $iterm disconnect
     odb::dbNet_destroy $waiting
-    $iterm connect [lindex $best 1]
-    puts "Spare flop [$inst getName] on [[lindex $best 1] getName], [format %.1f [lindex $best 0]] um from its flop"
+    lassign $best gap leaf anchor
+    if {$gap <= $spare_stub_limit} {
+        $iterm connect $leaf
+        puts "Spare flop [$inst getName] on [$leaf getName], [format %.1f $gap] um from its flop"
+        continue
+    }
+
+    # A long stub slows the leaf and breaks the clock slew limit at the
+    # spare flop (64.5 ps against 60 at TT in run R50), so it gets a
+    # clock buffer of its own beside the leaf's flop. The buffer takes the
+    # leaf buffer's input, so that it stands in for the leaf buffer's stage:
+    # fed from the leaf itself it made the spare flops the latest sinks of
+    # the tree (82 ps of register spread at SS).
+    set parent $leaf
+    foreach item [$leaf getITerms] {
+        if {[$item isOutputSignal] && [regexp {^(BUF|CKINV)} [[[$item getInst] getMaster] getName]]} {
+            set parent [[[$item getInst] findITerm A] getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_stub_buffer] clkbuf_[$inst getName]]
+    set stub [odb::dbNet_create $block clknet_[$inst getName]]
+    $stub setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $stub
+    $iterm connect $stub
+    lassign $anchor ax ay
+    $buffer setLocation [expr {int($ax * [$block getDbUnitsPerMicron])}] [expr {int($ay * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+    puts "Spare flop [$inst getName] on [$leaf getName] through a buffer, [format %.1f $gap] um from its flop"
 }
 
 # Flops of each clock

@@ -107,6 +107,9 @@ set spare_cones {
 set spare_cone_clearance 2.0
 set spare_cone_window 20.0
 set spare_share_limit 2.0
+# Spare flops farther than this from their leaf's flop get a clock buffer
+set spare_stub_limit 30.0
+set spare_stub_buffer BUFx4_ASAP7_75t_SL
 
 # Clock tree
 set macro_clock_pins {fakeram7_256x256 {clk} fakeregfile_128x64 {rclk wclk}}
