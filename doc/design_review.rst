@@ -473,11 +473,12 @@ R47 that of the plan as fixed.
        Now each spare flop joins, after the tree, the leaf of the nearest
        ungated flop of its clock, so it shares that leaf's chain neighbours;
        an ECO keeps the clock pin and builds an enable as a recirculating
-       AO22. One spare flop on ``pclk`` in the APB block's cluster. Left:
-       stubs of up to 93 um where ungated flops are scarce.
-     - equivalence on R50's layout; hold cells 424 (R50) against 680 with
-       the flops on the root (R49); the spare check traces each spare flop
-       to its clock
+       AO22. One spare flop on ``pclk`` in the APB block's cluster. Where
+       the leaf's flop lies over 30 um away (18 of 60), a clock buffer of
+       the spare flop's own stands beside it.
+     - equivalence and clocks on R53's layout; hold cells 269 (R53) against
+       680 with the flops on the root (R49); the spare check traces each
+       spare flop to its clock
    * - S6
      - Hold cannot be padded in metal alone with one buffer and four
        inverters a cluster.

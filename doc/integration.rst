@@ -10,6 +10,35 @@ edge. The ports, formats and registers are defined in the interface
 specification (Gozo-BRU interface). These notes cover what the chip needs to
 place, connect, clock, power and program it.
 
+Release 2.1
+-----------
+
+Release 2.1 is a new layout of release 2.0's RTL with spare cells in its
+base layers, so that a later fix can be made in metal alone. Function,
+ports and timing budgets are release 2.0's. For the chip:
+
+* Spare cells: 60 clusters of 18 cells (specification, Spare cells), every
+  one named ``spare_*``: ``spare_cNN_<kind>_<i>`` and the tie cells
+  ``spare_cNN_tielo`` and ``spare_cNN_tiehi``. The chip's own flows must keep
+  them: no removal of cells with open outputs or tied inputs, no resizing,
+  no buffering of the tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``, and
+  no move. They are 1,080 of the block's placed cells.
+* Metal-only ECOs: a later change can be wired from the spares with every
+  cell, fill cell and place kept (Functional ECOs, Metal-only ECOs, in
+  ``eco/``). A change of a few tens of gates near its logic fits; one of
+  ECO 1's size does not, and needs new base masks. Each copy of the block
+  on the chip gets the same metal change, since the block is one macro.
+* Outline, pins, power pins and pin map are release 1.3's and 2.0's
+  (``make dropin``); placement, abutment and mirroring stay as they are.
+* Scan: a new chain file (``scan_chains.txt``) and new stuck-at patterns.
+  The 60 spare flops are in the chains, which now hold 810 or 811 flops on
+  ``clk`` and 92 on ``pclk``; no spare flop ends a chain.
+* Clocks: the spare flops are ungated and hang on existing leaves of the
+  tree; the 18 whose leaf lies far get a clock buffer of their own
+  (``clkbuf_spare_cNN_flop_0``), which is part of the tree.
+* Constraints, Liberty views and power as for release 2.0, with the figures
+  of release 2.1's release run in the README.
+
 Release 2.0
 -----------
 

@@ -1063,9 +1063,15 @@ took leaves of their own, and hold repair then needed 680 cells (run R49). So
 the clock tree stage builds the tree without them, and the scan stage joins
 each one to the leaf of the nearest ungated flop of its clock, where the scan
 order keeps it among that leaf's flops. Ungated flops are scarce in the node
-writer and the lanes, so there the clock pin's stub runs far: 11 um in the
-median and 93 um at most (run R50). The stubs load 60 leaves, and the
-register spread at SS rose from 37.5 to 51.0 ps.
+writer and the lanes, so there the leaf's flop lies far: 11 um in the median
+and 93 um at most. Joined by a plain stub, the far ones broke the clock slew
+limit at TT (64.5 ps against 60, run R50). So a spare flop whose leaf's flop
+lies over 30 um away gets a clock buffer of its own (BUFx4, SLVT) beside
+that flop, fed from the leaf buffer's input so that it stands in for the
+leaf buffer's stage; fed from the leaf itself, the buffered flops came last
+on the tree (82 ps of register spread at SS, run R52). 18 spare flops have
+such a buffer, and the register spread at SS is 46.1 ps (run R53; 37.5 ps
+on run R48's layout, whose spare flops were gated).
 
 An ECO that needs a register keeps the spare flop on its leaf and builds an
 enable as a recirculating AO22 mux, or moves the clock pin to the leaf that
@@ -1094,22 +1100,24 @@ along the longer side of each unit's cells. No cluster's box goes:
 A cluster that would land on any of these moves to the nearest clear point
 within 15 um. With a 30 ps window and 4 um of clearance the cones left no
 clear point within 15 um of the band's centre, so the window and clearance
-are the widest that place every cluster. In run R47 30 of the 60 clusters
-moved, by 3.3 um in the median and 10.8 um at most.
+are the widest that place every cluster. On the released layout (run R53,
+the same placement of clusters as every layout since R47) 30 of the 60
+clusters moved, by 3.3 um in the median and 10.8 um at most.
 
 Reach. Every standard cell of the south band lies within 20 um of a spare of
-each kind (centre to centre; 18.7 um at worst in run R47, at the band's top
+each kind (centre to centre; 18.8 um at worst in run R53, at the band's top
 edge where the mouth keep-out pushes the top row down). Cells in the channels
 lie within 100 um (98.3 um), because spares are barred there; the union and
 child store that stand there change least. The placement stage measures the
 reach of every kind and stops when it is out of limit.
 
-Size and cost. 60 clusters hold 1,080 cells, 1.95% of the 55,439 placed
-cells of run R47 against a limit of 2%, and 108 um2, 1.2% of the
-standard-cell area at placement (9,181 um2). Spares are counted apart from the function's cells in the
-README and here. Their leakage and the clock power of the 60 spare flops are
-measured on the final layout (``make spare-cost``) and given in the run
-record.
+Size and cost. 60 clusters hold 1,080 cells, 1.93% of the 55,814 placed
+cells of run R53 against a limit of 2%, and 108 um2, 1.2% of the
+standard-cell area at placement. The 18 clock buffers of the spare flops are
+counted with the clock tree. Spares are counted apart from the function's
+cells in the README and here. At TT and 941 ps (``make spare-cost``) their
+leakage is about 1 uW and the spare flops' clock pins take about 0.1 mW,
+since they are ungated.
 
 Names. Cluster NN's spares are ``spare_cNN_<kind>_<i>``, its ties
 ``spare_cNN_tielo`` and ``spare_cNN_tiehi`` on the nets ``spare_cNN_lo`` and
