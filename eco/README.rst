@@ -278,7 +278,7 @@ the south band. A gate wants a place among the cells that it joins, so
 its first spare of a kind lies within that distance. The next ones come
 from the neighbouring clusters, about one grid pitch (20 um) farther, and
 twice ``spare_reach`` takes them in. On the base of the metal-only
-rehearsal (RNN, 60 clusters) every point of the south band had at least 4
+rehearsal (R55, 60 clusters) every point of the south band had at least 4
 clusters within 40 um, nine in ten had 8 or more, and half had 13 or more.
 Farther spares cost more wire delay than the change's own gates, and such
 a change is better made with new base layers.
