@@ -325,7 +325,8 @@ these differences:
 - The goals hold cells added, removed, moved and resized at 0.
 - The project writes no check of its own of what ``[frozen]`` checks.
 
-The rehearsal's configuration, ``signoff/bru_active.toml``, is an example.
+The rehearsal's configuration, ``signoff/bru_active.toml`` in commit 4dafa08 (run
+record R55), is an example; it is not kept at the head.
 Its ``[vars]`` name the ECO's folder and the release's, so that a run on
 another folder gives them with ``-D``.
 
