@@ -191,3 +191,21 @@ to exponent at +17.2 ps and the child select at +23.9 ps (release 2.0 in
 R45: +20.5 and +19.9), so the keep-outs held the critical cones at about
 release 2.0's margin; the block's worst is union to exponent, 3.3 ps below
 release 2.0's.
+
+R54: the closing record run
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_OUT=build/so-record
+SIGNOFF_JOBS=8`` on R53's layout (the tree of commit c8ed9c9) ran both
+configurations one after the other, then the own checks and the drop-in
+comparison, in 4,507 s with make's status 0::
+
+    SIGNOFF PASS bru_1125: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS bru: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    checks: all 10 passed
+    dropin: outline, pins and power pins equal to the reference
+
+``runs/signoff.csv`` was written from it (commit b96a1b9). At 888 ps: setup
++23.4 ps, hold +4.2 ps, power 71.61 mW; at 941 ps: setup +76.4 ps, power
+67.74 mW; placed 55,814; IR drop 0.86% and 0.81%; clock insertion 244.0 ps
+and skew 71.0 ps (own check); SLVT 25.6%.
