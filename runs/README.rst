@@ -550,3 +550,84 @@ that belong to no single run.
        of 9, drop-in equal to release 1.3; power 71.24 and 67.38 mW;
        placed 54,661, 369 hold cells; a second build equal in all 12
        digested files; 3,597 s; CI 13 of 13 (record ``r45_release.rst``)
+   * - R46
+     - (working tree)
+     - final
+     - +22.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - n/a
+     - spare plan's first form (58 clusters, RVT, flops on the root): 576
+       hold cells; reviewed, S1 to S12 (record ``r46_r54_spare_cells.rst``)
+   * - R47, R48
+     - 75682a7, 4e00529
+     - sign-off trial
+     - +19.9
+     - 0
+     - +6.2
+     - 0
+     - sign-off 0
+     - n/a
+     - plan as reviewed (60 LVT clusters, spare flops on their neighbour's
+       leaf): 314 hold cells; R47's netlist unreadable (tie cells named as
+       their nets), R48 all groups but equiv (45 gated spare flops
+       undecided)
+   * - R49, R50
+     - e519cab
+     - sign-off trial
+     - +25.2
+     - 0
+     - +5.8
+     - 0
+     - n/a
+     - n/a
+     - spare flops on the root before the tree (R49: 680 hold cells), then
+       joined to the nearest ungated leaf after it (R50: 424, equiv passes)
+   * - R51
+     - e519cab
+     - record run, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clocks failed at 888 ps: clock slew 64.5 ps (limit 60) at seven spare
+       flops on long stubs
+   * - R52, R53
+     - c8ed9c9
+     - final
+     - +17.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - n/a
+     - a clock buffer for each spare flop whose leaf lies over 30 um away,
+       fed from the leaf (R52: 82 ps spread) and then from the leaf
+       buffer's input (R53, released layout: 46.1 ps, 269 hold cells)
+   * - R54
+     - c8ed9c9
+     - record run
+     - +23.4
+     - 0
+     - +4.2
+     - 0
+     - sign-off 0
+     - n/a
+     - SIGNOFF PASS at 888 and 941 ps (+76.4 ps), 29 groups each, recorded;
+       power 71.61 and 67.74 mW; placed 55,814; own checks 10 of 10;
+       drop-in equal; 4,507 s
+   * - R55
+     - 4dafa08
+     - metal-only ECO and sign-off trial
+     - +23.4
+     - 0
+     - +4.2
+     - 0
+     - sign-off 0
+     - n/a
+     - throwaway STATUS[26] from three spares on R53: frozen, equiv, rtl,
+       slack, routing, drc, lvs pass (record ``r55_metal_eco_rehearsal.rst``)

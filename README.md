@@ -9,36 +9,42 @@ chip places it 96 times, half of the copies mirrored. The Gozo-BRU
 specification and the Gozo-BRU interface (`doc/`) describe it, beside the
 design review and the integration notes.
 
-![Routed layout of release 2.0, run R45](runs/layout.png)
+![Routed layout of release 2.1, run R56](runs/layout.png)
 
 ## Status
 
-**Release 2.0 is commit 63bd455, signed off as a whole at both speed grades
-by its release run R45**: SIGNOFF PASS with the release bars at 888 ps
+**Release 2.1 is commit b96a1b9, signed off as a whole at both speed grades
+by its release run R56**: SIGNOFF PASS with the release bars at 888 ps
 (`signoff/bru_1125.toml`) and at 941 ps (`signoff/bru.toml`), 30 groups
-each, the own checks 9 of 9 and the drop-in comparison with release 1.3 on
-the same build from a fresh clone with an empty cache
-([R45: release run of release 2.0](runs/r45_release.rst); the work behind it
-in [R39 onwards: the 1.125 GHz grade](runs/r39_r42_1125_grade.rst)).
+each, the own checks 10 of 10 and the drop-in comparison with release 1.3
+on the same build from a fresh clone with an empty cache
+([R56: release run of release 2.1](runs/r56_release.rst)). Release 2.1 is
+release 2.0's RTL on a new layout with 1,080 spare cells in its base layers
+for metal-only ECOs ([R46 onwards: spare cells](runs/r46_r54_spare_cells.rst),
+specification, Spare cells), rehearsed once through to a sign-off trial
+([R55: metal-only ECO rehearsal](runs/r55_metal_eco_rehearsal.rst)). The
+closing record run R54 recorded both grades on the released layout.
 
-| Target | Limit | 1.125 GHz (888 ps), R45 | 1.0625 GHz (941 ps), R45 |
+| Target | Limit | 1.125 GHz (888 ps), R56 | 1.0625 GHz (941 ps), R56 |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS, the grade's locked limits, release bars | PASS, 30 groups | PASS, 30 groups |
-| Setup, both modes, SS, TT and FF | 0 | +25.6 ps (functional, SS) | +78.6 ps (functional, SS) |
-| Hold | 0 | +4.7 ps (FF) | +4.7 ps (FF) |
+| Setup, both modes, SS, TT and FF | 0; at least +15 ps at SS at 888 ps | +23.4 ps (functional, SS; release 2.0: +25.6) | +76.4 ps (functional, SS) |
+| Hold | 0 | +4.2 ps (FF) | +4.2 ps (FF) |
 | Port budgets | 380 ps in, 470 ps out, APB 1.8 ns | met (sign-off sdc and slack groups) | met |
-| Clock insertion, skew | 350 ps, 80 ps | 223.9 ps, 62.0 ps over SS, TT and FF (own check) | the same tree |
-| Power | recorded, plan 100 mW; at most 70.4 mW at 941 ps | 71.24 mW | 67.38 mW (release 1.3: 67.05) |
-| Placed cells | at most 57,000 | 54,661 (release 1.3: 54,331) | the same layout |
-| Hold cells | at most 500 | 369 (flow's count) | the same layout |
+| Clock insertion, skew | 350 ps, 80 ps | 244.0 ps, 71.0 ps over SS, TT and FF (own check) | the same tree |
+| Power | recorded, plan 100 mW; at most 70.4 mW at 941 ps | 71.61 mW | 67.74 mW (release 2.0: 67.38) |
+| Placed cells | at most 57,000 with the spares | 55,814, 1,080 of them spares (release 2.0: 54,661) | the same layout |
+| Spare cells | at most 2% of placed cells, every cell within reach of each kind | 1,080 in 60 clusters, 1.93%; reach 18.8 um in the band (20 stated), 98.3 um in the channels (own check) | the same layout |
+| Metal-only ECO | frozen (base layers, pins, outline), equiv, rtl, slack, routing, drc, lvs pass | pass on a throwaway STATUS bit from 3 spares (R55) | the same layout |
+| Hold cells | at most 500 | 269 (flow's count) | the same layout |
 | Throughput, latency | 100%, at most 16 cycles | 100%, 16 cycles (bench) | 100%, 16 cycles |
 | Coverage, mutants | lines 100%, branches 98.5%, mutants 85% | lines 100%, branches 98.53%, mutants 90%, both faults caught | the same |
 | Liberty views against flat timing | 10 ps, every port arc at SS, TT and FF | 0.6 ps worst over 4,272 arcs (own check, timed at 888 ps) | the views serve both grades |
-| Drop-in | outline, pins, power pins and pin map as release 1.3's | equal (`make dropin`) | the same layout |
+| Drop-in | outline, pins, power pins and pin map as release 1.3's and 2.0's | equal (`make dropin`) | the same layout |
 | Pin match, abstract | both orientations | every pin on track in R0 and MY, every shape inside the outline (own checks) | the same layout |
-| Scan | 17 chains, ends within 50 um of their pins, shift through every chain | 7 chains of 807 flops, 9 of 806, 1 of 91 on `pclk`, ends within 17.4 um, every chain shifts (own check, CI) | the same layout |
-| Starting utilization | 56 +- 2.5% | 56.0%, 61.4% placed (own check) | the same layout |
-| SLVT share | at most 32% | 27.4% (own check) | the same layout |
+| Scan | 17 chains, ends within 50 um of their pins, shift through every chain | 2 chains of 811 flops, 14 of 810, 1 of 92 on `pclk`, spare flops included and none at an end; every chain shifts (own check, CI) | the same layout |
+| Starting utilization | 56 +- 2.5% | 56.0%, 61.7% placed (own check) | the same layout |
+| SLVT share | at most 32% | 25.6% (own check) | the same layout |
 | Die | 198.72 x 172.80 um (34,339 um2) | unchanged | unchanged |
 | Static IR drop | 2% per rail (block's share 1%), macros at the grade's full rate | 0.86% (5.4 mV), macros at 9.54 and 2.12 mW | 0.81% (5.1 mV), macros at 9 and 2 mW |
 | DRC, LVS | clean | pass, the deck on 72 of 360 windows, LVS with the macros as black boxes | pass |
@@ -55,17 +61,22 @@ with the release bars and every own check passes on the same build.
 | 1.2 | ce3bafb | R35 (`runs/r35_release.rst`) | yes: SIGNOFF PASS with the release bars, own checks 9 of 9 | hand-off Liberty views written with tied inputs timed as the sign-off does (0.5 ps from flat timing), the early clock to output judged too; same layout as 1.1 |
 | 1.3 | f89542d | R38 (`runs/r38_release.rst`) | yes: SIGNOFF PASS with the release bars for the ECO layout and for release 1.2's, own checks 9 of 9 on the ECO layout | functional ECO 1 on release 1.2's layout: ERR_SLOT[22:16] and STATUS[25]; 152 cells added, 9 removed, 358 nets routed again, seven chains one flop longer |
 | 2.0 | 63bd455 | R45 (`runs/r45_release.rst`) | yes: SIGNOFF PASS with the release bars at 888 ps and at 941 ps, own checks 9 of 9, drop-in equal to release 1.3 | a new layout of release 1.3's RTL closed at 888 ps for both speed grades: scan flops sized by repair, the ingress port gates hung higher on the tree (369 hold cells), chain ends nearest their pins |
+| 2.1 | b96a1b9 | R56 (`runs/r56_release.rst`) | yes: SIGNOFF PASS with the release bars at 888 ps and at 941 ps, own checks 10 of 10, drop-in equal to release 1.3 and 2.0 | release 2.0's RTL on a new layout with 1,080 spare cells in 60 clusters for metal-only ECOs, the metal-only ECO route (rehearsed in R55), 269 hold cells |
 
 How releases 1.0 and 1.1 were rebuilt from their commits is in
 [Release history and open items in detail](runs/history.rst).
 
 ### Open
 
-- Release 2.0: the tester's chain file is new and the stuck-at patterns must be made again for its chains; the project makes none ([integration notes](doc/integration.rst), Release 2.0).
+- Release 2.1: spare flops hang ungated on existing leaves; 18 whose leaf's flop lies over 30 um away (up to 93 um) have a clock buffer of their own, and the register spread at SS is 46.1 ps against 37.5 with gated spare flops, which the sign-off's equivalence check could not decide ([R46 onwards](runs/r46_r54_spare_cells.rst), R49 to R53).
+- Release 2.1: a change of ECO 1's size (139 cells, 7 flops) is beyond the spares' reach and needs new base masks; about 30 cells near the register block fit (specification, Spare cells).
+- Release 2.1: the rehearsal used no spare flop on the released layout; a new register was tried only on R48's layout, and one below a clock gate not at all ([R55](runs/r55_metal_eco_rehearsal.rst), What failed or went unchecked).
+- Release 2.1: the critical cones that keep spares away are taken at placement, before legalization and the tree, and are not checked again on the routed layout; the two classes closed at +17.2 and +23.9 ps in the flow's view ([R46 onwards](runs/r46_r54_spare_cells.rst), Cost).
+- Release 2.1: the metal-only ECO route needs the z3 prover; CI does not run it.
+- Release 2.1: the tester's chain file is new and the stuck-at patterns must be made again for its chains, spare flops included; the project makes none ([integration notes](doc/integration.rst), Release 2.1).
 - Release 2.0: most of its 369 hold cells sit on input-pin paths (the APB side's and the ingress entries' that still miss), as R42's census showed ([R39 onwards](runs/r39_r42_1125_grade.rst), Hold cells: attempt 2).
 - Release 2.0: the child select and union-to-exponent classes are the worst at 888 ps, about +20 ps in the flow's view; the child select could be registered one stage earlier if a later change needs the margin ([R39 onwards](runs/r39_r42_1125_grade.rst), The trial at 888 ps).
 - Release 2.0: the SLVT share at placement fell from 26.4% to 19.3% when repair could size the scan flops, for a cause not looked into ([R39 onwards](runs/r39_r42_1125_grade.rst), Attempt 1).
-- Release 2.0: the last `--record` run (R43) was on R42's layout; the released layout differs from it by the chain ends, and the release run compared its figures with that record (18 of 18 within 2% at each grade) without recording them anew ([R45: release run of release 2.0](runs/r45_release.rst), 941 ps).
 - Release 1.3, ECO 1: a drop that beats a meeting ERR_SLOT write in the slot field alone is not caught by the testbench ([R36 onwards: functional ECO 1](runs/r36_eco1.rst), Tests of the patched copy).
 - Release 1.3, ECO 1: ERR_SLOT is first read 16 `pclk` cycles after a core reset, and the slot field's hold branch cannot be reached ([R36 onwards](runs/r36_eco1.rst), Tests of the patched copy).
 - Release 1.3, ECO 1: shift mode's worst setup fell from +205.4 to +149.8 ps, functional timing unchanged ([R36 onwards](runs/r36_eco1.rst), Sign-off trial of attempt 2).
@@ -92,9 +103,11 @@ The test command, which `.ci/run` calls in CI, is `make ci`.
 - `make views` writes the hand-off views to `build/bru/views` ([integration notes](doc/integration.rst), Hand-off views).
 - `make signoff` rebuilds what changed, runs the machine's `signoff` command on the configurations in `signoff/` and then the own checks (`checks/`).
 - `make bench` runs the testbench in both simulators.
+- `make eco-layout ECO=name ECO_SCOPE=unit ECO_MODE=metal` wires a change from the spare cells on a release's final layout, with no new base masks (Functional ECOs, Metal-only ECOs, in `eco/`).
 
-Releases 1.2 and 1.3 are rebuilt from their own commits, ce3bafb and
-f89542d, by make in a clone of that commit. R38 did both and compared the
+Releases 1.2, 1.3 and 2.0 are rebuilt from their own commits, ce3bafb,
+f89542d and 63bd455, by make in a clone of that commit (release 2.0's
+release run R45 did so from an empty cache). R38 did both and compared the
 results with its digests in `runs/build.sha256`
 ([R38: release run of release 1.3](runs/r38_release.rst), Byte for byte).
 The runs are listed in [Runs](runs/README.rst).
@@ -103,6 +116,6 @@ The runs are listed in [Runs](runs/README.rst).
 
 The project needs the machine's `signoff` command, OpenROAD and its timer,
 KLayout, Verilator, Yosys (the mutant proof), Python 3, Tcl, GNU make, git,
-patch and ImageMagick (the pictures). The team's synthesis, layout,
+patch, ImageMagick (the pictures) and, for metal-only ECOs, the z3 prover. The team's synthesis, layout,
 simulation and equivalence tools, with their versions and the step that each
 runs, are listed in `tools/README.rst`.
