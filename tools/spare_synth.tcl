@@ -12,11 +12,11 @@ foreach vt {L R SL} {
     }
 }
 
-# Cells: the spare kinds, their ties, and the helpers that the ECO rules
+# Cells: the spare kinds, their ties, and the proxies that the ECO rules
 # replace with spare kinds after mapping (two-input NAND and NOR among
 # them, without which the mapper stops)
 set_dont_use [get_lib_cells *]
-unset_dont_use [concat $env(SPARE_MASTERS) $env(SPARE_HELPERS)]
+unset_dont_use [concat $env(SPARE_MASTERS) $env(SPARE_PROXIES)]
 set ties {}
 foreach master $env(SPARE_MASTERS) {
     if {[string match TIEHI* $master]} { lappend ties -high [list $master H] }
