@@ -199,8 +199,8 @@ The base folder must also hold ``final.v``, the final stage's netlist.
      - the masters of ``spare_kinds`` and ``spare_ties``
      - the cells that the change may be built from. They must be exactly
        the masters of the base's spares.
-   * - ``SPARE_HELPERS``
-     - from ``spare_cone.py helpers``
+   * - ``SPARE_PROXIES``
+     - from ``spare_cone.py proxies``
      - cells that synthesis may use beside the spare kinds, each of which a
        spare kind stands in for (step 3)
 
@@ -225,9 +225,9 @@ How it is built
    constants (``tools/``). A new register of the change is an input and an
    output of the module, and maps onto a spare flop. The mapper will not
    start without a two-input NAND or NOR, which the spare kinds lack, so it
-   is also given a few helpers: AND2, AND3, OR2, OR3, NAND2, NOR2 and AO21
+   is also given a few proxies: AND2, AND3, OR2, OR3, NAND2, NOR2 and AO21
    of the spares' Vt, as far as the spare kinds can stand in for them.
-3. ``spare_cone.py tcl`` puts a spare in each helper's place (an AND2 is an
+3. ``spare_cone.py tcl`` puts a spare in each proxy's place (an AND2 is an
    AND4 with two inputs on the high tie, a NAND2 the same AND4 and an
    inverter), takes out inverter pairs, and has z3 prove every output of
    the result equal to the mapped module. It writes the gates as Tcl lists

@@ -105,7 +105,7 @@ SPARE_MASTERS := $(wordlist 3,$(words $(SPARE_SETTINGS)),$(SPARE_SETTINGS))
 ifeq ($(strip $(SPARE_MASTERS)),)
 $(error ECO_MODE=metal: no spare kinds could be read from flow/settings.tcl)
 endif
-SPARE_HELPERS := $(shell python3 eco/spare_cone.py helpers --masters $(SPARE_MASTERS))
+SPARE_PROXIES := $(shell python3 eco/spare_cone.py proxies --masters $(SPARE_MASTERS))
 # Twice the plan's reach (Functional ECOs, Metal-only ECOs, says why)
 ECO_REACH ?= $(word 2,$(SPARE_SETTINGS))
 ECO_LIBERTY := $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -123,11 +123,11 @@ $(ECO_BUILD)/spares/change.v: $(ECO_STAMPS)/cone
 	    --verilog $@ --ports $(ECO_BUILD)/spares/ports.json --report $(ECO_BUILD)/reports/spare_cone.txt > /dev/null
 
 $(ECO_STAMPS)/spare_synth: $(ECO_BUILD)/spares/change.v FORCE
-	@$(STAMP) $@ -t "$(PLATFORM_DIR) $(SPARE_MASTERS) $(SPARE_HELPERS)" $(SPARE_TOOLS_INPUTS) $<
+	@$(STAMP) $@ -t "$(PLATFORM_DIR) $(SPARE_MASTERS) $(SPARE_PROXIES)" $(SPARE_TOOLS_INPUTS) $<
 
 $(ECO_BUILD)/spares/mapped.v: $(ECO_STAMPS)/spare_synth
 	PATCH_TOP=$(ECO)_change PATCH_RTL=$(abspath $(ECO_BUILD)/spares/change.v) PATCH_NETLIST=$(abspath $@) \
-	    PATCH_REPORT=$(abspath $(ECO_BUILD)/reports/spare_cells.txt) SPARE_MASTERS="$(SPARE_MASTERS)" SPARE_HELPERS="$(SPARE_HELPERS)" \
+	    PATCH_REPORT=$(abspath $(ECO_BUILD)/reports/spare_cells.txt) SPARE_MASTERS="$(SPARE_MASTERS)" SPARE_PROXIES="$(SPARE_PROXIES)" \
 	    $(call spare_synthesize,$(ECO_BUILD)/logs/spare_synth.log) || (tail -20 $(ECO_BUILD)/logs/spare_synth.log; exit 1)
 
 $(ECO_BUILD)/spares/change.tcl: $(ECO_BUILD)/spares/mapped.v eco/spare_cone.py

@@ -563,10 +563,10 @@ def tcl_word(text):
 
 
 # Cells that synthesis may use beside the spare kinds, and the spares that
-# stand in for each: (spare kind, pins as spare pin = helper pin or tie,
+# stand in for each: (spare kind, pins as spare pin = proxy pin or tie,
 # inverted). Synthesis needs a two-input NAND or NOR to map at all, and
 # the spare kinds have none.
-HELPERS = {
+PROXIES = {
     "AND2x2": ("AND4x1", {"A": "A", "B": "B", "C": "1", "D": "1"}, False),
     "AND3x1": ("AND4x1", {"A": "A", "B": "B", "C": "C", "D": "1"}, False),
     "OR2x2": ("OR4x1", {"A": "A", "B": "B", "C": "0", "D": "0"}, False),
@@ -582,15 +582,15 @@ def split_master(master):
     return (match.group(1), match.group(2)) if match else (master, "")
 
 
-def helpers(args):
-    """Helper masters whose stand-ins (and an inverter, where needed) are among the spare masters."""
+def proxies(args):
+    """Proxy masters whose stand-ins (and an inverter, where needed) are among the spare masters."""
     masters = set(args.masters)
     found = []
     for master in args.masters:
         base, suffix = split_master(master)
-        for helper, (kind, _, inverted) in HELPERS.items():
+        for proxy, (kind, _, inverted) in PROXIES.items():
             if kind == base and (not inverted or f"INVx1{suffix}" in masters):
-                found.append(helper + suffix)
+                found.append(proxy + suffix)
     print(" ".join(sorted(set(found) - masters)))
 
 
@@ -650,17 +650,17 @@ def to_tcl(args):
 
     gates = [(name, master, {pin: resolve(net) for pin, net in pins.items()}) for name, master, pins in gates]
 
-    # Helpers give way to their spare kinds, with an inverter after the
-    # gate where the helper inverts
+    # Proxies give way to their spare kinds, with an inverter after the
+    # gate where the proxy inverts
     spare_gates = []
     for name, master, pins in gates:
         if master in allowed:
             spare_gates.append((name, master, pins))
             continue
         base, suffix = split_master(master)
-        if base not in HELPERS or HELPERS[base][0] + suffix not in allowed:
+        if base not in PROXIES or PROXIES[base][0] + suffix not in allowed:
             sys.exit(f"spare_cone: {name} is a {master}, which is neither a spare kind nor stands for one")
-        kind, pin_map, inverted = HELPERS[base]
+        kind, pin_map, inverted = PROXIES[base]
         output = next(net for pin, net in pins.items() if directions[master][pin] == "OUTPUT")
         gate_output = f"{name}_n" if inverted else output
         new_pins = {pin: {"1": "1'b1", "0": "1'b0"}.get(source, pins.get(source)) for pin, source in pin_map.items()}
@@ -669,7 +669,7 @@ def to_tcl(args):
         if inverted:
             spare_gates.append((f"{name}_inv", f"INVx1{suffix}", {"A": gate_output, "Y": output}))
 
-    # Inverter pairs, such as a helper's inverter before one of synthesis'
+    # Inverter pairs, such as a proxy's inverter before one of synthesis'
     # own, are taken out
     outputs = set(ports["outputs"])
     while True:
@@ -788,13 +788,13 @@ def main():
     tcl_parser.add_argument("--masters", nargs="+", required=True)
     tcl_parser.add_argument("--liberty", nargs="+", required=True)
     tcl_parser.add_argument("--tcl", required=True)
-    helper_parser = commands.add_parser("helpers")
-    helper_parser.add_argument("--masters", nargs="+", required=True)
+    proxy_parser = commands.add_parser("proxies")
+    proxy_parser.add_argument("--masters", nargs="+", required=True)
     args = parser.parse_args()
     if args.command == "cut":
         cut(args)
-    elif args.command == "helpers":
-        helpers(args)
+    elif args.command == "proxies":
+        proxies(args)
     else:
         to_tcl(args)
 

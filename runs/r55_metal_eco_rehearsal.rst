@@ -48,7 +48,7 @@ kept two cells:
 STATUS word's select, not-busy, and ``hdr_wait_q``'s QN with its buffered
 copy, each as the read decode of the layout already had it.
 
-Synthesis mapped the module onto a NAND2 (a helper) and an AO32, and the
+Synthesis mapped the module onto a NAND2 (a proxy) and an AO32, and the
 NAND2 became an AND4 with two inputs on the high tie and an inverter. z3
 proved the three spares equal to the mapped module.
 
@@ -178,7 +178,7 @@ What failed or went unchecked
   their nets' names, could not read the netlist (frozen, equiv and rtl)
   and was stopped from outside during routing.
 - The new kinds have no two-input NAND or NOR, without which synthesis
-  will not map at all (MAP-001). The mode gives synthesis helper cells and
+  will not map at all (MAP-001). The mode gives synthesis proxy cells and
   puts spares in their place after mapping (Functional ECOs, Metal-only
   ECOs).
 - ``[frozen]`` starts from the release's ``final.def``, not its
