@@ -631,3 +631,16 @@ that belong to no single run.
      - n/a
      - throwaway STATUS[26] from three spares on R53: frozen, equiv, rtl,
        slack, routing, drc, lvs pass (record ``r55_metal_eco_rehearsal.rst``)
+   * - R56
+     - b96a1b9
+     - release run, fresh clone, empty cache
+     - +23.4
+     - 0
+     - +4.2
+     - 0
+     - sign-off 0
+     - n/a
+     - **release 2.1**: SIGNOFF PASS with the release bars at 888 and 941
+       ps, 30 groups each; own checks 10 of 10; drop-in equal; build equal
+       to R53's in all 12 digested files; 3,072 s (record
+       ``r56_release.rst``)
