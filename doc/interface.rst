@@ -458,7 +458,8 @@ register, completes with ``apb_slverr`` = 1 and changes nothing.
      - [0] busy, [1] a header waits for its slot, [8:2] slot of the waiting
        header, [16:9] open slots, [24:17] slot limit in force, [25] errors
        (from release 1.3): 1 while any of ERR_SLOT, ERR_CLOSED, ERR_CHILD and
-       ERR_REF is non-zero
+       ERR_REF is non-zero, [26] L1 back-pressure seen and [27] ingress full
+       seen (from release 2.2), [31:28] 0
    * - 0x00C
      - NODES
      - RW
@@ -498,10 +499,13 @@ Registers in each release. Releases 1.0 to 1.2 have the registers above
 without STATUS[25] and ERR_SLOT[22:16], which read as 0 there. Release 1.3
 adds both by a functional ECO on release 1.2's layout (ECO 1). No other
 register or functional port behaves differently; seven core scan chains are
-one flop longer (integration notes, Scan). There is no identification
-register: software learns the release from the integration data. A non-zero
-ERR_SLOT count with a slot field of 0 can only come from releases 1.0 to
-1.2.
+one flop longer (integration notes, Scan). Releases 1.3 to 2.1 have the same
+registers, and STATUS[27:26] read as 0 there. Release 2.2 adds both bits by a
+metal-only ECO on release 2.1's layout (ECO 2), built from the layout's spare
+cells; no other register, port or scan chain changes. There is no
+identification register: software learns the release from the integration
+data. A non-zero ERR_SLOT count with a slot field of 0 can only come from
+releases 1.0 to 1.2.
 
 ERR_SLOT's slot field (release 1.3). Every header dropped for a slot at or
 above the limit in force writes its ``in_slot`` to ERR_SLOT[22:16], also once
@@ -515,6 +519,38 @@ Errors flag (release 1.3). STATUS[25] is the OR of every bit of ERR_SLOT,
 ERR_CLOSED, ERR_CHILD and ERR_REF as they stand when the read is served in
 the core domain; it falls once the last of them has been cleared. It is
 read-only, as the rest of STATUS.
+
+Back-pressure flags (release 2.2). A write to NODES starts a measurement
+window, and two sticky bits of STATUS say whether back-pressure occurred in
+it. Both are core-domain registers with these exact rules:
+
+- STATUS[26], L1 back-pressure seen, is 1 once a core cycle with
+  ``l1_valid`` = 1 and ``l1_ready`` = 0 has occurred since the last core reset
+  or write to NODES. ``l1_ready`` in a cycle with ``l1_valid`` = 0 does not
+  count.
+- STATUS[27], ingress full seen, is 1 once a core cycle has occurred, since
+  the last core reset or write to NODES, in which CTRL.enable = 1 and both
+  entries of the ingress buffer are taken, which holds ``in_ready`` at 0 (rule
+  5 of the specification's Stalls and back-pressure). ``in_ready`` follows
+  CTRL.enable, and the end of a core reset, one cycle late, so it is also 0
+  in the first cycle after CTRL.enable becomes 1 and in the first cycle after
+  a core reset ends. Such a cycle counts only if the buffer is full in it. A
+  cycle with CTRL.enable = 0 never counts. Put at the ports: a cycle counts
+  when ``in_ready`` = 0 in it while CTRL.enable = 1, and CTRL.enable was 1
+  and the core out of reset in the cycle before; in the first cycle after
+  CTRL.enable becomes 1 it counts when the buffer is full, which the ports
+  do not show.
+- Each flag is taken from its event directly, with no register stage
+  between: an event in core cycle t sets the flag at the end of t, so a read
+  served in cycle t + 1 or later returns 1, as a counter's count is.
+- A write to NODES clears both flags together with the count. A core reset
+  clears them: they are 0 in the first cycle after the reset ends, and a
+  read served after a core reset returns 0 in both bits until a new event.
+  An APB reset leaves them, and the first read after an APB reset returns
+  them as the core holds them.
+- STATUS stays read-only: a write to it completes with ``apb_slverr`` and
+  changes neither flag. Bits [31:28] read 0. Releases 1.0 to 2.1 return 0 in
+  bits [27:26].
 
 Slot limit. A raised limit takes effect at once. A lowered limit takes effect
 only when the core is idle (busy = 0), so that no open tree loses a node whose
@@ -563,6 +599,27 @@ Where requests meet
      - the read returns the registers as they were before that cycle, and the
        next read sees the event. ERR_SLOT's count and slot are read from one
        cycle
+   * - Back-pressure event (``l1_valid`` = 1 with ``l1_ready`` = 0, or the
+       ingress full while enabled) in the core cycle in which a write to
+       NODES takes effect (release 2.2)
+     - the write wins, as for the counters: the flag reads 0 afterwards, and
+       an event in the next cycle sets it again
+   * - Back-pressure event in the core cycle in which a read is served
+       (release 2.2)
+     - the read returns the flags as they were before that cycle, and the
+       next read sees the event
+   * - Write to CTRL that sets enable while the ingress buffer is full
+       (release 2.2)
+     - ``in_ready`` stays 0, and STATUS[27] is set from the first cycle with
+       CTRL.enable = 1, since the buffer is full in it
+   * - Write to CTRL that sets enable while the ingress buffer has room
+       (release 2.2)
+     - ``in_ready`` is 0 in the first cycle with CTRL.enable = 1 and rises
+       in the next; STATUS[27] is not set
+   * - Write to CTRL that clears enable (release 2.2)
+     - from the first cycle with CTRL.enable = 0 no cycle counts for
+       STATUS[27], though ``in_ready`` is still 1 in that cycle and the
+       buffer may be full
    * - Header checked in the core cycle in which a write that raises
        SLOT_LIMIT is served
      - judged against the old limit: the new limit is in force from the next
