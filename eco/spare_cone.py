@@ -436,6 +436,23 @@ def cut(args):
     new_register_nets = {register["qn"]: register["name"] for register in registers}
     work = args.verilog + ".smt2"
 
+    # Synthesis restructures cones of unchanged RTL, so an endpoint can read
+    # other registers than before and still compute the same. Such an
+    # endpoint keeps the layout's logic once z3 proves the two equal.
+    unchanged = []
+    changed_endpoints = []
+    for endpoint, net in endpoints:
+        name, pin = endpoint.rsplit("/", 1)
+        layout_net = layout.cells[name][1].get(pin) if name in layout.cells else None
+        if layout_net is not None and new_simulator.value(net)[0] == layout_simulator.value(layout_net)[0]:
+            answer = prove_equal(new, layout, functions, directions, net, layout_net, False, work)
+            proofs.append((f"{endpoint} ({net})", layout_net, False, answer))
+            if answer == "unsat":
+                unchanged.append(endpoint)
+                continue
+        changed_endpoints.append((endpoint, net))
+    endpoints = changed_endpoints
+
     def take_over(net):
         if net in input_of_net:
             return input_of_net[net]
@@ -544,6 +561,9 @@ def cut(args):
             report.write(f"  {endpoint}\n")
         for register in registers:
             report.write(f"  {register['name']} (clock {register['clock']})\n")
+        report.write(f"endpoints whose new logic is proved equal to the layout's, left as they are ({len(unchanged)}):\n")
+        for endpoint in unchanged:
+            report.write(f"  {endpoint}\n")
         report.write(f"cells of the changed cones kept above the layout's nets: {len(cells)}\n")
         for name in cells:
             report.write(f"  {name} {new.cells[name][0]}\n")
