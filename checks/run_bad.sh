@@ -61,6 +61,10 @@ expect_fail spares --miss "spare_c00_nand2_0/B is open" $python checks/spares.py
     --placed $cases/spares_placed.def --settings $cases/spares_settings.tcl
 expect_fail spares:removed --miss "spare_c00_inv_1 (INVx1_ASAP7_75t_R) was removed" $python checks/spares.py \
     $cases/spares.def --placed $cases/spares_placed.def --settings $cases/spares_settings.tcl
+# A metal-only ECO's report that lists a spare which is still tied
+expect_fail spares:used --miss "spare_c00_inv_0 is listed as used by the ECO, but every data input is still on a tie" \
+    $python checks/spares.py $cases/spares.def --placed $cases/spares_placed.def --settings $cases/spares_settings.tcl \
+    --used $cases/spares_used.txt
 
 echo "checks_bad: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

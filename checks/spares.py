@@ -350,6 +350,49 @@ class Nearest:
         return math.sqrt(min((px - x) ** 2 + (py - y) ** 2 for px, py in candidates))
 
 
+def read_used(path):
+    """The spares that a metal-only ECO's change report lists under registers and logic cells."""
+    used = set()
+    section = None
+    with open(path) as stream:
+        for line in stream:
+            if not line.startswith(" "):
+                section = line.strip().rstrip(":")
+                continue
+            if section in ("registers", "logic cells"):
+                words = line.split()
+                if len(words) < 4 or words[2] != "for":
+                    raise layout.CheckError("cannot read this line of %s: %s" % (path, line.strip()))
+                used.add(words[0])
+    if not used:
+        raise layout.CheckError("%s lists no spare under registers or logic cells" % path)
+    return used
+
+
+def check_used(design, pins, plan, name, master, tag, inputs, outputs, scan_flop, loads):
+    """A spare that the ECO wired in: no input open, and its output drives a load. An input may stay on
+    either of its cluster's ties, as an AND4 used as an AND2 keeps two on the high one."""
+    misses = []
+    ties = {"%s_%s" % (tag, kind) for kind, _ in plan.ties}
+    data_inputs = [pin for pin in inputs if not (scan_flop and pin in ("CLK", "SE", "SI"))]
+    tied_inputs = 0
+    for pin in inputs:
+        net = design.pin_net.get((name, pin))
+        if net is None:
+            misses.append("%s/%s is open, though the ECO uses it" % (name, pin))
+        elif net in ties:
+            loads[net].add((name, pin))
+            tied_inputs += pin in data_inputs
+    if data_inputs and tied_inputs == len(data_inputs):
+        misses.append("%s is listed as used by the ECO, but every data input is still on a tie" % name)
+    for pin in outputs:
+        net = design.pin_net.get((name, pin))
+        if net is None or not any(direction(design, pins, item) in ("INPUT", "PORT")
+                                  for item in design.nets[net]):
+            misses.append("%s/%s drives no load, though the ECO uses it" % (name, pin))
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="layout stage to check")
@@ -360,6 +403,9 @@ def main():
                              "hold cells still add placed cells before routing")
     parser.add_argument("--stitched", action="store_true",
                         help="the scan chains are stitched (scan stage and later): spare flops must be in them")
+    parser.add_argument("--used",
+                        help="a metal-only ECO's change report: the spares that it lists under registers and logic "
+                             "cells are wired into the change, and every other spare must still be tied")
     args = parser.parse_args()
     placed_path = args.placed or os.path.join(os.path.dirname(args.def_file), "place.def")
 
@@ -379,6 +425,7 @@ def main():
         unknown = sorted({master for master, _, _ in design.components.values() if master not in lef.macros})
         if unknown:
             raise layout.CheckError("masters with no LEF: %s" % ", ".join(unknown[:10]))
+        used = read_used(args.used) if args.used else set()
     except (layout.CheckError, OSError) as error:
         layout.fail_to_run(NAME, error)
 
@@ -453,6 +500,9 @@ def main():
     tie_kinds = dict(plan.ties)
     loads = collections.defaultdict(set)
     inputs_total = tied = flops_total = flops_good = 0
+    used_found = set()
+    for name in sorted(used - set(expected)):
+        misses.append("%s is listed as used by the ECO but is not a spare of the plan" % name)
     for name, (kind, _) in expected.items():
         if name not in spares:
             continue
@@ -471,6 +521,11 @@ def main():
         scan_flop = master in scan_masters
         flops_total += scan_flop
         before = len(misses)
+        if name in used:
+            used_found.add(name)
+            misses.extend(check_used(design, pins, plan, name, master, tag, inputs, outputs, scan_flop, loads))
+            flops_good += scan_flop and len(misses) == before
+            continue
         for pin in inputs:
             net = design.pin_net.get((name, pin))
             if scan_flop and pin == "CLK":
@@ -517,19 +572,22 @@ def main():
                 misses.append("no net %s" % net)
                 continue
             outputs = {(tag + "_tie" + kind, pin) for pin in signal_pins(pins, master, "OUTPUT")}
-            allowed = outputs | (loads[net] if kind == "lo" else set())
+            allowed = outputs | loads[net]
             strays = [item for item in design.nets[net] if item not in allowed]
             for inst, pin in strays:
                 misses.append("net %s also reaches %s/%s" % (net, inst, pin))
             tie_nets[kind] += not strays
-    report("connections", misses,
-           "%d of %d spare inputs on their cluster's lo net, %s, %d of %d flops on %s and %s with SI and output %s"
-           % (tied, inputs_total,
-              ", ".join("%d of %d %s nets %s" % (tie_nets[kind], len(clusters_found), kind,
-                                                 "with spare loads alone" if kind == "lo" else "with no load")
-                        for kind, _ in plan.ties),
-              flops_good, flops_total, CORE_CLOCK, SCAN_ENABLE,
-              "in the chains" if args.stitched else "open (no chains yet)"))
+    figure = ("%d of %d spare inputs on their cluster's lo net, %s, %d of %d flops on %s and %s with SI and output %s"
+              % (tied, inputs_total,
+                 ", ".join("%d of %d %s nets %s" % (tie_nets[kind], len(clusters_found), kind,
+                                                    "with spare loads alone" if kind == "lo" or used
+                                                    else "with no load")
+                           for kind, _ in plan.ties),
+                 flops_good, flops_total, CORE_CLOCK, SCAN_ENABLE,
+                 "in the chains" if args.stitched else "open (no chains yet)"))
+    if args.used:
+        figure += "; %d spares wired into the ECO (%s)" % (len(used_found), os.path.basename(args.used))
+    report("connections", misses, figure)
 
     # Share of the placed standard cells
     placed_cells = [name for name in cells if design.components[name][1] is not None]
