@@ -169,8 +169,9 @@ $(BUILD)/eco.gds: $(STAMPS)/eco_gds | $(LOGS)
 # Functional ECOs on the final layout (eco/README.rst)
 include eco/eco.mk
 
-# Digests of the layout's deterministic results (netlists, DEF,
-# parasitics, chain file, abstract, pin map and Liberty views)
+# Digests of the deterministic results of both layouts, release 2.1's and
+# ECO 2's (netlists, DEF, parasitics, chain file, abstract, pin map and
+# Liberty views)
 # in runs/build.sha256, so that a build on another machine can be compared
 # with a signed-off one byte for byte. make digest writes the file from the
 # build as it stands (DIGEST_LABEL names its run); make digest-check compares
@@ -178,8 +179,11 @@ include eco/eco.mk
 DIGEST_FILE ?= runs/build.sha256
 DIGEST_LABEL ?= no run named
 DIGEST_VIEWS := bru.lef bru.v bru_pg.v bru_pins.csv bru_SS.lib bru_TT.lib bru_FF.lib
+DIGEST_ECO := build/bru-eco2
 DIGEST_FILES := $(addprefix $(BUILD)/,synth.v final.def final.v final.spef scan_chains.txt) \
-	$(addprefix $(BUILD)/views/,$(DIGEST_VIEWS))
+	$(addprefix $(BUILD)/views/,$(DIGEST_VIEWS)) \
+	$(addprefix $(DIGEST_ECO)/,synth.v eco2.def eco2.v eco2.spef scan_chains.txt) \
+	$(addprefix $(DIGEST_ECO)/views/,$(DIGEST_VIEWS))
 .PHONY: digest digest-check
 digest:
 	scripts/digest.sh write $(DIGEST_FILE) "$(DIGEST_LABEL)" $(DIGEST_FILES)
@@ -230,6 +234,14 @@ spare-cost: | $(LOGS)
 	test -s $(BUILD)/final.odb || (echo "no $(BUILD)/final.odb"; exit 1)
 	$(call run_layout,flow/spare_cost.tcl,$(LOGS)/spare_cost.log) || (tail -20 $(LOGS)/spare_cost.log; exit 1)
 	cat $(REPORTS)/spare_cost.txt
+
+# Clearance of the spare clusters from the critical cones of the final
+# layout
+.PHONY: spare-cones
+spare-cones: | $(LOGS)
+	test -s $(BUILD)/final.odb || (echo "no $(BUILD)/final.odb"; exit 1)
+	$(call run_layout,flow/spare_cones.tcl,$(LOGS)/spare_cones.log) || (tail -20 $(LOGS)/spare_cones.log; exit 1)
+	tail -1 $(REPORTS)/spare_cones.txt
 
 .PHONY: path-classes
 path-classes: | $(LOGS)
@@ -318,28 +330,44 @@ $(VIEWS)/bru_shift_%.sdc: constraints/shift.sdc scripts/grade_sdc.py
 dropin: $(VIEWS)/bru.lef $(VIEWS)/bru_pins.csv
 	python3 scripts/dropin.py check $(VIEWS)/bru.lef $(VIEWS)/bru_pins.csv views/release13_abstract.txt views/release13_pins.csv
 
-# Sign-off of the layout at both speed grades: the sign-off command in full
-# at 888 ps (signoff/bru_1125.toml) and at 941 ps (signoff/bru.toml), side
-# by side, then the project's own checks. SIGNOFF_FLAGS=--record runs them
-# one after the other, since both write runs/signoff.csv.
-SIGNOFF_JOBS ?= 7
+# Sign-off of the release: release 2.1's layout and release 2.2, ECO 2 made
+# on it in metal alone, each at both speed grades (888 ps in the *_1125
+# configurations, 941 ps in the others), then the project's own checks and
+# the drop-in comparison on both layouts. The four runs go side by side;
+# SIGNOFF_FLAGS=--record runs them one after the other, since each writes
+# runs/signoff.csv, and SIGNOFF_CONFIGS can name fewer of them.
+RELEASE_ECO := ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal
+SIGNOFF_CONFIGS ?= bru_1125 bru bru_eco2_1125 bru_eco2
+SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: $(BUILD)/final.gds views
-	@fast_status=0; slow_status=0; \
-	echo "signoff: 888 ps in $(SIGNOFF_OUT)-1125, 941 ps in $(SIGNOFF_OUT)"; \
-	signoff run signoff/bru_1125.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)-1125 $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_OUT)-1125.log 2>&1 & fast=$$!; \
-	case " $(SIGNOFF_FLAGS) " in *" --record "*) wait $$fast; fast_status=$$?; fast="";; esac; \
-	signoff run signoff/bru.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_OUT).log 2>&1 || slow_status=1; \
-	if [ -n "$$fast" ]; then wait $$fast || fast_status=1; fi; \
-	cat $(SIGNOFF_OUT)-1125.log $(SIGNOFF_OUT).log; \
-	$(MAKE) --no-print-directory checks CHECK_SPEF=$(BUILD)/final.spef || slow_status=1; \
-	$(MAKE) --no-print-directory dropin || slow_status=1; \
-	[ $$fast_status -eq 0 ] && [ $$slow_status -eq 0 ]
+.PHONY: signoff prover
+signoff: prover $(BUILD)/final.gds views
+	$(MAKE) --no-print-directory eco-src eco-views $(RELEASE_ECO)
+	@status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    out=$(SIGNOFF_OUT)-$$config; \
+	    echo "signoff: signoff/$$config.toml in $$out"; \
+	    case " $(SIGNOFF_FLAGS) " in \
+	    *" --record "*) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $$out $(SIGNOFF_FLAGS) \
+	                        > $$out.log 2>&1 || status=1;; \
+	    *) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $$out $(SIGNOFF_FLAGS) > $$out.log 2>&1 & \
+	       pids="$$pids $$!";; \
+	    esac; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_OUT)-$$config.log; done; \
+	$(MAKE) --no-print-directory checks CHECK_SPEF=$(BUILD)/final.spef || status=1; \
+	$(MAKE) --no-print-directory dropin || status=1; \
+	$(MAKE) --no-print-directory eco-checks $(RELEASE_ECO) || status=1; \
+	$(MAKE) --no-print-directory dropin BUILD=build/bru-eco2 VIEW_STAGE=eco2 || status=1; \
+	[ $$status -eq 0 ]
+
+# The metal-only ECO's route takes over no layout net without a proof from
+# z3, so the release cannot be built without it
+prover:
+	@command -v z3 > /dev/null || { echo "signoff: z3 is not installed; release 2.2's metal-only ECO needs it (README, Tools)"; exit 1; }
 
 # The small picture of the delivered layout that the README shows, made
 # from the final stage's picture by ImageMagick

@@ -1,0 +1,94 @@
+# Clearance of the spare clusters from the critical cones on the routed
+# layout: the cones are taken as the placement stage takes them (every path,
+# up to spare_cone_paths an endpoint, within spare_cone_window of each
+# class's worst), but from the final database at the slow corner with its
+# extracted parasitics. Each cluster's box is measured to the nearest cone
+# cell's centre, as the placement stage keeps it clear.
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] stage_timing.tcl]
+
+read_kit_lefs
+define_corners slow
+read_kit_libs SS -corner slow
+set parasitics [read_stage_for_timing final]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cone cells by class
+set classes {}
+set cone_cells [dict create]
+foreach {starts ends} $spare_cones class {child_select union_exponent arrival_counter} {
+    set paths [find_timing_paths -from [get_cells $starts] -to [get_cells $ends] -path_delay max \
+                   -group_path_count 20000 -endpoint_path_count 50]
+    if {[llength $paths] == 0} {
+        stage_error "spare cones: no path from $starts to $ends"
+    }
+    set worst [get_property [lindex $paths 0] slack]
+    set kept 0
+    foreach path $paths {
+        if {[get_property $path slack] > $worst + $spare_cone_window} { continue }
+        incr kept
+        foreach point [get_property $path points] {
+            set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+            if {[[$inst getMaster] isBlock]} { continue }
+            set box [$inst getBBox]
+            dict set cone_cells $class [$inst getName] \
+                [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+    }
+    lappend classes [list $class $kept [format %.1f $worst] [dict size [dict get $cone_cells $class]]]
+}
+
+# Cluster boxes from their cells' outlines
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}(c\[0-9\]+)_" [$inst getName] -> tag]} { continue }
+    set box [$inst getBBox]
+    set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $clusters $tag]} {
+        lassign [dict get $clusters $tag] x0 y0 x1 y1
+        set outline [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+    dict set clusters $tag $outline
+}
+
+set report [open $reports_dir/spare_cones.txt w]
+puts $report "# spare clusters against the critical cones of the final layout ($parasitics, slow corner,\
+    [get_property [get_clocks clk] period] ps), window $spare_cone_window ps, 50 paths an endpoint,\
+    clearance $spare_cone_clearance um"
+foreach item $classes {
+    lassign $item class kept worst count
+    puts $report "# class $class: $kept paths within the window of the worst ($worst ps), $count cells"
+}
+puts $report "cluster\tx_um\ty_um\tnearest_class\tnearest_cell\tdistance_um\tverdict"
+set inside 0
+foreach tag [lsort -dictionary [dict keys $clusters]] {
+    lassign [dict get $clusters $tag] x0 y0 x1 y1
+    set x0 [expr {$x0 / double($dbu)}]; set y0 [expr {$y0 / double($dbu)}]
+    set x1 [expr {$x1 / double($dbu)}]; set y1 [expr {$y1 / double($dbu)}]
+    set best 1e9
+    set best_class -
+    set best_cell -
+    dict for {class cells} $cone_cells {
+        dict for {name centre} $cells {
+            lassign $centre cx cy
+            set dx [expr {max($x0 - $cx, $cx - $x1, 0.0)}]
+            set dy [expr {max($y0 - $cy, $cy - $y1, 0.0)}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$distance < $best} {
+                set best $distance
+                set best_class $class
+                set best_cell $name
+            }
+        }
+    }
+    set verdict [expr {$best < $spare_cone_clearance ? "inside" : "clear"}]
+    if {$verdict eq "inside"} { incr inside }
+    puts $report [format "%s\t%.1f\t%.1f\t%s\t%s\t%.1f\t%s" $tag [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] \
+                      $best_class $best_cell $best $verdict]
+}
+puts $report "# $inside of [dict size $clusters] clusters within $spare_cone_clearance um of a cone cell"
+close $report
+puts "Spare cones: $inside of [dict size $clusters] clusters within $spare_cone_clearance um of a cone cell"
