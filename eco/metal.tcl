@@ -71,12 +71,14 @@ proc pin_slack {pin_names} {
         set pin [get_pins [string map {[ \\[ ] \\]} $inst_name]/$pin_name]
         foreach corner [dict keys $corner_tags] {
             foreach {check delay} {setup max hold min} {
+                # One path comes back for each path group (the clock's, and the
+                # crossings' maximum delays), so the worst is their least
                 set paths [find_timing_paths -to $pin -path_delay $delay -scene $corner]
                 if {[llength $paths] == 0} {
                     lappend lines "$name $corner $check unconstrained"
                     continue
                 }
-                set slack [get_property [lindex $paths 0] slack]
+                set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
                 lappend lines [format "%s %s %s %.1f ps" $name $corner $check $slack]
                 if {$slack < 0} { lappend missed [format "%s %s %s %.1f ps" $name $corner $check $slack] }
             }
@@ -546,7 +548,10 @@ if {[llength $differences] > 0} {
 puts "Metal ECO: [dict size $end_states] cells, all with the start's master, place and orientation"
 
 save_stage $eco
+# The copy keeps the start's date, which would leave make taking the stage
+# for out of date
 file copy -force $env(ECO_START_CHAINS) $results_dir/scan_chains.txt
+file mtime $results_dir/scan_chains.txt [clock seconds]
 
 # Timing on extracted wires
 write_extracted_timing $eco [list cells_added 0 cells_removed 0 spares_used [dict size $bound] \
