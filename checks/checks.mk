@@ -63,8 +63,12 @@ check-routing-layers:
 # scan stage on the spare flops must be in the chains, and the share of
 # placed cells is judged on a routed layout only.
 CHECK_PLACED_DEF ?= $(dir $(CHECK_DEF))place.def
+# A metal-only ECO's layout is routed, and its change report names the
+# spares that it wired in
+CHECK_SPARES_USED ?=
 SPARE_CHAINS = $(if $(filter place cts,$(basename $(notdir $(CHECK_DEF)))),,--stitched) \
-	$(if $(filter route final,$(basename $(notdir $(CHECK_DEF)))),,--unrouted)
+	$(if $(filter route final,$(basename $(notdir $(CHECK_DEF))))$(CHECK_SPARES_USED),,--unrouted) \
+	$(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED))
 
 check-spares:
 	$(call check-input,$(CHECK_DEF),spares,DEF)

@@ -117,6 +117,7 @@ $(ECO_STAMPS)/cone: $(ECO_BUILD)/change.tcl FORCE
 	    $(ECO_BASE)/synth.v $(ECO_BASE)/final.v $(ECO_BUILD)/synth.v
 
 $(ECO_BUILD)/spares/change.v: $(ECO_STAMPS)/cone
+	@command -v z3 > /dev/null || { echo "eco: z3 is not installed; a metal-only ECO takes over no layout net without its proof (README, Tools)"; exit 1; }
 	mkdir -p $(ECO_BUILD)/spares
 	python3 eco/spare_cone.py cut $(ECO_BASE)/synth.v $(ECO_BUILD)/synth.v $(ECO_BASE)/final.v --lef $(KIT_LEFS) \
 	    --liberty $(ECO_LIBERTY) --scope $(ECO_SCOPE) --spare-prefix $(SPARE_PREFIX) --masters $(SPARE_MASTERS) --top $(ECO)_change \
@@ -180,4 +181,5 @@ eco-views: $(ECO_BUILD)/$(ECO).gds
 # The project's own checks on the ECO layout
 eco-checks: eco-views
 	$(MAKE) --no-print-directory checks CHECK_BLOCK=$(ECO_BUILD) CHECK_DEF=$(ECO_BUILD)/$(ECO).def \
-	    CHECK_ROUTED_DEF=$(ECO_BUILD)/$(ECO).def CHECK_SPEF=$(ECO_BUILD)/$(ECO).spef CHECKS_DIR=build/checks-$(ECO)
+	    CHECK_ROUTED_DEF=$(ECO_BUILD)/$(ECO).def CHECK_SPEF=$(ECO_BUILD)/$(ECO).spef CHECKS_DIR=build/checks-$(ECO) \
+	    CHECK_PLACED_DEF=$(ECO_BASE)/place.def $(if $(filter metal,$(ECO_MODE)),CHECK_SPARES_USED=$(ECO_BUILD)/reports/$(ECO)_change.txt)
