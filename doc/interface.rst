@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 941 ps
+     - core clock, 888 ps (1.125 GHz grade) or 941 ps (1.0625 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -547,7 +547,13 @@ it. Both are core-domain registers with these exact rules:
   clears them: they are 0 in the first cycle after the reset ends, and a
   read served after a core reset returns 0 in both bits until a new event.
   An APB reset leaves them, and the first read after an APB reset returns
-  them as the core holds them.
+  them as the core holds them. A write to NODES that the APB reset cuts off
+  may or may not have taken effect (Resets), and with it the clearing.
+- Note that the ingress pushes back for a cycle whenever the arrival stage
+  takes an internal arrival while external transfers stream in (rule 5 of the
+  specification's Stalls and back-pressure), so sustained traffic sets STATUS[27] although
+  L1 never stalls. STATUS[26] stays 0 as long as L1 takes every beat at
+  once.
 - STATUS stays read-only: a write to it completes with ``apb_slverr`` and
   changes neither flag. Bits [31:28] read 0. Releases 1.0 to 2.1 return 0 in
   bits [27:26].
@@ -618,8 +624,8 @@ Where requests meet
        in the next; STATUS[27] is not set
    * - Write to CTRL that clears enable (release 2.2)
      - from the first cycle with CTRL.enable = 0 no cycle counts for
-       STATUS[27], though ``in_ready`` is still 1 in that cycle and the
-       buffer may be full
+       STATUS[27], whether or not the buffer is full (``in_ready`` can still
+       be 1 in that cycle, since it follows one cycle late)
    * - Header checked in the core cycle in which a write that raises
        SLOT_LIMIT is served
      - judged against the old limit: the new limit is in force from the next

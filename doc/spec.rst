@@ -665,7 +665,8 @@ every register on a port path must sit within 30 ps of the mean arrival.
    * - ``l1_ready``
      - 470 ps
      - 418 ps (471 ps), less 28 ps and setup, to the head's clock gate, the
-       queue's control flops and the freeze flop
+       queue's control flops and the freeze flop, and from release 2.2 the L1
+       back-pressure flag's spare flop
    * - APB inputs and outputs
      - 1.8 ns
      - 4.0 - 1.8 = 2.2 ns on ``pclk``
@@ -1140,6 +1141,76 @@ bit, a counter's behaviour or a decode fix of up to about 30 cells. ECO 1
 would need about 60 inverters and 40 to 55 ``and4`` (16 and 20 to 27
 clusters' worth), so a change of that size reaches beyond 40 um or is made as
 a functional ECO with new base masks.
+
+ECO 2 (release 2.2). The two back-pressure flags of STATUS (interface
+specification, Registers) are the first real use of the spares. Each flag is a
+spare flop that keeps its place in its chain and its ungated leaf, and its
+data is a recirculating AND-OR:
+
+.. code-block:: text
+
+   l1_stall_seen     <= ~(rst | clear_nodes) & (l1_stall_seen | (l1_valid_q & ~l1_ready))
+   ingress_full_seen <= ~(rst | clear_nodes) & (ingress_full_seen | (enable & ext_valid_q[1]))
+
+Here ``rst`` is the core's synchronized reset, ``clear_nodes`` the served
+write to NODES, ``l1_valid_q`` the egress head's valid register and
+``ext_valid_q[1]`` the ingress buffer's second entry, all of which the
+layout already has as nets. The spare flops have no reset pin, so the core
+reset clears them through their data. The reset lasts at least the
+synchronizer's two cycles, so the flags are 0 before the first cycle out of
+reset whatever they held before, as the four-state check needs.
+
+Each flag takes its event in the cycle in which it happens. The L1 flag's
+register therefore samples ``l1_ready`` and becomes a port register, which
+the port budget and the 30 ps rule of Timing budgets then hold. The ingress
+flag reads only registers. Synthesis maps the change onto two AO32 for the
+flags' data, with an inverter for ``l1_ready`` and one for the ingress term,
+and one AO32 and one inverter (for the flop's QN) for each STATUS bit in the
+read multiplexer. The read data is captured on the response register's
+gated clock, so the multiplexer has no hold term to keep. Places are the
+cells' centres on the ECO layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Serves
+     - Place (um)
+   * - ``spare_c15_flop_0``
+     - ``l1_stall_seen``
+     - 108.3, 26.3
+   * - ``spare_c14_flop_0``
+     - ``ingress_full_seen``
+     - 89.4, 18.5
+   * - ``spare_c25_ao32_0``
+     - the L1 flag's data
+     - 109.2, 44.1
+   * - ``spare_c37_inv_4``
+     - ``l1_ready`` inverted, from the net behind its input buffer
+     - 150.7, 59.3
+   * - ``spare_c51_ao32_0``
+     - the ingress flag's data
+     - 90.3, 11.5
+   * - ``spare_c12_inv_4``
+     - the ingress term inverted
+     - 49.4, 26.6
+   * - ``spare_c15_ao32_0``, ``spare_c15_inv_2``
+     - STATUS[26] in the read multiplexer, and the flag's QN inverted
+     - 109.2, 26.3 and 110.9, 26.9
+   * - ``spare_c14_ao32_0``, ``spare_c14_inv_0``
+     - STATUS[27] in the read multiplexer, and the flag's QN inverted
+     - 90.3, 18.5 and 91.8, 18.5
+
+That is 10 spares in 6 clusters, and 27 nets routed again. Each flop keeps
+its ungated leaf. The flop of cluster 15 sits on the leaf that also clocks
+``node_done`` and ``freeze_q``, two of ``l1_ready``'s existing port
+registers, and lies 9.0, 9.6 and 10.0 ps after the mean register arrival at
+SS, TT and FF. The flop of cluster 14 sits on the leaf of the register
+block's handshake flops. A spare flop in use still shifts in its chain,
+since its scan input and enable stay. In capture it now loads the flag's
+data instead of the cluster's low tie, and ``rdata_core[26]`` and ``[27]``
+load the new multiplexer, so the tester's patterns of release 2.1 do not
+hold for release 2.2 (integration notes).
 
 Test and sign-off
 -----------------
