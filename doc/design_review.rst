@@ -526,3 +526,126 @@ R47 that of the plan as fixed.
      - The specification gives the chains with spares (810 or 811, and 92);
        no spare flop ends a chain.
      - the scan stage's report; the shift check of every chain
+
+Review of ECO 2
+---------------
+
+ECO 2 (release 2.2, the two back-pressure flags of STATUS in metal alone)
+was reviewed against the statement of work, the specification with ECO 2's
+rules and the mapping plan alone: the spares bound, their places and clock
+leaves, the logic, the reset and the stage's own slack figures from the
+first layout of the change. Each row gives what changed and the run or
+test that shows it. Run names are those of the testbench on the patched
+copy, and R57 is the run record of ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case or risk
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The L1 flag's slack in the plan (+358.9 ps at SS) cannot come from a
+       path that starts at ``l1_ready``: with 470 ps outside, 28 ps of
+       uncertainty and setup, about 40 ps would be left for the input
+       buffer, two cells and 120 um of wire.
+     - high
+     - The ECO stage took the first path group's slack, here the crossings'
+       maximum delay. It now takes the least over all groups: +157.7 ps at
+       SS, the ``l1_ready`` path. The timing figures of the plan were
+       restated.
+     - the ECO stage's report (R57); the sign-off's slack group at both
+       grades
+   * - F2
+     - The plan said 10 spares in 7 clusters; they lie in 6.
+     - low
+     - Corrected in the specification.
+     - the ECO stage's report
+   * - F3
+     - Two spares' places differed between the plan and the specification.
+     - low
+     - The specification gives every used spare's centre from the ECO
+       layout.
+     - the ECO layout's DEF
+   * - F4
+     - The plan's ``in_ready`` relation had no reset term, so ``in_ready``
+       would be 1 in the first cycle after a core reset, against the
+       interface.
+     - low
+     - The plan's summary was wrong, not the design: the ingress clears
+       ``in_ready_q`` in reset, so ``in_ready`` is 0 in that cycle, as the
+       interface's Resets and the flag rule say.
+     - core_reset and flags runs (reads of STATUS and ``in_ready`` after a
+       core reset)
+   * - F5
+     - The interface's row for a write that clears CTRL.enable said that
+       ``in_ready`` is still 1 in the first cycle and that the buffer may
+       be full, which cannot both hold.
+     - low
+     - The row now says ``in_ready`` can still be 1, and that no cycle with
+       CTRL.enable = 0 counts either way.
+     - flags run (enable cleared with the buffer full)
+   * - F6
+     - Release 2.1's tester patterns fail on release 2.2: two spare flops
+       and ``rdata_core[26]`` and ``[27]`` capture new logic, and the old
+       drivers of those two bits now drive nothing, so their faults can no
+       longer be seen.
+     - medium
+     - The specification and the integration notes say that 2.1's patterns
+       do not hold for 2.2. The project makes no patterns.
+     - not covered: listed as open
+   * - F7
+     - The ECO loads the net behind ``l1_ready``'s input buffer with 48 um
+       of wire and an inverter, and the head-valid net with a branch, so the
+       port arcs of the hand-off views change.
+     - medium
+     - The views are written again from the ECO layout. ``l1_ready``'s worst
+       path (to the tail 1 clock gate) fell from +50.9 to +43.5 ps at SS at
+       888 ps, and ``l1_valid``'s clock to output moved by under 0.1 ps. The
+       inverter was not bound nearer the buffer, since the budget holds.
+     - own Liberty check on the ECO layout (within 10 ps at SS, TT and FF);
+       sign-off's slack and clocks groups
+   * - F8
+     - Streaming traffic sets STATUS[27]: an internal arrival taken while
+       transfers stream in fills the ingress buffer for a cycle.
+     - low
+     - Intended, since ``in_ready`` does fall then; the interface now says
+       so.
+     - workload run (STATUS[27] read as 1 after the workload)
+   * - F9
+     - An APB reset that cuts off a write to NODES may or may not clear the
+       flags, so "an APB reset leaves them" is not exact.
+     - low
+     - The interface states the exception.
+     - apb_reset run (bounds that allow either value after a cut write)
+   * - F10
+     - Whether a full buffer counts in the cycle around a CTRL.enable
+       change, and whether an event meets a NODES write or a served read in
+       its own core cycle, cannot be seen at the ports through the
+       asynchronous APB crossing.
+     - medium
+     - The bench bounds every STATUS read between what is certain and what
+       is possible at the ports, and holds the event steady over an access
+       where it compares exactly. Three hand-made mutants that differ only
+       in those cycles survive.
+     - flags run; the misses are listed (R57, Tests of the patched copy)
+   * - F11
+     - If ``rdata_core`` held its value through a feedback term, the new
+       two-term multiplexer would drop it.
+     - low
+     - ``rdata_core`` is loaded on the response register's gated clock, so
+       there is no hold term; the specification says so.
+     - sign-off equivalence and rtl groups on the ECO layout
+   * - F12
+     - The interface gave ``clk`` as 941 ps only.
+     - low
+     - Both grades' periods are given.
+     - none needed
+
+The review found the next-state functions equal to the rules, including
+the write that wins, and held the reset, the four-state start, the APB
+reset, the port-register skew, hold with a minimum input delay of 0 and the
+unchanged scan order.

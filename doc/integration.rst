@@ -10,6 +10,35 @@ edge. The ports, formats and registers are defined in the interface
 specification (Gozo-BRU interface). These notes cover what the chip needs to
 place, connect, clock, power and program it.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's layout with ECO 2 made in metal alone: two
+sticky back-pressure flags in STATUS, wired from 10 of the layout's spare
+cells (interface specification, Registers, and specification, Spare cells).
+For the chip:
+
+* Masks: only metal and vias change, on M1 to M7 (the wires of 27 nets
+  routed again, and two neighbouring nets that the router moved). Every
+  cell, fill cell and place, the pins, the outline and the base layers are
+  release 2.1's; the sign-off's frozen group holds them to it.
+* Pins, outline, power pins and pin map are release 1.3's, 2.0's and 2.1's
+  (``make dropin``); ports, timing budgets and mirroring are unchanged.
+* Registers: STATUS[26] and STATUS[27] (from release 2.2). Software that
+  tests the release can read them; releases 1.0 to 2.1 return 0 there.
+* Scan: the chains and ``scan_chains.txt`` are release 2.1's, in the same
+  order. Two spare flops are now in use, ``spare_c15_flop_0``
+  (``l1_stall_seen``) and ``spare_c14_flop_0`` (``ingress_full_seen``), and
+  capture the flags' next state instead of 0, and ``rdata_core[26]`` and
+  ``rdata_core[27]`` capture the new read multiplexer. The tester's stuck-at
+  patterns of release 2.1 therefore do not hold, and must be made again from
+  release 2.2's netlist; the project makes none.
+* Hand-off views: written again from the ECO layout. ``l1_ready``'s port
+  arcs move by about 7 ps, the rest by under 1 ps; the figures of release
+  2.2's release run are in the README.
+* Spares: the 10 used ones stay named ``spare_*`` and must be kept as every
+  other spare is.
+
 Release 2.1
 -----------
 

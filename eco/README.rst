@@ -325,48 +325,36 @@ these differences:
 - The goals hold cells added, removed, moved and resized at 0.
 - The project writes no check of its own of what ``[frozen]`` checks.
 
-The rehearsal's configuration, ``signoff/bru_active.toml`` in commit 4dafa08 (run
-record R55), is an example; it is not kept at the head.
-Its ``[vars]`` name the ECO's folder and the release's, so that a run on
-another folder gives them with ``-D``.
+Release 2.2's configurations, ``signoff/bru_eco2_1125.toml`` (888 ps) and
+``signoff/bru_eco2.toml`` (941 ps), are the example. Their ``[vars]`` name the
+ECO's folder and the release's, so that a run on another folder gives them
+with ``-D``. The rehearsal's configuration, ``signoff/bru_active.toml`` in
+commit 4dafa08 (run record R55), is not kept at the head.
 
-The next ECO
-------------
+Release 2.2: ECO 2
+------------------
 
-The next ECO is made on release 2.0's database, ``build/bru/final.odb`` of
-its layout. Its patch is ``eco/eco2.patch``, a ``patch -p1`` diff against
-the tree at release 2.0's commit that changes the RTL, the reference model,
-the case generator and the bench README together. It is built with::
+Release 2.2 is ECO 2 made in metal alone on release 2.1's final database,
+``build/bru/final.odb`` of the layout that the tree builds. Its patch,
+``eco/eco2.patch``, is a ``patch -p1`` diff against the tree that changes the
+RTL, the reference model, the case generator, the testbench and its README
+and the bench's runs together, so the tree itself still builds release 2.1.
+It is built with::
 
-    make eco-layout ECO=eco2 ECO_SCOPE=u_regs
-    make eco-views eco-checks ECO=eco2 ECO_SCOPE=u_regs
+    make eco-layout ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal
+    make eco-views eco-checks ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal
 
-with the scope set to the instances that the patch touches.
+and ``make signoff`` builds it, with the copy's description, before it
+signs off release 2.1 and release 2.2 at both grades. Its own fault,
+``tests/faults/eco2_nodes_clear.patch``, is a patch of ``eco/eco2.patch``.
+The work is recorded in `R57 onwards: ECO 2 in metal alone
+<../runs/r57_eco2.rst>`_.
 
-Its sign-off configuration, ``signoff/bru_eco2.toml``, must hold:
-
-- the grade's locked limits (``signoff/bru_1125.limits.toml`` at 888 ps,
-  ``signoff/bru.limits.toml`` at 941 ps) and ``signoff/bru.common.toml``,
-  by ``include``, as the release's configurations have them;
-- the copy's design description (``build/bru-eco2/design_888.json`` at
-  888 ps, ``build/bru-eco2/design.json`` at 941 ps) and, under
-  ``[files]``, the ECO's ``synth.v``, ``eco2.def`` and ``eco2.gds``;
-- the modes ``func`` and ``shift`` with ``CLK_PERIOD_PS`` in their
-  ``vars``, as ``signoff/bru.toml`` and ``signoff/bru_1125.toml`` have
-  them;
-- the faults, each with ``build = "make eco-src ECO=eco2"`` so that the
-  fault is planted in the copy. The bench runs of the copy carry its cases
-  in their names (``test=slot_limit,cases=cases``), and so does the power
-  workload (``test=workload,cases=cases``);
-- a ``[frozen]`` table whose start is release 2.0's ``build/bru/final.def``,
-  keeping the ports, pins, pin order, outline, placement and clock tree.
-  Its ``except`` lists by name the cells that the ECO removes and the
-  flops that it adds to the clock tree (``removed:`` and ``registers:`` in
-  ``reports/eco2_change.txt``), and its ``reason`` says what the change
-  replaces and adds;
-- the goals of the ECO's job: cells added and removed, cells moved (0),
-  nets routed again, clock latency and skew, power, placed cells, and
-  coverage and mutants at least the release's.
+A next ECO on release 2.2 starts from ECO 2's layout. Its ``ECO_BASE`` is a
+folder that holds ECO 2's ``eco2.odb``, ``eco2.def``, ``eco2.spef`` and
+``eco2.v`` under the final stage's names (``final.odb`` and so on), with its
+``synth.v`` and ``scan_chains.txt``, and its patch is written against the
+tree with ECO 2's patch applied. No such ECO has been made yet.
 
 Releases 1.2 and 1.3
 --------------------
