@@ -55,6 +55,17 @@ gui::show {
     }
     gui::clear_selections
 
+    # A cell is well under a pixel at this scale, so each gets a ring
+    foreach group $groups {
+        lassign $group title names highlight colour
+        foreach name $names {
+            set box [[$block findInst [string map {\\ ""} $name]] getBBox]
+            add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                -anchor center -color $colour -size 28 "\u25ef"
+        }
+    }
+
     set legend_x [expr {$die_width + 6.0}]
     set legend_y [expr {$die_height - 8.0}]
     foreach group $groups {
