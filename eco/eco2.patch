@@ -1,14 +1,3 @@
-diff --git a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -67,6 +67,7 @@
-       "+test=slot_limit",
-       "+test=errors",
-       "+test=registers",
-+      "+test=flags",
-       "+test=random +seed=2",
-       "+test=random +seed=3"
-     ]
 diff --git a/rtl/bru.v b/rtl/bru.v
 --- a/rtl/bru.v
 +++ b/rtl/bru.v
@@ -107,13 +96,15 @@ diff --git a/tb/README.rst b/tb/README.rst
     * - ``+test=float``
       - Infinities, NaN, subnormals, -0, zero and 2^-126 extents, +-3e38, the
         largest extent, inverted boxes, the specification's example and a
-@@ -128,6 +134,20 @@ Runs
+@@ -127,7 +133,21 @@ Runs
+        stream of drops, and STATUS[25] through clearing each counter in turn
     * - ``+test=registers``
       - Reset values, every register written and read, refused and unmapped
-        accesses, CTRL.enable while idle and in mid-traffic, 128 open slots
-+   * - ``+test=flags``
-+     - Release 2.2 back-pressure flags, each part below compared with the
-+       model: both 0 through 300 spaced transfers with STATUS read in
+-       accesses, CTRL.enable while idle and in mid-traffic, 128 open slots
++       accesses, CTRL.enable while idle and in mid-traffic, 128 open slots;
++       then, after a NODES write that clears both, the release 2.2
++       back-pressure flags, each part below compared with the model: both 0
++       through 300 spaced transfers with STATUS read in
 +       mid-traffic, and through ``l1_ready`` held low with nothing offered;
 +       STATUS[26] alone from a stall under spaced transfers, kept after it;
 +       cleared by NODES and STATUS[27] alone from completions back to back;
@@ -182,13 +173,13 @@ diff --git a/tb/README.rst b/tb/README.rst
 +meets the end of the reset may be refused, and the bench repeats a refused
 +one until it is served (at most 20 times). In both runs the first try is
 +refused and the second is served. After an APB reset, the first access is
-+served at once, and in the flags run it reads STATUS with both flags set in
++served at once, and in the registers run it reads STATUS with both flags set in
 +three resets and both clear in three more, in mid-traffic.
 +
 +A case can mark a read of STATUS as quiet (bit 0 of the command's data
 +field). The bench then fails when an event was even possible for a flag
 +that the case expects at 0, which checks at the ports that the spaced
-+traffic of the flags run never filled the buffer and that ``l1_ready``
++traffic of the registers run never filled the buffer and that ``l1_ready``
 +never fell under a beat. Every run prints its count of flag reads, of those
 +fixed by the ports, of those compared with the case and of quiet ones.
 +
@@ -787,7 +778,7 @@ diff --git a/tests/model/gen_cases.py b/tests/model/gen_cases.py
      traffic(run, 200)
      run.drain()
      run.read_all()
-@@ -1064,6 +1135,194 @@ def build_apb_reset():
+@@ -1064,6 +1135,196 @@ def build_apb_reset():
      return run
  
  
@@ -830,9 +821,12 @@ diff --git a/tests/model/gen_cases.py b/tests/model/gen_cases.py
 +    run.model.backpressure(l1=True, full=True)
 +
 +
-+def build_flags():
-+    run = Run("flags")
++def flags_part(run):
++    """The back-pressure flags of STATUS (release 2.2), at the end of the registers run:
++    the bench allows no more runs. A NODES write first clears both flags."""
 +    rng = run.rng
++    run.drain()
++    run.apb_write(NODES, rng.getrandbits(32))
 +    run.read_all()
 +
 +    # traffic without back-pressure, with reads in mid-traffic
@@ -976,20 +970,20 @@ diff --git a/tests/model/gen_cases.py b/tests/model/gen_cases.py
 +    gapped(run, fresh[1:])
 +    run.drain()
 +    run.read_all()
-+    return run
 +
 +
  SPECIALS = [
      0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00400000, 0x80000001,
      0x7F800000, 0xFF800000, 0x7FC00000, 0xFFC00000, 0x7F800001, 0xFFFFFFFF, 0x7FBFFFFF,
-@@ -1881,6 +2140,7 @@ def main():
-         build_slot_limit(),
-         build_errors(),
-         build_registers(),
-+        build_flags(),
-         build_random(2),
-         build_random(3),
-     ]
+@@ -1819,6 +2080,8 @@ def build_registers():
+     for _ in range(4):
+         run.apb_read(rng.choice((CTRL, SLOT_LIMIT, NODES, ERR_REF)), blocking=False)
+     run.command(OP_APB_WAIT)
++
++    flags_part(run)
+     return run
+ 
+ 
 diff --git a/tests/model/test_model.py b/tests/model/test_model.py
 --- a/tests/model/test_model.py
 +++ b/tests/model/test_model.py

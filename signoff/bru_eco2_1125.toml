@@ -37,11 +37,11 @@ build = "make eco-src ECO=eco2 ECO_BUILD=$eco_build"
 fails = "bench:run/test=slot_limit,cases=cases"
 
 # A fault special to ECO 2, planted in its patch: the L1 flag ignores a
-# write to NODES, which the copy's flags run must catch
+# write to NODES, which the copy's registers run must catch
 [[fault]]
 patch = "tests/faults/eco2_nodes_clear.patch"
 build = "make eco-src ECO=eco2 ECO_BUILD=$eco_build"
-fails = "bench:run/test=flags,cases=cases"
+fails = "bench:run/test=registers,cases=cases"
 
 # Power from the sustained workload (the run's name carries the copy's
 # cases)
