@@ -325,7 +325,8 @@ $(VIEWS)/bru_shift_%.sdc: constraints/shift.sdc scripts/grade_sdc.py
 	python3 scripts/grade_sdc.py $< $@ --period-ps $*
 
 # Drop-in: the abstract's outline, pins and power pins and the pin map
-# equal to release 1.3's (views/README.rst)
+# equal to release 1.3's (views/README.rst), and so to releases 2.0 and 2.1,
+# whose release runs found them equal to it
 .PHONY: dropin
 dropin: $(VIEWS)/bru.lef $(VIEWS)/bru_pins.csv
 	python3 scripts/dropin.py check $(VIEWS)/bru.lef $(VIEWS)/bru_pins.csv views/release13_abstract.txt views/release13_pins.csv
@@ -369,10 +370,12 @@ signoff: prover $(BUILD)/final.gds views
 prover:
 	@command -v z3 > /dev/null || { echo "signoff: z3 is not installed; release 2.2's metal-only ECO needs it (README, Tools)"; exit 1; }
 
-# The small picture of the delivered layout that the README shows, made
-# from the final stage's picture by ImageMagick
-runs/layout.png: $(BUILD)/final.png
-	convert $< -resize 800x -colors 256 $@
+# The small picture of the delivered layout that the README shows, release
+# 2.2's with the spares that ECO 2 wired in ringed, made from the ECO's
+# cells picture by ImageMagick
+runs/layout.png: FORCE
+	$(MAKE) --no-print-directory eco-layout $(RELEASE_ECO)
+	convert build/bru-eco2/eco2_cells.png -resize 800x -colors 256 $@
 
 # The unit picture that the floorplan section of the specification refers to
 runs/placement_units.png: $(BUILD)/place_units.png

@@ -578,7 +578,7 @@ copy, and R57 is the run record of ECO 2.
      - The plan's summary was wrong, not the design: the ingress clears
        ``in_ready_q`` in reset, so ``in_ready`` is 0 in that cycle, as the
        interface's Resets and the flag rule say.
-     - core_reset and flags runs (reads of STATUS and ``in_ready`` after a
+     - core_reset and registers runs (reads of STATUS and ``in_ready`` after a
        core reset)
    * - F5
      - The interface's row for a write that clears CTRL.enable said that
@@ -587,7 +587,7 @@ copy, and R57 is the run record of ECO 2.
      - low
      - The row now says ``in_ready`` can still be 1, and that no cycle with
        CTRL.enable = 0 counts either way.
-     - flags run (enable cleared with the buffer full)
+     - registers run (enable cleared with the buffer full)
    * - F6
      - Release 2.1's tester patterns fail on release 2.2: two spare flops
        and ``rdata_core[26]`` and ``[27]`` capture new logic, and the old
@@ -631,7 +631,7 @@ copy, and R57 is the run record of ECO 2.
        is possible at the ports, and holds the event steady over an access
        where it compares exactly. Three hand-made mutants that differ only
        in those cycles survive.
-     - flags run; the misses are listed (R57, Tests of the patched copy)
+     - registers run; the misses are listed (R57, Tests of the patched copy)
    * - F11
      - If ``rdata_core`` held its value through a feedback term, the new
        two-term multiplexer would drop it.

@@ -644,3 +644,29 @@ that belong to no single run.
        ps, 30 groups each; own checks 10 of 10; drop-in equal; build equal
        to R53's in all 12 digested files; 3,072 s (record
        ``r56_release.rst``)
+   * - R57
+     - 9dee394
+     - metal-only ECO 2 on R53's final database
+     - +23.4
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - n/a
+     - **ECO 2**: STATUS[26] and [27] from 10 spares in 6 clusters, 27 nets
+       routed again, 0 cells added, removed, moved or resized; attempt 1
+       rebuilt ``limit_active[7]`` from 3 spares for nothing and was
+       replaced (record ``r57_eco2.rst``); slack from the sign-off
+   * - R58
+     - 9a7e4a4
+     - record run of the ECO layout
+     - +23.4
+     - 0
+     - +4.3
+     - 0
+     - sign-off 0
+     - n/a
+     - SIGNOFF PASS at 888 and 941 ps (ECO configurations), 30 groups each,
+       29 nets routed again, power 71.62 and 67.74 mW; own checks 10 of 10
+       and drop-in equal on both layouts; 3,014 s; a first try failed on 13
+       bench runs (record ``r57_eco2.rst``)

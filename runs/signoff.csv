@@ -31,3 +31,35 @@ bru_1125,setup_slack_ns,0.023419
 bru_1125,synth_cells,47434
 bru_1125,timed_endpoints,55042
 bru_1125,wire_length_um,524251
+bru_eco2,bench_cycles,5022
+bru_eco2,bench_latency_cycles,16
+bru_eco2,bench_throughput_pct,100
+bru_eco2,cell_area_um2,9583.57
+bru_eco2,core_area_um2,34338.8
+bru_eco2,die_area_um2,34338.8
+bru_eco2,excepted_endpoints,821
+bru_eco2,exceptions,17
+bru_eco2,hold_slack_ns,0.004334
+bru_eco2,max_delays_ns,4.941
+bru_eco2,period_ns,0.941
+bru_eco2,power_mw,67.7367
+bru_eco2,setup_slack_ns,0.076416
+bru_eco2,synth_cells,47074
+bru_eco2,timed_endpoints,55046
+bru_eco2,wire_length_um,524694
+bru_eco2_1125,bench_cycles,5050
+bru_eco2_1125,bench_latency_cycles,16
+bru_eco2_1125,bench_throughput_pct,100
+bru_eco2_1125,cell_area_um2,9583.57
+bru_eco2_1125,core_area_um2,34338.8
+bru_eco2_1125,die_area_um2,34338.8
+bru_eco2_1125,excepted_endpoints,821
+bru_eco2_1125,exceptions,17
+bru_eco2_1125,hold_slack_ns,0.004334
+bru_eco2_1125,max_delays_ns,4.888
+bru_eco2_1125,period_ns,0.888
+bru_eco2_1125,power_mw,71.615
+bru_eco2_1125,setup_slack_ns,0.023416
+bru_eco2_1125,synth_cells,47074
+bru_eco2_1125,timed_endpoints,55046
+bru_eco2_1125,wire_length_um,524694
