@@ -38,6 +38,12 @@ For the chip:
   2.2's release run are in the README.
 * Spares: the 10 used ones stay named ``spare_*`` and must be kept as every
   other spare is.
+* A next base layout would weight the spares differently: more clusters
+  along the node writer, whose cells spread over the east half so that two
+  clusters lie within 15 um of its median; two AO32 a cluster near the
+  register block, where ECO 2 used 3 of the 10 within 25 um; and clusters kept clear of
+  the routed critical cones, not only of the placed ones (12 of 60 lie
+  within 2 um of a routed cone cell).
 
 Release 2.1
 -----------

@@ -1212,6 +1212,39 @@ data instead of the cluster's low tie, and ``rdata_core[26]`` and ``[27]``
 load the new multiplexer, so the tester's patterns of release 2.1 do not
 hold for release 2.2 (integration notes).
 
+What is left. Free spares after ECO 2 within 15, 25 and 40 um of the median
+cell of each unit where late changes are most likely, centre to centre
+(``scripts/spare_left.py`` on the ECO layout, run R57):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (median, um)
+     - Within 15 um
+     - Within 25 um
+     - Within 40 um
+   * - register block (89.5, 11.7)
+     - 29 inv, 12 and4, 12 or4, 12 ao22, 4 ao32, 5 flops
+     - 44 inv, 20 and4, 18 or4, 20 ao22, 7 ao32, 8 flops
+     - 68 inv, 28 and4, 28 or4, 28 ao22, 10 ao32, 13 flops
+   * - arrival control (33.3, 16.9)
+     - 18 inv, 6 and4, 6 or4, 6 ao22, 3 ao32, 3 flops
+     - 39 inv, 15 and4, 16 or4, 12 ao22, 7 ao32, 6 flops
+     - 64 inv, 26 and4, 26 or4, 28 ao22, 14 ao32, 14 flops
+   * - node writer (166.5, 56.8)
+     - 10 inv, 4 and4, 4 or4, 4 ao22, 2 ao32, 2 flops
+     - 44 inv, 18 and4, 18 or4, 19 ao22, 9 ao32, 10 flops
+     - 79 inv, 32 and4, 32 or4, 32 ao22, 16 ao32, 15 flops
+   * - ingress (15.5, 57.1)
+     - 20 inv, 8 and4, 8 or4, 8 ao22, 4 ao32, 4 flops
+     - 35 inv, 14 and4, 14 or4, 14 ao22, 7 ao32, 7 flops
+     - 70 inv, 28 and4, 28 or4, 28 ao22, 14 ao32, 14 flops
+
+ECO 2 took 2 of the 6 AO32 within 15 um of the register block and 3 of
+the 10 within 25 um, so a further change of three-input AND-OR terms there
+reaches farther. The node writer has two clusters within 15 um of its
+median, since its cells spread over the east half.
+
 Test and sign-off
 -----------------
 
