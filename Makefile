@@ -334,19 +334,21 @@ dropin: $(VIEWS)/bru.lef $(VIEWS)/bru_pins.csv
 # Sign-off of the release: release 2.1's layout and release 2.2, ECO 2 made
 # on it in metal alone, each at both speed grades (888 ps in the *_1125
 # configurations, 941 ps in the others), then the project's own checks and
-# the drop-in comparison on both layouts. The four runs go side by side;
-# SIGNOFF_FLAGS=--record runs them one after the other, since each writes
-# runs/signoff.csv, and SIGNOFF_CONFIGS can name fewer of them.
+# the drop-in comparison on both layouts. SIGNOFF_PARALLEL runs go side by
+# side: four at once ran out of the machine's 47 GB in the first try of
+# R59. SIGNOFF_FLAGS=--record runs them one after the other, since each
+# writes runs/signoff.csv, and SIGNOFF_CONFIGS can name fewer of them.
 RELEASE_ECO := ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal
 SIGNOFF_CONFIGS ?= bru_1125 bru bru_eco2_1125 bru_eco2
-SIGNOFF_JOBS ?= 4
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS ?= 7
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff prover
 signoff: prover $(BUILD)/final.gds views
 	$(MAKE) --no-print-directory eco-src eco-views $(RELEASE_ECO)
-	@status=0; pids=""; \
+	@status=0; pids=""; running=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    out=$(SIGNOFF_OUT)-$$config; \
 	    echo "signoff: signoff/$$config.toml in $$out"; \
@@ -354,8 +356,12 @@ signoff: prover $(BUILD)/final.gds views
 	    *" --record "*) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $$out $(SIGNOFF_FLAGS) \
 	                        > $$out.log 2>&1 || status=1;; \
 	    *) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out $$out $(SIGNOFF_FLAGS) > $$out.log 2>&1 & \
-	       pids="$$pids $$!";; \
+	       pids="$$pids $$!"; running=$$((running + 1));; \
 	    esac; \
+	    if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then \
+	        for pid in $$pids; do wait $$pid || status=1; done; \
+	        pids=""; running=0; \
+	    fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_OUT)-$$config.log; done; \
