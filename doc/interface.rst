@@ -550,10 +550,10 @@ it. Both are core-domain registers with these exact rules:
   them as the core holds them. A write to NODES that the APB reset cuts off
   may or may not have taken effect (Resets), and with it the clearing.
 - Note that the ingress pushes back for a cycle whenever the arrival stage
-  takes an internal arrival while external transfers stream in (rule 5 of the
-  specification's Stalls and back-pressure), so sustained traffic sets STATUS[27] although
-  L1 never stalls. STATUS[26] stays 0 as long as L1 takes every beat at
-  once.
+  takes an internal arrival while external transfers stream in (rule 5 of
+  the specification's Stalls and back-pressure), so sustained traffic sets
+  STATUS[27] although L1 never stalls. STATUS[26] stays 0 as long as L1
+  takes every beat at once.
 - STATUS stays read-only: a write to it completes with ``apb_slverr`` and
   changes neither flag. Bits [31:28] read 0. Releases 1.0 to 2.1 return 0 in
   bits [27:26].
