@@ -670,3 +670,18 @@ that belong to no single run.
        29 nets routed again, power 71.62 and 67.74 mW; own checks 10 of 10
        and drop-in equal on both layouts; 3,014 s; a first try failed on 13
        bench runs (record ``r57_eco2.rst``)
+   * - R59
+     - c2948b8
+     - release run, fresh clone, empty cache
+     - +23.4
+     - 0
+     - +4.3
+     - 0
+     - sign-off 0
+     - n/a
+     - **release 2.2**: SIGNOFF PASS with the release bars for release 2.2
+       and release 2.1 at 888 and 941 ps (31 and 30 groups); own checks 10
+       of 10 and drop-in equal on both layouts; 24 digested files equal to
+       the project folder's build; 3,812 s; a first try with four
+       configurations side by side ran out of memory (record
+       ``r59_release.rst``)
