@@ -27,7 +27,7 @@ The closing record run R58 recorded both grades of the ECO layout.
 
 | Target | Limit | 1.125 GHz (888 ps), release 2.2 | 1.0625 GHz (941 ps), release 2.2 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, the grade's locked limits, release bars | PASS, 30 groups | PASS, 30 groups |
+| Sign-off | SIGNOFF PASS, the grade's locked limits, release bars | PASS, 31 groups (frozen and record among them) | PASS, 31 groups |
 | Metal-only ECO | no cell added, removed, moved or resized; base layers, pins and outline as release 2.1's | 0, 0, 0, 0; 29 nets routed again; frozen group passes | the same layout |
 | Setup, both modes, SS, TT and FF | 0; at least +15 ps at SS at 888 ps | +23.4 ps (functional, SS; release 2.1: +23.4) | +76.4 ps (functional, SS) |
 | Hold | 0 | +4.3 ps (FF) | +4.3 ps (FF) |
