@@ -1231,13 +1231,13 @@ cell of each unit where late changes are most likely, centre to centre
      - 18 inv, 6 and4, 6 or4, 6 ao22, 3 ao32, 3 flops
      - 39 inv, 15 and4, 16 or4, 12 ao22, 7 ao32, 6 flops
      - 64 inv, 26 and4, 26 or4, 28 ao22, 14 ao32, 14 flops
-   * - node writer (166.5, 56.8)
+   * - node writer (166.4, 56.6)
      - 10 inv, 4 and4, 4 or4, 4 ao22, 2 ao32, 2 flops
      - 44 inv, 18 and4, 18 or4, 19 ao22, 9 ao32, 10 flops
      - 79 inv, 32 and4, 32 or4, 32 ao22, 16 ao32, 15 flops
-   * - ingress (15.5, 57.1)
-     - 20 inv, 8 and4, 8 or4, 8 ao22, 4 ao32, 4 flops
-     - 35 inv, 14 and4, 14 or4, 14 ao22, 7 ao32, 7 flops
+   * - ingress (14.7, 58.5)
+     - 23 inv, 9 and4, 9 or4, 9 ao22, 3 ao32, 4 flops
+     - 35 inv, 14 and4, 14 or4, 14 ao22, 7 ao32, 8 flops
      - 70 inv, 28 and4, 28 or4, 28 ao22, 14 ao32, 14 flops
 
 ECO 2 took 2 of the 6 AO32 within 15 um of the register block and 3 of

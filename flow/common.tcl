@@ -207,3 +207,38 @@ proc save_stage {name} {
     write_def $results_dir/$name.def
     write_verilog $results_dir/$name.v
 }
+
+# Cells of the spare plan's critical cones, one entry a class of
+# spare_cones: every path from its start to its end registers, up to 50 an
+# endpoint, within spare_cone_window of the class's worst. Each entry is
+# {starts ends worst paths cells}, cells a dict of name {x y}, the centre
+# in um. The placement stage keeps spares clear of them, and make
+# spare-cones measures them again on the final layout.
+proc spare_cone_cells {} {
+    global spare_cones spare_cone_window
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set classes {}
+    foreach {starts ends} $spare_cones {
+        set paths [find_timing_paths -from [get_cells $starts] -to [get_cells $ends] -path_delay max \
+                       -group_path_count 20000 -endpoint_path_count 50]
+        if {[llength $paths] == 0} {
+            stage_error "spare cones: no path from $starts to $ends"
+        }
+        set worst [get_property [lindex $paths 0] slack]
+        set kept 0
+        set cells [dict create]
+        foreach path $paths {
+            if {[get_property $path slack] > $worst + $spare_cone_window} { continue }
+            incr kept
+            foreach point [get_property $path points] {
+                set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
+                if {[[$inst getMaster] isBlock]} { continue }
+                set box [$inst getBBox]
+                dict set cells [$inst getName] [list [expr {double(([$box xMin] + [$box xMax]) / 2) / $dbu}] \
+                                                    [expr {double(([$box yMin] + [$box yMax]) / 2) / $dbu}]]
+            }
+        }
+        lappend classes [list $starts $ends $worst $kept $cells]
+    }
+    return $classes
+}

@@ -1,8 +1,7 @@
 # Clearance of the spare clusters from the critical cones on the routed
-# layout: the cones are taken as the placement stage takes them (every path,
-# up to spare_cone_paths an endpoint, within spare_cone_window of each
-# class's worst), but from the final database at the slow corner with its
-# extracted parasitics. Each cluster's box is measured to the nearest cone
+# layout: the cones are taken as the placement stage takes them
+# (spare_cone_cells), but from the final database at the slow corner with
+# its extracted parasitics. Each cluster's box is measured to the nearest cone
 # cell's centre, as the placement stage keeps it clear.
 
 source [file join [file dirname [info script]] common.tcl]
@@ -18,26 +17,10 @@ set dbu [$block getDbUnitsPerMicron]
 # Cone cells by class
 set classes {}
 set cone_cells [dict create]
-foreach {starts ends} $spare_cones class {child_select union_exponent arrival_counter} {
-    set paths [find_timing_paths -from [get_cells $starts] -to [get_cells $ends] -path_delay max \
-                   -group_path_count 20000 -endpoint_path_count 50]
-    if {[llength $paths] == 0} {
-        stage_error "spare cones: no path from $starts to $ends"
-    }
-    set worst [get_property [lindex $paths 0] slack]
-    set kept 0
-    foreach path $paths {
-        if {[get_property $path slack] > $worst + $spare_cone_window} { continue }
-        incr kept
-        foreach point [get_property $path points] {
-            set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
-            if {[[$inst getMaster] isBlock]} { continue }
-            set box [$inst getBBox]
-            dict set cone_cells $class [$inst getName] \
-                [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        }
-    }
-    lappend classes [list $class $kept [format %.1f $worst] [dict size [dict get $cone_cells $class]]]
+foreach entry [spare_cone_cells] class {child_select union_exponent arrival_counter} {
+    lassign $entry starts ends worst kept cells
+    dict set cone_cells $class $cells
+    lappend classes [list $class $kept [format %.1f $worst] [dict size $cells]]
 }
 
 # Cluster boxes from their cells' outlines

@@ -32,31 +32,16 @@ foreach span $bank_spans {
     set west [lindex $span 1]
 }
 
-# Cells of the critical cones: those on paths within spare_cone_window of
-# each class's worst, binned by 10 um for the clearance test
+# Cells of the critical cones, binned by 10 um for the clearance test
 set cone_bins [dict create]
 set cone_count 0
-foreach {starts ends} $spare_cones {
-    set paths [find_timing_paths -from [get_cells $starts] -to [get_cells $ends] -path_delay max \
-                   -group_path_count 20000 -endpoint_path_count 50]
-    if {[llength $paths] == 0} {
-        stage_error "spare cells: no path from $starts to $ends"
-    }
-    set worst [get_property [lindex $paths 0] slack]
-    set kept 0
-    foreach path $paths {
-        if {[get_property $path slack] > $worst + $spare_cone_window} { continue }
-        incr kept
-        foreach point [get_property $path points] {
-            set inst [[sta::sta_to_db_pin [get_property $point pin]] getInst]
-            if {[[$inst getMaster] isBlock]} { continue }
-            set box [$inst getBBox]
-            set cx [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set cy [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-            set key [expr {int($cx / 10)}],[expr {int($cy / 10)}]
-            if {![dict exists $cone_bins $key [$inst getName]]} { incr cone_count }
-            dict set cone_bins $key [$inst getName] [list $cx $cy]
-        }
+foreach class [spare_cone_cells] {
+    lassign $class starts ends worst kept cells
+    dict for {name centre} $cells {
+        lassign $centre cx cy
+        set key [expr {int($cx / 10)}],[expr {int($cy / 10)}]
+        if {![dict exists $cone_bins $key $name]} { incr cone_count }
+        dict set cone_bins $key $name $centre
     }
     puts "Spare cells: $kept paths from $starts to $ends within $spare_cone_window ps of the worst ([format %.1f $worst] ps)"
 }

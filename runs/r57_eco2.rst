@@ -263,7 +263,11 @@ Spares left
 -----------
 
 ``scripts/spare_left.py`` counted the free spares within 15, 25 and 40 um
-of the median cell of each unit on the ECO layout, centre to centre
+of the median cell of each unit on the ECO layout, centre to centre. Its
+first version read only DEF components written as placed right after their
+master, so it left out the flow's tie and repair cells (``+ SOURCE
+TIMING``), 96 of the ingress's 1,945; it now reads the DEF with the spare
+check's reader, which moved the ingress's median and the table below
 (inverters, AND4 and flops shown; every kind is in the script's output):
 
 .. list-table::
@@ -284,14 +288,14 @@ of the median cell of each unit on the ECO layout, centre to centre
      - 39 inv, 15 and4, 6 flops
      - 64 inv, 26 and4, 14 flops
      - 1
-   * - node writer (166.5, 56.8)
+   * - node writer (166.4, 56.6)
      - 10 inv, 4 and4, 2 flops
      - 44 inv, 18 and4, 10 flops
      - 79 inv, 32 and4, 15 flops
      - 1
-   * - ingress (15.5, 57.1)
-     - 20 inv, 8 and4, 4 flops
-     - 35 inv, 14 and4, 7 flops
+   * - ingress (14.7, 58.5)
+     - 23 inv, 9 and4, 4 flops
+     - 35 inv, 14 and4, 8 flops
      - 70 inv, 28 and4, 14 flops
      - 0
 

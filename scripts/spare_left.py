@@ -16,25 +16,11 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
 import layout  # noqa: E402
+import spares  # noqa: E402
 
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 SPARE = re.compile(r"^spare_c(\d+)_([a-z0-9]+?)(?:_\d+)?$")
 UNITS = ["u_regs", "u_arrival", "u_node_writer", "u_ingress"]
 RADII = [15.0, 25.0, 40.0]
-
-
-def read_used(path):
-    used = {}
-    section = None
-    for line in open(path):
-        if not line.startswith(" "):
-            section = line.strip().rstrip(":")
-        elif section in ("registers", "logic cells"):
-            words = line.split()
-            if len(words) < 4 or words[2] != "for":
-                sys.exit("spare_left: cannot read this line of %s: %s" % (path, line.strip()))
-            used[words[0]] = " ".join(words[3:])
-    return used
 
 
 def main():
@@ -43,36 +29,29 @@ def main():
     parser.add_argument("--used", help="the ECO's change report")
     args = parser.parse_args()
 
-    lef = layout.Lef(layout.kit_lefs())
-    units = 1000.0
-    cells = {}
-    in_components = False
-    for line in open(args.def_file):
-        if line.startswith("UNITS DISTANCE MICRONS"):
-            units = float(line.split()[3])
-        if line.startswith("COMPONENTS"):
-            in_components = True
-            continue
-        if line.startswith("END COMPONENTS"):
-            break
-        match = COMPONENT.match(line) if in_components else None
-        if match:
-            name, master, x, y = match.groups()
-            width, height = lef.macros[master]["size"] if master in lef.macros else (0.0, 0.0)
-            cells[name.replace("\\", "")] = (master, float(x) / units + width / 2, float(y) / units + height / 2)
+    try:
+        lef = layout.Lef(layout.kit_lefs())
+        design = spares.Design(args.def_file, nets=False)
+        used = spares.read_used(args.used) if args.used else set()
+        cells = {}
+        for name, (master, at, _) in design.components.items():
+            if at is not None:
+                x0, y0, x1, y1 = spares.outline(design, lef, name)
+                cells[name] = (master, (x0 + x1) / 2, (y0 + y1) / 2)
+    except (layout.CheckError, OSError) as error:
+        sys.exit("spare_left: %s" % error)
     if not cells:
         sys.exit("spare_left: no placed component in %s" % args.def_file)
-    used = read_used(args.used) if args.used else {}
-    missing = sorted(set(used) - set(cells))
+    missing = sorted(used - set(cells))
     if missing:
         sys.exit("spare_left: the report lists spares that the layout lacks: %s" % ", ".join(missing))
 
-    spares = {}
+    spare_cells = {}
     for name, (_, x, y) in cells.items():
         match = SPARE.match(name)
         if match and match.group(2) not in ("tielo", "tiehi"):
-            spares[name] = (match.group(2), x, y)
-    kinds = sorted({kind for kind, _, _ in spares.values()})
+            spare_cells[name] = (match.group(2), x, y)
+    kinds = sorted({kind for kind, _, _ in spare_cells.values()})
     print("# free spares by kind within %s um of each unit's median cell, %s%s"
           % (", ".join("%g" % radius for radius in RADII), os.path.basename(args.def_file),
              ", %d spares in use (%s)" % (len(used), os.path.basename(args.used)) if args.used else ""))
@@ -87,7 +66,7 @@ def main():
             free = collections.Counter()
             clusters = set()
             used_near = 0
-            for name, (kind, x, y) in spares.items():
+            for name, (kind, x, y) in spare_cells.items():
                 if ((x - mx) ** 2 + (y - my) ** 2) ** 0.5 > radius:
                     continue
                 clusters.add(name.split("_")[1])
