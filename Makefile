@@ -169,21 +169,17 @@ $(BUILD)/eco.gds: $(STAMPS)/eco_gds | $(LOGS)
 # Functional ECOs on the final layout (eco/README.rst)
 include eco/eco.mk
 
-# Digests of the deterministic results of both layouts, release 2.1's and
-# ECO 2's (netlists, DEF, parasitics, chain file, abstract, pin map and
-# Liberty views)
-# in runs/build.sha256, so that a build on another machine can be compared
+# Digests of the deterministic results of the layout (netlists, DEF,
+# parasitics, chain file, abstract, pin map and Liberty views) in
+# runs/build.sha256, so that a build on another machine can be compared
 # with a signed-off one byte for byte. make digest writes the file from the
 # build as it stands (DIGEST_LABEL names its run); make digest-check compares
 # the build with it. Neither builds anything.
 DIGEST_FILE ?= runs/build.sha256
 DIGEST_LABEL ?= no run named
 DIGEST_VIEWS := bru.lef bru.v bru_pg.v bru_pins.csv bru_SS.lib bru_TT.lib bru_FF.lib
-DIGEST_ECO := build/bru-eco2
 DIGEST_FILES := $(addprefix $(BUILD)/,synth.v final.def final.v final.spef scan_chains.txt) \
-	$(addprefix $(BUILD)/views/,$(DIGEST_VIEWS)) \
-	$(addprefix $(DIGEST_ECO)/,synth.v eco2.def eco2.v eco2.spef scan_chains.txt) \
-	$(addprefix $(DIGEST_ECO)/views/,$(DIGEST_VIEWS))
+	$(addprefix $(BUILD)/views/,$(DIGEST_VIEWS))
 .PHONY: digest digest-check
 digest:
 	scripts/digest.sh write $(DIGEST_FILE) "$(DIGEST_LABEL)" $(DIGEST_FILES)
@@ -325,29 +321,26 @@ $(VIEWS)/bru_shift_%.sdc: constraints/shift.sdc scripts/grade_sdc.py
 	python3 scripts/grade_sdc.py $< $@ --period-ps $*
 
 # Drop-in: the abstract's outline, pins and power pins and the pin map
-# equal to release 1.3's (views/README.rst), and so to releases 2.0 and 2.1,
-# whose release runs found them equal to it
+# equal to release 1.3's (views/README.rst), and so to releases 2.0, 2.1 and
+# 2.2, whose release runs found them equal to it
 .PHONY: dropin
 dropin: $(VIEWS)/bru.lef $(VIEWS)/bru_pins.csv
 	python3 scripts/dropin.py check $(VIEWS)/bru.lef $(VIEWS)/bru_pins.csv views/release13_abstract.txt views/release13_pins.csv
 
-# Sign-off of the release: release 2.1's layout and release 2.2, ECO 2 made
-# on it in metal alone, each at both speed grades (888 ps in the *_1125
-# configurations, 941 ps in the others), then the project's own checks and
-# the drop-in comparison on both layouts. SIGNOFF_PARALLEL runs go side by
-# side: four at once ran out of the machine's 47 GB in the first try of
-# R59. SIGNOFF_FLAGS=--record runs them one after the other, since each
-# writes runs/signoff.csv, and SIGNOFF_CONFIGS can name fewer of them.
-RELEASE_ECO := ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal
-SIGNOFF_CONFIGS ?= bru_1125 bru bru_eco2_1125 bru_eco2
+# Sign-off of the release: the layout at both speed grades (888 ps in
+# bru_1125, 941 ps in bru), then the project's own checks and the drop-in
+# comparison. SIGNOFF_PARALLEL runs go side by side: four at once ran out
+# of the machine's 47 GB in the first try of R59. SIGNOFF_FLAGS=--record
+# runs them one after the other, since each writes runs/signoff.csv, and
+# SIGNOFF_CONFIGS can name fewer of them.
+SIGNOFF_CONFIGS ?= bru_1125 bru
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= 7
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff prover
-signoff: prover $(BUILD)/final.gds views
-	$(MAKE) --no-print-directory eco-src eco-views $(RELEASE_ECO)
+.PHONY: signoff
+signoff: $(BUILD)/final.gds views
 	@status=0; pids=""; running=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    out=$(SIGNOFF_OUT)-$$config; \
@@ -367,21 +360,12 @@ signoff: prover $(BUILD)/final.gds views
 	for config in $(SIGNOFF_CONFIGS); do cat $(SIGNOFF_OUT)-$$config.log; done; \
 	$(MAKE) --no-print-directory checks CHECK_SPEF=$(BUILD)/final.spef || status=1; \
 	$(MAKE) --no-print-directory dropin || status=1; \
-	$(MAKE) --no-print-directory eco-checks $(RELEASE_ECO) || status=1; \
-	$(MAKE) --no-print-directory dropin BUILD=build/bru-eco2 VIEW_STAGE=eco2 || status=1; \
 	[ $$status -eq 0 ]
 
-# The metal-only ECO's route takes over no layout net without a proof from
-# z3, so the release cannot be built without it
-prover:
-	@command -v z3 > /dev/null || { echo "signoff: z3 is not installed; release 2.2's metal-only ECO needs it (README, Tools)"; exit 1; }
-
-# The small picture of the delivered layout that the README shows, release
-# 2.2's with the spares that ECO 2 wired in ringed, made from the ECO's
-# cells picture by ImageMagick
-runs/layout.png: FORCE
-	$(MAKE) --no-print-directory eco-layout $(RELEASE_ECO)
-	convert build/bru-eco2/eco2_cells.png -resize 800x -colors 256 $@
+# The small picture of the delivered layout that the README shows, made
+# from the final picture by ImageMagick
+runs/layout.png: $(BUILD)/final.png
+	convert $< -resize 800x -colors 256 $@
 
 # The unit picture that the floorplan section of the specification refers to
 runs/placement_units.png: $(BUILD)/place_units.png

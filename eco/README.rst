@@ -49,10 +49,11 @@ Make variables
      - Default
      - Meaning
    * - ``ECO``
-     - ``eco2``
+     - none, must be set
      - the ECO's name: it names the patch, the build folder, the output
        files and the prefix of the new logic cells. It must be a plain word
-       and not the name of a layout stage.
+       and not the name of a layout stage. The head holds no patch: each
+       ECO's patch stays in the commit of its release.
    * - ``ECO_PATCH``
      - ``eco/$(ECO).patch``
      - the change, for ``patch -p1`` in a copy of the tree
@@ -70,7 +71,8 @@ Make variables
      - ``functional``
      - ``functional`` adds and removes cells, ``metal`` only wires spares
 
-``ECO_SCOPE`` has no default because a wrong scope does not fail. It only
+``make eco-src`` and the other ECO targets stop at once when ``ECO`` is
+not set. ``ECO_SCOPE`` has no default because a wrong scope does not fail. It only
 leaves changed endpoints out, and the layout would then be caught no
 earlier than by the sign-off's equivalence check. ``make eco-layout``,
 ``eco-views`` and ``eco-checks`` stop at once when it is not set, and
@@ -326,35 +328,35 @@ these differences:
 - The project writes no check of its own of what ``[frozen]`` checks.
 
 Release 2.2's configurations, ``signoff/bru_eco2_1125.toml`` (888 ps) and
-``signoff/bru_eco2.toml`` (941 ps), are the example. Their ``[vars]`` name the
-ECO's folder and the release's, so that a run on another folder gives them
-with ``-D``. The rehearsal's configuration, ``signoff/bru_active.toml`` in
-commit 4dafa08 (run record R55), is not kept at the head.
+``signoff/bru_eco2.toml`` (941 ps) in commit c2948b8, are the example. Their
+``[vars]`` name the ECO's folder and the release's, so that a run on another
+folder gives them with ``-D``. The rehearsal's configuration,
+``signoff/bru_active.toml`` in commit 4dafa08 (run record R55), is not kept
+at the head either.
 
 Release 2.2: ECO 2
 ------------------
 
 Release 2.2 is ECO 2 made in metal alone on release 2.1's final database,
-``build/bru/final.odb`` of the layout that the tree builds. Its patch,
-``eco/eco2.patch``, is a ``patch -p1`` diff against the tree that changes the
-RTL, the reference model, the case generator, the testbench and its README
-and the bench's runs together, so the tree itself still builds release 2.1.
-It is built with::
+at commit c2948b8 (release run R59). There, its patch ``eco/eco2.patch``, a
+``patch -p1`` diff of the RTL, the reference model, the case generator, the
+testbench and its README, stood beside a tree that still built release 2.1,
+and ``make signoff`` built it with::
 
     make eco-layout ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal
     make eco-views eco-checks ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal
 
-and ``make signoff`` builds it, with the copy's description, before it
-signs off release 2.1 and release 2.2 at both grades. Its own fault,
-``tests/faults/eco2_nodes_clear.patch``, is a patch of ``eco/eco2.patch``.
-The work is recorded in `R57 onwards: ECO 2 in metal alone
-<../runs/r57_eco2.rst>`_.
+before it signed off release 2.1 and release 2.2 at both grades. The work
+is recorded in `R57 onwards: ECO 2 in metal alone <../runs/r57_eco2.rst>`_.
 
-A next ECO on release 2.2 starts from ECO 2's layout. Its ``ECO_BASE`` is a
-folder that holds ECO 2's ``eco2.odb``, ``eco2.def``, ``eco2.spef`` and
-``eco2.v`` under the final stage's names (``final.odb`` and so on), with its
-``synth.v`` and ``scan_chains.txt``, and its patch is written against the
-tree with ECO 2's patch applied. No such ECO has been made yet.
+ECO 2 has since been folded into the tree for release 3.0, exactly as the
+patch had it: the tree's RTL, model, cases and testbench are release 2.2's.
+The patch, its two sign-off configurations and the Makefile's ECO 2 path
+are gone from the head and stay in commit c2948b8. Its fault,
+``tests/faults/eco2_nodes_clear.patch``, now patches ``rtl/bru_regs.v`` and
+is planted by the release's own configurations. The metal-only route
+itself (the cut, the mapping, the binding and the stage) stays here for
+the next late change.
 
 Releases 1.2 and 1.3
 --------------------

@@ -1,8 +1,10 @@
 # Functional and metal-only ECOs on a release's final layout
 # (eco/README.rst), such as
-#   make eco-layout ECO=eco2 ECO_SCOPE=u_regs
-#   make eco-layout ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal
-ECO ?= eco2
+#   make eco-layout ECO=eco3 ECO_SCOPE=u_regs
+#   make eco-layout ECO=eco3 ECO_SCOPE=u_regs ECO_MODE=metal
+# with the change in eco/eco3.patch. The head holds no patch: each ECO's
+# patch stays in the commit of its release.
+ECO ?=
 ECO_MODE ?= functional
 ifeq ($(filter $(ECO_MODE),functional metal),)
 $(error ECO_MODE=$(ECO_MODE) is neither functional nor metal)
@@ -17,7 +19,13 @@ ECO_TREE := design.json $(sort $(wildcard rtl/*.v rtl/models/*.v tb/* tests/mode
 # The views of an ECO are made with VIEW_STAGE=$(ECO) in its own folder, where
 # a stage's name would pick up that stage's rules
 ifneq ($(filter $(ECO),synth floorplan pdn place cts scan repair route final eco),)
-$(error ECO=$(ECO) is the name of a layout stage; choose another, such as eco2)
+$(error ECO=$(ECO) is the name of a layout stage; choose another, such as eco3)
+endif
+
+ifneq ($(filter eco-src eco-synth eco-layout eco-views eco-checks,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO)),)
+$(error ECO is not set: name the change, as in make eco-layout ECO=eco3 ECO_SCOPE=u_regs with eco/eco3.patch)
+endif
 endif
 
 # The instances whose RTL the patch changes. It has no default, because a

@@ -516,6 +516,10 @@ module bru #(
         .err_closed(err_closed),
         .err_child(err_child),
         .err_ref(err_ref),
+        // ECO 2: a beat offered to L1 and not taken, and the ingress buffer full (both
+        // entries taken, which holds in_ready low) while enabled
+        .l1_stall(l1_valid_q & ~l1_ready),
+        .ingress_full(enable & ext_count[1]),
         .ack(core_ack),
         .rdata_core(core_rdata),
         .slverr_core(core_slverr),

@@ -3,7 +3,9 @@
 // by raising ack with the read data and error flag held behind it. Ack falls once the
 // synchronized request has fallen. The slot limit in force follows the requested one upwards
 // at once and downwards only while the core is idle. ERR_SLOT also keeps the slot of the
-// most recent dropped header, and STATUS flags any non-zero error register (ECO 1).
+// most recent dropped header, and STATUS flags any non-zero error register (ECO 1). Two
+// sticky STATUS flags say whether L1 back-pressure or a full ingress occurred since the last
+// core reset or write to NODES (ECO 2).
 module bru_regs (
     input  wire        clk,
     input  wire        rst,
@@ -22,6 +24,8 @@ module bru_regs (
     input  wire        err_closed,
     input  wire        err_child,
     input  wire        err_ref,
+    input  wire        l1_stall,
+    input  wire        ingress_full,
     output reg         ack,
     output reg  [31:0] rdata_core,
     output reg         slverr_core,
@@ -224,12 +228,25 @@ module bru_regs (
             err_ref_count <= err_ref_count + 16'd1;
     end
 
+    // Back-pressure flags (ECO 2). Each is set from its event in the same cycle, with no
+    // register stage between, and a write to NODES clears both with the count and wins over
+    // an event in its cycle. They have no clock gate, since they sit on spare flops of the
+    // ungated tree, and the core reset clears them through their data.
+    reg l1_stall_seen;
+    reg ingress_full_seen;
+
+    always @(posedge clk) begin
+        l1_stall_seen <= ~(rst | clear_nodes) & (l1_stall_seen | l1_stall);
+        ingress_full_seen <= ~(rst | clear_nodes) & (ingress_full_seen | ingress_full);
+    end
+
     // read data
     wire [6:0]  wait_slot = hdr_wait ? hdr_wait_slot : 7'd0;
     // A slot field is written only by a drop, which also counts, and both clear together, so
     // ERR_SLOT is non-zero exactly when its count is
     wire        errors = (|err_slot_count) | (|err_closed_count) | (|err_child_count) | (|err_ref_count);
-    wire [31:0] status = {6'd0, errors, limit_active, open_count, wait_slot, hdr_wait, busy};
+    wire [31:0] status = {4'd0, ingress_full_seen, l1_stall_seen, errors, limit_active, open_count, wait_slot,
+                          hdr_wait, busy};
     reg  [31:0] read_value;
 
     always @(*) begin

@@ -33,6 +33,12 @@ fails = "bench:run/test=workload"
 patch = "tests/faults/slot_bit.patch"
 fails = "bench:run/test=slot_limit"
 
+# The L1 back-pressure flag, STATUS[26], ignores a write to NODES: the
+# registers run must catch it
+[[fault]]
+patch = "tests/faults/eco2_nodes_clear.patch"
+fails = "bench:run/test=registers"
+
 # Power from the sustained workload
 [power]
 workload = "test=workload"

@@ -34,6 +34,7 @@ module bru_tb;
   localparam logic [7:0] APB_DELAY = 8'd16;
   localparam logic [7:0] APB_IN_RESET = 8'd32;
   localparam logic [7:0] APB_RESET_OP = 8'd64;
+  localparam logic [7:0] APB_RESET_READ = 8'd128;
 
   // The RTL sets the default lane count, and the bench script may define it ahead of the RTL.
 `ifdef BRU_LANES
@@ -47,6 +48,11 @@ module bru_tb;
   localparam int LATENCY_LIMIT = 16;
   localparam int WAIT_LIMIT = 40000;
   localparam longint ENABLE_SETTLE = 8;
+  localparam int ENABLE_UNKNOWN = 2;
+  localparam int ENABLE_MARGIN = 4;
+  localparam int RESET_READ_TRIES = 20;
+  // in the data field of a STATUS read: the case rules out any back-pressure event
+  localparam int FLAG_QUIET_BIT = 0;
 
   // Inputs change this long after a clock edge. Verilator lets a nonblocking assignment from
   // a timed process reach the design in the same edge, so the bench drives after a delay.
@@ -225,6 +231,35 @@ module bru_tb;
   // CTRL.enable as last written
   bit enable_expected = 1'b1;
   longint enable_changed = 0;
+
+  // Back-pressure flags as the ports show them, bit 0 for STATUS[26] and bit 1 for
+  // STATUS[27]. flag_must is set once an event is certain since the last clear, flag_may
+  // once one is possible. An APB access lands in an unknown core cycle, so a NODES write
+  // or a CTRL write leaves its span uncertain.
+  logic [1:0] flag_must = 2'b00;
+  logic [1:0] flag_may = 2'b00;
+  bit clear_open = 1'b0;
+  bit clear_certain = 1'b0;
+  bit clear_done = 1'b0;
+  logic [1:0] clear_may = 2'b00;
+  int enable_state = 1;
+  int enable_previous = 1;
+  int enable_before = 1;
+  int enable_target = 1;
+  int enable_settle = 0;
+  bit ctrl_open = 1'b0;
+  bit after_core_reset = 1'b1;
+  bit flag_read_open = 1'b0;
+  logic [1:0] read_must;
+  logic [1:0] read_may;
+  int flag_reads = 0;
+  int flag_fixed [0:1] = '{0, 0};
+  int flag_fixed_set [0:1] = '{0, 0};
+  int flag_expected [0:1] = '{0, 0};
+  int flag_beyond_ports [0:1] = '{0, 0};
+  int flag_quiet_reads = 0;
+  int reset_reads_served = 0;
+  int reset_reads_refused = 0;
 
   // L1 back-pressure
   int l1_mode = 0;
@@ -416,6 +451,125 @@ module bru_tb;
       l1_ready <= 1'b1;
   end
 
+  // back-pressure flag bounds
+  always @(posedge clk) begin : flag_monitor
+    logic [1:0] definite;
+    logic [1:0] possible;
+    if (!rst_n) begin
+      flag_must = 2'b00;
+      flag_may = 2'b00;
+      clear_may = 2'b00;
+      after_core_reset = 1'b1;
+      enable_before = 1;
+      if (enable_settle > 0)
+        enable_target = 1;
+      else if (!ctrl_open)
+        enable_state = 1;
+      enable_previous = enable_state;
+    end else begin
+      definite = 2'b00;
+      possible = 2'b00;
+      if (l1_valid === 1'b1 && l1_ready === 1'b0) begin
+        definite[0] = 1'b1;
+        possible[0] = 1'b1;
+      end
+      // in_ready is 0 until the third cycle after a core reset with the buffer empty
+      if (after_core_reset) begin
+        if (in_ready === 1'b1)
+          after_core_reset = 1'b0;
+      end else if (in_ready !== 1'b1) begin
+        if (enable_state == 1 && enable_previous == 1)
+          definite[1] = 1'b1;
+        if (enable_state != 0)
+          possible[1] = 1'b1;
+      end
+      if (clear_open) begin
+        clear_may |= possible;
+        flag_must = 2'b00;
+        flag_may |= possible;
+      end else begin
+        flag_must |= definite;
+        flag_may |= possible;
+      end
+      enable_previous = enable_state;
+    end
+    if (clear_done) begin
+      clear_done = 1'b0;
+      clear_open = 1'b0;
+      if (clear_certain)
+        flag_may = clear_may;
+    end
+    if (enable_settle > 0) begin
+      enable_settle--;
+      if (enable_settle == 0)
+        enable_state = enable_target;
+    end
+    if (flag_read_open) begin
+      read_must &= flag_must;
+      read_may |= flag_may;
+    end
+  end
+
+  // A core reset clears both flags without a clock, and may be shorter than a cycle.
+  always @(negedge rst_n) begin
+    flag_must = 2'b00;
+    flag_may = 2'b00;
+    clear_may = 2'b00;
+    after_core_reset = 1'b1;
+  end
+
+  task automatic clear_start(input bit certain);
+    clear_open = 1'b1;
+    clear_certain = certain;
+    clear_may = 2'b00;
+  endtask
+
+  task automatic enable_start();
+    if (enable_settle > 0) begin
+      enable_before = enable_target;
+      enable_settle = 0;
+    end else
+      enable_before = enable_state;
+    enable_state = ENABLE_UNKNOWN;
+    ctrl_open = 1'b1;
+  endtask
+
+  task automatic enable_end(input int value);
+    enable_target = value;
+    enable_settle = ENABLE_MARGIN;
+    ctrl_open = 1'b0;
+  endtask
+
+  // A flag read must lie within the bounds that the ports give, and so must the case's
+  // own expectation where it compares the flag.
+  task automatic check_flags(input logic [31:0] rdata, input apb_request_t request);
+    flag_reads++;
+    if (request.extra[FLAG_QUIET_BIT])
+      flag_quiet_reads++;
+    for (int f = 0; f < 2; f++) begin
+      if (request.mask[26 + f]) begin
+        flag_expected[f]++;
+        if ((request.data[26 + f] && !read_may[f]) || (!request.data[26 + f] && read_must[f]))
+          fail($sformatf("the case expects STATUS[%0d] = %b, the ports give %b", 26 + f,
+                         request.data[26 + f], read_must[f]));
+        // where the case rules out back-pressure, no event may even be possible
+        if (request.extra[FLAG_QUIET_BIT] && !request.data[26 + f] && read_may[f])
+          fail($sformatf("back-pressure for STATUS[%0d] at the ports where the case has none",
+                         26 + f));
+        if (!request.data[26 + f] && read_may[f])
+          flag_beyond_ports[f]++;
+      end
+      if (read_must[f] == read_may[f]) begin
+        flag_fixed[f]++;
+        if (read_must[f])
+          flag_fixed_set[f]++;
+      end
+      if ((rdata[26 + f] && !read_may[f]) || (!rdata[26 + f] && read_must[f]))
+        fail($sformatf("STATUS[%0d] read %b, the ports give %b since the last clear", 26 + f,
+                       rdata[26 + f], read_must[f]));
+    end
+  endtask
+
   // APB monitor
   always @(posedge pclk) begin
     if (started && !finished) begin
@@ -449,6 +603,15 @@ module bru_tb;
     apb_wdata = write ? request.data : random_next(apb_random);
     if (write && request.address[11:0] == 12'h000 && request.data[0])
       enable_expected = 1'b1;
+    if (write && request.address[11:0] == 12'h00C)
+      clear_start(1'b1);
+    if (write && request.address[11:0] == 12'h000)
+      enable_start();
+    if (!write && request.address[11:0] == 12'h008) begin
+      read_must = flag_must;
+      read_may = flag_may;
+      flag_read_open = 1'b1;
+    end
     @(posedge pclk);
     #APB_SKEW;
     apb_enable = 1'b1;
@@ -466,6 +629,31 @@ module bru_tb;
     apb_enable = 1'b0;
     if ($isunknown(slverr))
       fail($sformatf("%s: unknown apb_slverr", what));
+
+    if (write && request.address[11:0] == 12'h00C) begin
+      clear_certain = slverr !== 1'b1;
+      clear_done = 1'b1;
+    end
+    if (write && request.address[11:0] == 12'h000)
+      enable_end(slverr === 1'b1 ? enable_before : int'(request.data[0]));
+    if (!write && request.address[11:0] == 12'h008) begin
+      flag_read_open = 1'b0;
+      if (slverr === 1'b0 && (request.flags & APB_IN_RESET) == 0)
+        check_flags(rdata, request);
+    end
+    // The read after a core reset may meet its end and be refused; it is then repeated
+    // until it is served, ahead of the other queued accesses.
+    if ((request.flags & APB_RESET_READ) != 0) begin
+      if (slverr === 1'b1) begin
+        reset_reads_refused++;
+        if (request.hold >= RESET_READ_TRIES)
+          fail("STATUS never served after the core reset");
+        request.hold++;
+        apb_queue.push_front(request);
+        apb_posted++;
+      end else
+        reset_reads_served++;
+    end
 
     if ((request.flags & APB_IN_RESET) != 0) begin
       if (slverr !== 1'b1 || rdata !== 32'h0)
@@ -496,6 +684,11 @@ module bru_tb;
     cut_in_setup = request.flags[0];
     cut_write = request.flags[2];
     if (cut) begin
+      // a cut write may or may not take effect
+      if (cut_write && request.extra[11:0] == 12'h00C)
+        clear_start(1'b0);
+      if (cut_write && request.extra[11:0] == 12'h000)
+        enable_start();
       apb_sel = 1'b1;
       apb_enable = 1'b0;
       apb_write = cut_write;
@@ -524,8 +717,12 @@ module bru_tb;
     after = '0;
     after.address = request.extra[95:64];
     after.data = request.extra[127:96];
-    after.mask = 32'hFFFF_FFFF;
+    after.mask = request.extra[159:128];
     apb_access(after);
+    if (cut && cut_write && request.extra[11:0] == 12'h00C)
+      clear_done = 1'b1;
+    if (cut && cut_write && request.extra[11:0] == 12'h000)
+      enable_end(ENABLE_UNKNOWN);
   endtask
 
   initial begin : apb_driver
@@ -612,12 +809,14 @@ module bru_tb;
     repeat (hold) @(posedge clk);
     #((release_ps % (period_ps - 20) + 10) * 1ps);
     rst_n = 1'b1;
+    // STATUS right after the release: limit 128, no errors and both flags 0, because the
+    // case sends nothing past one header until this read is done
     if (with_apb) begin
       request = '0;
-      request.flags = APB_EITHER;
-      request.address = 32'h000;
-      request.data = 32'h1;
-      request.mask = 32'hFFFF_FFFF;
+      request.flags = APB_EITHER | APB_RESET_READ;
+      request.address = 32'h008;
+      request.data = 32'h0100_0000;
+      request.mask = 32'hFFFE_0000;
       apb_post(request);
     end
     check_reset_release();
@@ -814,6 +1013,7 @@ module bru_tb;
           request.address = a;
           request.data = b;
           request.mask = c;
+          request.extra = command[255:0];
           apb_post(request);
           if ((flags[7:0] & APB_BLOCKING) != 0) begin
             ticket = apb_posted;
@@ -985,6 +1185,14 @@ module bru_tb;
       fail($sformatf("%0d expected nodes never written", missing));
     $display("run %s: %0d transfers, %0d nodes (%0d of them optional), %0d cycles",
              run_name, transfers_accepted, received_total, received_optional, cycle);
+    $display("flags: %0d STATUS reads, STATUS[26] fixed by the ports in %0d (set in %0d), STATUS[27] in %0d (set in %0d), compared with the case in %0d and %0d",
+             flag_reads, flag_fixed[0], flag_fixed_set[0], flag_fixed[1], flag_fixed_set[1],
+             flag_expected[0], flag_expected[1]);
+    $display("flags: %0d reads with no back-pressure at the ports, %0d and %0d reads of 0 that the ports leave open",
+             flag_quiet_reads, flag_beyond_ports[0], flag_beyond_ports[1]);
+    if (reset_reads_served + reset_reads_refused != 0)
+      $display("flags: STATUS after a core reset served %0d times, refused %0d times",
+               reset_reads_served, reset_reads_refused);
     $display("FIGURE cycles %0d", cycle);
     finished = 1'b1;
     $display("BENCH PASS");

@@ -202,6 +202,10 @@ class BruModel:
         self.idle_since_lowered = False
         self.internal_arrivals = 0
         self.completions = 0
+        # STATUS[26] L1 back-pressure seen and STATUS[27] ingress full seen (release 2.2):
+        # 0, 1, or None while they depend on cycles that the model does not follow
+        self.l1_seen = 0
+        self.full_seen = 0
 
     # arrival stage
 
@@ -285,7 +289,10 @@ class BruModel:
             elif not self._busy():
                 self.idle_since_lowered = True
         elif address == NODES:
+            # the write also starts a new back-pressure window
             self.nodes_counter = 0
+            self.l1_seen = 0
+            self.full_seen = 0
         elif address == ERR_SLOT:
             # count and slot together
             self.err_slot = 0
@@ -317,7 +324,30 @@ class BruModel:
         return values[address], False
 
     def apb_reset(self):
-        """An APB reset alone: the core registers, counters included, keep their values."""
+        """An APB reset alone: the core registers, counters and back-pressure flags included,
+        keep their values."""
+
+    # back-pressure flags (release 2.2)
+
+    def backpressure(self, l1=False, full=False, certain=True):
+        """An L1 stall (l1_valid = 1, l1_ready = 0) or an ingress full while enabled. An
+        uncertain one leaves a flag unknown, unless it is set already."""
+        for name, hit in (("l1_seen", l1), ("full_seen", full)):
+            if not hit:
+                continue
+            if certain:
+                setattr(self, name, 1)
+            elif getattr(self, name) != 1:
+                setattr(self, name, None)
+
+    def flags_mask(self):
+        """The STATUS bits that the model knows: every bit but an unknown flag."""
+        mask = 0xFFFFFFFF
+        if self.l1_seen is None:
+            mask &= ~(1 << 26)
+        if self.full_seen is None:
+            mask &= ~(1 << 27)
+        return mask
 
     def err_slot_word(self):
         """ERR_SLOT as read: [15:0] the count, [22:16] the slot of the most recent drop."""
@@ -335,6 +365,8 @@ class BruModel:
         word |= self.open_slots() << 9
         word |= self.limit_in_force << 17
         word |= self.errors() << 25
+        word |= (self.l1_seen or 0) << 26
+        word |= (self.full_seen or 0) << 27
         return word
 
 

@@ -47,6 +47,11 @@ L1_READY = 0
 L1_RANDOM = 1
 L1_STALL = 2
 
+# STATUS[26] L1 back-pressure seen, STATUS[27] ingress full seen (release 2.2)
+FLAG_L1 = 1 << 26
+FLAG_FULL = 1 << 27
+FLAG_BITS = FLAG_L1 | FLAG_FULL
+
 # classes of the cycles that the throughput rule allows, numbered from 1 in OP_LOST
 LOST_CLASSES = (LOST_INTERNAL, LOST_READ, LOST_LANE_WAIT)
 
@@ -126,6 +131,12 @@ class Run:
         self.timed = None
         self.windows = None
         self.latencies = []
+        # Back-pressure that the model cannot place in cycles. A directed part that keeps
+        # the ingress from filling sets ingress_free; an L1 stall lasts at least
+        # stall_left more cycles, counted down by the fewest cycles that commands take.
+        self.ingress_free = False
+        self.l1_random = False
+        self.stall_left = 0
         self.config_index = len(self.commands)
         self.command(OP_CONFIG)
 
@@ -149,10 +160,37 @@ class Run:
             raise ModelError("command %d of %s breaks the cycle timing" % (op, self.name))
         self.commands.append(word)
 
+    # back-pressure flags
+
+    def l1_risk(self):
+        return self.l1_random or self.stall_left > 0
+
+    def elapse(self, cycles):
+        self.stall_left = max(0, self.stall_left - cycles)
+
+    def traffic_events(self, nodes=True):
+        """Transfers offered now may meet an L1 stall or fill the ingress. A header sent
+        to a quiet core makes no node for L1."""
+        self.model.backpressure(l1=self.l1_risk() and nodes, full=not self.ingress_free,
+                                certain=False)
+
+    @contextlib.contextmanager
+    def free_ingress(self):
+        """Transfers spaced so that the ingress buffer never fills; the bench checks
+        at the ports that in_ready stays high while enabled."""
+        saved = self.ingress_free
+        self.ingress_free = True
+        try:
+            yield
+        finally:
+            self.ingress_free = saved
+
     def send(self, transfer):
         kind, slot, child, data = transfer
         self.transfers += 1
+        self.traffic_events(nodes=kind == 1 or not self.quiet)
         self.quiet = False
+        self.elapse(1)
         if self.timed is not None:
             self.timed["items"].append(("xfer", kind, slot, child, data, len(self.commands)))
         if kind == 0:
@@ -180,6 +218,8 @@ class Run:
         """One transfer offered `count` times in a row; it must not complete a node."""
         kind, slot, child, data = transfer
         self.quiet = False
+        self.traffic_events()
+        self.elapse(count)
         for _ in range(count):
             self.transfers += 1
             if kind == 0:
@@ -207,6 +247,7 @@ class Run:
 
     def idle(self, cycles):
         if cycles > 0:
+            self.elapse(cycles)
             self.command(OP_IDLE, a=cycles)
             if self.timed is not None:
                 self.timed["items"].append(("idle", cycles))
@@ -217,19 +258,28 @@ class Run:
     def drain(self, extra=24):
         self.close_timing()
         self.command(OP_DRAIN, a=self.mandatory(), b=extra)
+        self.elapse(extra)
         self.model.idle()
         self.mandatory_drained = len(self.nodes)
         self.quiet = True
 
     def apb_write(self, address, data, error=None, blocking=True, either=False):
         refused = self.model.write(address, data) if error is None else error
+        if address == NODES and not self.quiet:
+            # work in flight may stall again after the write
+            self.traffic_events()
         flags = APB_WRITE | (APB_BLOCKING if blocking else 0)
         flags |= APB_EXPECT_ERROR if refused else 0
         flags |= APB_EITHER if either else 0
         self.command(OP_APB, flags=flags, a=address, b=data)
 
     def apb_read(self, address, expected=None, mask=0xFFFFFFFF, blocking=True, error=None,
-                 either=False):
+                 either=False, steady=False, quiet=False):
+        """steady: no back-pressure event can change a flag until the read is served, so a
+        queued read of STATUS may compare the flags. quiet: no event is even possible at
+        the ports since the last clear, which the bench checks."""
+        if address == STATUS:
+            mask &= self.flags_mask(blocking or steady)
         if expected is None:
             expected, refused = self.model.read(address)
         else:
@@ -238,7 +288,13 @@ class Run:
             refused = error
         flags = (APB_BLOCKING if blocking else 0) | (APB_EXPECT_ERROR if refused else 0)
         flags |= APB_EITHER if either else 0
-        self.command(OP_APB, flags=flags, a=address, b=expected, c=mask)
+        self.command(OP_APB, int(quiet), flags=flags, a=address, b=expected, c=mask)
+
+    def flags_mask(self, steady):
+        mask = self.model.flags_mask()
+        if not steady:
+            mask &= ~FLAG_BITS
+        return mask & 0xFFFFFFFF
 
     def read_all(self):
         for address in (CTRL, SLOT_LIMIT, STATUS, NODES, ERR_SLOT, ERR_CLOSED, ERR_CHILD,
@@ -250,6 +306,14 @@ class Run:
 
     def l1(self, mode, percent=100, cycles=0):
         self.command(OP_L1, a=mode, b=percent, c=cycles)
+        if mode == L1_RANDOM:
+            self.l1_random = percent < 100
+        elif mode == L1_READY:
+            self.l1_random = False
+        else:
+            self.stall_left = cycles
+        if self.l1_risk() and not self.quiet:
+            self.model.backpressure(l1=True, certain=False)
 
     def measure_start(self):
         self.timing()
@@ -370,8 +434,10 @@ class Run:
         self.reserved = [False] * 128
         self.quiet = True
 
-    def apb_reset(self, hold, cut=None, after=(SLOT_LIMIT, None)):
-        """cut: None, ('setup' or 'access', address, write data or None)."""
+    def apb_reset(self, hold, cut=None, after=(SLOT_LIMIT, None), steady=False,
+                  mask=0xFFFFFFFF):
+        """cut: None, ('setup' or 'access', address, write data or None). steady as for
+        apb_read, for a read of STATUS after the reset."""
         data = 0
         flags = 0
         if cut is None:
@@ -384,7 +450,9 @@ class Run:
         address, expected = after
         if expected is None:
             expected = self.model.read(address)[0]
-        data |= (address << 64) | (expected << 96)
+        if address == STATUS:
+            mask &= self.flags_mask(steady)
+        data |= (address << 64) | (expected << 96) | (mask << 128)
         self.command(OP_APB_RESET, data, flags=flags, a=hold,
                      b=self.rng.randrange(100, 3900), c=self.rng.randrange(100, 3900))
         self.model.apb_reset()
@@ -933,12 +1001,15 @@ def errors_flag_rounds(run):
         run.read_all()
 
 
-def reads_after_core_reset(run):
+def reads_after_core_reset(run, bench_read=False):
     """ERR_SLOT and STATUS once the core is out of reset. The first transfer is accepted
     only after the release, and the reads wait 16 pclk cycles more, because an access that
-    meets the end of the reset may be refused."""
+    meets the end of the reset may be refused. With bench_read the rest waits for the
+    bench's own read of STATUS after the release, whose flags must still be 0."""
     node = run.tree(single(False))
     run.send(node[0])
+    if bench_read:
+        run.command(OP_APB_WAIT)
     run.apb_delay(16)
     run.apb_read(ERR_SLOT)
     run.apb_read(STATUS, mask=STATUS_UPPER)
@@ -971,7 +1042,7 @@ def build_core_reset():
     run.send_all(transfers[cut - 8:cut])
     run.core_reset(hold=160)
     with run.own_random("first reset"):
-        reads_after_core_reset(run)
+        reads_after_core_reset(run, bench_read=True)
     traffic(run, 200)
     run.drain()
     run.read_all()
@@ -1062,6 +1133,196 @@ def build_apb_reset():
     run.command(OP_APB_WAIT)
     run.read_all()
     return run
+
+
+# back-pressure flags (release 2.2)
+
+FLAGS_UPPER = 0xFC000000
+
+
+def flag_word(l1, full):
+    return (FLAG_L1 if l1 else 0) | (FLAG_FULL if full else 0)
+
+
+def gapped(run, transfers, gap=3):
+    """Transfers with idle cycles after each, so that the ingress never fills."""
+    with run.free_ingress():
+        for transfer in transfers:
+            run.send(transfer)
+            run.idle(gap)
+
+
+def gapped_traffic(run, transfers):
+    target = run.transfers + transfers
+    while run.transfers < target:
+        trees = [run.tree(random_shape(run.rng, run.rng.choice((0, 1)))) for _ in range(2)]
+        gapped(run, interleave(run.rng, trees))
+
+
+def stall_out(run):
+    """Waits out the L1 stall that the generator cannot rule out."""
+    run.idle(run.stall_left + 1)
+    assert not run.l1_risk()
+
+
+def fill_under_stall(run, cycles, trees=24):
+    """An L1 stall long enough to stop the ingress with in_valid held high: both flags
+    are set for certain."""
+    run.l1(L1_STALL, cycles=cycles)
+    for _ in range(trees):
+        run.send_all(run.tree(single(run.rng.random() < 0.5)))
+    run.model.backpressure(l1=True, full=True)
+
+
+def flags_part(run):
+    """The back-pressure flags of STATUS (release 2.2), at the end of the registers run:
+    the bench allows no more runs. A NODES write first clears both flags."""
+    rng = run.rng
+    run.drain()
+    run.apb_write(NODES, rng.getrandbits(32))
+    run.read_all()
+
+    # traffic without back-pressure, with reads in mid-traffic
+    for _ in range(5):
+        gapped_traffic(run, 60)
+        run.apb_read(STATUS, blocking=False, mask=FLAGS_UPPER, steady=True, quiet=True)
+    run.command(OP_APB_WAIT)
+    run.drain()
+    run.apb_read(STATUS, quiet=True)
+
+    # l1_ready low while nothing is offered on L1
+    run.l1(L1_STALL, cycles=300)
+    run.apb_read(STATUS, quiet=True)
+    run.idle(100)
+    run.apb_read(STATUS, quiet=True)
+    stall_out(run)
+
+    # L1 back-pressure alone, kept after the stall
+    run.l1(L1_STALL, cycles=250)
+    gapped(run, run.tree(single(True)))
+    run.model.backpressure(l1=True)
+    run.drain()
+    stall_out(run)
+    run.apb_read(STATUS, quiet=True)
+    run.apb_read(STATUS, quiet=True)
+
+    # cleared by NODES, then the ingress full alone from completions back to back
+    run.apb_write(NODES, rng.getrandbits(32))
+    run.apb_read(STATUS, quiet=True)
+    run.apb_read(NODES)
+    run.send_all([t for k in range(3) for t in run.tree(single(k % 2 == 0))])
+    run.model.backpressure(full=True)
+    run.drain()
+    run.apb_read(STATUS, quiet=True)
+    run.apb_write(NODES, rng.getrandbits(32))
+    run.apb_read(STATUS, quiet=True)
+
+    # L1 back-pressure set again after a clear, with the ingress flag left at 0
+    run.l1(L1_STALL, cycles=200)
+    gapped(run, run.tree(single(False)))
+    run.model.backpressure(l1=True)
+    run.drain()
+    stall_out(run)
+    run.apb_read(STATUS, quiet=True)
+
+    # both under a stall that stops the ingress, kept after it; STATUS writes refused
+    fill_under_stall(run, 700)
+    run.drain()
+    stall_out(run)
+    run.apb_read(STATUS)
+    for data in (0xFFFFFFFF, 0, 0x0C000000):
+        run.apb_write(STATUS, data)
+        run.apb_read(STATUS)
+    run.apb_write(NODES, rng.getrandbits(32))
+    run.apb_read(STATUS, quiet=True)
+    run.apb_write(STATUS, 0xFFFFFFFF)
+    run.apb_read(STATUS, quiet=True)
+
+    # Events held over the accesses: the stall keeps a beat on L1 and the ingress full
+    # while NODES is written, enable is cleared, NODES written again and enable set with
+    # the buffer full. Each read comes after its write, so the outcome does not depend on
+    # the cycle in which the write lands.
+    run.l1(L1_STALL, cycles=1600)
+    run.apb_delay(120)
+    held = [(NODES, None, flag_word(1, 1)), (CTRL, 0, None), (NODES, None, flag_word(1, 0)),
+            (CTRL, 1, flag_word(1, 1))]
+    for address, data, expected in held:
+        if data is None:
+            data = rng.getrandbits(32)
+        run.apb_write(address, data, blocking=False)
+        if expected is not None:
+            run.command(OP_APB, flags=0, a=STATUS, b=expected, c=FLAGS_UPPER)
+    for _ in range(24):
+        run.send_all(run.tree(single(run.rng.random() < 0.5)))
+    run.model.backpressure(l1=True, full=True)
+    run.command(OP_APB_WAIT)
+    run.drain()
+    stall_out(run)
+    run.apb_read(STATUS)
+
+    # enable cleared and set with the buffer empty, alone and with a transfer held
+    run.apb_write(CTRL, 0)
+    run.apb_write(NODES, rng.getrandbits(32))
+    run.apb_read(STATUS)
+    run.idle(50)
+    run.apb_read(STATUS)
+    run.apb_write(CTRL, 1)
+    run.apb_read(STATUS)
+    for delay in (10, 40):
+        run.apb_write(CTRL, 0)
+        run.apb_delay(delay)
+        run.apb_read(STATUS, blocking=False, steady=True)
+        run.apb_write(CTRL, 1, blocking=False)
+        gapped(run, run.tree(single(True)))
+        run.command(OP_APB_WAIT)
+        run.drain()
+        run.apb_read(STATUS)
+
+    # A stall that starts while STATUS is read. The first reads may see either value, so
+    # only the bench's port bounds judge them; the read after the drain sees the flag.
+    for delay in range(0, 12, 2):
+        run.apb_write(NODES, rng.getrandbits(32))
+        run.l1(L1_STALL, cycles=150)
+        run.apb_delay(delay)
+        for _ in range(3):
+            run.apb_read(STATUS, blocking=False, mask=STATUS_UPPER)
+        gapped(run, run.tree(single(delay % 4 == 0)), gap=1)
+        run.model.backpressure(l1=True)
+        run.command(OP_APB_WAIT)
+        run.drain()
+        stall_out(run)
+        run.apb_read(STATUS)
+
+    # APB resets in mid-traffic keep both flags set, and both clear
+    fill_under_stall(run, 400)
+    run.drain()
+    stall_out(run)
+    run.apb_read(STATUS)
+    for flags_set in (True, False):
+        if not flags_set:
+            run.apb_write(NODES, rng.getrandbits(32))
+        for hold, cut in ((5, None), (4, ("setup", STATUS, None)), (6, ("access", NODES, None))):
+            gapped_traffic(run, 40)
+            run.apb_reset(hold, cut, (STATUS, None), steady=True, mask=STATUS_UPPER)
+        gapped_traffic(run, 40)
+        run.command(OP_APB_WAIT)
+        run.drain()
+        run.apb_read(STATUS, quiet=True)
+
+    # a core reset in mid-traffic clears both; the bench reads STATUS right after it
+    fill_under_stall(run, 1200, trees=3)
+    run.apb_read(STATUS, mask=STATUS_UPPER)
+    run.send_all([t for k in range(2) for t in run.tree(single(k % 2 == 1))])
+    run.core_reset(hold=120)
+    fresh = run.tree(single(True))
+    gapped(run, fresh[:1])
+    run.command(OP_APB_WAIT)
+    run.apb_read(STATUS, quiet=True)
+    run.apb_read(NODES)
+    stall_out(run)
+    gapped(run, fresh[1:])
+    run.drain()
+    run.read_all()
 
 
 SPECIALS = [
@@ -1819,6 +2080,8 @@ def build_registers():
     for _ in range(4):
         run.apb_read(rng.choice((CTRL, SLOT_LIMIT, NODES, ERR_REF)), blocking=False)
     run.command(OP_APB_WAIT)
+
+    flags_part(run)
     return run
 
 

@@ -158,7 +158,7 @@ model.idle()
 model.header(100, header_data(0x100))
 check(model.read(ERR_SLOT)[0] == 1 | 100 << 16, "a drop sets the count and the slot field")
 check((model.read(STATUS)[0] >> 25) & 1 == 1, "STATUS[25] follows ERR_SLOT")
-check(model.read(STATUS)[0] >> 26 == 0, "STATUS[31:26] read 0")
+check(model.read(STATUS)[0] >> 26 == 0, "STATUS[31:26] read 0 without back-pressure")
 model.header(127, header_data(0x200))
 model.header(101, header_data(0x300))
 check(model.read(ERR_SLOT)[0] == 3 | 101 << 16, "the slot field holds the most recent drop")
@@ -232,6 +232,82 @@ model = BruModel()
 model.err_slot_last = 0x7F
 check((model.read(STATUS)[0] >> 25) & 1, "STATUS[25] sees the slot field alone")
 check(model.read(ERR_SLOT)[0] == 0x7F << 16, "ERR_SLOT[31:23] read 0")
+
+# back-pressure flags (release 2.2, ECO 2): STATUS[26] L1, STATUS[27] ingress full
+L1_SEEN = 1 << 26
+FULL_SEEN = 1 << 27
+
+
+def flags(model):
+    return model.read(STATUS)[0] & (L1_SEEN | FULL_SEEN)
+
+
+model = BruModel()
+check(flags(model) == 0 and model.flags_mask() == 0xFFFFFFFF, "both flags 0 and known after reset")
+model.backpressure(l1=True)
+check(flags(model) == L1_SEEN, "an L1 stall sets STATUS[26] alone")
+model.backpressure(full=True)
+check(flags(model) == L1_SEEN | FULL_SEEN, "an ingress full sets STATUS[27]")
+model.write(CTRL, 0)
+model.write(SLOT_LIMIT, 50)
+model.write(ERR_REF, 0)
+check(flags(model) == L1_SEEN | FULL_SEEN, "the flags are sticky over other writes")
+for data in (0, 0xFFFFFFFF, 0x0C000000):
+    check(model.write(STATUS, data) is True and flags(model) == L1_SEEN | FULL_SEEN,
+          "a write to STATUS is refused and keeps both flags (%08x)" % data)
+model.apb_reset()
+check(flags(model) == L1_SEEN | FULL_SEEN, "an APB reset keeps both flags")
+check(model.write(NODES, 0x1234) is False and flags(model) == 0 and model.nodes_counter == 0,
+      "a write to NODES clears both flags with the count")
+check(model.write(STATUS, 0xFFFFFFFF) is True and flags(model) == 0,
+      "a refused write to STATUS sets no flag")
+model.backpressure(full=True)
+check(flags(model) == FULL_SEEN, "STATUS[27] is set again alone after a clear")
+model.reset()
+check(flags(model) == 0, "a core reset clears both flags")
+model.backpressure(l1=True, full=True, certain=False)
+check(model.l1_seen is None and model.full_seen is None
+      and model.flags_mask() == 0xFFFFFFFF & ~(L1_SEEN | FULL_SEEN),
+      "an uncertain event leaves both flags unknown and out of the mask")
+model.backpressure(l1=True)
+model.backpressure(l1=True, certain=False)
+check(model.l1_seen == 1 and model.flags_mask() == 0xFFFFFFFF & ~FULL_SEEN,
+      "a set flag stays known after an uncertain event")
+model.write(NODES, 0)
+check(model.flags_mask() == 0xFFFFFFFF and flags(model) == 0, "a write to NODES makes both known")
+model.backpressure(l1=True, full=True)
+check(model.read(STATUS)[0] >> 28 == 0, "STATUS[31:28] read 0 with both flags set")
+model.backpressure(l1=True, full=True, certain=False)
+model.reset()
+check(model.flags_mask() == 0xFFFFFFFF, "a core reset makes both known")
+
+# the generator follows the flags: spaced transfers keep them known, others make
+# STATUS[27] unknown, and an L1 stall is ruled out only after its cycles have passed
+run = sweeps.Run("flag rules")
+run.send_all(run.tree(sweeps.single()))
+check(run.model.full_seen is None and run.model.l1_seen == 0,
+      "transfers back to back leave STATUS[27] unknown")
+run.drain()
+run.apb_write(NODES, 0)
+check(run.model.flags_mask() == 0xFFFFFFFF, "a write to NODES on a quiet core makes both known")
+run.l1(sweeps.L1_STALL, cycles=40)
+check(run.model.l1_seen == 0, "a stall on a quiet core sets nothing")
+sweeps.gapped(run, run.tree(sweeps.single()))
+check(run.model.full_seen == 0 and run.model.l1_seen is None,
+      "spaced transfers under a stall leave STATUS[26] unknown alone")
+run.drain()
+run.apb_write(NODES, 0)
+sweeps.stall_out(run)
+sweeps.gapped(run, run.tree(sweeps.single()))
+check(run.model.flags_mask() == 0xFFFFFFFF, "spaced transfers after the stall keep both known")
+run.l1(sweeps.L1_RANDOM, 100)
+check(not run.l1_risk(), "random l1_ready at 100% is no stall")
+run.apb_read(STATUS, blocking=False)
+check(((run.commands[-1] >> 352) & (L1_SEEN | FULL_SEEN)) == 0,
+      "a queued read of STATUS leaves the flags out unless steady")
+run.apb_read(STATUS, blocking=False, steady=True)
+check(((run.commands[-1] >> 352) & (L1_SEEN | FULL_SEEN)) == L1_SEEN | FULL_SEEN,
+      "a steady queued read of STATUS compares both flags")
 
 # internal arrival
 model = BruModel()

@@ -1,96 +1,0 @@
-# Gozo-BRU release 2.2 at 1.0625 GHz (941 ps): ECO 2, the two back-pressure
-# flags of STATUS, wired from spare cells on release 2.1's final layout
-include = ["signoff/bru.limits.toml", "signoff/bru.common.toml"]
-design = "$eco_build/design.json"
-
-# The ECO's folder and the release it starts from. A run from another
-# folder names them with -D.
-[vars]
-eco_build = "build/bru-eco2"
-base = "build/bru"
-
-[files]
-synth = "$eco_build/synth.v"
-def = "$eco_build/eco2.def"
-gds = "$eco_build/eco2.gds"
-
-# Modes, with the core clock at this grade's period
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { CLK_PERIOD_PS = "941" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { CLK_PERIOD_PS = "941" }
-
-# The release's faults, planted in the patched copy
-[[fault]]
-patch = "tests/faults/extra_stall.patch"
-build = "make eco-src ECO=eco2 ECO_BUILD=$eco_build"
-fails = "bench:run/test=workload,cases=cases"
-
-[[fault]]
-patch = "tests/faults/slot_bit.patch"
-build = "make eco-src ECO=eco2 ECO_BUILD=$eco_build"
-fails = "bench:run/test=slot_limit,cases=cases"
-
-# A fault special to ECO 2, planted in its patch: the L1 flag ignores a
-# write to NODES, which the copy's registers run must catch
-[[fault]]
-patch = "tests/faults/eco2_nodes_clear.patch"
-build = "make eco-src ECO=eco2 ECO_BUILD=$eco_build"
-fails = "bench:run/test=registers,cases=cases"
-
-# Power from the sustained workload (the run's name carries the copy's
-# cases)
-[power]
-workload = "test=workload,cases=cases"
-
-# Release 2.1's final layout is the start. Its base layers (every cell,
-# fill included, in its place), its pins and its outline stay: only metal
-# and vias change. The start is the DEF that the final stage writes beside
-# its database, since the sign-off's OpenROAD cannot read the router's.
-[frozen]
-start = "$base/final.def"
-keep = ["base_layers", "pins", "outline"]
-
-# Targets of the ECO at this grade
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0
-
-[[goal]]
-figure = "clock_skew_ns"
-max = 0.080
-
-[[goal]]
-figure = "placed_cells"
-max = 57000
-
-# At most 5% more power than release 1.3's 67.05 mW (run R38), as release
-# 2.1's configuration holds it
-[[goal]]
-figure = "power_mw"
-max = 70.4
