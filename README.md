@@ -13,6 +13,12 @@ design review and the integration notes.
 
 ## Status
 
+The head's tree builds release 3.0's RTL, which is release 2.2's function:
+ECO 2 is folded into the RTL, the reference model, the cases and the
+testbench, exactly as its patch had them. Release 3.0's new base layers
+are work in progress and not signed off; the figures below are release
+2.2's.
+
 **Release 2.2 is commit c2948b8, signed off as a whole at both speed grades
 by its release run R59**: SIGNOFF PASS with the release bars for release
 2.2 at 888 ps (`signoff/bru_eco2_1125.toml`) and 941 ps (`signoff/bru_eco2.toml`)
@@ -65,9 +71,9 @@ rebuilt by make in a clone of its commit, beside the project's checkout.
 | 2.1 | b96a1b9 | R56 (`runs/r56_release.rst`) | yes, at 888 and 941 ps, own checks 10 of 10, drop-in equal to 1.3 and 2.0 | release 2.0's RTL on a new layout with 1,080 spare cells for metal-only ECOs |
 | 2.2 | c2948b8 | R59 (`runs/r59_release.rst`) | yes, at 888 and 941 ps beside release 2.1's, own checks 10 of 10 on both layouts, drop-in equal to 1.3, 2.0 and 2.1 | metal-only ECO 2 on release 2.1's layout: STATUS[26] and STATUS[27] from 10 spares, 29 nets routed again, no cell changed |
 
-Releases 1.2, 1.3, 2.0 and 2.1 stay buildable from their commits (ce3bafb,
-f89542d, 63bd455, b96a1b9; release 2.1 also from the head, whose tree builds
-it, and release 2.2 from the head with ECO 2's patch). How they and the
+Releases 1.2, 1.3, 2.0, 2.1 and 2.2 stay buildable from their commits
+(ce3bafb, f89542d, 63bd455, b96a1b9, c2948b8; release 2.1 also from c2948b8,
+whose tree builds it beside ECO 2's patch). How they and the
 older ones were rebuilt, and the open items of earlier releases, are in
 [Release history and open items in detail](runs/history.rst).
 
@@ -91,9 +97,14 @@ older ones were rebuilt, and the open items of earlier releases, are in
 
 The test command, which `.ci/run` calls in CI, is `make ci`.
 
-- `make final` builds release 2.1 from synthesis to the routed GDS under `build/bru`, and `make views` its hand-off views ([integration notes](doc/integration.rst), Hand-off views).
-- `make eco-layout eco-views ECO=eco2 ECO_SCOPE=u_regs ECO_MODE=metal` builds release 2.2 on it in `build/bru-eco2` (Functional ECOs, in `eco/`).
-- `make signoff` rebuilds what changed, runs the machine's `signoff` command on the four configurations in `signoff/` and then the own checks (`checks/`) and the drop-in comparison on both layouts.
+The tree builds release 3.0's RTL (release 2.2's function, with STATUS[26]
+and STATUS[27] in the RTL); releases 2.2 and older are built from their
+commits (Releases above).
+
+- `make final` builds it from synthesis to the routed GDS under `build/bru`, and `make views` its hand-off views ([integration notes](doc/integration.rst), Hand-off views).
+- `make eco-layout eco-views ECO=name ECO_SCOPE=u_regs ECO_MODE=metal` makes a late change, written as `eco/name.patch`, on that layout in metal alone (Functional ECOs, in `eco/`); the head holds no such patch.
+- `make signoff` rebuilds what changed, runs the machine's `signoff` command on both grades' configurations in `signoff/` and then the own checks (`checks/`) and the drop-in comparison.
+- `make digest-check` compares the build with `runs/build.sha256`, which holds release 2.2's digests from R59 (both of its layouts) until release 3.0's release run renews it: at the head it fails.
 - `make bench` runs the testbench in both simulators; the patched copy's bench runs in the sign-off.
 
 ## Tools
@@ -101,7 +112,7 @@ The test command, which `.ci/run` calls in CI, is `make ci`.
 The project needs the machine's `signoff` command, OpenROAD and its timer,
 KLayout, Verilator, Yosys (the mutant proof), Python 3, Tcl, GNU make, git,
 patch, ImageMagick (the pictures) and the z3 prover (Debian package `z3`,
-`apt-get install z3`), which the metal-only ECO route needs for release
-2.2; `make signoff` stops with a plain message without it. The team's
+`apt-get install z3`), which the metal-only ECO route needs; the route
+stops with a plain message without it. The team's
 synthesis, layout, simulation and equivalence tools, with their versions and
 the step that each runs, are listed in `tools/README.rst`.
