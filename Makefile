@@ -363,7 +363,7 @@ signoff: $(BUILD)/final.gds views
 	[ $$status -eq 0 ]
 
 # The small picture of the delivered layout that the README shows, made
-# from the final picture by ImageMagick
+# from the final stage's picture by ImageMagick
 runs/layout.png: $(BUILD)/final.png
 	convert $< -resize 800x -colors 256 $@
 

@@ -72,9 +72,9 @@ Make variables
      - ``functional`` adds and removes cells, ``metal`` only wires spares
 
 ``make eco-src`` and the other ECO targets stop at once when ``ECO`` is
-not set. ``ECO_SCOPE`` has no default because a wrong scope does not fail. It only
-leaves changed endpoints out, and the layout would then be caught no
-earlier than by the sign-off's equivalence check. ``make eco-layout``,
+not set. ``ECO_SCOPE`` has no default because a wrong scope does not
+fail. It only leaves changed endpoints out, and the layout would then be
+caught no earlier than by the sign-off's equivalence check. ``make eco-layout``,
 ``eco-views`` and ``eco-checks`` stop at once when it is not set, and
 ``make eco-src`` stops with one line naming the patch when the patch is
 not there.

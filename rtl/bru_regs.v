@@ -228,10 +228,11 @@ module bru_regs (
             err_ref_count <= err_ref_count + 16'd1;
     end
 
-    // Back-pressure flags (ECO 2). Each is set from its event in the same cycle, with no
-    // register stage between, and a write to NODES clears both with the count and wins over
-    // an event in its cycle. They have no clock gate, since they sit on spare flops of the
-    // ungated tree, and the core reset clears them through their data.
+    // Back-pressure flags (ECO 2, in the RTL from release 3.0). Each is set from its event in
+    // the same cycle, with no register stage between, and a write to NODES clears both with
+    // the count and wins over an event in its cycle. They have no clock gate and the core
+    // reset clears them through their data, as on release 2.2's spare flops of the ungated
+    // tree.
     reg l1_stall_seen;
     reg ingress_full_seen;
 

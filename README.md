@@ -21,8 +21,9 @@ are work in progress and not signed off; the figures below are release
 
 **Release 2.2 is commit c2948b8, signed off as a whole at both speed grades
 by its release run R59**: SIGNOFF PASS with the release bars for release
-2.2 at 888 ps (`signoff/bru_eco2_1125.toml`) and 941 ps (`signoff/bru_eco2.toml`)
-and for release 2.1 beside it (`signoff/bru_1125.toml`, `signoff/bru.toml`),
+2.2 at 888 ps and 941 ps and for release 2.1 beside it (that commit's
+`signoff/bru_eco2_1125.toml`, `signoff/bru_eco2.toml`, `signoff/bru_1125.toml`
+and `signoff/bru.toml`; the last two now describe release 3.0),
 the own checks 10 of 10 on both layouts and the drop-in comparison, from a
 fresh clone with an empty cache ([R59: release run of release 2.2](runs/r59_release.rst)).
 Release 2.2 is release 2.1's layout with ECO 2 made in metal alone: STATUS[26]
