@@ -685,3 +685,17 @@ that belong to no single run.
        the project folder's build; 3,812 s; a first try with four
        configurations side by side ran out of memory (record
        ``r59_release.rst``)
+   * - R60
+     - 9e367ac
+     - final (first layout of the folded RTL)
+     - +14.9
+     - 0
+     - +6.1
+     - 3
+     - 0
+     - 9,178 (placed)
+     - ECO 2 folded into the tree; sign-off --only lock, design, bench,
+       coverage, mutants and faults pass at 888 ps (three faults caught),
+       lock, design, bench and faults at 941 ps; CI 14 of 14 on ae71d2a;
+       the layout with release 2.1's spare plan misses +15 ps by 0.1 ps and
+       its register spread is 60.9 ps (record ``r60_fold.rst``)
