@@ -15,9 +15,11 @@ design review and the integration notes.
 
 The head's tree builds release 3.0's RTL, which is release 2.2's function:
 ECO 2 is folded into the RTL, the reference model, the cases and the
-testbench, exactly as its patch had them. Release 3.0's new base layers
-are work in progress and not signed off; the figures below are release
-2.2's.
+testbench, exactly as its patch had them (commit 9e367ac; the sign-off's
+function groups and CI pass on it, [R60](runs/r60_fold.rst)). Release
+3.0's new base layers are work in progress and not signed off: R60's first
+layout of the folded RTL, with release 2.1's spare plan, reached +14.9 ps
+at SS at 888 ps in the flow's view. The figures below are release 2.2's.
 
 **Release 2.2 is commit c2948b8, signed off as a whole at both speed grades
 by its release run R59**: SIGNOFF PASS with the release bars for release
