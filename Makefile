@@ -392,3 +392,9 @@ ci:
 # Every testbench run in both simulators, cases regenerated first
 bench:
 	tests/run_bench.sh
+
+# The register block alone, in both simulators, and its flag mutants
+.PHONY: regs-bench
+regs-bench:
+	tests/regs/run.sh
+	tests/regs/run.sh --mutants

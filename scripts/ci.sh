@@ -3,8 +3,9 @@
 # coverage at both speed grades, the layout flow at 888 ps through the clock
 # tree and the scan stage, equivalence, the early sign-off of that layout at
 # both grades, the floorplan and scan check, the spare cells of the stitched
-# layout, the own checks on their bad inputs, the digest and drop-in
-# comparisons, and the grade's design description.
+# layout, the own checks on their bad inputs, the register block's bench
+# and its mutants, the digest and drop-in comparisons, and the grade's
+# design description.
 # Prints one line per step and a closing count.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -198,6 +199,16 @@ if python3 scripts/dropin.py check $dropin_dir/same.lef views/release13_pins.csv
 fi
 grep -E "^dropin" "$OUT/dropin.log"
 record "drop-in comparison passes release 1.3's pins and fails a moved one" $dropin
+
+# The register block alone against the interface's meet rules, in both
+# simulators, and the three flag mutants that the top-level bench cannot
+# catch through the APB crossing
+regs=1
+if tests/regs/run.sh > "$OUT/regs.log" 2>&1 && tests/regs/run.sh --mutants >> "$OUT/regs.log" 2>&1; then
+    regs=0
+fi
+grep -E "PASS|FAIL|CAUGHT|SURVIVED|NOT-RUN|caught|passed" "$OUT/regs.log"
+record "register block bench, and its flag mutants caught" $regs
 
 # The grade's design description must be current, and its check must fail
 # on another period
