@@ -564,6 +564,22 @@ header has yet to arrive. Until then the old limit stays in force, and STATUS
 shows the limit in force. The limit is checked only on a header that opens a
 slot.
 
+When a CTRL write takes effect. The register block performs a write to CTRL
+at the ``clk`` edge at which it raises its acknowledge, so CTRL.enable takes
+the new value at that edge and ``in_ready`` follows it at the next one. The
+acknowledge reaches the APB side through a two-flop synchronizer on
+``pclk``, and ``apb_ready`` rises on the ``pclk`` edge after the second
+stage has taken it. The first stage cannot take the acknowledge before it
+rises, so ``apb_ready`` rises at least two ``pclk`` periods (8 ns) after
+CTRL.enable changed, and the access completes one ``pclk`` edge later. Two
+``pclk`` periods exceed one ``clk`` period at either grade (941 ps or
+888 ps), so by the time a CTRL write's response is seen, CTRL.enable holds
+the written value and ``in_ready`` follows it. The bound after the response
+is therefore zero ``clk`` cycles. A master that waits 4 ``clk`` cycles after
+the response before it relies on ``in_ready``, as the testbench does, waits
+longer than it needs to and is within the bound. A core reset that meets the
+access can still cut it off (Resets).
+
 An event that meets a counter write in the same core cycle: the write wins.
 
 Where requests meet
@@ -592,8 +608,10 @@ Where requests meet
    * - APB access that meets the start or end of a core reset
      - completes with ``apb_slverr``, or is served normally after the reset
    * - Write to CTRL in mid-traffic
-     - ``in_ready`` follows enable within a few ``clk`` cycles of the write
-       reaching the core; nothing accepted is dropped
+     - CTRL.enable changes at the edge at which the core serves the write,
+       and ``in_ready`` follows one ``clk`` cycle later, before the APB
+       response (When a CTRL write takes effect, above); nothing accepted is
+       dropped
    * - Write to SLOT_LIMIT in mid-traffic
      - raise at once, lower when idle (above)
    * - Header dropped for its slot in the core cycle in which a write to
