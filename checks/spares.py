@@ -98,8 +98,17 @@ class Plan:
         if len(grid) != 2:
             raise layout.CheckError("%s: spare_grid is not columns and rows" % path)
         self.grid = grid
-        self.dense = [(unit, count(number_text, "spare_dense_units"), clock)
-                      for unit, number_text, clock in words("spare_dense_units", 3)]
+        self.dense = [(unit, count(number_text, "spare_dense_units"), clock, mix)
+                      for unit, number_text, clock, mix in words("spare_dense_units", 4)]
+        self.rich = {kind: count(number_text, "spare_rich_kinds")
+                     for kind, number_text in words("spare_rich_kinds", 2)}
+        known = {kind for kind, _, _ in self.kinds}
+        if set(self.rich) - known:
+            raise layout.CheckError("%s: spare_rich_kinds names kinds that spare_kinds lacks: %s"
+                                    % (path, ", ".join(sorted(set(self.rich) - known))))
+        for unit, _, _, mix in self.dense:
+            if mix not in ("plain", "rich"):
+                raise layout.CheckError("%s: %s's mix is %s, not plain or rich" % (path, unit, mix))
         self.reach = number("spare_reach")
         self.channel_reach = number("spare_channel_reach")
         self.share_limit = number("spare_share_limit")
@@ -111,24 +120,32 @@ class Plan:
             raise layout.CheckError("%s: spare_kinds is empty" % path)
         if "lo" not in dict(self.ties):
             raise layout.CheckError("%s: spare_ties has no lo tie" % path)
-        self.clusters = grid[0] * grid[1] + sum(number for _, number, _ in self.dense)
+        self.clusters = grid[0] * grid[1] + sum(number for _, number, _, _ in self.dense)
+
+    def unit_of(self, index):
+        """Unit entry of a cluster, or None for the grid's, which come first."""
+        index -= self.grid[0] * self.grid[1]
+        for entry in self.dense:
+            if 0 <= index < entry[1]:
+                return entry
+            index -= entry[1]
+        return None
 
     def clock_of(self, tag):
         """Clock of a cluster's spare flop: the core clock on the grid, the
         unit's own clock for the units' clusters, which follow the grid."""
-        index = int(tag[len(self.prefix) + 1:])
-        index -= self.grid[0] * self.grid[1]
-        for unit, number, clock in self.dense:
-            if 0 <= index < number:
-                return clock
-            index -= number
-        return CORE_CLOCK
+        entry = self.unit_of(int(tag[len(self.prefix) + 1:]))
+        return entry[2] if entry else CORE_CLOCK
 
     def members(self, index):
         """Expected instance name, kind and master of each cell of a cluster."""
         tag = "%sc%02d" % (self.prefix, index)
+        entry = self.unit_of(index)
+        rich = entry is not None and entry[3] == "rich"
         cells = []
         for kind, master, number in self.kinds:
+            if rich:
+                number = self.rich.get(kind, number)
             cells.extend(("%s_%s_%d" % (tag, kind, i), kind, master) for i in range(number))
         cells.extend(("%s_tie%s" % (tag, kind), kind, master) for kind, master in self.ties)
         return tag, cells
@@ -486,12 +503,12 @@ def main():
             misses.append("%s (%s) is not in the plan" % (name, spares[name][0]))
     by_kind = collections.Counter(expected[name][0] for name in spares if name in expected)
     clusters_found = {cluster_of[name] for name in spares if name in expected}
-    _, members = plan.members(0)
+    sizes = sorted({len(plan.members(index)[1]) for index in range(plan.clusters)})
     report("clusters", misses,
-           "%d of %d clusters (grid %d x %d, %s) of %d cells, %d spare cells: %s"
+           "%d of %d clusters (grid %d x %d, %s) of %s cells, %d spare cells: %s"
            % (len(clusters_found), plan.clusters, plan.grid[0], plan.grid[1],
-              "%d at %s" % (sum(number for _, number, _ in plan.dense), ", ".join(unit for unit, _, _ in plan.dense))
-              if plan.dense else "no dense units", len(members), len(spares),
+              "%d at %s" % (sum(entry[1] for entry in plan.dense), ", ".join(entry[0] for entry in plan.dense))
+              if plan.dense else "no dense units", " or ".join(str(size) for size in sizes), len(spares),
               ", ".join("%s %d" % (kind, by_kind[kind])
                         for kind in [kind for kind, _, _ in plan.kinds] + [kind for kind, _ in plan.ties])))
 

@@ -950,8 +950,10 @@ Spare cells
 From release 2.1 the layout carries spare cells in its base layers, so that a
 change asked for once the chip's base masks are made can be done in metal
 alone: the cells and their places stay, and only wires change. The spares
-stand in clusters, each holding one set of every kind, and every input is tied
-low by the cluster's own tie cell. A metal-only ECO (see the ECO notes in
+stand in clusters, each holding a set of every kind, and every input is tied
+low by the cluster's own tie cell. Release 2.1 spread them evenly over the
+south band. Release 3.0, the next base-layer spin, places them again from what
+ECO 1 and ECO 2 needed, most of them where late changes land. A metal-only ECO (see the ECO notes in
 ``eco/``) maps the change onto these kinds, binds each new gate to the nearest
 free spare of its kind and routes the touched nets again.
 
@@ -977,6 +979,13 @@ and read-data muxing:
    * - Buffer
      - 1
 
+ECO 2 of release 2.2 added two sticky flags to STATUS from the spares of
+release 2.1's layout. It took 2 flops, 4 AO32 and 4 inverters, all but one
+inverter within 25 um of the register block, and it took 3 of the 10 AO32
+that stood there (What is left, below). Both changes landed in the register
+block, both read and wrote its decode and read multiplexer, and both wanted
+AND-OR terms with three inputs.
+
 The kinds. For each function we take the cell of the kit with the least area
 that the flow itself may use, with unused inputs tied to the cluster's ``hi``
 or ``lo`` net. The kit's xp cells are smaller still, but the flow bars them
@@ -993,12 +1002,12 @@ against the block's at any flavour (see Size and cost).
    * - Kind
      - Cell
      - Width (um)
-     - Per cluster
+     - Per cluster (register block's)
      - Serves
    * - ``inv``
      - INVx1
      - 0.162
-     - 5
+     - 5 (6)
      - inversion, and a buffer as a pair
    * - ``and4``
      - AND4x1
@@ -1019,7 +1028,7 @@ against the block's at any flavour (see Size and cost).
    * - ``ao32``
      - AO32x1
      - 0.432
-     - 1
+     - 1 (3)
      - AND-OR with a three-input term (AO21, AO31, AO32)
    * - ``xor2``
      - XOR2x2
@@ -1049,7 +1058,9 @@ against the block's at any flavour (see Size and cost).
 
 A cluster is 18 cells, 6.64 um of row in two rows of 3.29 and 3.35 um
 (widest cells first, each into the shorter row), and 1.79 um2. The ``lo``
-net carries 39 inputs. Neither the kit's Liberty nor the constraints give a
+net carries 39 inputs. A register block's cluster holds one more inverter
+and two more AO32, 21 cells in two rows of 3.78 and 3.89 um, with 50 inputs
+on ``lo``. Neither the kit's Liberty nor the constraints give a
 tie output a fanout or capacitance limit, so the tie nets are kept as they
 are; the router's repair reports them (RSZ-9918) and leaves them.
 
@@ -1063,62 +1074,111 @@ constant. Hung on the clock root before the tree is built, the spare flops
 took leaves of their own, and hold repair then needed 680 cells (run R49). So
 the clock tree stage builds the tree without them, and the scan stage joins
 each one to the leaf of the nearest ungated flop of its clock, where the scan
-order keeps it among that leaf's flops. Ungated flops are scarce in the node
-writer and the lanes, so there the leaf's flop lies far: 11 um in the median
-and 93 um at most. Joined by a plain stub, the far ones broke the clock slew
-limit at TT (64.5 ps against 60, run R50). So a spare flop whose leaf's flop
-lies over 30 um away gets a clock buffer of its own (BUFx4, SLVT) beside
-that flop, fed from the leaf buffer's input so that it stands in for the
-leaf buffer's stage; fed from the leaf itself, the buffered flops came last
-on the tree (82 ps of register spread at SS, run R52). 18 spare flops have
-such a buffer, and the register spread at SS is 46.1 ps (run R53; 37.5 ps
-on run R48's layout, whose spare flops were gated).
+order keeps it among that leaf's flops.
+
+A spare flop should not set the latest or the earliest clock arrival of the
+block, since the skew and the port registers' 30 ps rule (Timing budgets)
+count from those. Two rules in the scan stage hold it in:
+
+* A leaf takes at most two spare flops on plain stubs, and each leaf buffer
+  that takes one moves up one size of the tree's buffers. On run R61 a leaf
+  of the register block took 12 spare flops, and its registers came 30 ps
+  after the mean arrival, the latest of the tree.
+* A spare flop whose leaf's flop lies over 30 um away, or whose nearest leaf
+  is full, gets a clock buffer of its own (BUFx8, SLVT) beside that flop, fed
+  from the leaf buffer's input, so that it stands in for the leaf buffer's
+  stage. Joined by a plain stub, the far ones broke the clock slew limit at
+  TT (run R50); fed from the leaf itself, they came last on the tree (run
+  R52).
+
+The second rule does not hold every far spare flop in. On the release's
+layout the four spare flops of one leaf, 56 to 69 um from its flop, come up
+to 3.4 ps after the latest register at SS (run R66, the same layout as
+R63). Fed from one level
+further up they came 17 ps after it (run R64), and with a BUFx12f the larger
+input load made the register block's leaf later still (run R65). This stays
+an open item of release 3.0.
 
 An ECO that needs a register keeps the spare flop on its leaf and builds an
 enable as a recirculating AO22 mux, or moves the clock pin to the leaf that
 its change names. The spare flops are kept from resizing once they are
 stitched. No spare flop ends a chain, because a change that uses one would
-then alter a scan port's path. 59 spare flops are on ``clk``; the APB block's
-cluster has one on ``pclk``, in chain 16.
+then alter a scan port's path. The APB block's cluster has its spare flop on
+``pclk``, and every other cluster on ``clk``.
 
-Where the clusters stand. A grid of 10 by 5 clusters covers the south band
-(cells of 19.87 x 17.76 um), so that no point of the band lies more than
-13.3 um from a grid point. More clusters go to the units where late changes
-are most likely: three to the register block, two each to the arrival
-control, the node writer and the ingress, and one to the APB block, spread
-along the longer side of each unit's cells. No cluster's box goes:
+Where the clusters stand (release 3.0). Most clusters stand where ECO 1 and
+ECO 2 landed. Each of these units takes the points of a lattice (8 um by
+5 um, centred on the unit's median cell) that lie nearest that median:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+     - Mix
+   * - register block (``u_regs``)
+     - 10
+     - register block's (more inverters and AO32)
+   * - node writer (``u_node_writer``)
+     - 5
+     - plain
+   * - arrival control (``u_arrival``)
+     - 3
+     - plain
+   * - ingress (``u_ingress``)
+     - 3
+     - plain
+   * - APB block (``u_apb``)
+     - 1
+     - plain, flop on ``pclk``
+
+A grid of 8 by 4 plain clusters covers the rest of the south band (cells of
+24.84 x 22.20 um), so that every kind stays within reach of every cell. No
+cluster's box goes:
 
 * over a macro or within 4 um of one, so that the register file's pins and
   the banks' edges keep their room;
 * above the banks' lower edge, since the channels there carry the banks'
   read buses (the start of the completion path) and their address and write
   data, nor within 12 um below a channel's mouth (4 um to either side);
+* over a tap cell, since the clusters are locked before legalization;
 * within 2 um of a cell of the child select, union-to-exponent or arrival
   counter cones, taken as the cells on every path (up to 50 an endpoint)
   within 20 ps of each class's worst at placement;
 * within 2 um of another cluster.
 
 A cluster that would land on any of these moves to the nearest clear point
-within 15 um. With a 30 ps window and 4 um of clearance the cones left no
-clear point within 15 um of the band's centre, so the window and clearance
-are the widest that place every cluster. On the released layout (run R53,
-the same placement of clusters as every layout since R47) 30 of the 60
-clusters moved, by 3.3 um in the median and 10.8 um at most.
+within 15 um.
 
-Reach. Every standard cell of the south band lies within 20 um of a spare of
-each kind (centre to centre; 18.8 um at worst in run R53, at the band's top
-edge where the mouth keep-out pushes the top row down). Cells in the channels
-lie within 100 um (98.3 um), because spares are barred there; the union and
+Keep-outs. The cones of the routed layout are not those of the placed one.
+Repair buffers the critical nets after placement, and legalization moves
+cells, so on release 2.1's layout 12 of 60 clusters ended within 2 um of a
+routed cone cell, cluster 12 (used by ECO 2) among them. From release 3.0
+each cluster is locked as it is placed and carries a placement keep-out of
+2 um on every side, drawn over whole rows and around the taps. Legalization
+moves the cells that stood there, and no later stage (clock tree, repair,
+hold repair) can put a cell there, so no cell of any cone, placed or routed,
+has its centre within 2 um of a cluster. The final stage lifts the
+keep-outs before fill. ``make spare-cones`` measures each cluster against the
+cones of the final layout.
+
+Reach. Every standard cell of the south band lies within 22 um of a spare of
+each kind (centre to centre). With the sparser grid, the cells below the
+channels' mouths at the band's top edge lie 20.4 um from the nearest flop
+(run R61), where 20 um was the limit of release 2.1's denser grid. Cells in the
+channels lie within 100 um, because spares are barred there; the union and
 child store that stand there change least. The placement stage measures the
 reach of every kind and stops when it is out of limit.
 
-Size and cost. 60 clusters hold 1,080 cells, 1.93% of the 55,814 placed
-cells of run R53 against a limit of 2%, and 108 um2, 1.2% of the
-standard-cell area at placement. The 18 clock buffers of the spare flops are
-counted with the clock tree. Spares are counted apart from the function's
-cells in the README and here. At TT and 941 ps (``make spare-cost``) their
-leakage is about 1 uW and the spare flops' clock pins take about 0.1 mW,
-since they are ungated.
+Size and cost. 54 clusters hold 1,002 cells (10 of the register block's
+mix and 44 plain), 1.76% of the 56,965 placed cells of run R66 against a
+limit of 2%, and about 100 um2, 1.1% of the standard-cell area at
+placement. The keep-outs cover about 1,800 um2 of rows, in which no other
+cell stands until fill. The clock buffers of the spare flops are counted
+with the clock tree. Spares are counted apart from the function's cells in
+the README and here. At TT and 941 ps (``make spare-cost``) their leakage is
+about 1 uW and the spare flops' clock pins take about 0.1 mW, since they are
+ungated.
 
 Names. Cluster NN's spares are ``spare_cNN_<kind>_<i>``, its ties
 ``spare_cNN_tielo`` and ``spare_cNN_tiehi`` on the nets ``spare_cNN_lo`` and
@@ -1134,13 +1194,20 @@ of every kind, no spare over a macro or in the channels, every input tied, and
 every spare of the placed layout still there, in its place and of its master.
 
 A change within reach. Around the register block (its cells' median at
-89.3, 11.6 um) 6 clusters lie within 15 um, 9 within 25 um and 14 within
-40 um. Within 25 um that is 135 gates (45 inverters, 18 each of ``and4``,
-``or4`` and ``ao22``, 9 each of the rest) and 9 flops, enough for a status
-bit, a counter's behaviour or a decode fix of up to about 30 cells. ECO 1
-would need about 60 inverters and 40 to 55 ``and4`` (16 and 20 to 27
-clusters' worth), so a change of that size reaches beyond 40 um or is made as
-a functional ECO with new base masks.
+89.4, 11.2 um) 12 clusters lie within 15 um, 14 within 25 um and 17 within
+40 um (``scripts/spare_left.py`` on run R66). Within 25 um that is 254
+spares: 80 inverters, 28 each of ``and4``, ``or4`` and ``ao22``, 34 AO32,
+14 each of the rest, and 14 flops. ECO 1 took 61 inverters, 39 wide ANDs,
+16 wide ORs and 21 AND-OR terms with 7 registers, so a change of that size
+now finds most of its kinds within 25 um and the rest within 40 um, the
+binding's reach. The node writer (median 169.0, 56.6 um) has 6 clusters
+within 15 um and 9 within 25 um.
+
+Release 2.1's spares and ECO 2. The rest of this section records the
+spares of release 2.1's layout and their first use, which the plan above
+draws on. Release 2.1 had a grid of 10 by 5 clusters over the band and ten
+more at the same units (three at the register block), 60 plain clusters in
+all, with no keep-outs.
 
 ECO 2 (release 2.2). The two back-pressure flags of STATUS (interface
 specification, Registers) are the first real use of the spares. Each flag is a

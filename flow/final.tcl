@@ -21,6 +21,29 @@ if {$antennas > 0} {
 # Fill
 # Every gap in the rows is filled and the taps stay, as the kit's DRC deck
 # needs. Decaps can come close to wires, so the routing is checked again.
+# The spare clusters' keep-outs end here, so that fill closes the rows about
+# them. They are the placement blockages that touch a spare; the register
+# file's pin strip stays.
+set spare_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set lifted 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [[$blockage getBBox] getBox]
+    foreach spare $spare_boxes {
+        lassign $spare x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+            odb::dbBlockage_destroy $blockage
+            incr lifted
+            break
+        }
+    }
+}
+puts "Spare keep-outs lifted: $lifted"
 filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $reports_dir/final_legality.txt

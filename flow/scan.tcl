@@ -72,6 +72,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $ungated_flops $port]} { continue }
     dict lappend ungated_flops $port [list {*}[centre $inst] $net [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1]]
 }
+set leaf_spares [dict create]
 foreach inst [$block getInsts] {
     if {![string match ${spare_prefix}* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} { continue }
     set iterm [$inst findITerm CLK]
@@ -80,10 +81,16 @@ foreach inst [$block getInsts] {
         stage_error "spare flop [$inst getName] has no clock to join"
     }
     set best ""
+    set best_free ""
     foreach flop [dict get $ungated_flops $clock] {
         set gap [distance [centre $inst] [lrange $flop 0 1]]
+        set candidate [list $gap [lindex $flop 2] [list [um [lindex $flop 3]] [um [lindex $flop 4]]]]
         if {$best eq "" || $gap < [lindex $best 0]} {
-            set best [list $gap [lindex $flop 2] [list [um [lindex $flop 3]] [um [lindex $flop 4]]]]
+            set best $candidate
+        }
+        set taken [expr {[dict exists $leaf_spares [[lindex $flop 2] getName]] ? [dict get $leaf_spares [[lindex $flop 2] getName]] : 0}]
+        if {$taken < $spare_leaf_quota && ($best_free eq "" || $gap < [lindex $best_free 0])} {
+            set best_free $candidate
         }
     }
     if {$best eq ""} {
@@ -91,12 +98,17 @@ foreach inst [$block getInsts] {
     }
     $iterm disconnect
     odb::dbNet_destroy $waiting
-    lassign $best gap leaf anchor
-    if {$gap <= $spare_stub_limit} {
+    # A leaf takes at most spare_leaf_quota spare flops on plain stubs. With
+    # no quota, 12 spare flops and their stubs loaded one leaf of the
+    # register block, whose flops then came last on the tree (run R61).
+    if {$best_free ne "" && [lindex $best_free 0] <= $spare_stub_limit} {
+        lassign $best_free gap leaf anchor
+        dict incr leaf_spares [$leaf getName]
         $iterm connect $leaf
         puts "Spare flop [$inst getName] on [$leaf getName], [format %.1f $gap] um from its flop"
         continue
     }
+    lassign $best gap leaf anchor
 
     # A long stub slows the leaf and breaks the clock slew limit at the
     # spare flop (64.5 ps against 60 at TT in run R50), so it gets a
@@ -120,6 +132,25 @@ foreach inst [$block getInsts] {
     $buffer setLocation [expr {int($ax * [$block getDbUnitsPerMicron])}] [expr {int($ay * [$block getDbUnitsPerMicron])}]
     $buffer setPlacementStatus PLACED
     puts "Spare flop [$inst getName] on [$leaf getName] through a buffer, [format %.1f $gap] um from its flop"
+}
+
+# Leaves that took spare flops
+# The tree was built and sized without them, and with two spare flops and
+# their stubs on it a leaf came up to 44 ps in its last stage, so that its
+# registers were the latest of the tree (run R61). Each such leaf buffer
+# moves up one size of the tree's buffers.
+dict for {name count} $leaf_spares {
+    set net [$block findNet $name]
+    foreach item [$net getITerms] {
+        if {![$item isOutputSignal]} { continue }
+        set driver [$item getInst]
+        set index [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+        if {$index >= 0 && $index + 1 < [llength $clock_buffers]} {
+            set master [lindex $clock_buffers [expr {$index + 1}]]
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            puts "Spare flops: [$driver getName] on $name, with $count spare flops, to $master"
+        }
+    }
 }
 
 # Flops of each clock

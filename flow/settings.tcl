@@ -72,9 +72,12 @@ set setup_margin 5
 set slvt_limit 32.0
 
 # Spare cells
-# Clusters on a grid over the south band, and more at the units that late
-# changes touch most. Every cluster holds each kind (specification, Spare
-# cells), and every input is tied low through the cluster's own tie cell.
+# Clusters go where late changes land: most at the register block, then the
+# node writer, the arrival control and the ingress, with a sparse grid over
+# the rest of the south band. Every cluster holds each kind (specification,
+# Spare cells), and every input is tied low through the cluster's own tie
+# cell. The register block's clusters hold more inverters and AO32, the
+# kinds that ECO 1 and ECO 2 ran short of.
 set spare_prefix spare_
 set spare_kinds {
     inv INVx1_ASAP7_75t_L 5
@@ -87,11 +90,21 @@ set spare_kinds {
     hb HB4xp67_ASAP7_75t_L 1
     flop SDFHx1_ASAP7_75t_L 1
 }
+set spare_rich_kinds {inv 6 ao32 3}
 set spare_ties {lo TIELOx1_ASAP7_75t_L hi TIEHIx1_ASAP7_75t_L}
-set spare_grid {10 5}
-# Unit, extra clusters and the clock of their spare flops
-set spare_dense_units {u_regs 3 clk u_arrival 2 clk u_node_writer 2 clk u_ingress 2 clk u_apb 1 pclk}
-set spare_reach 20.0
+set spare_grid {8 4}
+# Unit, clusters, clock of their spare flops and mix (plain or rich). A
+# unit's clusters take the points of a lattice about its median cell that lie
+# nearest that cell.
+set spare_dense_units {
+    u_regs 10 clk rich
+    u_node_writer 5 clk plain
+    u_arrival 3 clk plain
+    u_ingress 3 clk plain
+    u_apb 1 pclk plain
+}
+set spare_unit_pitch {8.0 5.0}
+set spare_reach 22.0
 set spare_channel_reach 100.0
 set spare_macro_margin 4.0
 set spare_mouth_depth 12.0
@@ -107,9 +120,15 @@ set spare_cones {
 set spare_cone_clearance 2.0
 set spare_cone_window 20.0
 set spare_share_limit 2.0
-# Spare flops farther than this from their leaf's flop get a clock buffer
+# Placement keep-out about each cluster, from placement until fill, so that
+# no cell that repair or the clock tree adds or moves later lands within the
+# cone clearance of a cluster
+set spare_keepout 2.0
+# Spare flops farther than this from their leaf's flop, or beyond a leaf's
+# quota, get a clock buffer
 set spare_stub_limit 30.0
-set spare_stub_buffer BUFx4_ASAP7_75t_SL
+set spare_leaf_quota 2
+set spare_stub_buffer BUFx8_ASAP7_75t_SL
 
 # Clock tree
 set macro_clock_pins {fakeram7_256x256 {clk} fakeregfile_128x64 {rclk wclk}}

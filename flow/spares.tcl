@@ -47,45 +47,91 @@ foreach class [spare_cone_cells] {
 }
 puts "Spare cells: $cone_count cells in the critical cones"
 
-# Cluster contents
+# Cluster contents, for each mix
 # Widest first, each into the shorter of two rows, so that the rows match.
-set cluster_masters {}
-foreach {kind master_name} $spare_ties {
-    lappend cluster_masters [list $kind $master_name]
-}
-foreach {kind master_name count} $spare_kinds {
-    for {set i 0} {$i < $count} {incr i} {
-        lappend cluster_masters [list ${kind}_$i $master_name]
+proc cluster_layout {counts} {
+    global spare_ties spare_kinds
+    set db [ord::get_db]
+    set masters {}
+    foreach {kind master_name} $spare_ties {
+        lappend masters [list $kind $master_name]
     }
-}
-set layout {}
-set rows_width {0 0}
-foreach item [lsort -integer -decreasing -command {apply {{a b} {
-    expr {[[[ord::get_db] findMaster [lindex $a 1]] getWidth] - [[[ord::get_db] findMaster [lindex $b 1]] getWidth]}
-}}} $cluster_masters] {
-    lassign $item name master_name
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-        stage_error "spare cells: no master $master_name"
+    foreach {kind master_name count} $spare_kinds {
+        if {[dict exists $counts $kind]} { set count [dict get $counts $kind] }
+        for {set i 0} {$i < $count} {incr i} {
+            lappend masters [list ${kind}_$i $master_name]
+        }
     }
-    set row [expr {[lindex $rows_width 0] <= [lindex $rows_width 1] ? 0 : 1}]
-    lappend layout [list $name $master $row [lindex $rows_width $row]]
-    lset rows_width $row [expr {[lindex $rows_width $row] + [$master getWidth]}]
+    set layout {}
+    set rows_width {0 0}
+    foreach item [lsort -integer -decreasing -command {apply {{a b} {
+        expr {[[[ord::get_db] findMaster [lindex $a 1]] getWidth] - [[[ord::get_db] findMaster [lindex $b 1]] getWidth]}
+    }}} $masters] {
+        lassign $item name master_name
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            stage_error "spare cells: no master $master_name"
+        }
+        set row [expr {[lindex $rows_width 0] <= [lindex $rows_width 1] ? 0 : 1}]
+        lappend layout [list $name $master $row [lindex $rows_width $row]]
+        lset rows_width $row [expr {[lindex $rows_width $row] + [$master getWidth]}]
+    }
+    return [list $layout [expr {[um [tcl::mathfunc::max {*}$rows_width]] / 2}]]
 }
-set half_width [expr {[um [tcl::mathfunc::max {*}$rows_width]] / 2}]
-set half_height [um $row_height]
+set mixes [dict create plain [cluster_layout {}] rich [cluster_layout $spare_rich_kinds]]
 
-# Clear test of a cluster's box about a centre
+# Rows, bottom first, and the fixed cells (taps) that a locked cluster must
+# not cover, binned by 10 um
+set row_list {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] rx ry
+    lappend row_list [list $ry $rx [$row getOrient]]
+}
+set row_list [lsort -integer -index 0 $row_list]
+set fixed_bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} { continue }
+    set box [$inst getBBox]
+    set item [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    for {set bx [expr {int([lindex $item 0] / 10)}]} {$bx <= int([lindex $item 2] / 10)} {incr bx} {
+        for {set by [expr {int([lindex $item 1] / 10)}]} {$by <= int([lindex $item 3] / 10)} {incr by} {
+            dict lappend fixed_bins $bx,$by $item
+        }
+    }
+}
+
+# A cluster's two rows about a centre: the row below the centre and the one
+# above, its left edge on a site
+proc footprint {x y half_width} {
+    global row_list dbu row_height site_width
+    set target [expr {round($y * $dbu) - $row_height}]
+    set index 0
+    while {$index + 2 < [llength $row_list] && [lindex $row_list [expr {$index + 1}] 0] <= $target} { incr index }
+    lassign [lindex $row_list $index] ry rx
+    set left [expr {round(($x - $half_width) * $dbu)}]
+    set left [expr {$rx + (($left - $rx) / $site_width) * $site_width}]
+    set right [expr {$left + round(2 * $half_width * $dbu)}]
+    return [list [expr {double($left) / $dbu}] [expr {double($ry) / $dbu}] [expr {double($right) / $dbu}] \
+                [expr {double($ry + 2 * $row_height) / $dbu}] $left $index]
+}
+
+# Clear test of a cluster's footprint about a centre
 set placed_boxes {}
-proc spare_clear {x y} {
-    global macro_boxes band_top mouths cone_bins placed_boxes core half_width half_height
+proc spare_clear {x y half_width} {
+    global macro_boxes band_top mouths cone_bins placed_boxes core fixed_bins
     global spare_macro_margin spare_mouth_depth spare_cone_clearance spare_cluster_gap
-    set x0 [expr {$x - $half_width}]
-    set x1 [expr {$x + $half_width}]
-    set y0 [expr {$y - $half_height}]
-    set y1 [expr {$y + $half_height}]
+    lassign [footprint $x $y $half_width] x0 y0 x1 y1
     if {$x0 < [um [$core xMin]] + 1.0 || $x1 > [um [$core xMax]] - 1.0} { return 0 }
     if {$y0 < [um [$core yMin]] + 1.0 || $y1 > $band_top - 1.0} { return 0 }
+    for {set bx [expr {int($x0 / 10)}]} {$bx <= int($x1 / 10)} {incr bx} {
+        for {set by [expr {int($y0 / 10)}]} {$by <= int($y1 / 10)} {incr by} {
+            if {![dict exists $fixed_bins $bx,$by]} { continue }
+            foreach box [dict get $fixed_bins $bx,$by] {
+                lassign $box fx0 fy0 fx1 fy1
+                if {$x1 > $fx0 && $x0 < $fx1 && $y1 > $fy0 && $y0 < $fy1} { return 0 }
+            }
+        }
+    }
     set m $spare_macro_margin
     foreach box $macro_boxes {
         lassign $box bx0 by0 bx1 by1
@@ -127,19 +173,23 @@ for {set dx -$limit} {$dx <= $limit} {incr dx} {
 set offsets [lsort -real -index 0 $offsets]
 
 # Wanted places
-# The grid's columns span the core and its rows the south band. The units
-# that late changes touch most get more clusters, spread along the longer
-# side of their cells' spread (10th to 90th percentile).
+# The grid's columns span the core and its rows the south band. Each unit
+# where late changes land takes the points of a lattice about its median cell
+# that lie nearest that cell, inside the band.
 set wanted {}
 lassign $spare_grid columns rows
 set width [um [$core dx]]
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-        lappend wanted [list grid clk [expr {[um [$core xMin]] + ($column + 0.5) * $width / $columns}] \
+        lappend wanted [list grid clk plain [expr {[um [$core xMin]] + ($column + 0.5) * $width / $columns}] \
                             [expr {[um [$core yMin]] + ($row + 0.5) * ($band_top - [um [$core yMin]]) / $rows}]]
     }
 }
-foreach {unit count clock} $spare_dense_units {
+lassign $spare_unit_pitch pitch_x pitch_y
+foreach {unit count clock mix} $spare_dense_units {
+    if {![dict exists $mixes $mix]} {
+        stage_error "spare cells: $unit has mix $mix, not plain or rich"
+    }
     set xs {}
     set ys {}
     foreach inst [$block getInsts] {
@@ -151,20 +201,25 @@ foreach {unit count clock} $spare_dense_units {
     if {[llength $xs] == 0} {
         stage_error "spare cells: no cell of $unit"
     }
-    set xs [lsort -real $xs]
-    set ys [lsort -real $ys]
     set n [llength $xs]
-    set mx [lindex $xs [expr {$n / 2}]]
-    set my [lindex $ys [expr {$n / 2}]]
-    set spread_x [expr {[lindex $xs [expr {$n * 9 / 10}]] - [lindex $xs [expr {$n / 10}]]}]
-    set spread_y [expr {[lindex $ys [expr {$n * 9 / 10}]] - [lindex $ys [expr {$n / 10}]]}]
-    for {set k 0} {$k < $count} {incr k} {
-        set offset [expr {($k + 0.5) / $count - 0.5}]
-        if {$spread_x >= $spread_y} {
-            lappend wanted [list $unit $clock [expr {$mx + $offset * $spread_x}] $my]
-        } else {
-            lappend wanted [list $unit $clock $mx [expr {$my + $offset * $spread_y}]]
+    set mx [lindex [lsort -real $xs] [expr {$n / 2}]]
+    set my [lindex [lsort -real $ys] [expr {$n / 2}]]
+    set points {}
+    set span [expr {int(ceil(sqrt($count))) + 2}]
+    for {set i -$span} {$i <= $span} {incr i} {
+        for {set j -$span} {$j <= $span} {incr j} {
+            set px [expr {$mx + $i * $pitch_x}]
+            set py [expr {$my + $j * $pitch_y}]
+            if {$px < [um [$core xMin]] + 2.0 || $px > [um [$core xMax]] - 2.0} { continue }
+            if {$py < [um [$core yMin]] + 2.0 || $py > $band_top - 2.0} { continue }
+            lappend points [list [expr {hypot($px - $mx, $py - $my)}] $px $py]
         }
+    }
+    if {[llength $points] < $count} {
+        stage_error "spare cells: $unit's lattice holds [llength $points] points in the band, not $count"
+    }
+    foreach point [lrange [lsort -real -index 0 $points] 0 [expr {$count - 1}]] {
+        lappend wanted [list $unit $clock $mix [lindex $point 1] [lindex $point 2]]
     }
 }
 
@@ -190,15 +245,16 @@ proc nearest_enable {x y} {
 
 # Clusters
 set report [open $reports_dir/spares.txt w]
-puts $report "# cluster origin clock wanted_x wanted_y x y moved_um"
+puts $report "# cluster origin clock mix wanted_x wanted_y x y moved_um"
 set cluster 0
 set spare_insts {}
 foreach place $wanted {
-    lassign $place origin clock wx wy
+    lassign $place origin clock mix wx wy
+    lassign [dict get $mixes $mix] layout half_width
     set found ""
     foreach offset $offsets {
         lassign $offset d dx dy
-        if {[spare_clear [expr {$wx + $dx}] [expr {$wy + $dy}]]} {
+        if {[spare_clear [expr {$wx + $dx}] [expr {$wy + $dy}] $half_width]} {
             set found [list [expr {$wx + $dx}] [expr {$wy + $dy}] $d]
             break
         }
@@ -207,9 +263,10 @@ foreach place $wanted {
         stage_error "spare cells: no clear place within $spare_move_limit um of ([format %.1f $wx], [format %.1f $wy]) for a cluster ($origin)"
     }
     lassign $found x y moved
-    lappend placed_boxes [list [expr {$x - $half_width}] [expr {$y - $half_height}] [expr {$x + $half_width}] [expr {$y + $half_height}]]
+    lassign [footprint $x $y $half_width] x0 y0 x1 y1 left bottom_row
+    lappend placed_boxes [list $x0 $y0 $x1 $y1]
     set tag [format %sc%02d $spare_prefix $cluster]
-    puts $report [format "%s %s %s %.2f %.2f %.2f %.2f %.2f" $tag $origin $clock $wx $wy $x $y $moved]
+    puts $report [format "%s %s %s %s %.2f %.2f %.2f %.2f %.2f" $tag $origin $clock $mix $wx $wy $x $y $moved]
 
     # Cells, ties first
     # The spare flop's clock pin waits on a net of its own, named after its
@@ -217,9 +274,6 @@ foreach place $wanted {
     set clock_net [odb::dbNet_create $block ${tag}_ck_$clock]
     set enable [nearest_enable $x $y]
     set ties [dict create]
-    set left [expr {int(($x - $half_width) * $dbu)}]
-    set bottom [expr {int($y * $dbu) - $row_height}]
-    set bottom [expr {$bottom - $bottom % $row_height}]
     foreach item [lsort -index 0 -command {apply {{a b} {
         expr {[string length [lindex $a 0]] == 2 ? -1 : [string length [lindex $b 0]] == 2 ? 1 : 0}
     }}} $layout] {
@@ -227,9 +281,10 @@ foreach place $wanted {
         # Tie cells and their nets need names of their own, since a netlist
         # has one name space for both
         set inst [odb::dbInst_create $block $master ${tag}_[expr {$name in {lo hi} ? "tie$name" : $name}]]
-        set px [expr {$left + $offset}]
-        $inst setLocation [expr {$px - $px % $site_width}] [expr {$bottom + $row * $row_height}]
-        $inst setPlacementStatus PLACED
+        lassign [lindex $row_list [expr {$bottom_row + $row}]] ry rx orient
+        $inst setOrient $orient
+        $inst setLocation [expr {$left + $offset}] $ry
+        $inst setPlacementStatus LOCKED
         lappend spare_insts $inst
         if {$name in {lo hi}} {
             set net [odb::dbNet_create $block ${tag}_$name]
@@ -254,6 +309,64 @@ foreach place $wanted {
 }
 close $report
 
+# Keep-outs about the clusters, so that legalization here and every later
+# stage keep other cells off them. The final stage lifts them before fill.
+# The spares are locked in place from here.
+set keepout [expr {round($spare_keepout * $dbu)}]
+set outlines [dict create]
+foreach inst $spare_insts {
+    regexp "^(${spare_prefix}c\[0-9\]+)_" [$inst getName] -> tag
+    lassign [$inst getLocation] x0 y0
+    set x1 [expr {$x0 + [[$inst getMaster] getWidth]}]
+    set y1 [expr {$y0 + [[$inst getMaster] getHeight]}]
+    if {[dict exists $outlines $tag]} {
+        lassign [dict get $outlines $tag] ox0 oy0 ox1 oy1
+        set x0 [expr {min($x0, $ox0)}]; set y0 [expr {min($y0, $oy0)}]
+        set x1 [expr {max($x1, $ox1)}]; set y1 [expr {max($y1, $oy1)}]
+    }
+    dict set outlines $tag [list $x0 $y0 $x1 $y1]
+}
+# The keep-out is drawn row by row over whole rows, leaving out the locked
+# spares themselves and the fixed taps, which a blockage must not cover.
+set blockages 0
+dict for {tag outline} $outlines {
+    lassign $outline x0 y0 x1 y1
+    set kx0 [expr {$x0 - $keepout}]
+    set kx1 [expr {$x1 + $keepout}]
+    foreach entry $row_list {
+        lassign $entry ry
+        if {$ry + $row_height <= $y0 - $keepout || $ry >= $y1 + $keepout} { continue }
+        set holes {}
+        if {$ry >= $y0 && $ry < $y1} { lappend holes [list $x0 $x1] }
+        set by [expr {int(($ry + $row_height / 2) / $dbu / 10)}]
+        for {set bx [expr {int($kx0 / $dbu / 10)}]} {$bx <= int($kx1 / $dbu / 10)} {incr bx} {
+            if {![dict exists $fixed_bins $bx,$by]} { continue }
+            foreach box [dict get $fixed_bins $bx,$by] {
+                lassign $box fx0 fy0 fx1 fy1
+                set fx0 [expr {round($fx0 * $dbu)}]; set fx1 [expr {round($fx1 * $dbu)}]
+                set fy0 [expr {round($fy0 * $dbu)}]; set fy1 [expr {round($fy1 * $dbu)}]
+                if {$fy0 <= $ry && $fy1 >= $ry + $row_height && $fx1 > $kx0 && $fx0 < $kx1} {
+                    lappend holes [list $fx0 $fx1]
+                }
+            }
+        }
+        set start $kx0
+        foreach hole [lsort -integer -index 0 [lsort -unique $holes]] {
+            lassign $hole hx0 hx1
+            if {$hx0 > $start} {
+                odb::dbBlockage_create $block $start $ry $hx0 [expr {$ry + $row_height}]
+                incr blockages
+            }
+            set start [expr {max($start, $hx1)}]
+        }
+        if {$start < $kx1} {
+            odb::dbBlockage_create $block $start $ry $kx1 [expr {$ry + $row_height}]
+            incr blockages
+        }
+    }
+}
+puts "Spare cells: keep-outs of $spare_keepout um about [dict size $outlines] clusters, $blockages blockages"
+
 # Spare flops stay free until they are stitched (see the scan stage)
 foreach inst $spare_insts {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -267,7 +380,7 @@ set kind_points [dict create]
 foreach inst $spare_insts {
     if {![regexp "^${spare_prefix}c\[0-9\]+_(\[a-z0-9\]+)_\[0-9\]+$" [$inst getName] -> kind]} { continue }
     lassign [$inst getLocation] px py
-    dict lappend kind_points $kind [list [expr {[um $px] + [um [[$inst getMaster] getWidth]] / 2}] [expr {[um $py] + $half_height / 2}]]
+    dict lappend kind_points $kind [list [expr {[um $px] + [um [[$inst getMaster] getWidth]] / 2}] [expr {[um $py] + [um $row_height] / 2}]]
 }
 set worst [dict create]
 foreach inst [$block getInsts] {

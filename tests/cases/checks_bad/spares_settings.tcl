@@ -9,6 +9,7 @@ set spare_kinds {
 set spare_ties {lo TIELOx1_ASAP7_75t_R hi TIEHIx1_ASAP7_75t_R}
 set spare_grid {1 1}
 set spare_dense_units {}
+set spare_rich_kinds {}
 set spare_reach 16.0
 set spare_channel_reach 100.0
 # Six spares among five other cells need a limit far above the block's
