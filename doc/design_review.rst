@@ -649,3 +649,117 @@ The review found the next-state functions equal to the rules, including
 the write that wins, and held the reset, the four-state start, the APB
 reset, the port-register skew, hold with a minimum input delay of 0 and the
 unchanged scan order.
+
+Release 3.0 spare plan
+----------------------
+
+The plan of release 3.0's spares (specification, Spare cells) was reviewed
+from the requirements, the specification and the interface specification
+alone, beside the layouts R61 to R66 rather than before them. None of the
+findings is fixed yet; each row names the run or test that would show a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix proposed
+     - Test or run
+   * - S1
+     - A change of ECO 1's size needs 39 wide ANDs; 28 ``and4`` lie within
+       25 um of the register block and 34 within 40 um.
+     - high
+     - 4 ``and4`` in the register block's mix (same row length as 2 more
+       ``or4``), or count ``ao22`` and ``ao32`` with ties as ANDs.
+     - the metal-only rehearsal (not run)
+   * - S2
+     - The plan counts ECO 1's cells, not their mapping onto the kinds
+       (AO331, OA332, the spare flops' recirculating enables).
+     - medium
+     - State the mapping rule and size the mix from mapped counts.
+     - the rehearsal's change report
+   * - S3
+     - On the 8 x 5 um lattice the 10 register-block clusters and their
+       keep-outs close up about 360 um2 on the block's median.
+     - medium
+     - A lattice of about 12 x 10 um, and a stated tie-break.
+     - placement displacement of ``u_regs`` cells
+   * - S4
+     - The keep-outs end at fill, so a later functional ECO, a metal-only
+       ECO's own cells and its reroute are not held off the cones.
+     - medium
+     - Run ``make spare-cones`` on ECO layouts too.
+     - spare-cones on the rehearsal's layout
+   * - S5
+     - Up to about 9 buffered spare flops can hang on one parent net, and a
+       buffered spare flop can come early.
+     - high
+     - Cap the stub buffers a parent net, choose leaves by arrival.
+     - skew at SS, TT and FF with the spare flops' places named
+   * - S6
+     - On R66 four buffered spare flops come 3.4 ps after the latest
+       register at SS.
+     - medium
+     - No spare flop in a cluster far from every ungated leaf.
+     - the own clock check (R66: missed)
+   * - S7
+     - Moving a spare flop's clock pin to a named leaf has no rules (stub
+       length, slew, shift hold, a move across clocks).
+     - medium
+     - Allow moves only within 15 um and within the spread, never across
+       clocks.
+     - a trial move on R66
+   * - S8
+     - No hold budget for metal-only changes; one ``hb`` a cluster.
+     - medium
+     - FF hold slack of the register block's ends in the plan; 2 ``hb`` in
+       its mix.
+     - the rehearsal's hold at FF
+   * - S9
+     - The Scan section's spare flop and chain counts are release 2.1's.
+     - medium
+     - Recount from release 3.0's netlist.
+     - the scan shift check on R66
+   * - S10
+     - Spare flops' clock pins wait on undriven nets from placement to the
+       scan stage.
+     - medium
+     - Write the reason down, or tie them until then.
+     - early sign-off of the placed layout
+   * - S11
+     - Nothing says the tester's patterns must be made anew for release
+       3.0.
+     - medium
+     - Integration notes, Release 3.0.
+     - none (documents)
+   * - S12
+     - The top-level bench's runs do not check the flags' meet rows exactly.
+     - medium
+     - The register block's bench (``tests/regs``) checks them at the block.
+     - ``make regs-bench``, in CI (passes, three mutants caught)
+   * - S13
+     - The share figure was a placeholder.
+     - medium
+     - Filled: 1.76% of 56,965 (R66).
+     - the spare check's share rule (passes)
+   * - S14
+     - ECO 2's spares were said to lie within 25 um but one inverter; four
+       of ten lie beyond.
+     - low
+     - Correct the sentence.
+     - none (documents)
+   * - S15
+     - The reach went from 20 to 22 um, and the binding reach with it from
+       40 to 44 um, which the documents do not all say.
+     - low
+     - State 44 um throughout.
+     - none (documents)
+   * - S16
+     - The channels lie up to 100 um from a spare; no rule when no clear
+       point exists (the stage stops); the Timing budgets row still names a
+       spare flop for ``l1_ready``.
+     - low
+     - Write the restriction down; update the row.
+     - none (documents)

@@ -980,9 +980,9 @@ and read-data muxing:
      - 1
 
 ECO 2 of release 2.2 added two sticky flags to STATUS from the spares of
-release 2.1's layout. It took 2 flops, 4 AO32 and 4 inverters, all but one
-inverter within 25 um of the register block, and it took 3 of the 10 AO32
-that stood there (What is left, below). Both changes landed in the register
+release 2.1's layout. It took 2 flops, 4 AO32 and 4 inverters, six of them
+within 25 um of the register block's median, and 3 of the 10 AO32 that
+stood there (What is left, below). Both changes landed in the register
 block, both read and wrote its decode and read multiplexer, and both wanted
 AND-OR terms with three inputs.
 

@@ -699,3 +699,16 @@ that belong to no single run.
        lock, design, bench and faults at 941 ps; CI 14 of 14 on ae71d2a;
        the layout with release 2.1's spare plan misses +15 ps by 0.1 ps and
        its register spread is 60.9 ps (record ``r60_fold.rst``)
+   * - R61-R66
+     - ac6bdeb
+     - final (release 3.0's spare plan)
+     - +23.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 56,965 (placed)
+     - new spare plan with keep-outs: no cluster within 2 um of a routed
+       cone cell; own clock check 68.6 ps skew against the 65 ps target, a
+       spare flop latest by 3.4 ps; no sign-off run (record
+       ``r61_r66_spare_plan.rst``)

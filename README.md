@@ -17,9 +17,13 @@ The head's tree builds release 3.0's RTL, which is release 2.2's function:
 ECO 2 is folded into the RTL, the reference model, the cases and the
 testbench, exactly as its patch had them (commit 9e367ac; the sign-off's
 function groups and CI pass on it, [R60](runs/r60_fold.rst)). Release
-3.0's new base layers are work in progress and not signed off: R60's first
-layout of the folded RTL, with release 2.1's spare plan, reached +14.9 ps
-at SS at 888 ps in the flow's view. The figures below are release 2.2's.
+3.0's new base layers are work in progress and not signed off. The new
+spare plan (commit ac6bdeb) gives layout R66: +23.4 ps setup at SS at
+888 ps and +6.4 ps hold at FF in the flow's view, 377 hold cells, 56,965
+placed cells, no spare cluster within 2 um of a routed cone cell, but a
+clock skew of 68.6 ps against the 65 ps target
+([R61 to R66](runs/r61_r66_spare_plan.rst)). No sign-off has run on it.
+The figures below are release 2.2's.
 
 **Release 2.2 is commit c2948b8, signed off as a whole at both speed grades
 by its release run R59**: SIGNOFF PASS with the release bars for release
@@ -83,10 +87,12 @@ older ones were rebuilt, and the open items of earlier releases, are in
 ### Open
 
 - The tester's stuck-at patterns of release 2.1 do not hold for release 2.2 (two spare flops and `rdata_core[26]` and `[27]` capture new logic); the project makes none ([integration notes](doc/integration.rst), Release 2.2).
-- ECO 2's bench cannot place an event in the exact core cycle of a NODES write, a served read or a CTRL.enable change through the APB crossing: it bounds those reads, and three hand-made flag mutants that differ only there survive ([R57 onwards](runs/r57_eco2.rst), Tests of the patched copy).
-- ECO 2's bench takes CTRL.enable as settled 4 `clk` cycles after a CTRL write's response, a margin of its own (the same section).
+- The register block's own bench (`tests/regs`, in CI) checks the flags' meet rules cycle by cycle and catches the three flag mutants that the top-level bench misses through the APB crossing. The interface now states when a CTRL write takes effect (before its response), so the locked bench's 4 cycles lie within the bound.
+- Release 3.0: the clock skew of R66 is 68.6 ps against the 65 ps target, and four buffered spare flops come 3.4 ps after the latest register at SS ([R61 to R66](runs/r61_r66_spare_plan.rst)).
+- Release 3.0: the review of the spare plan found S1 to S16, none fixed yet, among them too few `and4` near the register block for a change of ECO 1's size ([design review](doc/design_review.rst), Release 3.0 spare plan).
+- Release 3.0: no sign-off, no metal-only rehearsal, no release run, no views or digests yet; `runs/build.sha256` still holds release 2.2's.
 - ECO 2 loads `l1_ready`'s input buffer net with 48 um of wire: its worst path fell from +50.9 to +43.5 ps at SS at 888 ps, within budget ([R57 onwards](runs/r57_eco2.rst), Attempt 2).
-- 12 of the 60 spare clusters lie within 2 um of a cell of the routed critical cones, c12 (used by ECO 2) among them ([R57 onwards](runs/r57_eco2.rst), The cones after routing).
+- Release 2.2: 12 of the 60 spare clusters lie within 2 um of a cell of the routed critical cones, c12 (used by ECO 2) among them ([R57 onwards](runs/r57_eco2.rst), The cones after routing); release 3.0's keep-outs leave none (R61).
 - A change of ECO 1's size (139 cells, 7 flops) is beyond the spares' reach and needs new base masks; what is left near each unit after ECO 2 is in the specification (Spare cells) and the run record (Spares left).
 - The spare flops' clock stubs: 18 have a buffer of their own, a spare flop sets the latest clock arrival (2.6 ps after the latest function register) and the skew is 71.0 ps against 62.0 in release 2.0 ([R57 onwards](runs/r57_eco2.rst), Clock skew).
 - No spare flop below a clock gate has been used in an ECO.
