@@ -1164,8 +1164,8 @@ cones of the final layout.
 
 Reach. Every standard cell of the south band lies within 22 um of a spare of
 each kind (centre to centre). With the sparser grid, the cells below the
-channels' mouths at the band's top edge lie 20.4 um from the nearest flop
-(run R61), where 20 um was the limit of release 2.1's denser grid. Cells in the
+channels' mouths at the band's top edge lie up to 20.5 um from the nearest
+flop (run R66), beyond the 20 um of release 2.1's denser grid. Cells in the
 channels lie within 100 um, because spares are barred there; the union and
 child store that stand there change least. The placement stage measures the
 reach of every kind and stops when it is out of limit.

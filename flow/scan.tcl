@@ -136,8 +136,9 @@ foreach inst [$block getInsts] {
 
 # Leaves that took spare flops
 # The tree was built and sized without them, and with two spare flops and
-# their stubs on it a leaf came up to 44 ps in its last stage, so that its
-# registers were the latest of the tree (run R61). Each such leaf buffer
+# their stubs on it a leaf came up to 44 ps in its last stage, and the
+# register block's handshake flops on such leaves were the latest registers
+# of the tree (run R62). Each such leaf buffer
 # moves up one size of the tree's buffers.
 dict for {name count} $leaf_spares {
     set net [$block findNet $name]

@@ -77,7 +77,7 @@ set slvt_limit 32.0
 # the rest of the south band. Every cluster holds each kind (specification,
 # Spare cells), and every input is tied low through the cluster's own tie
 # cell. The register block's clusters hold more inverters and AO32, the
-# kinds that ECO 1 and ECO 2 ran short of.
+# kinds that ECO 1 and ECO 2 used most.
 set spare_prefix spare_
 set spare_kinds {
     inv INVx1_ASAP7_75t_L 5

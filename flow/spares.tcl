@@ -313,24 +313,11 @@ close $report
 # stage keep other cells off them. The final stage lifts them before fill.
 # The spares are locked in place from here.
 set keepout [expr {round($spare_keepout * $dbu)}]
-set outlines [dict create]
-foreach inst $spare_insts {
-    regexp "^(${spare_prefix}c\[0-9\]+)_" [$inst getName] -> tag
-    lassign [$inst getLocation] x0 y0
-    set x1 [expr {$x0 + [[$inst getMaster] getWidth]}]
-    set y1 [expr {$y0 + [[$inst getMaster] getHeight]}]
-    if {[dict exists $outlines $tag]} {
-        lassign [dict get $outlines $tag] ox0 oy0 ox1 oy1
-        set x0 [expr {min($x0, $ox0)}]; set y0 [expr {min($y0, $oy0)}]
-        set x1 [expr {max($x1, $ox1)}]; set y1 [expr {max($y1, $oy1)}]
-    }
-    dict set outlines $tag [list $x0 $y0 $x1 $y1]
-}
 # The keep-out is drawn row by row over whole rows, leaving out the locked
 # spares themselves and the fixed taps, which a blockage must not cover.
 set blockages 0
-dict for {tag outline} $outlines {
-    lassign $outline x0 y0 x1 y1
+foreach box $placed_boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
     set kx0 [expr {$x0 - $keepout}]
     set kx1 [expr {$x1 + $keepout}]
     foreach entry $row_list {
@@ -365,7 +352,7 @@ dict for {tag outline} $outlines {
         }
     }
 }
-puts "Spare cells: keep-outs of $spare_keepout um about [dict size $outlines] clusters, $blockages blockages"
+puts "Spare cells: keep-outs of $spare_keepout um about [llength $placed_boxes] clusters, $blockages blockages"
 
 # Spare flops stay free until they are stitched (see the scan stage)
 foreach inst $spare_insts {

@@ -226,7 +226,8 @@ module regs_tb;
     tick(OFFSET_LAST + 2);
   endtask
 
-  // the cycle that an access raised now will be served in, after the lead of access_ahead
+  // Cycle in which access_ahead, called now, has its access served (it waits 1 - OFFSET_FIRST
+  // cycles before it raises req)
   function automatic int served_ahead();
     return cycle + 1 - OFFSET_FIRST + latency;
   endfunction
