@@ -952,9 +952,9 @@ change asked for once the chip's base masks are made can be done in metal
 alone: the cells and their places stay, and only wires change. The spares
 stand in clusters, each holding a set of every kind, and every input is tied
 low by the cluster's own tie cell. Release 2.1 spread them evenly over the
-south band. Release 3.0, the next base-layer spin, places them again from what
-ECO 1 and ECO 2 needed, most of them where late changes land. A metal-only ECO (see the ECO notes in
-``eco/``) maps the change onto these kinds, binds each new gate to the nearest
+south band. Release 3.0, the next base-layer spin, places them again from
+what ECO 1 and ECO 2 needed, most of them where late changes land. A
+metal-only ECO (see the ECO notes in ``eco/``) maps the change onto these kinds, binds each new gate to the nearest
 free spare of its kind and routes the touched nets again.
 
 What a late change needs. ECO 1 of release 1.3 is the worked example. It
@@ -1094,10 +1094,9 @@ count from those. Two rules in the scan stage hold it in:
 The second rule does not hold every far spare flop in. On the release's
 layout the four spare flops of one leaf, 56 to 69 um from its flop, come up
 to 3.4 ps after the latest register at SS (run R66, the same layout as
-R63). Fed from one level
-further up they came 17 ps after it (run R64), and with a BUFx12f the larger
-input load made the register block's leaf later still (run R65). This stays
-an open item of release 3.0.
+R63). Fed from one level further up they came 17 ps after it (run R64), and
+with a BUFx12f the larger input load made the register block's leaf later
+still (run R65). This stays an open item of release 3.0.
 
 An ECO that needs a register keeps the spare flop on its leaf and builds an
 enable as a recirculating AO22 mux, or moves the clock pin to the leaf that
@@ -1163,9 +1162,10 @@ keep-outs before fill. ``make spare-cones`` measures each cluster against the
 cones of the final layout.
 
 Reach. Every standard cell of the south band lies within 22 um of a spare of
-each kind (centre to centre). With the sparser grid, the cells below the
-channels' mouths at the band's top edge lie up to 20.5 um from the nearest
-flop (run R66), beyond the 20 um of release 2.1's denser grid. Cells in the
+each kind (centre to centre). With the sparser grid the worst cell lies
+20.5 um from the nearest flop (run R66), beyond the 20 um of release 2.1's
+denser grid, and the binding's reach of a metal-only ECO, twice this reach,
+is 44 um. Cells in the
 channels lie within 100 um, because spares are barred there; the union and
 child store that stand there change least. The placement stage measures the
 reach of every kind and stops when it is out of limit.
@@ -1198,9 +1198,11 @@ A change within reach. Around the register block (its cells' median at
 40 um (``scripts/spare_left.py`` on run R66). Within 25 um that is 254
 spares: 80 inverters, 28 each of ``and4``, ``or4`` and ``ao22``, 34 AO32,
 14 each of the rest, and 14 flops. ECO 1 took 61 inverters, 39 wide ANDs,
-16 wide ORs and 21 AND-OR terms with 7 registers, so a change of that size
-now finds most of its kinds within 25 um and the rest within 40 um, the
-binding's reach. The node writer (median 169.0, 56.6 um) has 6 clusters
+16 wide ORs and 21 AND-OR terms with 7 registers. A change of that size
+finds its inverters, wide ORs, AND-OR terms and flops within 25 um, but
+only 34 ``and4`` within 40 um against its 39 wide ANDs, before the spare
+flops' enables and the OR-AND terms are mapped (design review, S1 and S2).
+Of the 14 flops within 25 um, 13 are on ``clk``. The node writer (median 169.0, 56.6 um) has 6 clusters
 within 15 um and 9 within 25 um.
 
 Release 2.1's spares and ECO 2. The rest of this section records the
