@@ -65,6 +65,12 @@ expect_fail spares:removed --miss "spare_c00_inv_1 (INVx1_ASAP7_75t_R) was remov
 expect_fail spares:used --miss "spare_c00_inv_0 is listed as used by the ECO, but every data input is still on a tie" \
     $python checks/spares.py $cases/spares.def --placed $cases/spares_placed.def --settings $cases/spares_settings.tcl \
     --used $cases/spares_used.txt
+# The same cluster without its flop, 13 um from an ungated flop of its clock
+grep -v "spare_c00_flop_0 SDFH" $cases/spares.def | sed -e 's/ ( spare_c00_flop_0 [A-Z]* )//g' \
+    -e 's/^COMPONENTS 12 ;/COMPONENTS 11 ;/' > "$work/spares_noflop.def"
+expect_fail spares:noflop --miss "spare_c00 has no flop, but an ungated clk flop lies" \
+    $python checks/spares.py "$work/spares_noflop.def" --placed "$work/spares_noflop.def" \
+    --settings $cases/spares_settings.tcl
 
 echo "checks_bad: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -11,7 +11,11 @@ import sys
 import layout
 
 NAME = "spares"
-RULES = ("clusters", "connections", "share", "reach", "placement", "kept")
+RULES = ("clusters", "connections", "flops", "share", "reach", "placement", "kept")
+# A flop-less cluster may lie this much nearer an ungated flop than the stub
+# limit at which the placement stage judged it, since cells move after that
+FLOP_MOVE_ALLOWANCE = 5.0
+FLOP_MASTER = re.compile(r"^(SDFH|DFF)")
 CORE_CLOCK = "clk"
 SCAN_ENABLE = "scan_en"
 SETTING = re.compile(r"^[ \t]*set[ \t]+(spare_\w+|bank_master)[ \t]+", re.M)
@@ -112,6 +116,7 @@ class Plan:
         self.reach = number("spare_reach")
         self.channel_reach = number("spare_channel_reach")
         self.share_limit = number("spare_share_limit")
+        self.stub_limit = number("spare_stub_limit")
         bank = words("bank_master")
         if len(bank) != 1:
             raise layout.CheckError("%s: bank_master is not one word" % path)
@@ -493,8 +498,13 @@ def main():
             expected[name] = (kind, master)
             cluster_of[name] = tag
     misses = []
+    flopless = set()
     for name, (kind, master) in expected.items():
-        if name not in spares:
+        if name not in spares and kind == "flop":
+            # A cluster that no ungated leaf can clock on a short stub has no
+            # flop: the flops rule below holds it to that
+            flopless.add(cluster_of[name])
+        elif name not in spares:
             misses.append("%s (%s) is missing" % (name, master))
         elif spares[name][0] != master:
             misses.append("%s is %s, not %s" % (name, spares[name][0], master))
@@ -606,6 +616,53 @@ def main():
         figure += "; %d spares wired into the ECO (%s)" % (len(used_found), os.path.basename(args.used))
     report("connections", misses, figure)
 
+    # Flops only where an ungated leaf can clock them
+    misses = []
+    port_of_net = {}
+
+    def clock_port(net):
+        if net not in port_of_net:
+            port_of_net[net] = trace(design, pins, net, False)[0]
+        return port_of_net[net]
+
+    ungated = collections.defaultdict(list)
+    for name in cells:
+        master, at, _ = design.components[name]
+        if name in spares or at is None or not FLOP_MASTER.match(master):
+            continue
+        port = clock_port(design.pin_net.get((name, "CLK")))
+        if port is not None:
+            box = outline(design, lef, name)
+            ungated[port].append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    members_of = collections.defaultdict(list)
+    for name in spares:
+        if name in cluster_of and spares[name][1] is not None:
+            members_of[cluster_of[name]].append(name)
+    bound = plan.stub_limit - FLOP_MOVE_ALLOWANCE
+    nearest_flopless = None
+    for tag in sorted(clusters_found):
+        if tag not in flopless:
+            continue
+        if not members_of[tag]:
+            misses.append("%s has no placed cell" % tag)
+            continue
+        boxes_of = [outline(design, lef, name) for name in members_of[tag]]
+        cx = (min(box[0] for box in boxes_of) + max(box[2] for box in boxes_of)) / 2
+        cy = (min(box[1] for box in boxes_of) + max(box[3] for box in boxes_of)) / 2
+        clock = plan.clock_of(tag)
+        gap = min((abs(x - cx) + abs(y - cy) for x, y in ungated[clock]), default=float("inf"))
+        nearest_flopless = gap if nearest_flopless is None else min(nearest_flopless, gap)
+        if gap <= bound:
+            misses.append("%s has no flop, but an ungated %s flop lies %.1f um from it (a flop-less cluster "
+                          "lies more than %.1f um from every one)" % (tag, clock, gap, bound))
+    report("flops", misses,
+           "%d of %d clusters hold their flop, %d without (each more than %.1f um from every ungated flop of its "
+           "clock: the stub limit %.1f less %.1f um for later moves; nearest %s); ungated flops: %s"
+           % (len(clusters_found) - len(flopless & clusters_found), len(clusters_found),
+              len(flopless & clusters_found), bound, plan.stub_limit, FLOP_MOVE_ALLOWANCE,
+              "none" if nearest_flopless is None else "%.1f um" % nearest_flopless,
+              ", ".join("%d on %s" % (len(points), port) for port, points in sorted(ungated.items()))))
+
     # Share of the placed standard cells
     placed_cells = [name for name in cells if design.components[name][1] is not None]
     placed_spares = [name for name in placed_cells if name in spares]
@@ -665,11 +722,17 @@ def main():
         print("%-8s %-42s %s" % (kind, *["%6.1f um  %s" % worst[kind, region][:2] if (kind, region) in worst
                                          else "no cells" for region, _ in regions]))
     for (kind, region), number in sorted(beyond.items()):
+        if kind == "flop":
+            # Flops stand only where an ungated leaf can clock them (the
+            # flops rule), so their reach is shown but not bound
+            print("NOTE %s: reach: flop: %d %s cells beyond %.1f um of one, worst %.1f um at %s (%.2f, %.2f), "
+                  "not bound" % (NAME, number, region, dict(regions)[region], *worst[kind, region]))
+            continue
         misses.append("%s: %d %s cells beyond %.1f um of one, worst %.1f um at %s (%.2f, %.2f)"
                       % (kind, number, region, dict(regions)[region], *worst[kind, region]))
     figure = []
     for region, limit in regions:
-        found = [(worst[kind, region], kind) for kind in nearest if (kind, region) in worst]
+        found = [(worst[kind, region], kind) for kind in nearest if (kind, region) in worst and kind != "flop"]
         if found:
             (distance, name, _, _), kind = max(found)
             figure.append("%.1f um in the %s (%s at %s, limit %.1f um, %d cells)"

@@ -22,28 +22,23 @@ if {$antennas > 0} {
 # Every gap in the rows is filled and the taps stay, as the kit's DRC deck
 # needs. Decaps can come close to wires, so the routing is checked again.
 # The spare clusters' keep-outs end here, so that fill closes the rows about
-# them. They are the placement blockages that touch a spare; the register
-# file's pin strip stays.
-set spare_boxes {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${spare_prefix}* [$inst getName]]} {
-        set box [$inst getBBox]
-        lappend spare_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
+# them. They are the placement blockages one row tall, which the placement
+# stage draws row by row about each cluster; the register file's pin strip,
+# as tall as the register file, stays. Lifting only those that touch a spare
+# left the keep-out rows above and below the clusters, and the segments
+# beyond a tap, without fill: 27 n-wells reached no tap in run R66's layout
+# (sign-off's LVS wells item on the metal-only rehearsal).
+set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
 set lifted 0
 foreach blockage [[ord::get_db_block] getBlockages] {
     set box [[$blockage getBBox] getBox]
-    foreach spare $spare_boxes {
-        lassign $spare x0 y0 x1 y1
-        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-            odb::dbBlockage_destroy $blockage
-            incr lifted
-            break
-        }
+    if {[$box yMax] - [$box yMin] == $row_height} {
+        odb::dbBlockage_destroy $blockage
+        incr lifted
     }
 }
-puts "Spare keep-outs lifted: $lifted"
+set kept [llength [[ord::get_db_block] getBlockages]]
+puts "Spare keep-outs lifted: $lifted, blockages kept: $kept"
 filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $reports_dir/final_legality.txt

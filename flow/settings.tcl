@@ -125,14 +125,20 @@ set spare_share_limit 2.0
 # cone clearance of a cluster
 set spare_keepout 2.0
 # Spare flops farther than this from their leaf's flop, or beyond a leaf's
-# quota, get a clock buffer
+# quota, get a clock buffer; a cluster farther than this from every ungated
+# flop of its clock gets no flop
 set spare_stub_limit 30.0
 set spare_leaf_quota 2
 set spare_stub_buffer BUFx8_ASAP7_75t_SL
 
 # Clock tree
 set macro_clock_pins {fakeram7_256x256 {clk} fakeregfile_128x64 {rclk wclk}}
-set macro_clock_advance 40.0
+# The banks' and register file's clock pins come this far ahead of the mean
+# arrival of the registers that launch into them. 40 ps put the earliest
+# bank pin 65.1 ps ahead of the latest register at SS (run R66), over the
+# 65 ps skew aimed for; 35 ps brought the registers' span to 60.0 ps
+# (run R67)
+set macro_clock_advance 35.0
 set macro_clock_ps_per_um 1.0
 set macro_clock_buffer_delay 20.0
 set macro_clock_tries 8

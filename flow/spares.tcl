@@ -78,7 +78,13 @@ proc cluster_layout {counts} {
     }
     return [list $layout [expr {[um [tcl::mathfunc::max {*}$rows_width]] / 2}]]
 }
-set mixes [dict create plain [cluster_layout {}] rich [cluster_layout $spare_rich_kinds]]
+# Each mix also without its flop, for clusters that no ungated leaf can clock
+# on a short stub (see below)
+set mixes [dict create]
+foreach {mix counts} [list plain {} rich $spare_rich_kinds] {
+    dict set mixes $mix [cluster_layout $counts]
+    dict set mixes $mix-noflop [cluster_layout [dict merge $counts {flop 0}]]
+}
 
 # Rows, bottom first, and the fixed cells (taps) that a locked cluster must
 # not cover, binned by 10 um
@@ -243,9 +249,53 @@ proc nearest_enable {x y} {
     return [lindex $best 1]
 }
 
+# Ungated flops of each clock, by centre
+# A spare flop joins the leaf of an ungated flop of its clock (scan stage).
+# Where none lies within spare_stub_limit, it needed a clock buffer of its
+# own and a stub of 35 to 87 um, and such flops were the latest sinks of the
+# tree by up to 5.8 ps (runs R66 and R67). Such a cluster gets no flop.
+proc spare_clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} { return [[lindex $bterms 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+set ungated_points [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} { continue }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set port [spare_clock_port [$iterm getNet]]
+    if {$port eq ""} { continue }
+    set box [$inst getBBox]
+    dict lappend ungated_points $port [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc nearest_ungated {clock x y} {
+    global ungated_points
+    set best 1e9
+    if {[dict exists $ungated_points $clock]} {
+        foreach point [dict get $ungated_points $clock] {
+            set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$d < $best} { set best $d }
+        }
+    }
+    return $best
+}
+dict for {clock points} $ungated_points {
+    puts "Spare cells: [llength $points] ungated flops on $clock"
+}
+
 # Clusters
 set report [open $reports_dir/spares.txt w]
-puts $report "# cluster origin clock mix wanted_x wanted_y x y moved_um"
+puts $report "# cluster origin clock mix wanted_x wanted_y x y moved_um ungated_flop_um"
 set cluster 0
 set spare_insts {}
 foreach place $wanted {
@@ -263,10 +313,17 @@ foreach place $wanted {
         stage_error "spare cells: no clear place within $spare_move_limit um of ([format %.1f $wx], [format %.1f $wy]) for a cluster ($origin)"
     }
     lassign $found x y moved
+    # Without its flop the cluster is narrower and keeps the same centre, so
+    # its footprint lies inside the one found clear
+    set ungated_gap [nearest_ungated $clock $x $y]
+    if {$ungated_gap > $spare_stub_limit} {
+        set mix $mix-noflop
+        lassign [dict get $mixes $mix] layout half_width
+    }
     lassign [footprint $x $y $half_width] x0 y0 x1 y1 left bottom_row
     lappend placed_boxes [list $x0 $y0 $x1 $y1]
     set tag [format %sc%02d $spare_prefix $cluster]
-    puts $report [format "%s %s %s %s %.2f %.2f %.2f %.2f %.2f" $tag $origin $clock $mix $wx $wy $x $y $moved]
+    puts $report [format "%s %s %s %s %.2f %.2f %.2f %.2f %.2f %.2f" $tag $origin $clock $mix $wx $wy $x $y $moved $ungated_gap]
 
     # Cells, ties first
     # The spare flop's clock pin waits on a net of its own, named after its
@@ -394,8 +451,11 @@ dict for {region kinds} $worst {
     set limit [expr {$region eq "band" ? $spare_reach : $spare_channel_reach}]
     dict for {kind figures} $kinds {
         lassign $figures distance name cx cy
-        puts $report [format "reach %s %s %.2f um at (%.1f, %.1f)" $region $kind $distance $cx $cy]
-        if {$distance > $limit} { lappend misses "$kind [format %.1f $distance] um from ([format %.1f $cx], [format %.1f $cy]) in the $region" }
+        puts $report [format "reach %s %s %.2f um at (%.1f, %.1f)%s" $region $kind $distance $cx $cy \
+            [expr {$kind eq "flop" ? " (not bound: flops only within $spare_stub_limit um of an ungated flop)" : ""}]]
+        # Spare flops stand only where an ungated leaf can clock them, so
+        # their reach is not bound
+        if {$distance > $limit && $kind ne "flop"} { lappend misses "$kind [format %.1f $distance] um from ([format %.1f $cx], [format %.1f $cy]) in the $region" }
     }
 }
 puts $report "clusters $cluster"

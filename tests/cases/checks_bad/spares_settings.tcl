@@ -12,5 +12,6 @@ set spare_dense_units {}
 set spare_rich_kinds {}
 set spare_reach 16.0
 set spare_channel_reach 100.0
+set spare_stub_limit 30.0
 # Six spares among five other cells need a limit far above the block's
 set spare_share_limit 60.0
