@@ -223,6 +223,18 @@ How it is built
    (every proven candidate, such as a signal and its buffered copies) and
    the endpoints behind its outputs. ``reports/spare_cone.txt`` lists the
    cells kept, the nets taken and every proof.
+
+   The change finder picks the changed endpoints by the registers and
+   ports that they read, so an endpoint in the scope whose logic changes
+   over the same leaves passes it by: in the rehearsal on run R69, a new
+   address in the decode changed ``u_regs.slverr_core`` that way, and the
+   sign-off's equivalence failed on it (run R70). The cut therefore also
+   takes every other endpoint in the scope, compares it with the layout's
+   pin by simulation and, where simulation finds no difference, by a z3
+   proof, and adds each one not proved equal to the changed endpoints
+   (listed in the report). The functional route (``ECO_MODE=functional``)
+   has no such step yet: there the sign-off's equivalence is still the
+   only check of endpoints over unchanged leaves.
 2. Synthesis maps that module onto the spare kinds, with the ties for
    constants (``tools/``). A new register of the change is an input and an
    output of the module, and maps onto a spare flop. The mapper will not

@@ -426,6 +426,38 @@ def cut(args):
     for port in sorted(layout.inputs):
         by_signature[layout_simulator.value(port)].append(port)
 
+    # Endpoints in the scope whose leaves did not change can still compute
+    # something else: in the rehearsal on run R69, a new address in the
+    # decode changed u_regs.slverr_core over the same leaves, the change
+    # finder passed it by, and the sign-off's equivalence failed on it.
+    # Random simulation over the same leaf values misses it (the new address
+    # is one in 1,024), so each such endpoint gets a proof against the
+    # layout's net; one that z3 does not prove equal joins the changed ones,
+    # and the others keep the layout's logic.
+    listed = {endpoint for endpoint, _ in endpoints}
+    same_leaves = []
+    screen_proofs = 0
+    for endpoint, net in sorted(new.endpoints().items()):
+        if endpoint in listed or endpoint.startswith("port:"):
+            continue
+        if not any(endpoint.startswith(prefix + ".") for prefix in args.scope):
+            continue
+        name, pin = endpoint.rsplit("/", 1)
+        if name in added or pin == "CLK":
+            continue
+        layout_net = layout.cells[name][1].get(pin) if name in layout.cells else None
+        if layout_net is None:
+            sys.exit(f"spare_cone: {endpoint} of the new netlist has no pin in the layout")
+        if new_simulator.value(net)[0] == layout_simulator.value(layout_net)[0]:
+            screen_proofs += 1
+            if prove_equal(new, layout, functions, directions, net, layout_net, False,
+                           args.verilog + ".screen.smt2") == "unsat":
+                continue
+        endpoints.append((endpoint, net))
+        same_leaves.append(endpoint)
+    print(f"spare_cone: {len(same_leaves)} endpoints in {', '.join(args.scope)} compute anew over the same "
+          f"leaves, {screen_proofs} proofs: {' '.join(same_leaves)}")
+
     # Cut, from each endpoint down: a net that the layout already has is
     # taken from there, once a proof shows it equal
     inputs = {}
@@ -561,6 +593,10 @@ def cut(args):
             report.write(f"  {endpoint}\n")
         for register in registers:
             report.write(f"  {register['name']} (clock {register['clock']})\n")
+        report.write(f"endpoints over unchanged leaves that simulation or z3 finds changed, among the above "
+                     f"({len(same_leaves)}):\n")
+        for endpoint in same_leaves:
+            report.write(f"  {endpoint}\n")
         report.write(f"endpoints whose new logic is proved equal to the layout's, left as they are ({len(unchanged)}):\n")
         for endpoint in unchanged:
             report.write(f"  {endpoint}\n")
