@@ -362,10 +362,23 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) --no-print-directory dropin || status=1; \
 	[ $$status -eq 0 ]
 
-# The small picture of the delivered layout that the README shows, made
-# from the final stage's picture by ImageMagick
-runs/layout.png: $(BUILD)/final.png
-	convert $< -resize 800x -colors 256 $@
+# The final layout with its spare clusters marked, from the placement
+# stage's spare report
+.PHONY: spare-picture
+spare-picture: $(BUILD)/final_spares.png
+
+$(STAMPS)/spare_picture: $(BUILD)/final.def FORCE
+	@$(STAMP) $@ flow/spare_picture.tcl $(FLOW_COMMON) $< $(REPORTS)/spares.txt
+
+$(BUILD)/final_spares.png: $(STAMPS)/spare_picture
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final.def SPARE_REPORT=$(REPORTS)/spares.txt IMAGE_FILE=$(abspath $@) \
+	    openroad -no_init -no_splash -exit flow/spare_picture.tcl > $(LOGS)/spare_picture.log 2>&1 || (tail $(LOGS)/spare_picture.log; exit 1)
+	test -s $@
+
+# The small picture of the delivered layout that the README shows, its spare
+# clusters marked, made from the picture above by ImageMagick
+runs/layout.png: $(BUILD)/final_spares.png
+	convert $< -resize 1000x -colors 256 $@
 
 # The unit picture that the floorplan section of the specification refers to
 runs/placement_units.png: $(BUILD)/place_units.png

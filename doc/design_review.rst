@@ -655,8 +655,10 @@ Release 3.0 spare plan
 
 The plan of release 3.0's spares (specification, Spare cells) was reviewed
 from the requirements, the specification and the interface specification
-alone, beside the layouts R61 to R66 rather than before them. None of the
-findings is fixed yet; each row names the run or test that would show a fix.
+alone, beside the layouts R61 to R66 rather than before them. Each row
+names the run or test that shows a fix, or would; the last column also says
+where the finding stands on release 3.0's layout, R69. S17 came from the
+metal-only rehearsal, not from the review.
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +675,9 @@ findings is fixed yet; each row names the run or test that would show a fix.
      - high
      - 4 ``and4`` in the register block's mix (same row length as 2 more
        ``or4``), or count ``ao22`` and ``ao32`` with ties as ANDs.
-     - the metal-only rehearsal (not run)
+     - the metal-only rehearsal (R70): open. The mix is unchanged (R68 tried
+       it with S3 and missed setup); R70's change of 80 spares bound within
+       44 um, but it is about half of ECO 1's logic
    * - S2
      - The plan counts ECO 1's cells, not their mapping onto the kinds
        (AO331, OA332, the spare flops' recirculating enables).
@@ -685,7 +689,10 @@ findings is fixed yet; each row names the run or test that would show a fix.
        keep-outs close up about 360 um2 on the block's median.
      - medium
      - A lattice of about 12 x 10 um, and a stated tie-break.
-     - placement displacement of ``u_regs`` cells
+     - placement displacement of ``u_regs`` cells: open. R68 (with S1) lost
+       setup (+12.4 ps); the 8 x 5 um lattice stays, and equal distances
+       keep the lattice's order (west first, then south), which the
+       specification does not yet say
    * - S4
      - The keep-outs end at fill, so a later functional ECO, a metal-only
        ECO's own cells and its reroute are not held off the cones.
@@ -697,13 +704,19 @@ findings is fixed yet; each row names the run or test that would show a fix.
        buffered spare flop can come early.
      - high
      - Cap the stub buffers a parent net, choose leaves by arrival.
-     - skew at SS, TT and FF with the spare flops' places named
+     - skew at SS, TT and FF with the spare flops' places named: eased by
+       S6's fix, not fixed as proposed. On R69 five spare flops have a
+       buffer, on two parent nets, all within 15 um of their leaf's flop,
+       and every spare flop arrives inside the registers' span
    * - S6
      - On R66 four buffered spare flops come 3.4 ps after the latest
        register at SS.
      - medium
      - No spare flop in a cluster far from every ungated leaf.
-     - the own clock check (R66: missed)
+     - the own clock check: fixed in R69 (commit 34f4d34). No cluster
+       farther than 30 um from an ungated flop of its clock holds a flop
+       (15 of 54), the spare check's flops rule holds it, and the skew is
+       61.1 ps
    * - S7
      - Moving a spare flop's clock pin to a named leaf has no rules (stub
        length, slew, shift hold, a move across clocks).
@@ -721,7 +734,8 @@ findings is fixed yet; each row names the run or test that would show a fix.
      - The Scan section's spare flop and chain counts are release 2.1's.
      - medium
      - Recount from release 3.0's netlist.
-     - the scan shift check on R66
+     - fixed: the Scan section gives R69's counts (808 or 809 and 92, 39
+       spare flops); the scan shift check runs with the sign-off
    * - S10
      - Spare flops' clock pins wait on undriven nets from placement to the
        scan stage.
@@ -733,7 +747,8 @@ findings is fixed yet; each row names the run or test that would show a fix.
        3.0.
      - medium
      - Integration notes, Release 3.0.
-     - none (documents)
+     - fixed: the integration notes' Release 3.0 says every tester pattern
+       is made anew
    * - S12
      - The top-level bench's runs do not check the flags' meet rows exactly.
      - medium
@@ -762,4 +777,13 @@ findings is fixed yet; each row names the run or test that would show a fix.
        spare flop for ``l1_ready``.
      - low
      - Write the restriction down; update the row.
-     - none (documents)
+     - the Timing budgets row is updated (the flag is a register of the
+       RTL); the channels' restriction stands as the Reach paragraph gives
+       it, and the rule for no clear point is not yet written
+   * - S17
+     - The final stage lifted only the keep-outs that touched a spare, so
+       the rows above and below each cluster stayed unfilled: 27 n-wells
+       reached no tap on R66 (sign-off's LVS wells item, rehearsal on R66).
+     - high
+     - Lift every one-row keep-out before fill.
+     - fixed in R69: 1,601 lifted, the rehearsal's LVS passes

@@ -10,6 +10,50 @@ edge. The ports, formats and registers are defined in the interface
 specification (Gozo-BRU interface). These notes cover what the chip needs to
 place, connect, clock, power and program it.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new layout on new base masks: ECO 2 folded into the RTL,
+and the spare cells placed again where late changes land (specification,
+Spare cells). For the chip:
+
+* Masks: every layer is new. Cells, places, fill and routing are release
+  3.0's own; nothing of release 2.2's layout carries over.
+* Drop-in: outline (198.72 x 172.80 um), pins, power pins and pin map are
+  those of releases 1.3 to 2.2 (``make dropin``); ports, timing budgets and
+  mirroring are unchanged.
+* Function: as release 2.2. STATUS[26] (``l1_stall_seen``) and STATUS[27]
+  (``ingress_full_seen``) are now registers of the RTL, with release 2.2's
+  behaviour (interface specification, Registers). The interface now also
+  states when a CTRL write takes effect in the core (When a CTRL write takes
+  effect).
+* Spares: 54 clusters, 987 cells, all named ``spare_*`` as before. The
+  names do not match release 2.1's or 2.2's: ``spare_c00`` to ``spare_c31``
+  form a sparse 8 x 4 grid over the block; ``spare_c32`` to ``spare_c41``
+  stand about the register block with a richer mix (6 inverters, 3 AO32);
+  ``spare_c42`` to ``spare_c46`` about the node writer; ``spare_c47`` to
+  ``spare_c49`` about the arrival control; ``spare_c50`` to ``spare_c52``
+  about the ingress; ``spare_c53`` at the APB block, its flop on ``pclk``.
+  The chip's flows must keep them as before: no removal, resizing, buffering
+  of their tie nets or move. 15 clusters have no flop, since no ungated
+  leaf lies near them (``spare_c05`` to ``c07``, ``c13`` to ``c15``,
+  ``c22``, ``c23``, ``c29``, ``c31`` and the node writer's ``c42`` to
+  ``c46``). The 5 spare flops beyond a leaf's quota of two have a clock
+  buffer of their own (``clkbuf_spare_cNN_flop_0``), which is part of the
+  tree.
+* Scan: a new chain file. Chains 0 to 15 hold 808 or 809 flops and chain 16
+  holds 92, the 39 spare flops included; the order is release 3.0's own.
+  The netlist, the chains and the captured values all differ from release
+  2.2's, so every tester pattern (stuck-at and shift) must be made anew
+  from release 3.0's netlist and ``scan_chains.txt``; the project makes
+  none.
+* Clocks: the tree is new. The banks' and register file's clock pins come
+  about 35 ps ahead of their registers (40 ps up to release 2.2). The skew,
+  by the project's own clock check over SS, TT and FF, is 61.1 ps (run
+  R69; the sign-off limit is 80 ps).
+* Hand-off views: written from release 3.0's layout at SS, TT and FF, with
+  the figures of release 3.0's release run in the README.
+
 Release 2.2
 -----------
 
@@ -285,9 +329,9 @@ Clocks and resets
        resets the APB side only.
 
 The block's clock trees, from the routed block's SPEF (own clock-tree check,
-run R31), give these insertion delays from the pin to the registers, as the
-mean over the registers, and the skew between the earliest and the latest
-register:
+run R69, release 3.0), give these insertion delays from the pin to the latest
+sink, and the skew between the earliest and the latest sink, the banks' and
+the register file's clock pins among them:
 
 .. list-table::
    :header-rows: 1
@@ -298,24 +342,25 @@ register:
      - ``pclk`` insertion
      - ``pclk`` skew
    * - SS
-     - 230.2 ps (largest)
-     - 64.7 ps
-     - 80.2 ps
-     - 2.9 ps
+     - 242.7 ps (largest)
+     - 61.1 ps
+     - 90.7 ps
+     - 10.1 ps
    * - TT
-     - 172.9 ps
-     - 46.8 ps
-     - 60.4 ps
-     - 3.7 ps
+     - 186.3 ps
+     - 46.7 ps
+     - 66.2 ps
+     - 6.6 ps
    * - FF
-     - 144.7 ps
-     - 39.7 ps
-     - 51.0 ps
-     - 5.5 ps
+     - 158.7 ps
+     - 41.8 ps
+     - 53.1 ps
+     - 4.8 ps
 
-The sign-off reads a mean ``clk`` arrival of 219.1 ps at SS, 165.5 ps at TT
-and 137.3 ps at FF (``pclk`` 90.4, 65.7 and 52.6 ps). The banks' and register
-file's clock pins are taken from the tree about 40 ps ahead of the registers
+The sign-off reads a mean ``clk`` arrival of 221.7 ps at SS, 167.6 ps at TT
+and 138.8 ps at FF (``pclk`` 97.7, 70.8 and 56.4 ps; record run R71 at
+888 ps). The banks' and register file's clock pins are taken from the tree
+about 35 ps ahead of the registers
 (SS). The Liberty views carry these latencies in their arcs, so the chip
 balances its tree to the ``clk`` and ``pclk`` pins and times the ports with
 the views.
@@ -418,7 +463,9 @@ flop has an inverting output, so each chain inverts its data once per flop.
 The four reset synchronizer flops are not in any chain. In release 1.2,
 chains 0 to 15 hold 806 flops each and chain 16 holds 91 (12,987 flops). In
 release 1.3, ECO 1 put one new flop into each of chains 4 to 10, which hold
-807 (12,994 flops).
+807 (12,994 flops). Releases 2.1 and 2.2 hold 810 or 811 and 92, with 60
+spare flops; release 3.0 holds 808 or 809 and 92 (13,035 flops), with 39
+spare flops (run R69).
 
 The chains are stitched by the layout's scan stage after the clock tree is
 built, so the order follows the tree: each core chain runs out from the scan

@@ -665,19 +665,19 @@ every register on a port path must sit within 30 ps of the mean arrival.
    * - ``l1_ready``
      - 470 ps
      - 418 ps (471 ps), less 28 ps and setup, to the head's clock gate, the
-       queue's control flops and the freeze flop, and from release 2.2 the L1
-       back-pressure flag's spare flop
+       queue's control flops, the freeze flop and the register block's L1
+       back-pressure flag (``l1_stall_seen``, in the RTL from release 3.0)
    * - APB inputs and outputs
      - 1.8 ns
      - 4.0 - 1.8 = 2.2 ns on ``pclk``
    * - bank write (arrival stage to bank pins)
      -
-     - the period less the bank's 50 ps setup, its 40 ps clock advance and
-       28 ps, about 770 ps (820 ps) for clock to output and wire to the
+     - the period less the bank's 50 ps setup, its 35 ps clock advance and
+       28 ps, about 775 ps (828 ps) for clock to output and wire to the
        farthest bank
    * - bank read (bank pins to child store)
      -
-     - the period plus the 40 ps advance, less 218 ps clock to ``rd_out``
+     - the period plus the 35 ps advance, less 218 ps clock to ``rd_out``
        (240 ps with the 10% margin on typical-only views), 28 ps and setup
    * - crossings and reset pins
      -
@@ -687,8 +687,9 @@ The outside budgets are the neighbours' and do not scale with our clock, so
 the faster grade takes its 53 ps from the inside figures alone.
 
 The head register of the egress queue drives the ``l1_*`` outputs directly,
-and ``l1_ready`` reaches only the head's clock gate, the queue's control flops
-and the freeze flop, so the east edge needs no deep logic within its budget. The
+and ``l1_ready`` reaches only the head's clock gate, the queue's control flops,
+the freeze flop and the L1 back-pressure flag, so the east edge needs no deep
+logic within its budget. The
 ingress buffer entries sit next to the west pins for the same reason.
 
 The counter loop is the arrival stage's one-cycle update, which lets
@@ -893,18 +894,22 @@ Clock tree
 
 The clock enters at the south centre. The tree routes on M4 to M7, with
 insertion delay at most 350 ps and skew within 80 ps over every register and
-macro clock pin at every corner. The 80 ps are planned as 40 ps
-of clock advance for the banks and 40 ps of spread among the registers. Port
-registers also stay within 30 ps of the mean arrival.
+macro clock pin at every corner. The 80 ps are planned as 35 ps
+of clock advance for the banks and up to 45 ps of spread among the registers;
+release 3.0 aims at 65 ps in all. Port registers also stay within 30 ps of the
+mean arrival.
 
-The banks' clock pins are taken from the tree about 40 ps ahead of their
-slice's registers. Every bank input has a 50 ps hold time. With 8 ps hold
-uncertainty, the launching flop's clock to output and the wire then need only
-about 18 ps at SS, which they always have. At FF the advance shrinks to about
-23 ps and the need grows to about 35 ps, close to an SDFHx1's clock to output
-at FF, so hold repair adds delay to those of the 1,064 bank inputs that still
-fall short rather than to all of them. The advance costs the bank write path
-40 ps of setup margin and gives the read path the same.
+The banks' clock pins are taken from the tree about 35 ps ahead of their
+slice's registers (40 ps up to release 2.2; with 40 ps the earliest bank pin
+lay 65.1 ps before the latest register at SS in run R66, and with 35 ps the
+span was 60.0 ps in run R67). Every bank input has a 50 ps hold time. With
+8 ps hold uncertainty, the launching flop's clock to output and the wire then
+need only about 23 ps at SS, which they always have. At FF the advance
+shrinks to 18 to 32 ps (run R69) and the need grows to 26 to 40 ps, close to
+an SDFHx1's clock to output at FF, so hold repair adds delay to those of the
+1,064 bank inputs that still fall short rather than to all of them. The
+advance costs the bank write path 35 ps of setup margin and gives the read
+path the same.
 
 Clock gates (ICGx1, test enable tied to ``scan_en``) drive the ingress entries,
 the child store halves, the union and lane stages, the node writer, the egress
@@ -929,11 +934,13 @@ chain. The reset synchronizer flops (DFFASRHQNx1, with asynchronous set and
 reset) stay outside the chains. The two-flop synchronizers of the APB handshake
 are ordinary scan flops, and no chain ends on a synchronizer's first stage.
 
-There are 17 chains. Chains 0 to 15 are on ``clk`` and hold 810 or 811 flops
+There are 17 chains. Chains 0 to 15 are on ``clk`` and hold 808 or 809 flops
 each (balanced to within one flop), chain 16 holds the 92 ``pclk`` flops, so no
-chain crosses a clock. These counts include the 60 spare flops (59 on ``clk``,
-see Spare cells); release 2.0 had 806 or 807 and 91. At 100 MHz a full load of the longest chain takes about
-8.1 us. Chains are stitched after the clock tree is built, leaf buffer by leaf
+chain crosses a clock. These counts are release 3.0's (run R69's chain file)
+and include the 39 spare flops, 38 on ``clk`` and 1 on ``pclk`` (see Spare
+cells); release 2.1 had 810 or 811 and 92 with 60 spare flops, and release
+2.0 806 or 807 and 91 with none. At 100 MHz a full load of the longest chain
+takes about 8.1 us. Chains are stitched after the clock tree is built, leaf buffer by leaf
 buffer within each clock gate's group, so that neighbours in a chain share
 their clock path and need no hold cells. Each chain starts with the flop
 nearest its ``scan_in`` pin and ends with the one nearest its ``scan_out``
@@ -1078,8 +1085,14 @@ order keeps it among that leaf's flops.
 
 A spare flop should not set the latest or the earliest clock arrival of the
 block, since the skew and the port registers' 30 ps rule (Timing budgets)
-count from those. Two rules in the scan stage hold it in:
+count from those. Three rules hold it in:
 
+* A cluster gets its flop only where an ungated flop of its clock lies
+  within 30 um of the cluster's centre when the placement stage puts it in
+  (centre to centre, along the axes); elsewhere the cluster is laid out
+  without one, with the same centre. Most of the block's registers are
+  gated, and its 1,323 ungated ``clk`` flops stand mostly in and about the
+  register block, the arrival control and the ingress.
 * A leaf takes at most two spare flops on plain stubs, and each leaf buffer
   that takes one moves up one size of the tree's buffers. On run R61 a leaf
   of the register block took 12 spare flops, and its registers came 30 ps
@@ -1091,12 +1104,15 @@ count from those. Two rules in the scan stage hold it in:
   TT (run R50); fed from the leaf itself, they came last on the tree (run
   R52).
 
-The second rule does not hold every far spare flop in. On the release's
-layout the four spare flops of one leaf, 56 to 69 um from its flop, come up
-to 3.4 ps after the latest register at SS (run R66, the same layout as
-R63). Fed from one level further up they came 17 ps after it (run R64), and
-with a BUFx12f the larger input load made the register block's leaf later
-still (run R65). This stays an open item of release 3.0.
+The first rule is release 3.0's answer to spare flops far from every
+ungated leaf. With a flop in every cluster, the 20 spare flops that got a
+buffer of their own hung on stubs of up to 87 um, and four of them came
+3.4 ps after the latest register at SS (run R66); fed from one level further
+up they came 17 ps after it (run R64), and with a BUFx12f the larger input
+load made the register block's leaf later still (run R65). With the first
+rule, 15 clusters have no flop: ten of the grid, in the east of the band, and the node writer's five, since every register of the node
+writer is gated. The other 39 spare flops arrive inside the registers' span
+at every corner (run R69).
 
 An ECO that needs a register keeps the spare flop on its leaf and builds an
 enable as a recirculating AO22 mux, or moves the clock pin to the leaf that
@@ -1120,7 +1136,7 @@ ECO 2 landed. Each of these units takes the points of a lattice (8 um by
      - register block's (more inverters and AO32)
    * - node writer (``u_node_writer``)
      - 5
-     - plain
+     - plain, without flops (no ungated flop near)
    * - arrival control (``u_arrival``)
      - 3
      - plain
@@ -1132,7 +1148,8 @@ ECO 2 landed. Each of these units takes the points of a lattice (8 um by
      - plain, flop on ``pclk``
 
 A grid of 8 by 4 plain clusters covers the rest of the south band (cells of
-24.84 x 22.20 um), so that every kind stays within reach of every cell. No
+24.84 x 22.20 um), so that every kind stays within reach of every cell; ten
+of them, in the east of the band, have no flop. No
 cluster's box goes:
 
 * over a macro or within 4 um of one, so that the register file's pins and
@@ -1162,18 +1179,20 @@ keep-outs before fill. ``make spare-cones`` measures each cluster against the
 cones of the final layout.
 
 Reach. Every standard cell of the south band lies within 22 um of a spare of
-each kind (centre to centre). With the sparser grid the worst cell lies
-20.5 um from the nearest flop (run R66), beyond the 20 um of release 2.1's
-denser grid, and the binding's reach of a metal-only ECO, twice this reach,
-is 44 um. Cells in the
+each kind but the flop (centre to centre). With the sparser grid the worst
+cell lies 20.5 um from the nearest AO32 (run R69), beyond the 20 um of
+release 2.1's denser grid, and the binding's reach of a metal-only ECO,
+twice this reach, is 44 um. Spare flops stand only where an ungated leaf
+can clock them (Spare flops, above), so their reach is shown and not bound:
+the worst cell of the band lies 61 um from one, at the east edge. Cells in the
 channels lie within 100 um, because spares are barred there; the union and
 child store that stand there change least. The placement stage measures the
 reach of every kind and stops when it is out of limit.
 
-Size and cost. 54 clusters hold 1,002 cells (10 of the register block's
-mix and 44 plain), 1.76% of the 56,965 placed cells of run R66 against a
-limit of 2%, and about 100 um2, 1.1% of the standard-cell area at
-placement. The keep-outs cover about 1,800 um2 of rows, in which no other
+Size and cost. 54 clusters hold 987 cells (10 of the register block's
+mix and 44 plain, 15 of them without a flop), 1.75% of the 56,402 placed
+cells of run R69 against a limit of 2%, and about 98 um2, 1.1% of the
+standard-cell area at placement. The keep-outs cover about 1,800 um2 of rows, in which no other
 cell stands until fill. The clock buffers of the spare flops are counted
 with the clock tree. Spares are counted apart from the function's cells in
 the README and here. At TT and 941 ps (``make spare-cost``) their leakage is
@@ -1189,21 +1208,28 @@ How they are kept. The placement stage puts the clusters in after global
 placement and repair and before legalization, and locks them. Spare gates,
 tie cells and tie nets are kept from removal and resizing throughout; spare
 flops from the scan stage on. The project's spare check holds every layout
-from the scan stage on to this plan: count and kinds, the share, the reach
-of every kind, no spare over a macro or in the channels, every input tied, and
-every spare of the placed layout still there, in its place and of its master.
+from the scan stage on to this plan: count and kinds, a flop in every cluster
+but those more than 25 um from every ungated flop of its clock (the 30 um of
+the placement stage less 5 um for the moves of later stages), the share, the
+reach of every kind but the flop, no spare over a macro or in the channels,
+every input tied, and every spare of the placed layout still there, in its
+place and of its master.
 
 A change within reach. Around the register block (its cells' median at
-89.4, 11.2 um) 12 clusters lie within 15 um, 14 within 25 um and 17 within
-40 um (``scripts/spare_left.py`` on run R66). Within 25 um that is 254
+89.3, 10.9 um) 12 clusters lie within 15 um, 14 within 25 um and 17 within
+40 um (``scripts/spare_left.py`` on run R69, the same figures as R66's). Within 25 um that is 254
 spares: 80 inverters, 28 each of ``and4``, ``or4`` and ``ao22``, 34 AO32,
 14 each of the rest, and 14 flops. ECO 1 took 61 inverters, 39 wide ANDs,
 16 wide ORs and 21 AND-OR terms with 7 registers. A change of that size
 finds its inverters, wide ORs, AND-OR terms and flops within 25 um, but
 only 34 ``and4`` within 40 um against its 39 wide ANDs, before the spare
 flops' enables and the OR-AND terms are mapped (design review, S1 and S2).
-Of the 14 flops within 25 um, 13 are on ``clk``. The node writer (median 169.0, 56.6 um) has 6 clusters
-within 15 um and 9 within 25 um.
+Of the 14 flops within 25 um, 13 are on ``clk``. The node writer (median
+169.0, 56.6 um) has 6 clusters within 15 um and 9 within 25 um, but its
+registers are all gated, so its clusters have no flop: the nearest spare
+flops lie 15 to 25 um (one) and 25 to 40 um (one more) from its median. The
+metal-only rehearsal (run R70) wired a change of 7 registers and 73 logic
+cells in the register block from spares within the binding's 44 um.
 
 Release 2.1's spares and ECO 2. The rest of this section records the
 spares of release 2.1's layout and their first use, which the plan above
