@@ -712,3 +712,41 @@ that belong to no single run.
        cone cell; own clock check 68.6 ps skew against the 65 ps target, a
        spare flop latest by 3.4 ps; no sign-off run (record
        ``r61_r66_spare_plan.rst``)
+   * - R67-R69
+     - 34f4d34
+     - final (release 3.0's layout)
+     - +21.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,579 (56,402 placed cells)
+     - the banks' clock advance at 35 ps and no spare flop far from an
+       ungated leaf (15 of 54 clusters without): own clock check 61.1 ps
+       skew (target 65); every one-row keep-out lifted before fill; R67
+       and R68 failed (record ``r67_r69_release_layout.rst``)
+   * - R70
+     - bcc87e1, c53a679
+     - metal-only ECO on R69
+     - +23.8 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 79 spares wired
+     - rehearsal of a throwaway change in the register block: frozen,
+       equiv, slack, routing, drc and lvs pass after two faults were found
+       and fixed (unfilled keep-out rows, an endpoint changed over
+       unchanged leaves) (record ``r70_rehearsal.rst``)
+   * - R71
+     - 4ff318c
+     - sign-off record of R69
+     - +24.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,579
+     - SIGNOFF PASS at 888 and 941 ps (29 groups each), own checks 10 of
+       10, drop-in equal; power 67.52 mW at 941 ps; figures in
+       ``signoff.csv`` (record ``r71_signoff_record.rst``)
