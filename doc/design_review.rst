@@ -690,15 +690,16 @@ metal-only rehearsal, not from the review.
      - medium
      - A lattice of about 12 x 10 um, and a stated tie-break.
      - placement displacement of ``u_regs`` cells: open. R68 (with S1) lost
-       setup (+12.4 ps); the 8 x 5 um lattice stays, and equal distances
-       keep the lattice's order (west first, then south), which the
-       specification does not yet say
+       setup (+12.4 ps); the 8 x 5 um lattice stays. The tie-break (west
+       first, then south) is now stated in the specification
    * - S4
      - The keep-outs end at fill, so a later functional ECO, a metal-only
        ECO's own cells and its reroute are not held off the cones.
      - medium
      - Run ``make spare-cones`` on ECO layouts too.
-     - spare-cones on the rehearsal's layout
+     - spare-cones on the rehearsal's layout: run once by hand on R70, 0 of
+       54 clusters within 2 um of a cone cell; the ECO targets do not run
+       it, so it stays open
    * - S5
      - Up to about 9 buffered spare flops can hang on one parent net, and a
        buffered spare flop can come early.
@@ -741,7 +742,8 @@ metal-only rehearsal, not from the review.
        scan stage.
      - medium
      - Write the reason down, or tie them until then.
-     - early sign-off of the placed layout
+     - written down (specification, Spare flops); the early sign-off of the
+       placed layout was not run on them
    * - S11
      - Nothing says the tester's patterns must be made anew for release
        3.0.
@@ -777,9 +779,10 @@ metal-only rehearsal, not from the review.
        spare flop for ``l1_ready``.
      - low
      - Write the restriction down; update the row.
-     - the Timing budgets row is updated (the flag is a register of the
-       RTL); the channels' restriction stands as the Reach paragraph gives
-       it, and the rule for no clear point is not yet written
+     - fixed in the documents: the Timing budgets row is updated (the flag
+       is a register of the RTL), the channels' restriction stands in the
+       Reach paragraph, and the specification says that the stage stops
+       where no point is clear
    * - S17
      - The final stage lifted only the keep-outs that touched a spare, so
        the rows above and below each cluster stayed unfilled: 27 n-wells

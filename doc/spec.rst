@@ -1081,7 +1081,11 @@ constant. Hung on the clock root before the tree is built, the spare flops
 took leaves of their own, and hold repair then needed 680 cells (run R49). So
 the clock tree stage builds the tree without them, and the scan stage joins
 each one to the leaf of the nearest ungated flop of its clock, where the scan
-order keeps it among that leaf's flops.
+order keeps it among that leaf's flops. From placement until then, each spare
+flop's clock pin waits on a net of its own (``spare_cNN_ck_clk`` or
+``spare_cNN_ck_pclk``) that nothing drives, so the clock tree stage neither
+sees nor balances it; the placed and tree stages' timing leaves these flops
+unclocked, and they hold no function, since their data is tied.
 
 A spare flop should not set the latest or the earliest clock arrival of the
 block, since the skew and the port registers' 30 ps rule (Timing budgets)
@@ -1123,7 +1127,9 @@ then alter a scan port's path. The APB block's cluster has its spare flop on
 
 Where the clusters stand (release 3.0). Most clusters stand where ECO 1 and
 ECO 2 landed. Each of these units takes the points of a lattice (8 um by
-5 um, centred on the unit's median cell) that lie nearest that median:
+5 um, centred on the unit's median cell) that lie nearest that median;
+between points at equal distance, the one further west comes first, then
+the one further south:
 
 .. list-table::
    :header-rows: 1
@@ -1164,7 +1170,9 @@ cluster's box goes:
 * within 2 um of another cluster.
 
 A cluster that would land on any of these moves to the nearest clear point
-within 15 um.
+within 15 um. Where no point within 15 um is clear, the placement stage
+stops with an error that names the wanted place; no cluster is dropped or
+moved further without a change to the plan.
 
 Keep-outs. The cones of the routed layout are not those of the placed one.
 Repair buffers the critical nets after placement, and legalization moves

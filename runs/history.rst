@@ -42,9 +42,26 @@ left them as they are, since that RTL is released.
 Open items of earlier releases
 ------------------------------
 
-These were listed in the README's Open section until release 2.2, which
-keeps only what is open for the current release there. None is closed by
+These were listed in the README's Open section until a later release,
+which keeps only what is open for the current release there. None is closed by
 moving it here.
+
+Release 2.2 (moved here when release 3.0 became the current release):
+
+- The tester's stuck-at patterns of release 2.1 do not hold for release 2.2
+  (two spare flops and ``rdata_core[26]`` and ``[27]`` capture new logic);
+  the project makes none (integration notes, Release 2.2).
+- ECO 2 loads ``l1_ready``'s input buffer net with 48 um of wire: its worst
+  path fell from +50.9 to +43.5 ps at SS at 888 ps, within budget (R57
+  onwards, Attempt 2).
+- 12 of release 2.1's 60 spare clusters lie within 2 um of a cell of the
+  routed critical cones, c12 (used by ECO 2) among them (R57 onwards, The
+  cones after routing).
+- A change of ECO 1's size (139 cells, 7 flops) is beyond release 2.1's
+  spares' reach (specification, Spare cells, and R57 onwards, Spares left).
+- Release 2.1's spare flop clock stubs: 18 have a buffer of their own, a
+  spare flop sets the latest clock arrival (2.6 ps after the latest
+  function register) and the skew is 71.0 ps (R57 onwards, Clock skew).
 
 Release 2.1:
 

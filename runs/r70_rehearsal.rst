@@ -81,7 +81,9 @@ What it shows, and what it does not
   keep-out rows (S17) and the change finder's blind spot for endpoints over
   unchanged leaves, now screened in the metal-only route (the functional
   route still lacks it; ECO notes).
+- ``make spare-cones`` on the ECO layout (the review's S4), run once by
+  hand with the ECO's database in place of the final one: 0 of 54 clusters
+  within 2 um of a cone cell.
 - Not run: the sign-off groups outside the six above (bench, power and the
-  rest) on the ECO layout, ``make spare-cones`` on the ECO layout (the
-  review's S4), and hold at FF of the register block's ends before the
-  change (S8).
+  rest) on the ECO layout, and hold at FF of the register block's ends
+  before the change (S8).
