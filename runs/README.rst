@@ -750,3 +750,18 @@ that belong to no single run.
      - SIGNOFF PASS at 888 and 941 ps (29 groups each), own checks 10 of
        10, drop-in equal; power 67.52 mW at 941 ps; figures in
        ``signoff.csv`` (record ``r71_signoff_record.rst``)
+   * - R72
+     - b63aa27
+     - release run of release 3.0
+     - +24.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,579
+     - fresh clone beside the checkout, empty cache: SIGNOFF PASS at 888
+       and 941 ps with the release bars (30 groups each, lock and record
+       among them), own checks 10 of 10, drop-in equal; 12 files equal
+       the project build byte for byte, ``build.sha256`` renewed; a first
+       try from a clone under the cache found no locked limits and does
+       not count (record ``r72_release.rst``)

@@ -9,58 +9,44 @@ chip places it 96 times, half of the copies mirrored. The Gozo-BRU
 specification and the Gozo-BRU interface (`doc/`) describe it, beside the
 design review and the integration notes.
 
-![Layout of release 2.2, ECO 2's spares marked, run R59](runs/layout.png)
+![Layout of release 3.0, its 54 spare clusters marked (a dot: the cluster holds a spare flop), run R69](runs/layout.png)
 
 ## Status
 
-The head's tree builds release 3.0's RTL, which is release 2.2's function:
-ECO 2 is folded into the RTL, the reference model, the cases and the
-testbench, exactly as its patch had them (commit 9e367ac; the sign-off's
-function groups and CI pass on it, [R60](runs/r60_fold.rst)). Release
-3.0's new base layers are work in progress and not signed off. The new
-spare plan (commit ac6bdeb) gives layout R66: +23.4 ps setup at SS at
-888 ps and +6.4 ps hold at FF in the flow's view, 377 hold cells, 56,965
-placed cells, no spare cluster within 2 um of a routed cone cell, but a
-clock skew of 68.6 ps against the 65 ps target
-([R61 to R66](runs/r61_r66_spare_plan.rst)). No sign-off has run on it.
-The figures below are release 2.2's.
+**Release 3.0 is commit b63aa27, signed off as a whole at both speed
+grades by its release run R72**: SIGNOFF PASS with the release bars at
+888 ps (`signoff/bru_1125.toml`) and 941 ps (`signoff/bru.toml`), the own
+checks 10 of 10 and the drop-in comparison, from a fresh clone with an
+empty cache ([R72: release run of release 3.0](runs/r72_release.rst));
+the commits after it change documents, records and the digest file only.
+Release 3.0 has new base masks: ECO 2 folded into the RTL
+([R60](runs/r60_fold.rst)), and the spares placed again where late
+changes land, 54 clusters and 987 cells ([R61 to R66](runs/r61_r66_spare_plan.rst),
+[R67 to R69](runs/r67_r69_release_layout.rst)). The metal-only route was
+rehearsed on it ([R70](runs/r70_rehearsal.rst)), and the closing record
+run R71 recorded both grades ([R71](runs/r71_signoff_record.rst)).
 
-**Release 2.2 is commit c2948b8, signed off as a whole at both speed grades
-by its release run R59**: SIGNOFF PASS with the release bars for release
-2.2 at 888 ps and 941 ps and for release 2.1 beside it (that commit's
-`signoff/bru_eco2_1125.toml`, `signoff/bru_eco2.toml`, `signoff/bru_1125.toml`
-and `signoff/bru.toml`; the last two now describe release 3.0),
-the own checks 10 of 10 on both layouts and the drop-in comparison, from a
-fresh clone with an empty cache ([R59: release run of release 2.2](runs/r59_release.rst)).
-Release 2.2 is release 2.1's layout with ECO 2 made in metal alone: STATUS[26]
-and STATUS[27], two sticky back-pressure flags, wired from 10 spare cells,
-with no cell added, removed, moved or resized
-([R57 onwards: ECO 2 in metal alone](runs/r57_eco2.rst)).
-The closing record run R58 recorded both grades of the ECO layout.
-
-| Target | Limit | 1.125 GHz (888 ps), release 2.2 | 1.0625 GHz (941 ps), release 2.2 |
+| Target | Limit | 1.125 GHz (888 ps) | 1.0625 GHz (941 ps) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, the grade's locked limits, release bars | PASS, 31 groups (frozen and record among them) | PASS, 31 groups |
-| Metal-only ECO | no cell added, removed, moved or resized; base layers, pins and outline as release 2.1's | 0, 0, 0, 0; 29 nets routed again; frozen group passes | the same layout |
-| Setup, both modes, SS, TT and FF | 0; at least +15 ps at SS at 888 ps | +23.4 ps (functional, SS; release 2.1: +23.4) | +76.4 ps (functional, SS) |
-| Hold | 0 | +4.3 ps (FF) | +4.3 ps (FF) |
-| Port budgets | 380 ps in, 470 ps out, APB 1.8 ns | met; port skew 25.1 ps (limit 30), the L1 flag's flop 9 to 10 ps from the mean | met |
-| Clock insertion, skew | 350 ps, 80 ps | 244.1 ps, 71.0 ps over SS, TT and FF (own check) | the same tree |
-| Power | recorded, plan 100 mW; at most 70.4 mW at 941 ps | 71.62 mW | 67.74 mW (release 2.1: 67.74) |
-| Placed cells | at most 57,000 with the spares | 55,814, 1,080 of them spares | the same layout |
-| Spare cells | at most 2% of placed cells, every cell within reach of each kind | 1.93%, reach 18.8 um in the band and 98.3 um in the channels; 10 wired into ECO 2, every other one tied (own check) | the same layout |
-| Throughput, latency | 100%, at most 16 cycles | 100%, 16 cycles (the patched copy's bench) | 100%, 16 cycles |
-| Coverage, mutants | lines and branches 90%, mutants 85% | lines 100%, branches 98.53%, mutants 90% (control 100%), three faults caught | the same |
-| Liberty views against flat timing | 10 ps, every port arc at SS, TT and FF | 0.6 ps worst over 4,272 arcs (own check, ECO layout, timed at 888 ps) | the views serve both grades |
-| Drop-in | outline, pins, power pins and pin map as releases 1.3, 2.0 and 2.1 | equal (`make dropin`) | the same layout |
-| Pin match, abstract | both orientations | every pin on track in R0 and MY, every shape inside the outline (own checks) | the same layout |
-| Scan | 17 chains, shift through every chain | release 2.1's chains and order, two spare flops in use; every chain shifts (own check) | the same layout |
-| Utilization, SLVT share | 56 +- 2.5% at start; at most 32% SLVT | 55.9% (61.7% placed), 25.6% SLVT (own checks) | the same layout |
-| Static IR drop | 2% per rail, macros at the grade's full rate | 0.86% (5.4 mV) | 0.81% (5.1 mV) |
+| Sign-off | SIGNOFF PASS, the grade's locked limits, release bars | PASS, 30 groups (record among them) | PASS, 30 groups |
+| Setup, both modes, SS, TT and FF | 0; at least +15 ps at SS at 888 ps | +24.0 ps (functional, SS; release 2.2: +23.4) | +77.0 ps (functional, SS) |
+| Hold, hold cells | 0; at most 500 cells | +7.4 ps (FF); 473 hold cells (flow's count) | +7.4 ps (FF) |
+| Port budgets | 380 ps in, 470 ps out, APB 1.8 ns; port registers within 30 ps of the mean | met; port skew 26.0 ps | met |
+| Clock insertion, skew | 350 ps; 65 ps over SS, TT and FF (own check) | 242.7 ps, 61.1 ps (release 2.2: 71.0) | the same tree |
+| Power | at most 70.4 mW at 941 ps | 71.38 mW | 67.52 mW (release 2.2: 67.74) |
+| Placed cells | at most 57,000 with the spares | 56,402, 987 of them spares | the same layout |
+| Spare cells | at most 2%; within 25 um of the register block 150 spares, 8 flops, 20 AO32; 4 clusters within 15 um of the node writer | 1.75%; 254, 14, 34; 6 (`scripts/spare_left.py`); reach 20.5 um in the band; no cluster within 2 um of a routed cone cell (`make spare-cones`) | the same layout |
+| Throughput, latency | 100%, at most 16 cycles | 100%, 16 cycles | 100%, 16 cycles |
+| Coverage, mutants | lines and branches 90%, mutants 85% | lines 100%, branches 98.53%, mutants 90% (control 100%), three faults caught; the register block's bench catches its three flag mutants | the same |
+| Liberty views against flat timing | 10 ps at SS, TT and FF | 0.5 ps worst over 4,272 arcs (own check) | the views serve both grades |
+| Drop-in | outline, pins, power pins and pin map as releases 1.3 to 2.2 | equal (`make dropin`) | the same layout |
+| Scan | 17 chains, shift through every chain | 808 or 809 and 92 flops, 39 spare flops; every chain shifts (own check) | the same layout |
+| Utilization, SLVT share | 56 +- 2.5% at start; at most 32% SLVT | 55.9% (61.6% placed), 28.5% SLVT (own checks) | the same layout |
+| Static IR drop | 2% per rail | 0.86% (5.41 mV) | 0.81% (5.11 mV) |
 | DRC, LVS | clean | pass, the deck on 72 of 360 windows, LVS with the macros as black boxes | pass |
 
-Figures are from the release run R59 and the record run R58, which
-agree; release 2.1's own figures are those of its release run R56.
+Figures are from the release run R72 and the record run R71, which agree,
+except the hold cells, counted from the flow's logs of R69.
 
 ### Releases
 
@@ -70,37 +56,31 @@ rebuilt by make in a clone of its commit, beside the project's checkout.
 
 | Release | Commit | Release run | Signed off as a whole | What changed |
 |---|---|---|---|---|
-| 1.0 | dae6d24 | R21 (`runs/r21_release.rst`) | yes (own Liberty check then judged setup, hold and late clock to output only) | two lanes at the planned size, hand-off views |
-| 1.1 | 8b8cf05 | R32 (`runs/r32_release.rst`) | no: own checks 8 of 9 (hand-off Liberty views 10.9 ps from flat timing, limit 10) | scan chains ordered on the clock tree, 384 hold cells in place of 5,717 |
-| 1.2 | ce3bafb | R35 (`runs/r35_release.rst`) | yes, own checks 9 of 9 | hand-off Liberty views within 0.5 ps of flat timing; same layout as 1.1 |
-| 1.3 | f89542d | R38 (`runs/r38_release.rst`) | yes, for the ECO layout and release 1.2's, own checks 9 of 9 | functional ECO 1 on release 1.2's layout: ERR_SLOT[22:16] and STATUS[25] |
-| 2.0 | 63bd455 | R45 (`runs/r45_release.rst`) | yes, at 888 and 941 ps, own checks 9 of 9, drop-in equal to 1.3 | a new layout of release 1.3's RTL closed at 888 ps for both grades |
-| 2.1 | b96a1b9 | R56 (`runs/r56_release.rst`) | yes, at 888 and 941 ps, own checks 10 of 10, drop-in equal to 1.3 and 2.0 | release 2.0's RTL on a new layout with 1,080 spare cells for metal-only ECOs |
-| 2.2 | c2948b8 | R59 (`runs/r59_release.rst`) | yes, at 888 and 941 ps beside release 2.1's, own checks 10 of 10 on both layouts, drop-in equal to 1.3, 2.0 and 2.1 | metal-only ECO 2 on release 2.1's layout: STATUS[26] and STATUS[27] from 10 spares, 29 nets routed again, no cell changed |
+| 1.0 | dae6d24 | R21 | yes (own Liberty check then judged setup, hold and late clock to output only) | two lanes at the planned size, hand-off views |
+| 1.1 | 8b8cf05 | R32 | no: own checks 8 of 9 (Liberty views 10.9 ps from flat timing) | scan chains ordered on the clock tree |
+| 1.2 | ce3bafb | R35 | yes, own checks 9 of 9 | Liberty views within 0.5 ps of flat timing |
+| 1.3 | f89542d | R38 | yes, own checks 9 of 9 | functional ECO 1: ERR_SLOT[22:16] and STATUS[25] |
+| 2.0 | 63bd455 | R45 | yes, at 888 and 941 ps, own checks 9 of 9 | a new layout closed at 888 ps for both grades |
+| 2.1 | b96a1b9 | R56 | yes, at 888 and 941 ps, own checks 10 of 10 | 1,080 spare cells for metal-only ECOs |
+| 2.2 | c2948b8 | R59 | yes, at 888 and 941 ps beside release 2.1's, own checks 10 of 10 on both | metal-only ECO 2: STATUS[26] and STATUS[27] from 10 spares |
+| 3.0 | b63aa27 | R72 | yes, at 888 and 941 ps, own checks 10 of 10, drop-in equal to 1.3 to 2.2 | new base masks: ECO 2 in the RTL, 987 spares where late changes land |
 
 Releases 1.2, 1.3, 2.0, 2.1 and 2.2 stay buildable from their commits
-(ce3bafb, f89542d, 63bd455, b96a1b9, c2948b8; release 2.1 also from c2948b8,
-whose tree builds it beside ECO 2's patch). How they and the
-older ones were rebuilt, and the open items of earlier releases, are in
+(ce3bafb, f89542d, 63bd455, b96a1b9, c2948b8; release 2.1 also from
+c2948b8). Their run records are in `runs/`, and how they and the older
+ones were rebuilt, with the open items of earlier releases, is in
 [Release history and open items in detail](runs/history.rst).
 
-### Open
+### Open (release 3.0)
 
-- The tester's stuck-at patterns of release 2.1 do not hold for release 2.2 (two spare flops and `rdata_core[26]` and `[27]` capture new logic); the project makes none ([integration notes](doc/integration.rst), Release 2.2).
-- The register block's own bench (`tests/regs`, in CI) checks the flags' meet rules cycle by cycle and catches the three flag mutants that the top-level bench misses through the APB crossing. The interface now states when a CTRL write takes effect (before its response), so the locked bench's 4 cycles lie within the bound.
-- Release 3.0: the clock skew of R66 is 68.6 ps against the 65 ps target, and four buffered spare flops come 3.4 ps after the latest register at SS ([R61 to R66](runs/r61_r66_spare_plan.rst)).
-- Release 3.0: the review of the spare plan found S1 to S16, none fixed yet, among them too few `and4` near the register block for a change of ECO 1's size ([design review](doc/design_review.rst), Release 3.0 spare plan).
-- Release 3.0: no sign-off, no metal-only rehearsal, no release run, no views or digests yet; `runs/build.sha256` still holds release 2.2's.
-- ECO 2 loads `l1_ready`'s input buffer net with 48 um of wire: its worst path fell from +50.9 to +43.5 ps at SS at 888 ps, within budget ([R57 onwards](runs/r57_eco2.rst), Attempt 2).
-- Release 2.2: 12 of the 60 spare clusters lie within 2 um of a cell of the routed critical cones, c12 (used by ECO 2) among them ([R57 onwards](runs/r57_eco2.rst), The cones after routing); release 3.0's keep-outs leave none (R61).
-- A change of ECO 1's size (139 cells, 7 flops) is beyond the spares' reach and needs new base masks; what is left near each unit after ECO 2 is in the specification (Spare cells) and the run record (Spares left).
-- The spare flops' clock stubs: 18 have a buffer of their own, a spare flop sets the latest clock arrival (2.6 ps after the latest function register) and the skew is 71.0 ps against 62.0 in release 2.0 ([R57 onwards](runs/r57_eco2.rst), Clock skew).
-- No spare flop below a clock gate has been used in an ECO.
+- A change of ECO 1's full size (39 wide ANDs) is not yet shown to bind: the rehearsal's change was half of ECO 1's logic, and the register block's mix has 2 `and4` a cluster (design review, Release 3.0 spare plan, S1; S3, the lattice, is open too).
+- The node writer's registers are all gated, so its five clusters have no spare flop; a late register change there takes one 15 to 40 um away (specification, Spare cells).
+- Hold cells are 473 of the 500 allowed since the banks' clock advance went from 40 to 35 ps ([R67 to R69](runs/r67_r69_release_layout.rst)).
+- The functional ECO route does not screen endpoints that change over unchanged registers; the sign-off's equivalence is its only check of them (`eco/README.rst`).
+- Review findings S2 (the mix sized from mapped counts), S4 (spare-cones is not part of the ECO targets), S5 (stub buffers capped a parent net), S7 (rules for moving a spare flop's clock pin) and S8 (a hold budget for metal-only changes) stand open as the design review lists them.
+- The tester's patterns must be made anew for release 3.0; the project makes none ([integration notes](doc/integration.rst), Release 3.0).
+- The SRAM models have a typical view only, so timing through them, power and IR drop are estimates; the macros have no layout, so the GDS holds empty cells and LVS and DRC do not see inside them; the DRC deck ran on 72 of the die's 360 windows ([integration notes](doc/integration.rst), Known limits).
 - The metal-only ECO route needs the z3 prover, and CI does not run it.
-- The SRAM models have a typical view only, so timing through them, power and IR drop are estimates ([integration notes](doc/integration.rst), Known limits).
-- The banks and the register file have no layout in the kit, so the GDS holds empty cells and LVS and DRC do not see inside them (the same section).
-- The sign-off's DRC deck ran on 72 of the die's 360 windows, drawn by a seed (the same section).
-- The open items of releases 1.0 to 2.1 stand in [Release history and open items in detail](runs/history.rst), Open items of earlier releases.
 
 ## Build and test
 
@@ -110,10 +90,10 @@ The tree builds release 3.0's RTL (release 2.2's function, with STATUS[26]
 and STATUS[27] in the RTL); releases 2.2 and older are built from their
 commits (Releases above).
 
-- `make final` builds it from synthesis to the routed GDS under `build/bru`, and `make views` its hand-off views ([integration notes](doc/integration.rst), Hand-off views).
+- `make final` builds it from synthesis to the routed GDS under `build/bru`, `make views` its hand-off views ([integration notes](doc/integration.rst), Hand-off views) and `make spare-picture` the layout picture with the spares marked.
 - `make eco-layout eco-views ECO=name ECO_SCOPE=u_regs ECO_MODE=metal` makes a late change, written as `eco/name.patch`, on that layout in metal alone (Functional ECOs, in `eco/`); the head holds no such patch.
 - `make signoff` rebuilds what changed, runs the machine's `signoff` command on both grades' configurations in `signoff/` and then the own checks (`checks/`) and the drop-in comparison.
-- `make digest-check` compares the build with `runs/build.sha256`, which holds release 2.2's digests from R59 (both of its layouts) until release 3.0's release run renews it: at the head it fails.
+- `make digest-check` compares the build with `runs/build.sha256`, release 3.0's digests from its release run R72.
 - `make bench` runs the testbench in both simulators; the patched copy's bench runs in the sign-off.
 
 ## Tools
