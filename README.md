@@ -94,7 +94,7 @@ commits (Releases above).
 - `make eco-layout eco-views ECO=name ECO_SCOPE=u_regs ECO_MODE=metal` makes a late change, written as `eco/name.patch`, on that layout in metal alone (Functional ECOs, in `eco/`); the head holds no such patch.
 - `make signoff` rebuilds what changed, runs the machine's `signoff` command on both grades' configurations in `signoff/` and then the own checks (`checks/`) and the drop-in comparison.
 - `make digest-check` compares the build with `runs/build.sha256`, release 3.0's digests from its release run R72.
-- `make bench` runs the testbench in both simulators; the patched copy's bench runs in the sign-off.
+- `make bench` runs the testbench in both simulators, and `make regs-bench` the register block's own bench and its flag mutants.
 
 ## Tools
 
