@@ -189,6 +189,22 @@ proc clock_port {net} {
     return ""
 }
 
+# Whether a clock net reaches its port through buffers and inverters alone,
+# with no clock gate on the way (the scan stage and the spare placement)
+proc ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
 # Hold repair, with the kit's delay cells freed for it alone
 proc repair_hold {args} {
     global hold_cells

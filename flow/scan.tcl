@@ -50,19 +50,6 @@ proc distance {a b} {
 # Hung on the root before the tree, the spare flops took leaves of their own
 # and the hold repair needed 680 cells in place of 314 (run R49), so they
 # join the built tree here, where the scan order keeps them with that leaf.
-proc ungated {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[llength [$net getBTerms]] > 0} { return 1 }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
-    }
-    return 0
-}
 set ungated_flops [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} { continue }

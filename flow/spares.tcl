@@ -254,27 +254,13 @@ proc nearest_enable {x y} {
 # Where none lies within spare_stub_limit, it needed a clock buffer of its
 # own and a stub of 35 to 87 um, and such flops were the latest sinks of the
 # tree by up to 5.8 ps (runs R66 and R67). Such a cluster gets no flop.
-proc spare_clock_port {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms] > 0} { return [[lindex $bterms 0] getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return "" }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} { return "" }
-    }
-    return ""
-}
 set ungated_points [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [string match ${spare_prefix}* [$inst getName]]} { continue }
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-    set port [spare_clock_port [$iterm getNet]]
-    if {$port eq ""} { continue }
+    if {![ungated [$iterm getNet]]} { continue }
+    set port [clock_port [$iterm getNet]]
     set box [$inst getBBox]
     dict lappend ungated_points $port [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
