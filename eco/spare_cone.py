@@ -430,13 +430,10 @@ def cut(args):
     # something else: in the rehearsal on run R69, a new address in the
     # decode changed u_regs.slverr_core over the same leaves, the change
     # finder passed it by, and the sign-off's equivalence failed on it.
-    # Random simulation over the same leaf values misses it (the new address
-    # is one in 1,024), so each such endpoint gets a proof against the
-    # layout's net; one that z3 does not prove equal joins the changed ones,
-    # and the others keep the layout's logic.
+    # Every other endpoint of the scope therefore joins the list, and the
+    # step below keeps the layout's logic only where z3 proves it equal.
     listed = {endpoint for endpoint, _ in endpoints}
-    same_leaves = []
-    screen_proofs = 0
+    same_leaves = set()
     for endpoint, net in sorted(new.endpoints().items()):
         if endpoint in listed or endpoint.startswith("port:"):
             continue
@@ -445,18 +442,10 @@ def cut(args):
         name, pin = endpoint.rsplit("/", 1)
         if name in added or pin == "CLK":
             continue
-        layout_net = layout.cells[name][1].get(pin) if name in layout.cells else None
-        if layout_net is None:
+        if name not in layout.cells or layout.cells[name][1].get(pin) is None:
             sys.exit(f"spare_cone: {endpoint} of the new netlist has no pin in the layout")
-        if new_simulator.value(net)[0] == layout_simulator.value(layout_net)[0]:
-            screen_proofs += 1
-            if prove_equal(new, layout, functions, directions, net, layout_net, False,
-                           args.verilog + ".screen.smt2") == "unsat":
-                continue
         endpoints.append((endpoint, net))
-        same_leaves.append(endpoint)
-    print(f"spare_cone: {len(same_leaves)} endpoints in {', '.join(args.scope)} compute anew over the same "
-          f"leaves, {screen_proofs} proofs: {' '.join(same_leaves)}")
+        same_leaves.add(endpoint)
 
     # Cut, from each endpoint down: a net that the layout already has is
     # taken from there, once a proof shows it equal
@@ -484,6 +473,9 @@ def cut(args):
                 continue
         changed_endpoints.append((endpoint, net))
     endpoints = changed_endpoints
+    same_leaves = [endpoint for endpoint, _ in endpoints if endpoint in same_leaves]
+    print(f"spare_cone: {len(same_leaves)} endpoints in {', '.join(args.scope)} compute anew over the same "
+          f"leaves: {' '.join(same_leaves)}")
 
     def take_over(net):
         if net in input_of_net:
@@ -593,7 +585,7 @@ def cut(args):
             report.write(f"  {endpoint}\n")
         for register in registers:
             report.write(f"  {register['name']} (clock {register['clock']})\n")
-        report.write(f"endpoints over unchanged leaves that simulation or z3 finds changed, among the above "
+        report.write(f"endpoints over unchanged leaves that z3 does not prove equal, among the above "
                      f"({len(same_leaves)}):\n")
         for endpoint in same_leaves:
             report.write(f"  {endpoint}\n")
