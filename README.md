@@ -18,7 +18,7 @@ grades by its release run R72**: SIGNOFF PASS with the release bars at
 888 ps (`signoff/bru_1125.toml`) and 941 ps (`signoff/bru.toml`), the own
 checks 10 of 10 and the drop-in comparison, from a fresh clone with an
 empty cache ([R72: release run of release 3.0](runs/r72_release.rst));
-the commits after it change documents, records and the digest file only.
+the commits after it change documents, records, the digest file, the ECO route and one flow procedure moved to the common file, after which the build is still byte-equal (`make digest-check`).
 Release 3.0 has new base masks: ECO 2 folded into the RTL
 ([R60](runs/r60_fold.rst)), and the spares placed again where late
 changes land, 54 clusters and 987 cells ([R61 to R66](runs/r61_r66_spare_plan.rst),
