@@ -4,7 +4,9 @@ R72: release run of release 3.0
 Release 3.0 is commit b63aa27: release 2.2's function with ECO 2 folded
 into the RTL, on new base layers (R69's layout, record
 ``r67_r69_release_layout.rst``). The commits after it change documents,
-records and ``runs/build.sha256`` only. The release run cloned b63aa27
+records, ``runs/build.sha256``, the metal-only ECO cut, and move one flow
+procedure into the common file; the build after that move is byte-equal
+(``make digest-check``, 12 of 12). The release run cloned b63aa27
 beside the project's own checkout, linked an empty build folder under the
 machine's cache, and ran::
 
