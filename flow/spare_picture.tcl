@@ -76,5 +76,5 @@ gui::show {
 
     save_image -width 2000 -area [list 0 0 [expr {$die_width + 90.0}] $die_height] \
         -display_option {Nets/Power false} -display_option {Nets/Ground false} $env(IMAGE_FILE)
-}
+} false
 puts "spare picture: [llength $clusters] clusters, $env(IMAGE_FILE)"
