@@ -790,3 +790,98 @@ metal-only rehearsal, not from the review.
      - high
      - Lift every one-row keep-out before fill.
      - fixed in R69: 1,601 lifted, the rehearsal's LVS passes
+
+Release 4.0 power plan
+----------------------
+
+The power plan (specification, Power) was reviewed from the requirements,
+the request for release 4.0, the specification and the interface
+specification alone, before the first layout of the changed RTL and flow.
+The plan was then fixed as the column says. The review worked the read and
+capture cycles with both lane counts, a freeze, an admission in the cycle
+of a release and writes next to reads, and found no case in which a kept
+value reaches a port or a used register. It also found scan shift, scan
+capture, each reset alone, hold at the gates and insertion delay sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The whole saving lies in the macros' Liberty clock energy, which the
+       sign-off counts beside their fixed figures; the logic gets nothing
+       back, and the macros' Liberty is typical-only.
+     - high
+     - The sign-off's power settings stay as release 3.0's. The plan, the
+       README and the integration notes say that the saving is modelled
+       macro clock energy and an estimate, and the breakdown gives the
+       macros' Liberty part and the logic part apart.
+     - the breakdown of release 3.0 and 4.0 at both grades, with the macro
+       clock pins' toggle rates against the enables' duty
+   * - P2
+     - The macro pins are the earliest sinks and the skew had 3.9 ps left
+       (61.1 of 65 ps); a gate of about 25 ps against a tree net taken
+       about that much earlier may move them, and a later pin at FF adds
+       hold cells at the bank inputs (473 of 500).
+     - high
+     - The clock tree stage times each try at the macro pin through the
+       gate and reports every macro pin's arrival against its target.
+     - the stage's macro clock report, the own clock check at SS, TT and
+       FF, and the hold cell count of the first layout
+   * - P3
+     - The assertion that no bank is written in a read cycle does not
+       show that each capture follows a read, and the equivalence check
+       cannot compare the wrappers as boxes, since their macros' clock pins
+       differ.
+     - medium
+     - The assertion now holds that each capture follows a cycle in which
+       every bank was read and none written; the specification lists the
+       kept values and their readers. The equivalence check compares the
+       top with the two wrappers as boxes, whose ports are unchanged.
+     - the testbench (every run, both simulators); the assertion fails on a
+       copy whose arrival stage stores a box in the admission cycle; the
+       equivalence record of release 4.0
+   * - P4
+     - The breakdown was given at 941 ps only, without the internal,
+       switching and leakage split, the Vt split or the idle figure, and its
+       macro rows summed to 17.20 of 18.27 mW.
+     - medium
+     - The breakdown at both grades with both splits and the idle figure.
+     - the breakdown record of release 3.0
+   * - P5
+     - The reason given for not gating the arrival stage was wrong: its 128
+       slots' state holds in 127 of 128 cycles (about 0.8 mW).
+     - low
+     - The reason is corrected: the saving is not needed for the target,
+       and those ungated flops are what lets the register block's clusters
+       hold spare flops.
+     - none (documents)
+   * - P6
+     - The enables were said to come from registers a few gates away with
+       500 ps of slack; a bank's enable crosses the block from the arrival
+       stage, and its slack is the chip enable pin's less the gate's
+       earlier edge.
+     - low
+     - The specification derives the enable's slack from the chip enable
+       pin's.
+     - setup at SS at 888 ps of the six gates' enables in the layout's
+       timing
+   * - P7
+     - The plan spoke of the banks' 35 ps advance, but the gates of the
+       register file hang the same way.
+     - low
+     - The specification states the advance for the banks and the register
+       file alike.
+     - as P2
+   * - P8
+     - The Scan section said that every clock gate takes ``scan_en``; the
+       six macro gates do not, and scan cannot observe their faults.
+     - low
+     - The Scan and Clock tree sections name the six gates as exceptions.
+     - the shift simulation through every chain and the scan-target check
+       in CI

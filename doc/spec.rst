@@ -899,8 +899,8 @@ of clock advance for the banks and up to 45 ps of spread among the registers;
 release 3.0 aims at 65 ps in all. Port registers also stay within 30 ps of the
 mean arrival.
 
-The banks' clock pins are taken from the tree about 35 ps ahead of their
-slice's registers (40 ps up to release 2.2; with 40 ps the earliest bank pin
+The banks' and the register file's clock pins are taken from the tree about
+35 ps ahead of the registers that launch into them (40 ps up to release 2.2; with 40 ps the earliest bank pin
 lay 65.1 ps before the latest register at SS in run R66, and with 35 ps the
 span was 60.0 ps in run R67). Every bank input has a 50 ps hold time. With
 8 ps hold uncertainty, the launching flop's clock to output and the wire then
@@ -920,6 +920,11 @@ registers' mean clock arrival, so the clock tree stage hangs these gates on
 the tree net that puts their registers about 10 ps ahead of the mean. Left
 where the tree put them they came 28 ps after it at FF, and hold repair then
 padded about 470 input paths (run R40).
+
+Six more clock gates, with their test enables tied low, stop the macros'
+clocks in cycles without an access: one in each bank's wrapper and one on
+each of the register file's two clock pins (Power). The banks' and register
+file's clock buffers feed these gates, which sit beside the macro pins.
 
 ``pclk`` drives about 90 flops around the APB block in the centre, on a small
 tree of its own.
@@ -946,9 +951,11 @@ their clock path and need no hold cells. Each chain starts with the flop
 nearest its ``scan_in`` pin and ends with the one nearest its ``scan_out``
 pin, taken from any chain and traded place for place, since a chain's two
 pins lie about 39 um apart and its sector may lie to one side of them; both
-ends stay within 50 um of the pins. The clock gates take
-``scan_en`` on their test enable, so every gated clock runs while the chains
-shift. Shift mode runs both clocks at 10 ns with ``scan_en`` high. The RTL has
+ends stay within 50 um of the pins. The clock gates of registers take
+``scan_en`` on their test enable, so every register's gated clock runs while
+the chains shift. The six gates of the macros' clocks have their test enables
+tied low and follow the macros' enables (Power). Since they drive only macro
+clock pins, scan cannot observe their faults. Shift mode runs both clocks at 10 ns with ``scan_en`` high. The RTL has
 the scan ports, with ``scan_out`` tied low, and the layout connects them.
 
 Spare cells
@@ -1347,6 +1354,189 @@ ECO 2 took 2 of the 6 AO32 within 15 um of the register block and 3 of
 the 10 within 25 um, so a further change of three-input AND-OR terms there
 reaches farther. The node writer has two clusters within 15 um of its
 median, since its cells spread over the east half.
+
+Power
+-----
+
+The power figure is the sign-off's: the final netlist with its extracted
+parasitics at SS, on the activity of the testbench's sustained workload, at
+the grade's period, plus the macros' fixed figures (9 mW a bank and 2 mW for
+the register file at 941 ps, 38.0 mW in all, and 40.28 mW at 888 ps; see
+Power grid). The rest is the block less its macros' fixed figures. Release
+3.0 took 67.52 mW at 941 ps and 71.38 mW at 888 ps, of which the rest was
+29.52 and 31.10 mW. Release 4.0 must take at most 64.6 and 68.3 mW, the rest
+10% below release 3.0's at each grade (26.57 and 27.99 mW).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of release 3.0's rebuild (run R73, ``make power-breakdown``
+on the sign-off's instance report) at 941 ps, the rest only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Kind
+     - mW
+     - Cells and notes
+   * - SRAM macros (their Liberty)
+     - 18.27
+     - four banks 2.87 each, register file 5.72; almost all of it clock
+       pin energy, charged on every edge whether the macro is enabled or not
+   * - other logic
+     - 3.34
+     - the datapath's gates
+   * - gated flops
+     - 1.86
+     - 11,662 flops below the 45 clock gates
+   * - repair buffers
+     - 1.84
+     - 5,980 buffers of timing and electrical repair
+   * - clock tree
+     - 1.76
+     - 577 buffers
+   * - ungated flops
+     - 1.51
+     - 1,338 flops, 1,066 of them in the arrival stage (1.20 mW)
+   * - resized and remapped cells
+     - 0.69
+     -
+   * - port buffers
+     - 0.14
+     -
+   * - spares
+     - 0.05
+     - 987 cells, inputs tied
+   * - hold cells
+     - 0.03
+     - 473 cells, most on bank inputs
+   * - clock gates
+     - 0.02
+     - 45 ICGx1
+
+By unit the box store takes 14.1 mW (its banks and child registers), the
+header store 5.9 mW, each lane 1.7 to 1.9 mW, the clock tree 1.8 mW and the
+arrival stage 1.5 mW. The macros' Liberty charges 1.345 pJ on each edge of
+each clock pin, 2.86 mW a pin at 941 ps. In the sustained workload a bank is
+enabled in 30 to 34% of the cycles, and the register file reads and writes
+in 8.5% each, so most of that energy is spent in cycles in which the macro
+does nothing.
+
+The plan
+~~~~~~~~
+
+Each macro clock pin gets a clock gate of its own in its wrapper: one for
+each bank, enabled by the bank's chip enable, and one each for the register
+file's read and write clocks, enabled by its read and write enables. A
+stopped macro keeps its read data, where release 3.0's ungated macro made
+them unknown after a cycle without a read. Those data are never used. The
+child registers capture a bank's data only in the cycle after both halves'
+reads (``capture_low_q`` and ``capture_high_q`` are ``rd0`` and ``rd1`` one
+cycle late), and the header entries capture the register file's data only
+in the cycle after its read (``rd0_delayed``). An assertion in the box store
+holds that every capture follows a cycle in which all four banks were read
+and none written, and the header entries' capture is the register file's
+read enable one cycle late by construction.
+
+.. list-table:: Values kept where release 3.0's macro models made them unknown
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Kept value
+     - Its only reader
+     - Why the kept value is never used
+   * - ``u_box_store.g_bank[0..3].u_bank`` read data, 256 bits each
+     - the child registers, through ``capture_low_q`` and
+       ``capture_high_q``
+     - a capture follows a read of every bank (assertion in the box
+       store, run by every run of the testbench)
+   * - ``u_header_store.u_regfile`` read data, 64 bits
+     - ``entry_header``, through ``rd0_delayed``
+     - ``rd0_delayed`` is the read enable ``rd0`` one cycle late
+
+The gates' test enables are tied low. The macros are on no scan chain and
+their contents are not kept over scan shift, in release 3.0 as now, so their
+clocks follow the enables, which shift with the chains. A core reset clears
+the registers that drive the enables, so the macros' clocks stop while the
+core is in reset, and an APB reset alone does not touch them.
+
+The clock tree stage hangs each gate, in place of the macro pin, beside the
+macro pin, on the tree net that brings the macro pin's edge 35 ps ahead of
+its launching registers as before (Clock tree), for the banks and the
+register file alike. The gate adds about 25 ps, so the tree net is taken
+about that much earlier, and the stage times each try at the macro pin,
+through the gate. The macros' data paths, the advance and the hold repair
+therefore see the same clock as in release 3.0. The skew target has little
+room left (61.1 ps of 65 in release 3.0, and the macro pins are the earliest
+sinks), so the stage's report lists each macro pin's arrival against its
+target, and the own clock check judges the skew at SS, TT and FF.
+
+A bank's enable is its chip enable, the OR of its write and the two reads,
+which the arrival stage's registers drive across the block to the bank. The
+gate beside the pin takes it at the same place as the macro's own chip
+enable pin, but with its clock edge about 25 ps earlier and the gate's setup
+in place of the macro's. So the enable's slack is about the chip enable
+pin's slack less 25 ps and that difference, and the layout's timing reports
+it for each of the six gates. The register file's read and write enables
+are the completion's first read and the arrival stage's header write, from
+the same registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Change or candidate
+     - Saving at 941 ps
+     - Cost and decision
+   * - macro clock gates
+     - about 13.0 mW: 7.8 in the banks (2.86 mW a bank, less the 30 to 34%
+       enabled), 5.2 in the register file (two pins, 91.5% idle)
+     - 6 ICGx1, under 0.01 mW and under 1 um2; setup, hold, skew and
+       insertion as release 3.0's, since the macro pins keep their target
+       arrival; no spare used. Taken.
+   * - gates on the arrival stage's slot state, one gate for each group
+       of slots
+     - about 0.8 mW of its 1.20 mW: 768 of its 1,066 ungated flops are
+       the 128 slots' count and state, and an arrival updates one slot
+     - 16 gates and their enables from the slot decode, forced open in
+       core reset since the slot flops clear synchronously; the spare
+       flop rule gives a cluster its flop only within 30 um of an ungated
+       flop of its clock, and these are the ungated flops beside the
+       register block, whose clusters must keep 8 spare flops. Not taken.
+   * - lanes, child store entries, node writer beats
+     - none left
+     - these already sit behind clock gates (Clock tree)
+   * - clock tree buffers and levels
+     - at most a few tenths of 1.76 mW
+     - fewer or smaller buffers spend the skew target's margin (61.1 ps of
+       65). Not taken.
+   * - threshold voltage off the critical cones
+     - a share of the leakage
+     - setup at 888 ps has 24 ps over its 15 ps bar, and swapping cells
+       moves the critical cones. Not taken.
+   * - hold cells of the banks' 35 ps advance
+     - 0.03 mW
+     - 473 cells of the 500 allowed; their power is negligible, their count
+       is the cost of the advance. Unchanged.
+   * - toggling on the wide read buses and the lanes' broadcast of origin
+       and exponents while a lane is idle
+     - part of 3.34 mW of other logic
+     - needs data gates on critical lane paths; the stopped macros already
+       hold their read buses still between reads. Not taken.
+
+The saving of this plan lies entirely in the macros' Liberty clock energy,
+which the sign-off counts in the rest beside the macros' fixed figures. The
+logic and clock tree, 11.25 mW at 941 ps, keep release 3.0's power. The
+breakdown reports both parts, at both grades, for release 3.0 and 4.0.
+
+With the macro clock gates alone the rest is predicted at about 16.5 mW at
+941 ps and 17.3 mW at 888 ps (the saving scales with the clock), and the
+sign-off figures at about 54.5 and 57.6 mW, well inside 64.6 and 68.3 mW.
+The saving rests on the macro models' Liberty, which is typical-only and
+charges clock energy on every edge (Test and sign-off). A real memory of
+this kind also draws less with its clock stopped, but how much is its
+vendor's figure, so the macros' part of the saving is an estimate.
 
 Test and sign-off
 -----------------
