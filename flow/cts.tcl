@@ -15,8 +15,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 proc um {value} { return [expr {double($value) / [$::block getDbUnitsPerMicron]}] }
 
-# Macro clock pins leave the clock net while the tree is built, so that the
-# tree builder does not put the SRAMs on a tree of their own.
+# Each macro clock pin hangs below a clock gate of its own, which stops the
+# macro's clock in cycles without an access. The gate's clock pin leaves the
+# clock net while the tree is built, so that the tree builder does not put
+# the SRAMs on a tree of their own, and the gate moves beside the macro pin,
+# where the scan stage's legalization finds it a site.
 set hung {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -27,8 +30,24 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} {
             stage_error "[$inst getName]/$pin has no clock"
         }
-        lappend hung [list $iterm [$net getName]]
-        $iterm disconnect
+        set gate ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set gate [$other getInst] }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+            stage_error "[$inst getName]/$pin is not the only load of a clock gate"
+        }
+        set gate_clock [$gate findITerm CLK]
+        set gate_net [$gate_clock getNet]
+        if {$gate_net eq "NULL"} {
+            stage_error "the clock gate [$gate getName] of [$inst getName]/$pin has no clock"
+        }
+        set location [$iterm getAvgXY]
+        $gate setLocation [expr {[lindex $location 1] - round($macro_clock_gate_offset * [$block getDbUnitsPerMicron])}] \
+            [lindex $location 2]
+        $gate setPlacementStatus PLACED
+        lappend hung [list $iterm [$gate_net getName] $gate_clock]
+        $gate_clock disconnect
     }
 }
 
@@ -131,24 +150,25 @@ proc try_tree_nets {iterm nets masters miss} {
 }
 
 # Macro clock pins
-# Each pin gets a buffer of its own beside it, fed from the tree net that
-# brings its edge about macro_clock_advance ahead of the registers that
-# launch into its data pins. That covers the macros' hold requirement
-# without a buffer chain on every input. The nets whose arrival and distance
-# promise the nearest edge are tried with each buffer size, and timed.
+# Each macro's clock gate gets a buffer of its own beside it, fed from the
+# tree net that brings the macro pin's edge about macro_clock_advance ahead
+# of the registers that launch into its data pins. That covers the macros'
+# hold requirement without a buffer chain on every input. The nets whose
+# arrival and distance promise the nearest edge are tried with each buffer
+# size, and timed at the macro pin, through the gate.
 # A buffer with its long wire slows the other loads of the net that it
 # hangs on, and all registers below them, so each try also pays the delay
 # that it adds there. One that moves away speeds up its old net, so further
 # passes set again the pins that ended up off target.
 set macros {}
 foreach item $hung {
-    lassign $item iterm clock_net
+    lassign $item iterm clock_net gate_clock
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set launch [lindex [macro_neighbours $iterm] 0]
     if {[llength $launch] == 0} {
         stage_error "no register launches into the pins of $name"
     }
-    lappend macros [list $iterm $clock_net $name [sample $launch $macro_clock_samples]]
+    lappend macros [list $iterm $clock_net $name [sample $launch $macro_clock_samples] $gate_clock]
 }
 
 proc macro_clock_miss {name launch} {
@@ -160,19 +180,21 @@ for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
     set index 0
     set moved 0
     foreach macro $macros {
-        lassign $macro iterm clock_net name launch
+        lassign $macro iterm clock_net name launch gate_clock
         incr index
         if {$pass > 1 && abs([macro_clock_miss $name $launch]) <= $macro_clock_tolerance} { continue }
         incr moved
         set target [expr {[mean_arrival $launch] - $macro_clock_advance}]
-        set ranked [rank_tree_nets [$block findNet $clock_net] $iterm $macro_clock_buffer_delay $target]
+        set ranked [rank_tree_nets [$block findNet $clock_net] $gate_clock \
+            [expr {$macro_clock_buffer_delay + $macro_clock_gate_delay}] $target]
         if {[llength $ranked] == 0} {
             stage_error "no tree net for $name"
         }
         if {$pass == 1} {
-            set location [$iterm getAvgXY]
-            $iterm connect [lindex $ranked 0]
-            set buffer [insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] -load_pins [get_pins $name] \
+            set gate_name [[$gate_clock getInst] getName]
+            set location [$gate_clock getAvgXY]
+            $gate_clock connect [lindex $ranked 0]
+            set buffer [insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] -load_pins [get_pins $gate_name/CLK] \
                 -location [list [expr {[um [lindex $location 1]] - 1.0}] [um [lindex $location 2]]] \
                 -buffer_name macro_clock_$index -net_name macro_clock_$index]
             dict set buffers $name [$block findInst [get_full_name $buffer]]
@@ -185,12 +207,13 @@ for {set pass 1} {$pass <= $macro_clock_passes} {incr pass} {
 
 set report [open $reports_dir/cts_macro_clocks.txt w]
 foreach macro $macros {
-    lassign $macro iterm clock_net name launch
+    lassign $macro iterm clock_net name launch gate_clock
     set buffer [dict get $buffers $name]
     set arrival [clock_arrival [get_pins $name]]
     set target [expr {[mean_arrival $launch] - $macro_clock_advance}]
     puts $report "$name from [[[$buffer findITerm A] getNet] getName] through [$buffer getName]\
-        ([[$buffer getMaster] getName]): [format %.1f $arrival] ps, target [format %.1f $target] ps"
+        ([[$buffer getMaster] getName]) and [[$gate_clock getInst] getName]: [format %.1f $arrival] ps,\
+        target [format %.1f $target] ps"
 }
 close $report
 

@@ -82,6 +82,16 @@ module bru_box_store #(
         end
     endgenerate
 
+    // Each bank's clock stops in cycles without an access and its read data
+    // then hold, so a capture must follow a read of every bank, with none of
+    // them written, in the cycle before
+    reg  [3:0] bank_read_q;
+    wire [3:0] bank_write = {4{wr_valid}} & (4'b0001 << wr_bank);
+
+    always @(posedge clk) begin
+        bank_read_q <= {4{rd0 || rd1}} & ~bank_write;
+    end
+
     // Capture control, one cycle behind the reads
     reg       capture_low_q;
     reg       capture_high_q;
@@ -98,6 +108,12 @@ module bru_box_store #(
             if (rd0) begin
                 capture_tag_q <= cap_tag;
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(capture_low_q || capture_high_q) || bank_read_q == 4'hf);
         end
     end
 
