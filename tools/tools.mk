@@ -60,6 +60,67 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 	printf '%s\n' "$$equiv_job" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
+# Equivalence of the RTL with an earlier release's (default: release 3.0),
+# with the bank and register file wrappers as black boxes on both sides.
+# The reference of the tree's RTL is made gate-level for the checker, which
+# refuses word-level cells in the candidate; its unknown values become 0,
+# so the proof holds whatever the earlier release's unknowns hold.
+RTL_EQUIV_BASE ?= b63aa27
+RTL_EQUIV_BOXES := bru_sram_256x256 bru_regfile_128x64
+RTL_EQUIV_DIR = $(realpath $(BUILD))/rtl-equiv
+RTL_EQUIV_LIBS = $(filter-out %fakeram7_256x256.lib %fakeregfile_128x64.lib,$(EQUIV_LIBS))
+RTL_EQUIV_WALL_S ?= 900
+
+define rtl_equiv_job
+input_paths:
+  - ['in/base.v', 'in/base.v.boxes']
+  - ['in/tree.v', 'in/base.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(RTL_EQUIV_LIBS),'$(lib)'))]
+registers: paired
+coarse_cells: true
+fine_cells: both
+clock: ['clk', 'pclk']
+control_rule: off
+budget_wall_s: $(RTL_EQUIV_WALL_S)
+threads: 4
+report_json: 'report.json'
+log_file: 'equiv.log'
+endef
+export rtl_equiv_job
+
+define rtl_equiv_gates
+read_verilog -sv -icells in/tree_words.v
+read_verilog -lib in/tree_words.v.boxes
+hierarchy -top $(DESIGN)
+proc
+techmap
+setundef -zero
+opt_clean
+write_verilog -noattr -noexpr in/tree.v
+endef
+export rtl_equiv_gates
+
+.PHONY: rtl-equiv
+rtl-equiv: | $(LOGS)
+	rm -rf $(RTL_EQUIV_DIR)
+	mkdir -p $(RTL_EQUIV_DIR)/in $(RTL_EQUIV_DIR)/base
+	git archive $(RTL_EQUIV_BASE) rtl design.json | tar -x -C $(RTL_EQUIV_DIR)/base
+	cd $(RTL_EQUIV_DIR)/base && gatesyn ref --top $(DESIGN) $(foreach lib,$(RTL_EQUIV_LIBS),--lib $(lib)) \
+	    $(foreach box,$(RTL_EQUIV_BOXES),--blackbox $(box)) -o ../in/base.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > ../base_ref.log 2>&1 \
+	    || (tail ../base_ref.log; exit 1)
+	gatesyn ref --top $(DESIGN) $(foreach lib,$(RTL_EQUIV_LIBS),--lib $(lib)) \
+	    $(foreach box,$(RTL_EQUIV_BOXES),--blackbox $(box)) -o $(RTL_EQUIV_DIR)/in/tree_words.v $(RTL_FILES) \
+	    > $(RTL_EQUIV_DIR)/tree_ref.log 2>&1 || (tail $(RTL_EQUIV_DIR)/tree_ref.log; exit 1)
+	cmp -s $(RTL_EQUIV_DIR)/in/base.v.boxes $(RTL_EQUIV_DIR)/in/tree_words.v.boxes \
+	    || { echo "rtl-equiv: the black boxes' ports differ from $(RTL_EQUIV_BASE)'s"; exit 1; }
+	printf '%s\n' "$$rtl_equiv_gates" > $(RTL_EQUIV_DIR)/gates.ys
+	cd $(RTL_EQUIV_DIR) && TMPDIR=/tmp yosys -q gates.ys > gates.log 2>&1 || (tail gates.log; exit 1)
+	printf '%s\n' "$$rtl_equiv_job" > $(RTL_EQUIV_DIR)/job.yaml
+	cd $(RTL_EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
+
 # Simulator command for the testbench script: {files} is a file list,
 # {top} the bench's top module and {seed} the run's seed
 export BENCH_SIM = poppy sim -f {files} --top {top} --seed {seed} --threads 4
