@@ -42,9 +42,16 @@ foreach inst [$block getInsts] {
         if {$gate_net eq "NULL"} {
             stage_error "the clock gate [$gate getName] of [$inst getName]/$pin has no clock"
         }
+        # Synthesis keeps the wrapper's ICGx1, which gave the macro pin a
+        # 357 ps slew at SS (the pin is 25 fF), so the gate is sized up here
+        set gate_master [[ord::get_db] findMaster $macro_clock_gate_cell]
+        if {$gate_master eq "NULL"} {
+            stage_error "no master $macro_clock_gate_cell"
+        }
+        $gate swapMaster $gate_master
         set location [$iterm getAvgXY]
-        $gate setLocation [expr {[lindex $location 1] - round($macro_clock_gate_offset * [$block getDbUnitsPerMicron])}] \
-            [lindex $location 2]
+        set offset [expr {round($macro_clock_gate_offset * [$block getDbUnitsPerMicron]) + [$gate_master getWidth]}]
+        $gate setLocation [expr {[lindex $location 1] - $offset}] [lindex $location 2]
         $gate setPlacementStatus PLACED
         lappend hung [list $iterm [$gate_net getName] $gate_clock]
         $gate_clock disconnect

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
 
 read_kit_corners
 read_db $results_dir/repair.odb
@@ -33,6 +34,51 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -verbose -congestion_report_file $reports_dir/route_congestion.rpt
 estimate_parasitics -global_routing
+
+# Macro clock buffers, sized again on global routes
+# The clock tree stage sizes each macro pin's buffer on placement estimates,
+# and one bank's pin then came 6 ps early after routing in the first layout
+# with the macro clock gates, which set the skew. Each buffer size is tried
+# again on the global routes and the one that brings the macro pin nearest
+# its target kept, before hold repair sees the macros' clocks.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+set report [open $reports_dir/route_macro_clocks.txt w]
+foreach iterm [macro_clock_iterms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set gate [driver_of [$iterm getNet]]
+    set buffer [driver_of [[$gate findITerm CLK] getNet]]
+    if {$buffer eq "" || ![string match macro_clock_* [$buffer getName]]} {
+        stage_error "the clock gate of $name has no clock buffer of its own"
+    }
+    set launch [lindex [macro_neighbours $iterm] 0]
+    set step [expr {max(1, [llength $launch] / $macro_clock_samples)}]
+    set sampled {}
+    for {set i 0} {$i < [llength $launch]} {incr i $step} { lappend sampled [lindex $launch $i] }
+    set launch $sampled
+    set target [expr {[mean_arrival $launch] - $macro_clock_advance}]
+    set before [clock_arrival [get_pins $name]]
+    set old_master [[$buffer getMaster] getName]
+    set best [list [expr {abs($before - $target)}] $old_master]
+    foreach master $macro_clock_buffers {
+        if {$master eq $old_master} { continue }
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -global_routing
+        set miss [expr {abs([clock_arrival [get_pins $name]] - $target)}]
+        if {$miss < [lindex $best 0]} { set best [list $miss $master] }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -global_routing
+    puts $report "$name through [$buffer getName]: $old_master [format %.1f $before] ps,\
+        [lindex $best 1] [format %.1f [clock_arrival [get_pins $name]]] ps, target [format %.1f $target] ps"
+}
+close $report
+
 repair_timing -setup -setup_margin 0
 # Hold, once and here: only the ends that miss the margin get cells. With
 # slack kept in hand at the ends that met it, run R25's repair here put 823

@@ -141,9 +141,11 @@ set macro_clock_pins {fakeram7_256x256 {clk} fakeregfile_128x64 {rclk wclk}}
 set macro_clock_advance 35.0
 set macro_clock_ps_per_um 1.0
 set macro_clock_buffer_delay 20.0
-# Each macro's clock gate sits this far from its clock pin and adds about
-# this delay, which the choice of tree net counts with the buffer's
-set macro_clock_gate_offset 2.0
+# Each macro's clock gate, sized for the macro pin, sits this far from its
+# clock pin and adds about this delay, which the choice of tree net counts
+# with the buffer's
+set macro_clock_gate_cell ICGx4_ASAP7_75t_SL
+set macro_clock_gate_offset 1.0
 set macro_clock_gate_delay 25.0
 set macro_clock_tries 8
 set macro_clock_samples 64
