@@ -224,6 +224,17 @@ CLASS_DIR ?= $(REPORTS)/path_classes_$(CLASS_STAGE)
 CLASS_PATHS ?= 20000
 # classes whose worst path has less slack than this (ps) are reported in full
 CLASS_REPORT_SLACK ?= 60
+# Power of a sign-off power run (report.json and power/instances.tsv in
+# POWER_SIGNOFF) by component, kind of cell, threshold flavour and unit, with
+# the masters and clock nets of POWER_NETLIST. It fails when a table does not
+# add up to the run's total.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)-bru
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_TITLE ?=
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(POWER_NETLIST) --title "$(POWER_TITLE)"
+
 # Area and power of the spare cells on the final layout
 .PHONY: spare-cost
 spare-cost: | $(LOGS)
