@@ -235,6 +235,21 @@ POWER_TITLE ?=
 power-breakdown:
 	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) $(POWER_NETLIST) --title "$(POWER_TITLE)"
 
+# Idle power of the routed block: both resets, CTRL.enable written over APB,
+# then IDLE_CYCLES clk cycles without traffic at IDLE_PERIOD_PS. The idle
+# window alone is dumped and priced at SS with the final parasitics, less
+# the macros. It fails when the dump covers under 95% of the pins.
+IDLE_NETLIST ?= $(BUILD)/final.v
+IDLE_SPEF ?= $(BUILD)/final.spef
+IDLE_PERIOD_PS ?= 941
+IDLE_CYCLES ?= 4000
+IDLE_DIR ?= $(REPORTS)/power_idle
+.PHONY: power-idle
+power-idle:
+	SIM_NETLIST="$(SIM_NETLIST)" STA="$(STA)" python3 scripts/power_idle.py $(IDLE_NETLIST) $(IDLE_SPEF) \
+	    --sdc $(CHECK_SDC) --period-ps $(IDLE_PERIOD_PS) --cycles $(IDLE_CYCLES) --models $(MACRO_MODELS) \
+	    --work $(IDLE_DIR)
+
 # Area and power of the spare cells on the final layout
 .PHONY: spare-cost
 spare-cost: | $(LOGS)
