@@ -765,3 +765,17 @@ that belong to no single run.
        the project build byte for byte, ``build.sha256`` renewed; a first
        try from a clone under the cache found no locked limits and does
        not count (record ``r72_release.rst``)
+   * - R73
+     - b63aa27 (layout), df86531 (scripts)
+     - sign-off power of R72's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,579
+     - power 67.52 and 71.38 mW as R72, split by kind and unit: the
+       macros take 56.27 mW at 941 ps, 38.0 of it the configuration's
+       fixed figures; idle 4.10 mW without the macros, leakage 1.75,
+       clock above the gates 1.13, ungated flops 1.21 (record
+       ``r73_power_breakdown.rst``)

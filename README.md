@@ -95,6 +95,8 @@ commits (Releases above).
 - `make signoff` rebuilds what changed, runs the machine's `signoff` command on both grades' configurations in `signoff/` and then the own checks (`checks/`) and the drop-in comparison.
 - `make digest-check` compares the build with `runs/build.sha256`, release 3.0's digests from its release run R72.
 - `make bench` runs the testbench in both simulators, and `make regs-bench` the register block's own bench and its flag mutants.
+- `make power-breakdown POWER_SIGNOFF=folder` splits a sign-off power output by component, kind of cell, threshold flavour and unit, and fails when a table does not add up to the sign-off's total ([R73](runs/r73_power_breakdown.rst)).
+- `make power-idle` gives the routed block's power without traffic after CTRL.enable is written, less the macros, from a dump of the idle window alone.
 
 ## Tools
 
