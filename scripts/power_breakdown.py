@@ -104,7 +104,9 @@ class Netlist:
         self.ports = set()
         self.aliases = {}
         index = tokens.index(";") + 1
-        while index < len(tokens):
+        while True:
+            if index >= len(tokens):
+                raise BreakdownError("module %s of %s has no end" % (top, path))
             word = tokens[index]
             if word == "endmodule":
                 break
@@ -197,20 +199,20 @@ class Netlist:
 def clock_network(netlist, clock_ports):
     """Clock nets reached from the clock ports through buffers, inverters and
     clock gates, each marked with whether a gate lies above it."""
-    gated_below = {}
+    behind_gate = {}
     frontier = [(port, False) for port in clock_ports]
     while frontier:
         net, gated = frontier.pop()
-        if net in gated_below:
+        if net in behind_gate:
             continue
-        gated_below[net] = gated
+        behind_gate[net] = gated
         for name, pin in netlist.loads.get(net, []):
             master = netlist.masters[name]
             if CLOCK_GATE.match(master) and pin == "CLK":
                 frontier += [(nets[0], True) for p, nets in netlist.pins[name].items() if p == "GCLK" and nets]
             elif re.match(r"^(BUF|INV)", master) and pin == "A":
                 frontier += [(nets[0], gated) for p, nets in netlist.pins[name].items() if p == "Y" and nets]
-    return gated_below
+    return behind_gate
 
 
 def flow_added(name):
@@ -399,7 +401,7 @@ def main():
                 raise BreakdownError("the netlist has no clock port %s" % port)
         kinds, below_gate = classify(netlist, args.clocks, args.spare_prefix)
         unit_names = units(netlist, kinds)
-    except (BreakdownError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
+    except (BreakdownError, OSError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print("FAIL power_breakdown: %s" % error)
         return 2
 

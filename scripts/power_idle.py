@@ -271,7 +271,7 @@ def main():
         netlist = breakdown.Netlist(netlist_file, "bru")
         netlist.link(breakdown.lef_outputs([os.path.join(breakdown.PLATFORM, path) for path in breakdown.KIT_LEFS]))
         kinds, below_gate = breakdown.classify(netlist, ["clk", "pclk"], "spare_")
-    except (layout.CheckError, breakdown.BreakdownError, OSError, ValueError) as error:
+    except (layout.CheckError, breakdown.BreakdownError, OSError, ValueError, IndexError) as error:
         layout.fail_to_run(NAME, error)
 
     # Coverage of the dump
