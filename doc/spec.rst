@@ -1037,13 +1037,14 @@ against the block's at any flavour (see Size and cost).
      - AO22x1
      - 0.486
      - 2
-     - AND-OR terms, a 2:1 mux (with one inverter) and a register's
-       recirculating enable
+     - AND-OR terms, a 2:1 mux (with one inverter), a register's
+       recirculating enable, and an AND2 (mapping rule, below)
    * - ``ao32``
      - AO32x1
      - 0.432
      - 1 (3)
-     - AND-OR with a three-input term (AO21, AO31, AO32)
+     - AND-OR with a three-input term (AO21, AO31, AO32), and an AND3
+       (mapping rule, below)
    * - ``xor2``
      - XOR2x2
      - 0.594
@@ -1077,6 +1078,18 @@ and two more AO32, 21 cells in two rows of 3.78 and 3.89 um, with 50 inputs
 on ``lo``. Neither the kit's Liberty nor the constraints give a
 tie output a fanout or capacitance limit, so the tie nets are kept as they
 are; the router's repair reports them (RSZ-9918) and leaves them.
+
+Mapping rule. A metal-only ECO maps its change onto the kinds above, and an
+AND of two to four inputs is an ``and4`` with its unused inputs on ``hi``.
+An AND2 or AND3 can also take an AND-OR spare, because the kit's Liberty
+gives AO22 as ``(A1 * A2) + (B1 * B2)`` and AO32 as
+``(A1 * A2 * A3) + (B1 * B2)``. With both B inputs left on the cluster's
+``lo``, an AO22 with A1 and A2 used is an AND2, and an AO32 with A1 to A3
+used is an AND3. The binding first places every gate that has one form, and
+then gives each such AND the nearest free spare of any of its forms. Around
+the register block an AND2 therefore draws on the ``and4`` and ``ao22``
+spares and an AND3 on the ``and4`` and AO32 spares, less what the change's
+own AND-OR terms take. A four-input AND still needs an ``and4``.
 
 Spare flops. The spare flop is a scan flop in a chain, so a spare that an ECO
 uses is tested like any other register, and an unused one still shifts. Its

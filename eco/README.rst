@@ -244,7 +244,12 @@ How it is built
 3. ``spare_cone.py tcl`` puts a spare in each proxy's place (an AND2 is an
    AND4 with two inputs on the high tie, a NAND2 the same AND4 and an
    inverter), takes out inverter pairs, and has z3 prove every output of
-   the result equal to the mapped module. It writes the gates as Tcl lists
+   the result equal to the mapped module. An AND4 that serves as an AND2
+   or AND3 also gets the AND-OR spare that can stand in for it, by the
+   specification's mapping rule: an AO22 with its B term on the low tie for
+   an AND2, an AO32 with its B term on the low tie for an AND3. Each such
+   form is checked on every input word against the kit's Liberty
+   functions. It writes the gates, with these forms, as Tcl lists
    (``spares/change.tcl``). A tie becomes the tie of the cluster of the
    spare that reads it.
 4. ``metal.tcl`` reads the base's ``final.odb`` and its parasitics. The
@@ -253,8 +258,11 @@ How it is built
    the layout pins it connects to and of its neighbours in the change, and
    is bound to the nearest free spare of its master within ``ECO_REACH``
    of that place. New registers are bound first, since a cluster has one
-   flop. A spare gate is free while its output is open, a spare flop while
-   its D is on its cluster's low tie.
+   flop, then the gates of one form, then the ANDs that may also take an
+   AO22 or AO32, each to the nearest free spare of any of its forms. The
+   change report names the AND4 that such a spare stands in for. A spare
+   gate is free while its output is open, a spare flop while its D is on
+   its cluster's low tie.
 5. Each bound spare's pins leave the tie and join the change's nets, and
    each changed endpoint moves to the net that now drives it. A spare flop
    for a new register leaves its own clock leaf for the nearest leaf below

@@ -297,57 +297,81 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # Binding
-# New registers first, since a cluster holds one flop, then the gates in
-# the order of the change. Each takes the nearest free spare of its master
-# within the reach of its wanted place.
+# New registers first, since a cluster holds one flop, then the gates with
+# one form, then the ANDs that may also take an AND-OR spare with a term
+# tied low (the specification's mapping rule), each in the order of the
+# change. A gate takes the nearest free spare of any of its forms within
+# the reach of its wanted place.
+set forms [dict create]
+foreach gate $metal_gates {
+    lassign $gate name master pins stand_ins
+    dict set forms "gate:$name" [concat [list [list $master $pins]] $stand_ins]
+}
 set needed [dict create]
-foreach gate $metal_gates { dict incr needed [lindex $gate 1] }
+foreach gate $metal_gates {
+    dict incr needed [join [lmap form [dict get $forms "gate:[lindex $gate 0]"] {lindex $form 0}] " or "]
+}
 if {[llength $metal_registers] > 0} { dict set needed $spare_flop_master [llength $metal_registers] }
 set bound [dict create]
+set bound_form [dict create]
 set binding_lines {}
-proc free_within {master point radius} {
+proc free_within {masters point radius} {
     global free dbu
     set count 0
-    if {![dict exists $free $master]} { return 0 }
-    foreach inst [dict get $free $master] {
-        if {[distance [cell_centre $inst] $point] <= $radius * $dbu} { incr count }
+    foreach master $masters {
+        if {![dict exists $free $master]} { continue }
+        foreach inst [dict get $free $master] {
+            if {[distance [cell_centre $inst] $point] <= $radius * $dbu} { incr count }
+        }
     }
     return $count
 }
-set order [concat [lmap entry $metal_registers {string cat "register:" [lindex $entry 0]}] \
-                  [lmap gate $metal_gates {string cat "gate:" [lindex $gate 0]}]]
+
+set single {}
+set flexible {}
+foreach gate $metal_gates {
+    set node "gate:[lindex $gate 0]"
+    if {[llength [dict get $forms $node]] > 1} { lappend flexible $node } else { lappend single $node }
+}
+set order [concat [lmap entry $metal_registers {string cat "register:" [lindex $entry 0]}] $single $flexible]
 foreach node $order {
     if {[string match register:* $node]} {
-        set master $spare_flop_master
+        set node_forms [list [list $spare_flop_master {}]]
     } else {
-        set master ""
-        foreach gate $metal_gates {
-            if {"gate:[lindex $gate 0]" eq $node} { set master [lindex $gate 1] }
-        }
+        set node_forms [dict get $forms $node]
     }
+    set masters [lmap form $node_forms {lindex $form 0}]
     if {![dict exists $wanted $node]} { stage_error "$node connects to nothing placed" }
     set place [dict get $wanted $node]
     set best ""
     set best_distance 0
-    if {[dict exists $free $master]} {
+    set best_form ""
+    foreach form $node_forms {
+        set master [lindex $form 0]
+        if {![dict exists $free $master]} { continue }
         foreach inst [dict get $free $master] {
             set d [distance [cell_centre $inst] $place]
             if {$best eq "" || $d < $best_distance} {
                 set best $inst
                 set best_distance $d
+                set best_form $form
             }
         }
     }
+    set kinds [join $masters " or "]
     if {$best eq "" || $best_distance > $reach * $dbu} {
         set nearest [expr {$best eq "" ? "none is free" : [format "the nearest free one is %s at %.1f um" [$best getName] [um $best_distance]]}]
         stage_error [format "no free %s within %.1f um of (%.1f, %.1f) um for %s; the change needs %d of that kind, %d are free within %.1f um of the cone at (%.1f, %.1f) um, and %s" \
-            $master $reach [um [lindex $place 0]] [um [lindex $place 1]] $node [dict get $needed $master] \
-            [free_within $master $cone $reach] $reach [um [lindex $cone 0]] [um [lindex $cone 1]] $nearest]
+            $kinds $reach [um [lindex $place 0]] [um [lindex $place 1]] $node [dict get $needed $kinds] \
+            [free_within $masters $cone $reach] $reach [um [lindex $cone 0]] [um [lindex $cone 1]] $nearest]
     }
+    set master [lindex $best_form 0]
     dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
     dict set bound $node $best
-    lappend binding_lines [format "%s %s for %s, %.1f um from its place, %.1f um from the cone" \
-        [$best getName] $master $node [um $best_distance] [um [distance [cell_centre $best] $cone]]]
+    dict set bound_form $node $best_form
+    set stands_for [expr {$master ne [lindex $masters 0] ? " in place of [lindex $masters 0]" : ""}]
+    lappend binding_lines [format "%s %s for %s%s, %.1f um from its place, %.1f um from the cone" \
+        [$best getName] $master $node $stands_for [um $best_distance] [um [distance [cell_centre $best] $cone]]]
 }
 
 # Wiring
@@ -422,7 +446,8 @@ proc rewire {iterm net} {
 }
 
 foreach gate $metal_gates {
-    lassign $gate name master pins
+    set name [lindex $gate 0]
+    lassign [dict get $bound_form "gate:$name"] master pins
     set inst [dict get $bound "gate:$name"]
     foreach {pin kind target} $pins {
         set iterm [$inst findITerm $pin]
