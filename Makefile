@@ -258,11 +258,13 @@ spare-cost: | $(LOGS)
 	cat $(REPORTS)/spare_cost.txt
 
 # Clearance of the spare clusters from the critical cones of the final
-# layout
+# layout (the ECO targets run it on the ECO's layout)
+SPARE_CONES_STAGE ?= final
 .PHONY: spare-cones
 spare-cones: | $(LOGS)
-	test -s $(BUILD)/final.odb || (echo "no $(BUILD)/final.odb"; exit 1)
-	$(call run_layout,flow/spare_cones.tcl,$(LOGS)/spare_cones.log) || (tail -20 $(LOGS)/spare_cones.log; exit 1)
+	test -s $(BUILD)/$(SPARE_CONES_STAGE).odb || (echo "no $(BUILD)/$(SPARE_CONES_STAGE).odb"; exit 1)
+	SPARE_CONES_STAGE=$(SPARE_CONES_STAGE) \
+	    $(call run_layout,flow/spare_cones.tcl,$(LOGS)/spare_cones.log) || (tail -20 $(LOGS)/spare_cones.log; exit 1)
 	tail -1 $(REPORTS)/spare_cones.txt
 
 .PHONY: path-classes

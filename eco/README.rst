@@ -125,6 +125,11 @@ synthesizes the copy with the release's script and settings.
 5. The wires of every net whose pins changed or moved are removed and the
    router runs incrementally (global, then detailed). Fill, the routing
    and antenna checks and extraction follow, as in the final stage.
+6. The spare clusters are measured against the critical cones of the ECO
+   layout, as ``make spare-cones`` measures the release's. The keep-outs
+   that hold the cones off the clusters end at fill, so new cells and
+   rerouted wires can come near a cluster. The count of clusters within
+   2 um of a cone cell is reported and does not stop the build.
 
 ``eco.tcl`` repeats a few steps of the repair ECO stage ``flow/eco.tcl``
 and of the final stage (the nets' pin signatures, the rerouting of nets
@@ -153,6 +158,9 @@ The results are in ``$(ECO_BUILD)``:
        cell and net counts
    * - ``$(ECO).png``, ``$(ECO)_cells.png``
      - the layout, and the ECO's cells over it
+   * - ``reports/spare_cones.txt``
+     - each spare cluster's distance from the critical cones of the ECO
+       layout, measured as ``make spare-cones`` measures the release's
 
 ``make eco-views`` writes the hand-off views of the ECO layout by the
 release's rules into ``$(ECO_BUILD)/views``, and ``make eco-checks`` runs
@@ -287,7 +295,9 @@ How it is built
    buffer on a long wire or, for hold, a spare buffer or inverter pair in
    the path, and the change is made again.
 
-The results have the names of a functional ECO's. ``reports/$(ECO)_change.txt``
+The results have the names of a functional ECO's, and the spare clusters
+are measured against the cones of the ECO layout as there
+(``reports/spare_cones.txt``). ``reports/$(ECO)_change.txt``
 lists the spares used, with their distance from the place that their gate
 wanted and from the cone, the clock leaves, the slack at the changed pins
 and the nets routed again.

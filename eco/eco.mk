@@ -43,7 +43,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 .PHONY: eco-src eco-synth eco-layout eco-views eco-checks
 eco-src: $(ECO_BUILD)/design.json $(ECO_BUILD)/design_$(CLK_PERIOD_PS).json
 eco-synth: $(ECO_BUILD)/synth.v
-eco-layout: $(ECO_BUILD)/$(ECO).gds $(ECO_BUILD)/$(ECO).png $(ECO_BUILD)/$(ECO)_cells.png
+eco-layout: $(ECO_BUILD)/$(ECO).gds $(ECO_BUILD)/$(ECO).png $(ECO_BUILD)/$(ECO)_cells.png $(ECO_BUILD)/reports/spare_cones.txt
 
 $(ECO_STAMPS)/src: FORCE
 	@test -f $(ECO_PATCH) || { echo "eco-src: no patch $(ECO_PATCH)"; exit 1; }
@@ -170,6 +170,18 @@ $(ECO_BUILD)/$(ECO).png: $(ECO_STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ECO_BUILD)/$(ECO).def IMAGE_FILE=$(abspath $@) \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 || (tail $(ECO_BUILD)/logs/picture.log; exit 1)
 	test -s $@
+
+# The spare clusters against the critical cones of the ECO layout, as
+# make spare-cones measures the release's: the keep-outs end at fill, so
+# the ECO's own cells and wires are measured here
+$(ECO_STAMPS)/spare_cones: $(ECO_BUILD)/$(ECO).odb FORCE
+	@$(STAMP) $@ $(TOOLS_INPUTS) $(FLOW_COMMON) flow/spare_cones.tcl flow/stage_timing.tcl $(SDC) \
+	    -t "period $(CLK_PERIOD_PS)" $(ECO_BUILD)/$(ECO).odb $(ECO_BUILD)/$(ECO).spef
+
+$(ECO_BUILD)/reports/spare_cones.txt: $(ECO_STAMPS)/spare_cones
+	SPARE_CONES_STAGE=$(ECO) RESULTS_DIR=$(abspath $(ECO_BUILD)) REPORTS_DIR=$(abspath $(ECO_BUILD)/reports) \
+	    $(call run_layout,flow/spare_cones.tcl,$(ECO_BUILD)/logs/spare_cones.log) || (tail -20 $(ECO_BUILD)/logs/spare_cones.log; exit 1)
+	tail -1 $@
 
 # The ECO's cells over the placed block
 $(ECO_STAMPS)/cells_picture: $(ECO_BUILD)/$(ECO).def FORCE

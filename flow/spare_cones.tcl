@@ -1,8 +1,8 @@
 # Clearance of the spare clusters from the critical cones on the routed
 # layout: the cones are taken as the placement stage takes them
-# (spare_cone_cells), but from the final database at the slow corner with
-# its extracted parasitics. Each cluster's box is measured to the nearest cone
-# cell's centre, as the placement stage keeps it clear.
+# (spare_cone_cells), but from the final database (or an ECO's) at the slow
+# corner with its extracted parasitics. Each cluster's box is measured to the
+# nearest cone cell's centre, as the placement stage keeps it clear.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] stage_timing.tcl]
@@ -10,7 +10,8 @@ source [file join [file dirname [info script]] stage_timing.tcl]
 read_kit_lefs
 define_corners slow
 read_kit_libs SS -corner slow
-set parasitics [read_stage_for_timing final]
+set stage $env(SPARE_CONES_STAGE)
+set parasitics [read_stage_for_timing $stage]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $reports_dir/spare_cones.txt w]
-puts $report "# spare clusters against the critical cones of the final layout ($parasitics, slow corner,\
+puts $report "# spare clusters against the critical cones of $stage.odb ($parasitics, slow corner,\
     [get_property [get_clocks clk] period] ps), window $spare_cone_window ps, 50 paths an endpoint,\
     clearance $spare_cone_clearance um"
 foreach item $classes {
