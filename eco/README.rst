@@ -268,9 +268,10 @@ How it is built
    of that place. New registers are bound first, since a cluster has one
    flop, then the gates of one form, then the ANDs that may also take an
    AO22 or AO32, each to the nearest free spare of any of its forms. The
-   change report names the AND4 that such a spare stands in for. A spare
-   gate is free while its output is open, a spare flop while its D is on
-   its cluster's low tie.
+   change report names the AND4 that such a spare stands in for. A new
+   register takes only a spare flop of its own clock, because the flop
+   keeps its scan chain. A spare gate is free while its output is open, a
+   spare flop while its D is on its cluster's low tie.
 5. Each bound spare's pins leave the tie and join the change's nets, and
    each changed endpoint moves to the net that now drives it. A spare flop
    for a new register leaves its own clock leaf for the nearest leaf below
@@ -335,8 +336,9 @@ Limits
   port, a changed clock of an existing register or a removed register
   stops ``spare_cone.py``.
 - A new register needs a clock gate or ungated leaf that existing scan
-  flops already use. It keeps the spare flop's chain, and with it the
-  spare's scan enable.
+  flops already use, and a spare flop of the same clock within reach (the
+  APB block's flop is on ``pclk``, every other on ``clk``). It keeps the
+  spare flop's chain, and with it the spare's scan enable.
 - Logic that the change no longer reads stays in place and keeps driving
   its nets, now without a load at the changed pins.
 - The stage repairs no timing (see step 8).

@@ -311,21 +311,47 @@ set needed [dict create]
 foreach gate $metal_gates {
     dict incr needed [join [lmap form [dict get $forms "gate:[lindex $gate 0]"] {lindex $form 0}] " or "]
 }
-if {[llength $metal_registers] > 0} { dict set needed $spare_flop_master [llength $metal_registers] }
 set bound [dict create]
 set bound_form [dict create]
 set binding_lines {}
-proc free_within {masters point radius} {
+proc free_within {masters port point radius} {
     global free dbu
     set count 0
     foreach master $masters {
         if {![dict exists $free $master]} { continue }
         foreach inst [dict get $free $master] {
+            if {$port ne "" && [flop_port $inst] ne $port} { continue }
             if {[distance [cell_centre $inst] $point] <= $radius * $dbu} { incr count }
         }
     }
     return $count
 }
+# A spare flop serves only a register of its own clock. It keeps its scan
+# chain, so one moved to another clock would shift across clocks: the APB
+# block's pclk flop, moved onto clk in rehearsal R7x, missed hold from
+# scan_en by 9.7 ps at FF.
+set register_ports [dict create]
+foreach entry $metal_registers {
+    lassign $entry name target
+    if {[string match port:* $target]} {
+        dict set register_ports "register:$name" [string range $target 5 end]
+    } elseif {[regexp {^(.*)/GCLK$} $target -> gate_name]} {
+        set gate [$block findInst [db_name $gate_name]]
+        if {$gate eq "NULL"} { stage_error "no clock gate $gate_name for $name" }
+        dict set register_ports "register:$name" [clock_port [[$gate findITerm GCLK] getNet]]
+    } else {
+        stage_error "clock of $name comes from $target, neither a clock gate nor a port"
+    }
+}
+proc flop_port {inst} {
+    global flop_ports
+    if {![dict exists $flop_ports $inst]} {
+        dict set flop_ports $inst [clock_port [[$inst findITerm CLK] getNet]]
+    }
+    return [dict get $flop_ports $inst]
+}
+set flop_ports [dict create]
+dict for {node port} $register_ports { dict incr needed "$spare_flop_master on $port" }
 
 set single {}
 set flexible {}
@@ -335,8 +361,10 @@ foreach gate $metal_gates {
 }
 set order [concat [lmap entry $metal_registers {string cat "register:" [lindex $entry 0]}] $single $flexible]
 foreach node $order {
+    set port ""
     if {[string match register:* $node]} {
         set node_forms [list [list $spare_flop_master {}]]
+        set port [dict get $register_ports $node]
     } else {
         set node_forms [dict get $forms $node]
     }
@@ -350,6 +378,7 @@ foreach node $order {
         set master [lindex $form 0]
         if {![dict exists $free $master]} { continue }
         foreach inst [dict get $free $master] {
+            if {$port ne "" && [flop_port $inst] ne $port} { continue }
             set d [distance [cell_centre $inst] $place]
             if {$best eq "" || $d < $best_distance} {
                 set best $inst
@@ -359,11 +388,12 @@ foreach node $order {
         }
     }
     set kinds [join $masters " or "]
+    if {$port ne ""} { append kinds " on $port" }
     if {$best eq "" || $best_distance > $reach * $dbu} {
         set nearest [expr {$best eq "" ? "none is free" : [format "the nearest free one is %s at %.1f um" [$best getName] [um $best_distance]]}]
         stage_error [format "no free %s within %.1f um of (%.1f, %.1f) um for %s; the change needs %d of that kind, %d are free within %.1f um of the cone at (%.1f, %.1f) um, and %s" \
             $kinds $reach [um [lindex $place 0]] [um [lindex $place 1]] $node [dict get $needed $kinds] \
-            [free_within $masters $cone $reach] $reach [um [lindex $cone 0]] [um [lindex $cone 1]] $nearest]
+            [free_within $masters $port $cone $reach] $reach [um [lindex $cone 0]] [um [lindex $cone 1]] $nearest]
     }
     set master [lindex $best_form 0]
     dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
