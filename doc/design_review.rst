@@ -675,9 +675,14 @@ metal-only rehearsal, not from the review.
      - high
      - 4 ``and4`` in the register block's mix (same row length as 2 more
        ``or4``), or count ``ao22`` and ``ao32`` with ties as ANDs.
-     - the metal-only rehearsal (R70): open. The mix is unchanged (R68 tried
-       it with S3 and missed setup); R70's change of 80 spares bound within
-       44 um, but it is about half of ECO 1's logic
+     - rehearsal R7x on release 3.0's layout: the mix is unchanged (R68
+       tried it with S3 and missed setup), and the specification's mapping
+       rule lets an AND2 take an AO22 and an AND3 an AO32. A change of
+       ECO 1's size (152 cells by the change finder, 38 of them ANDs and
+       NANDs, 7 registers) needed 13 ``and4`` after the cut and the
+       mapping, and its 90 spares bound within 15 um of the register
+       block's median, none as a stand-in. Open until its sign-off trial
+       runs on release 4.0's layout
    * - S2
      - The plan counts ECO 1's cells, not their mapping onto the kinds
        (AO331, OA332, the spare flops' recirculating enables).
@@ -697,9 +702,9 @@ metal-only rehearsal, not from the review.
        ECO's own cells and its reroute are not held off the cones.
      - medium
      - Run ``make spare-cones`` on ECO layouts too.
-     - spare-cones on the rehearsal's layout: run once by hand on R70, 0 of
-       54 clusters within 2 um of a cone cell; the ECO targets do not run
-       it, so it stays open
+     - fixed: ``make eco-layout`` measures the clusters against the cones of
+       the ECO layout (``reports/spare_cones.txt``); 0 of 54 within 2 um on
+       rehearsal R7x, as on R70 by hand
    * - S5
      - Up to about 9 buffered spare flops can hang on one parent net, and a
        buffered spare flop can come early.

@@ -779,3 +779,18 @@ that belong to no single run.
        fixed figures; idle 4.10 mW without the macros, leakage 1.75,
        clock above the gates 1.13, ungated flops 1.21 (record
        ``r73_power_breakdown.rst``)
+   * - R7x
+     - 85af624, 42c15a9
+     - metal-only ECO on release 3.0's layout (ECO stage)
+     - +21.3
+     - 0
+     - +7.3
+     - n/a
+     - 0
+     - 90 spares wired
+     - rehearsal of a change of ECO 1's size with the mapping rule: 152
+       cells by the change finder came to 83 spare gates (13 ``and4``) and
+       7 flops, all within 15 um of the register block's median; the first
+       try moved the APB block's ``pclk`` spare flop onto ``clk`` and
+       missed hold by 9.7 ps at FF, mended by the clock rule; spare cones
+       0 of 54; sign-off trial not run (record ``r7x_rehearsal.rst``)

@@ -73,11 +73,11 @@ ones were rebuilt, with the open items of earlier releases, is in
 
 ### Open (release 3.0)
 
-- A change of ECO 1's full size (39 wide ANDs) is not yet shown to bind: the rehearsal's change was half of ECO 1's logic, and the register block's mix has 2 `and4` a cluster (design review, Release 3.0 spare plan, S1; S3, the lattice, is open too).
+- A change of ECO 1's full size binds near the register block in the ECO stage on release 3.0's layout, with the spares' mapping rule ([R7x](runs/r7x_rehearsal.rst)), but its sign-off trial has not run (design review, Release 3.0 spare plan, S1; S3, the lattice, is open too).
 - The node writer's registers are all gated, so its five clusters have no spare flop; a late register change there takes one 15 to 40 um away (specification, Spare cells).
 - Hold cells are 473 of the 500 allowed since the banks' clock advance went from 40 to 35 ps ([R67 to R69](runs/r67_r69_release_layout.rst)).
 - The functional ECO route does not screen endpoints that change over unchanged registers; the sign-off's equivalence is its only check of them (`eco/README.rst`).
-- Review findings S2 (the mix sized from mapped counts), S4 (spare-cones is not part of the ECO targets), S5 (stub buffers capped a parent net), S7 (rules for moving a spare flop's clock pin) and S8 (a hold budget for metal-only changes) stand open as the design review lists them.
+- Review findings S2 (the mix sized from mapped counts), S5 (stub buffers capped a parent net), S7 (rules for moving a spare flop's clock pin) and S8 (a hold budget for metal-only changes) stand open as the design review lists them.
 - The tester's patterns must be made anew for release 3.0; the project makes none ([integration notes](doc/integration.rst), Release 3.0).
 - The SRAM models have a typical view only, so timing through them, power and IR drop are estimates; the macros have no layout, so the GDS holds empty cells and LVS and DRC do not see inside them; the DRC deck ran on 72 of the die's 360 windows ([integration notes](doc/integration.rst), Known limits).
 - The metal-only ECO route needs the z3 prover, and CI does not run it.
