@@ -1392,54 +1392,72 @@ Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 The breakdown of release 3.0's rebuild (run R73, ``make power-breakdown``
-on the sign-off's instance report) at 941 ps, the rest only:
+on the sign-off's instance report), the rest only:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 34 11 11 44
 
    * - Kind
-     - mW
+     - 941 ps (mW)
+     - 888 ps (mW)
      - Cells and notes
    * - SRAM macros (their Liberty)
      - 18.27
-     - four banks 2.87 each, register file 5.72; almost all of it clock
-       pin energy, charged on every edge whether the macro is enabled or not
+     - 19.32
+     - four banks 3.09 to 3.14 each, register file 5.86; 2.87 mW of each
+       clock pin's is internal energy, charged on every edge whether the
+       macro is enabled or not
    * - other logic
      - 3.34
+     - 3.48
      - the datapath's gates
    * - gated flops
      - 1.86
+     - 1.96
      - 11,662 flops below the 45 clock gates
    * - repair buffers
      - 1.84
+     - 1.92
      - 5,980 buffers of timing and electrical repair
    * - clock tree
      - 1.76
-     - 577 buffers
+     - 1.85
+     - 577 buffers, 487 of them below a gate
    * - ungated flops
      - 1.51
+     - 1.60
      - 1,338 flops, 1,066 of them in the arrival stage (1.20 mW)
-   * - resized and remapped cells
+   * - logic remapped by repair
      - 0.69
+     - 0.72
      -
    * - port buffers
      - 0.14
+     - 0.15
      -
    * - spares
+     - 0.05
      - 0.05
      - 987 cells, inputs tied
    * - hold cells
      - 0.03
+     - 0.03
      - 473 cells, most on bank inputs
    * - clock gates
      - 0.02
+     - 0.02
      - 45 ICGx1
 
-By unit the box store takes 14.1 mW (its banks and child registers), the
-header store 5.9 mW, each lane 1.7 to 1.9 mW, the clock tree 1.8 mW and the
-arrival stage 1.5 mW. The macros' Liberty charges 1.345 pJ on each edge of
-each clock pin, 2.86 mW a pin at 941 ps. In the sustained workload a bank is
+Leakage is 2.19 mW at both grades, 1.58 mW of it in the SLVT cells. Idle,
+with CTRL.enable set and no traffic, the block less its macros takes
+4.10 mW at 941 ps: leakage 1.75, the clock tree above the gates 1.13 and
+the ungated flops 1.21 (R73).
+
+By unit at 941 ps the box store takes 14.2 mW (its banks and child
+registers), the header store 5.9 mW, each lane 1.6 to 1.8 mW, the ports and
+clock root 1.4 mW and the arrival stage 1.4 mW. The macros' Liberty charges the same internal energy
+on each edge of each clock pin, 2.87 mW a pin at 941 ps. In the sustained workload a bank is
 enabled in 30 to 34% of the cycles, and the register file reads and writes
 in 8.5% each, so most of that energy is spent in cycles in which the macro
 does nothing.
@@ -1511,7 +1529,7 @@ the same registers.
      - Saving at 941 ps
      - Cost and decision
    * - macro clock gates
-     - about 13.0 mW: 7.8 in the banks (2.86 mW a bank, less the 30 to 34%
+     - about 13.0 mW: 7.8 in the banks (2.87 mW a bank, less the 30 to 34%
        enabled), 5.2 in the register file (two pins, 91.5% idle)
      - 6 ICGx1, under 0.01 mW and under 1 um2; setup, hold, skew and
        insertion as release 3.0's, since the macro pins keep their target
