@@ -10,6 +10,58 @@ edge. The ports, formats and registers are defined in the interface
 specification (Gozo-BRU interface). These notes cover what the chip needs to
 place, connect, clock, power and program it.
 
+Release 4.0
+-----------
+
+Release 4.0 is a new layout on new base masks that takes power back at the
+same frequency and footprint: the clocks of the four banks and of the
+register file's two ports now stop in cycles without an access
+(specification, Power). For the chip:
+
+* Masks: every layer is new. Cells, places, fill and routing are release
+  4.0's own.
+* Drop-in: outline (198.72 x 172.80 um), pins, power pins and pin map are
+  those of releases 1.3 to 3.0 (``make dropin``); ports, timing budgets and
+  mirroring are unchanged.
+* Function: as release 3.0. The equivalence checker proves release 4.0's
+  RTL equal to release 3.0's with the bank and register file wrappers as
+  black boxes (``make rtl-equiv``). Inside the wrappers, a stopped macro
+  keeps its read data, which nothing reads (specification, Power).
+* Power at full rate, on the sustained workload at SS (the sign-off's
+  figure, run R78): 54.11 mW at 941 ps and 57.16 mW at 888 ps (release 3.0:
+  67.52 and 71.38). Both hold the macros' fixed figures (38.0 and 40.28 mW)
+  and, beside them, the macros' Liberty power (5.20 and 5.44 mW; release
+  3.0: 18.27 and 19.32), which is where the saving lies. The macros' part,
+  and so the saving, is an estimate from typical-only models: a chip budget
+  should take the macros from their vendor's figures and add the rest of
+  the block, 10.92 mW at 941 ps and 11.44 mW at 888 ps (release 3.0: 11.25
+  and 11.78).
+* Idle power, CTRL.enable set and no traffic, the block less its macros
+  (``make power-idle``): 3.91 mW at 941 ps and 4.05 mW at 888 ps (release
+  3.0: 4.10 mW at 941 ps). What is left is leakage (1.59 mW, 1.39 of it in
+  SLVT cells), the clock tree above the gates (1.11 mW) and the ungated
+  flops (1.21 mW, 0.92 of it in the arrival stage). The stopped macros
+  take 0.64 mW of Liberty power idle, against 17.80 mW in release 3.0.
+* Clock gates: six new ICGx4 gates, one beside each bank's clock pin and
+  two beside the register file's, named ``u_box_store.g_bank[N].u_bank.u_gate.u_icg``
+  and ``u_header_store.u_regfile.u_read_gate.u_icg`` and
+  ``u_write_gate.u_icg``. Their test enables are tied low: they follow the
+  macros' enables in every mode, scan shift included, and scan cannot
+  observe their faults. The macro pins keep their 35 ps advance.
+* Scan: a new chain file. Chains 0 to 15 hold 808 or 809 flops and chain 16
+  holds 92 (13,034 flops), with 38 spare flops; the order is release 4.0's
+  own, so every tester pattern must be made anew from release 4.0's netlist
+  and ``scan_chains.txt``; the project makes none.
+* Spares: release 3.0's 54 clusters and names. Since the spare flop rule
+  follows the ungated flops, ``spare_c13`` now holds a flop and
+  ``spare_c21`` and ``spare_c30`` hold none (38 spare flops, release 3.0:
+  39).
+* Clocks: the tree is new; skew by the own clock check 64.7 ps at SS (run
+  R76; target 65 ps, sign-off limit 80 ps), insertion 233.1 ps, the port
+  registers within 16.8 ps of their mean (sign-off, R78). Static IR drop
+  0.44% (2.78 mV) at 888 ps and 0.42% at 941 ps.
+* Hand-off views: written from release 4.0's layout at SS, TT and FF.
+
 Release 3.0
 -----------
 

@@ -779,6 +779,41 @@ that belong to no single run.
        fixed figures; idle 4.10 mW without the macros, leakage 1.75,
        clock above the gates 1.13, ungated flops 1.21 (record
        ``r73_power_breakdown.rst``)
+   * - R74
+     - 9cc2624
+     - clock tree, stopped in routing
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+     - not kept
+     - the macros' clock gates as the wrappers' ICGx1: the macro pins'
+       slew 357 ps at SS and their arrivals 60 to 100 ps behind target
+       (record ``r74_r76_power_layout.rst``)
+   * - R75
+     - 528c026 (draft)
+     - routed
+     - +16.9; +24.8 (sign-off)
+     - 0
+     - +3.9; +3.7 (sign-off)
+     - 0
+     - 0
+     - not kept
+     - the gates sized up to ICGx4: power 57.18 mW at 888 ps (sign-off
+       trial), own clock check 65.8 ps skew (target 65), ``g_bank[3]``
+       6 ps early after routing
+   * - R76
+     - 528c026
+     - routed
+     - +16.7
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 9,487
+     - the route stage sizes the macro clock buffers again on global
+       routes: skew 64.7 ps, 449 hold cells; release 4.0's layout
    * - R7x
      - 85af624, 42c15a9
      - metal-only ECO on release 3.0's layout (ECO stage)
@@ -794,3 +829,16 @@ that belong to no single run.
        try moved the APB block's ``pclk`` spare flop onto ``clk`` and
        missed hold by 9.7 ps at FF, mended by the clock rule; spare cones
        0 of 54; sign-off trial not run (record ``r7x_rehearsal.rst``)
+   * - R78
+     - 528c026
+     - record run of release 4.0's layout
+     - +24.3 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,487
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS at 888 and
+       941 ps (29 groups each), own checks 10 of 10, drop-in equal; power
+       57.16 and 54.11 mW (release 3.0: 71.38 and 67.52), 55,816 placed
+       cells; figures in ``signoff.csv`` (record ``r78_r79_release.rst``)
