@@ -826,8 +826,10 @@ capture, each reset alone, hold at the gates and insertion delay sound.
        README and the integration notes say that the saving is modelled
        macro clock energy and an estimate, and the breakdown gives the
        macros' Liberty part and the logic part apart.
-     - the breakdown of release 3.0 and 4.0 at both grades, with the macro
-       clock pins' toggle rates against the enables' duty
+     - the breakdown of release 3.0 and 4.0 at both grades (R73, R78): the
+       macros' Liberty 19.32 to 5.44 mW at 888 ps, the logic and clock tree
+       11.78 to 11.44 mW; the toggle rates of the macro clock pins were not
+       compared with the enables' duty
    * - P2
      - The macro pins are the earliest sinks and the skew had 3.9 ps left
        (61.1 of 65 ps); a gate of about 25 ps against a tree net taken
@@ -836,8 +838,10 @@ capture, each reset alone, hold at the gates and insertion delay sound.
      - high
      - The clock tree stage times each try at the macro pin through the
        gate and reports every macro pin's arrival against its target.
-     - the stage's macro clock report, the own clock check at SS, TT and
-       FF, and the hold cell count of the first layout
+     - R74 to R76: the wrapper's ICGx1 missed the targets by 60 to 100 ps
+       (fixed by sizing the gates), then ``g_bank[3]`` came 6 ps early after
+       routing (fixed in part by sizing the buffers again on global
+       routes); skew 64.7 ps over SS, TT and FF, 449 hold cells
    * - P3
      - The assertion that no bank is written in a read cycle does not
        show that each capture follows a read, and the equivalence check
@@ -848,16 +852,18 @@ capture, each reset alone, hold at the gates and insertion delay sound.
        every bank was read and none written; the specification lists the
        kept values and their readers. The equivalence check compares the
        top with the two wrappers as boxes, whose ports are unchanged.
-     - the testbench (every run, both simulators); the assertion fails on a
-       copy whose arrival stage stores a box in the admission cycle; the
-       equivalence record of release 4.0
+     - the testbench (every run, both simulators, and the sign-off's bench
+       and netlist runs); the assertion fails on a copy whose arrival stage
+       stores a box in the admission cycle; ``make rtl-equiv`` passes with
+       the wrappers as boxes, and with the macro models the checker found
+       no relation in 1,200 s (open)
    * - P4
      - The breakdown was given at 941 ps only, without the internal,
        switching and leakage split, the Vt split or the idle figure, and its
        macro rows summed to 17.20 of 18.27 mW.
      - medium
      - The breakdown at both grades with both splits and the idle figure.
-     - the breakdown record of release 3.0
+     - the breakdown record of release 3.0 (R73), and R78 for release 4.0
    * - P5
      - The reason given for not gating the arrival stage was wrong: its 128
        slots' state holds in 127 of 128 cycles (about 0.8 mW).
@@ -874,8 +880,9 @@ capture, each reset alone, hold at the gates and insertion delay sound.
      - low
      - The specification derives the enable's slack from the chip enable
        pin's.
-     - setup at SS at 888 ps of the six gates' enables in the layout's
-       timing
+     - the six enables on R76 at 888 ps: setup +316 to +595 ps at SS, hold
+       +90 to +192 ps at FF (the router's timer with the final parasitics),
+       against +305 ps at ``g_bank[3]``'s own chip enable pin
    * - P7
      - The plan spoke of the banks' 35 ps advance, but the gates of the
        register file hang the same way.
@@ -888,5 +895,5 @@ capture, each reset alone, hold at the gates and insertion delay sound.
        six macro gates do not, and scan cannot observe their faults.
      - low
      - The Scan and Clock tree sections name the six gates as exceptions.
-     - the shift simulation through every chain and the scan-target check
-       in CI
+     - the shift simulation through every chain (R78: 17 chains shift)
+       and the scan-target check in CI

@@ -941,9 +941,9 @@ are ordinary scan flops, and no chain ends on a synchronizer's first stage.
 
 There are 17 chains. Chains 0 to 15 are on ``clk`` and hold 808 or 809 flops
 each (balanced to within one flop), chain 16 holds the 92 ``pclk`` flops, so no
-chain crosses a clock. These counts are release 3.0's (run R69's chain file)
-and include the 39 spare flops, 38 on ``clk`` and 1 on ``pclk`` (see Spare
-cells); release 2.1 had 810 or 811 and 92 with 60 spare flops, and release
+chain crosses a clock. These counts are release 4.0's (run R76's chain file)
+and include the 38 spare flops, 37 on ``clk`` and 1 on ``pclk`` (see Spare
+cells); release 3.0 had the same counts with 39 spare flops, release 2.1 had 810 or 811 and 92 with 60 spare flops, and release
 2.0 806 or 807 and 91 with none. At 100 MHz a full load of the longest chain
 takes about 8.1 us. Chains are stitched after the clock tree is built, leaf buffer by leaf
 buffer within each clock gate's group, so that neighbours in a chain share
@@ -1576,6 +1576,12 @@ The saving rests on the macro models' Liberty, which is typical-only and
 charges clock energy on every edge (Test and sign-off). A real memory of
 this kind also draws less with its clock stopped, but how much is its
 vendor's figure, so the macros' part of the saving is an estimate.
+
+Measured on release 4.0's layout (record run R78), the sign-off figures are
+57.16 mW at 888 ps and 54.11 mW at 941 ps, and the rest 16.88 and 16.11 mW.
+The macros' Liberty fell from 19.32 to 5.44 mW at 888 ps (13.9 mW, as
+planned), and the logic and clock tree from 11.78 to 11.44 mW. Idle, the
+block less its macros takes 4.05 mW at 888 ps and 3.91 mW at 941 ps.
 
 Test and sign-off
 -----------------
