@@ -675,7 +675,7 @@ metal-only rehearsal, not from the review.
      - high
      - 4 ``and4`` in the register block's mix (same row length as 2 more
        ``or4``), or count ``ao22`` and ``ao32`` with ties as ANDs.
-     - rehearsal R7x on release 3.0's layout: the mix is unchanged (R68
+     - rehearsal R77 on release 3.0's layout: the mix is unchanged (R68
        tried it with S3 and missed setup), and the specification's mapping
        rule lets an AND2 take an AO22 and an AND3 an AO32. A change of
        ECO 1's size (152 cells by the change finder, 38 of them ANDs and
@@ -704,7 +704,7 @@ metal-only rehearsal, not from the review.
      - Run ``make spare-cones`` on ECO layouts too.
      - fixed: ``make eco-layout`` measures the clusters against the cones of
        the ECO layout (``reports/spare_cones.txt``); 0 of 54 within 2 um on
-       rehearsal R7x, as on R70 by hand
+       rehearsal R77, as on R70 by hand
    * - S5
      - Up to about 9 buffered spare flops can hang on one parent net, and a
        buffered spare flop can come early.

@@ -1251,7 +1251,7 @@ spares: 80 inverters, 28 each of ``and4``, ``or4`` and ``ao22``, 34 AO32,
 16 wide ORs and 21 AND-OR terms with 7 registers, counted as the change
 finder copies cells. Far fewer of them reach the spares in metal, because
 the cut takes every net that the layout already has and the mapping folds
-most AND terms into AO32. The rehearsal of run R7x made a change of that
+most AND terms into AO32. The rehearsal of run R77 made a change of that
 size (152 copied cells, 38 of them ANDs and NANDs, and 7 registers) and
 needed 7 flops, 23 inverters, 13 ``and4``, 6 ``or4``, 14 ``ao22`` and 27
 AO32, all within 15 um. Its ANDs could also have drawn on the ``ao22`` and
@@ -1264,7 +1264,7 @@ within 25 um, but its registers are all gated, so its clusters have no
 flop: the nearest spare flops lie 15 to 25 um (one) and 25 to 40 um (one
 more) from its median. The metal-only rehearsal of run R70 wired a change
 of 7 registers and 73 logic cells in the register block from spares within
-the binding's 44 um, and that of run R7x one of 7 registers and 83 logic
+the binding's 44 um, and that of run R77 one of 7 registers and 83 logic
 cells from spares within 15 um.
 
 Release 2.1's spares and ECO 2. The rest of this section records the

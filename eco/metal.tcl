@@ -328,7 +328,7 @@ proc free_within {masters port point radius} {
 }
 # A spare flop serves only a register of its own clock. It keeps its scan
 # chain, so one moved to another clock would shift across clocks: the APB
-# block's pclk flop, moved onto clk in rehearsal R7x, missed hold from
+# block's pclk flop, moved onto clk in rehearsal R77, missed hold from
 # scan_en by 9.7 ps at FF.
 set register_ports [dict create]
 foreach entry $metal_registers {

@@ -814,8 +814,8 @@ that belong to no single run.
      - 9,487
      - the route stage sizes the macro clock buffers again on global
        routes: skew 64.7 ps, 449 hold cells; release 4.0's layout
-   * - R7x
-     - 85af624, 42c15a9
+   * - R77
+     - 1c1dcd3, 3d67d0d
      - metal-only ECO on release 3.0's layout (ECO stage)
      - +21.3
      - 0
@@ -828,7 +828,7 @@ that belong to no single run.
        7 flops, all within 15 um of the register block's median; the first
        try moved the APB block's ``pclk`` spare flop onto ``clk`` and
        missed hold by 9.7 ps at FF, mended by the clock rule; spare cones
-       0 of 54; sign-off trial not run (record ``r7x_rehearsal.rst``)
+       0 of 54; sign-off trial not run (record ``r77_rehearsal.rst``)
    * - R78
      - 528c026
      - record run of release 4.0's layout

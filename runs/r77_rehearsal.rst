@@ -1,4 +1,4 @@
-R7x: rehearsal of a change of ECO 1's full size
+R77: rehearsal of a change of ECO 1's full size
 ===============================================
 
 The design review's S1 asks whether a change as large as ECO 1 (39 wide
@@ -26,7 +26,7 @@ own, and the route ran with::
         ECO_BUILD=<folder> ECO_BASE=<copy of the base's final files> PLACE_THREADS=4
 
 The patch and the sign-off trial's configuration,
-``signoff/bru_rehearse.toml``, are in commit 42c15a9 and left the head in
+``signoff/bru_rehearse.toml``, are in commit 3d67d0d and left the head in
 the next commit. The sign-off trial is meant for release 4.0's layout and
 was not run here (What was not run).
 
@@ -157,7 +157,7 @@ AND-OR spare once the gates of one form were bound, so the rule's stand-ins
 were not needed. Four of the spare flops keep their ungated leaf, and
 ``spare_c36_flop_0``, ``spare_c39_flop_0`` and ``spare_c40_flop_0`` keep
 their own clock buffers. The spares used are ringed in
-``r7x_rehearsal_cells.png``, the stage's ``rehearse_cells.png`` made smaller
+``r77_rehearsal_cells.png``, the stage's ``rehearse_cells.png`` made smaller
 with ``convert rehearse_cells.png -resize 1000x -colors 256``.
 
 Free spares within 25 um of the register block's median before and after
@@ -209,7 +209,7 @@ hold report::
        -9.7   slack (VIOLATED)
 
 The binding now gives a new register only a spare flop of its own clock
-(commit 85af624). With that rule the register took ``spare_c39_flop_0``,
+(commit 1c1dcd3). With that rule the register took ``spare_c39_flop_0``,
 and every figure below is from the second try.
 
 Timing
@@ -299,7 +299,7 @@ What was not run
 - The sign-off trial. It is meant for release 4.0's layout, whose spares,
   their places and the register block are release 3.0's, with
   ``signoff/bru_rehearse.toml`` and ``eco/rehearse.patch`` from commit
-  42c15a9. ``make eco-layout`` does not write the description at the
+  3d67d0d. ``make eco-layout`` does not write the description at the
   grade's period that the configuration reads, so ``make eco-src`` runs
   first::
 
