@@ -9,16 +9,18 @@ as it is. Instead, the specification now states a mapping rule under which
 an AO22 or AO32 with its second term tied low serves as an AND2 or AND3
 (specification, Spare cells), and the binding applies it. This run takes a
 throwaway change of ECO 1's size through the metal-only route with that
-rule in place. It also shows S4's measurement of the spare clusters
+rule in place, first on release 3.0's layout in the ECO stage alone and
+then on release 4.0's layout (run R76) through the ECO stage and the
+sign-off trial. It also shows S4's measurement of the spare clusters
 against the critical cones, which the ECO targets now run.
 
-The base is release 3.0's layout, built with ``make final`` at the head of
-this work. Its ``synth.v``, ``final.def``, ``final.v``, ``final.spef`` and
-``scan_chains.txt`` equal the digests of release run R72 in
-``runs/build.sha256`` (compared with ``sha256sum``). The views were not
+The first base is release 3.0's layout, built with ``make final`` at the
+head of this work. Its ``synth.v``, ``final.def``, ``final.v``,
+``final.spef`` and ``scan_chains.txt`` equal the digests of release run R72
+in ``runs/build.sha256`` (compared with ``sha256sum``). The views were not
 built, so ``make digest-check`` stopped at the first view, and the seven
-view files were not compared. The base's final files
-(``final.odb``, ``final.def``, ``final.spef``, ``final.v``, ``synth.v``,
+view files were not compared. The base's final files (``final.odb``,
+``final.def``, ``final.spef``, ``final.v``, ``synth.v``,
 ``scan_chains.txt`` and ``place.def``) were copied into a folder of their
 own, and the route ran with::
 
@@ -27,8 +29,7 @@ own, and the route ran with::
 
 The patch and the sign-off trial's configuration,
 ``signoff/bru_rehearse.toml``, are in commit 3d67d0d and left the head in
-the next commit. The sign-off trial is meant for release 4.0's layout and
-was not run here (What was not run).
+the next commit. The sign-off trial ran on release 4.0's layout alone.
 
 The change
 ----------
@@ -108,8 +109,8 @@ So the wide ANDs that sized S1 are the functional route's count. In the
 metal-only route most of the decode and read multiplexer already exist as
 layout nets, and the mapping folds most remaining AND terms into AO32.
 
-Spares used
------------
+Spares used on release 3.0's layout
+-----------------------------------
 
 From ``reports/rehearse_change.txt``: 90 spares wired, no cell added,
 removed, moved or resized, 204 nets routed again, and the stage's own check
@@ -212,8 +213,8 @@ The binding now gives a new register only a spare flop of its own clock
 (commit 1c1dcd3). With that rule the register took ``spare_c39_flop_0``,
 and every figure below is from the second try.
 
-Timing
-------
+Timing on release 3.0's layout
+------------------------------
 
 From the stage's reports on the flow's extraction (ps):
 
@@ -281,6 +282,197 @@ and distance::
 change as 44 um did, and 10 um stopped on AO32, the nearest free one lying
 10.3 um from its gate's place.
 
+Release 4.0's layout
+--------------------
+
+Release 4.0 gates the macros' clocks and keeps release 3.0's spares, their
+places and the register block's RTL. Its layout is run R76's. The final
+files listed above were taken as R76 left them, in a folder of their own,
+and were not built again. No digests of R76 are recorded, so they were not
+compared. The route and the trial ran with::
+
+    make eco-src eco-layout ECO=rehearse ECO_MODE=metal ECO_SCOPE=u_regs \
+        ECO_BUILD=<folder> ECO_BASE=<R76's final files> PLACE_THREADS=4
+    signoff run signoff/bru_rehearse.toml -D eco_build=<folder> -D base=<R76's final files> \
+        --only frozen,equiv,slack,routing,drc,lvs --out <folder> -j 4
+
+The patch applied to the head's tree without fuzz. The change finder found
+30 changed endpoints, one more than on release 3.0. The extra one is
+``u_regs.limit_active[7]``, whose cone the synthesis of the patched copy
+built anew (135 cells reading 14 more leaves). The cut proved it equal to
+the layout's logic and left it, so it took no spare. The finder also left
+15 endpoints outside ``u_regs`` whose leaves differ (9 on release 3.0), all
+of them in ``u_union``. The cut took the same 17 endpoints as on release
+3.0, proved the other 160 equal, and kept 66 cells above 82 nets taken from
+the layout (359 proofs, 260 of them proved). Synthesis mapped those onto 78
+cells, which became 80 spare gates because each NOR2 takes an ``or4`` and
+an inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Change finder, release 3.0
+     - Change finder, release 4.0 (without ``limit_active[7]``)
+     - After the cut and the mapping, release 3.0
+     - After the cut and the mapping, release 4.0
+   * - Inversion
+     - 63
+     - 89 (67)
+     - 23 ``inv``
+     - 19 ``inv``
+   * - Wide AND
+     - 35 and 3 NAND2
+     - 83 and 3 NAND2 (36 and 2)
+     - 13 ``and4``
+     - 11 ``and4`` and 1 AO32 (3 AND2, 6 AND3, 3 AND4)
+   * - Wide OR
+     - 15
+     - 15 (14)
+     - 6 ``or4``
+     - 5 ``or4`` (2 NOR2, 2 OR2, 1 OR3)
+   * - AND-OR
+     - 33
+     - 55 (35)
+     - 14 ``ao22``, 27 AO32
+     - 22 ``ao22`` (all AO21), 22 AO32
+   * - XOR, full adder, buffer
+     - 2, 0, 1
+     - 1, 1, 3 (1, 0, 1)
+     - none
+     - none
+   * - Logic in all
+     - 152
+     - 250 (156)
+     - 83
+     - 80
+   * - Registers
+     - 7
+     - 7
+     - 7 spare flops
+     - 7 spare flops
+
+From ``reports/rehearse_change.txt``, 87 spares were wired and no cell was
+added, removed, moved or resized. The router took 205 nets again and ended
+with no violation and no antenna violation. The stage's own check found
+all 135,833 cells with the start's master, place and orientation. The cone
+lies at (89.6, 14.9) um, and the spares come from 13 clusters: the register
+block's ten (c32 to c41), grid clusters c03 and c04, and the APB block's
+c53 (its gates only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used
+     - Farthest from its wanted place (um)
+     - Farthest from the cone (um)
+   * - ``flop``
+     - 7
+     - 9.0
+     - 11.3
+   * - ``and4``
+     - 11
+     - 5.7
+     - 11.2
+   * - ``ao22``
+     - 22
+     - 15.8
+     - 21.7
+   * - ``ao32``
+     - 23
+     - 10.6
+     - 11.6
+   * - ``inv``
+     - 19
+     - 4.4
+     - 10.4
+   * - ``or4``
+     - 5
+     - 3.6
+     - 9.5
+
+On this layout the register block's median lies at (87.3, 13.9) um. Of the
+87 spares, 86 lie within 12 um of it. The last, ``spare_c04_ao22_0``, lies
+23.8 um from the median and 15.8 um from its gate's wanted place, still
+within the binding's 44 um reach. This time the mapping rule's stand-in was
+used once: an AND3 took ``spare_c41_ao32_0``, 4.9 um from its wanted place,
+in place of an ``and4``. All seven spare flops are on ``clk`` and keep the
+leaf they hang on. The spares used are ringed in
+``r77_rehearsal_cells_40.png``, made from the stage's picture as for
+release 3.0.
+
+From the stage's reports on the flow's extraction (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - setup, SS, block
+     - +16.7
+     - +16.7
+   * - hold, SS, block
+     - +17.0
+     - +17.1
+   * - setup, FF, block
+     - +181.9
+     - +181.9
+   * - hold, FF, block
+     - +3.3
+     - +3.3
+   * - setup, SS, worst changed read-data pin
+     - +262.5
+     - +192.5
+   * - hold, FF, worst changed read-data pin
+     - +45.0
+     - +51.4
+   * - setup, SS, worst new register's D
+     - none
+     - +151.1
+   * - hold, FF, worst new register's D
+     - none
+     - +50.8
+
+The block's +3.3 ps hold at FF is R76's own, and the change does not touch
+that path.
+
+Free spares within 25 um of the register block's median before and after
+the change (``scripts/spare_left.py``), with 40 um in parentheses where it
+matters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Before
+     - After
+   * - ``and4``
+     - 27
+     - 16
+   * - ``ao22``
+     - 26 (42)
+     - 4 (20)
+   * - ``ao32``
+     - 33 (41)
+     - 10 (18)
+   * - ``inv``
+     - 75
+     - 56
+   * - ``or4``
+     - 26
+     - 21
+   * - ``flop``
+     - 13
+     - 6
+
+Within 25 um the register block has 14 clusters, as on R69, and within
+40 um it has 21 (R69: 17), because its median moved by 3.6 um. The cut's
+synthesis put more terms on AO21 than on release 3.0 (22 against 13), so
+on release 4.0's layout a second change of this size would run short of
+``ao22`` first, and of AO32 next.
+
 Spare clusters and cones
 ------------------------
 
@@ -291,29 +483,48 @@ database and parasitics (review S4)::
 
 The base gives the same line with ``make spare-cones``, with the same cone
 classes (2,405, 389 and 23 paths within the window), and the scratch
-stand-in build gives it too.
+stand-in build gives it too. On release 4.0's ECO layout the line is the
+same, with 5,942, 1,001 and 32 paths in the three classes. Release 4.0's
+base was not measured with ``make spare-cones`` here.
+
+The sign-off trial
+------------------
+
+The trial ran once, on release 4.0's ECO layout, and its six groups
+passed. From the sign-off's log::
+
+    PASS  frozen       3 of 3 items passed, 150 s
+    PASS  lvs          7 of 7 items passed, 224 s
+    PASS  equiv        6 of 6 items passed, 634 s
+    PASS  slack        42 of 42 items passed, 639 s
+    PASS  routing      6 of 6 items passed, 720 s
+    PASS  drc          3 of 3 items passed, 1170 s
+    figures: wire_length_um=5.3657e+05 period_ns=0.888 setup_slack_ns=0.024265 hold_slack_ns=0.003157
+    SIGNOFF PARTIAL bru_rehearse (not signed off): 6 passed; not run: lock, design, bench, ...
+
+The frozen group found no change to the base layers, pins or outline
+against R76's ``final.def``, with no cell added, removed, moved or resized
+and 211 nets rerouted by its own count (the stage counts 205). The
+equivalence group proved the ECO netlist equal to the patched copy's
+synthesized netlist at all 397 outputs and in the next states of all
+13,042 registers (it compares with ``scan_en`` low). Setup is +24.3 ps
+at SS and hold +3.2 ps at FF, both in the functional and the shift mode.
+The worst hold path runs from the unused ``spare_c04_flop_0`` into a
+register's scan input, away from the change. DRC ran its deck on 72 of the
+die's 360 windows, as the release runs do.
 
 What was not run
 ----------------
 
-- The sign-off trial. It is meant for release 4.0's layout, whose spares,
-  their places and the register block are release 3.0's, with
-  ``signoff/bru_rehearse.toml`` and ``eco/rehearse.patch`` from commit
-  3d67d0d. ``make eco-layout`` does not write the description at the
-  grade's period that the configuration reads, so ``make eco-src`` runs
-  first::
-
-      make eco-src eco-layout ECO=rehearse ECO_MODE=metal ECO_SCOPE=u_regs \
-          ECO_BUILD=<folder> ECO_BASE=<copy of the base's final files> PLACE_THREADS=4
-      signoff run signoff/bru_rehearse.toml -D eco_build=<folder> -D base=<copy> \
-          --only frozen,equiv,slack,routing,drc,lvs --out <folder> -j 4
-
-  Until it runs, nothing but the cut's proofs checks the ECO netlist
-  against the patched RTL, and the shift mode's timing of the new
-  registers is the stage's own.
-- ``make eco-views`` and ``eco-checks`` on the ECO layout, and the bench on
-  the patched copy. The patch changes only the RTL, as R70's did, so the
+- The sign-off trial on release 3.0's layout, which it was not meant for.
+- The sign-off groups outside the six above on release 4.0's ECO layout,
+  among them the bench, power and the trial configuration's goals (the
+  nets rerouted are within its 400 by the figures above, but the goals
+  group did not judge them).
+- ``make eco-views`` and ``eco-checks`` on either ECO layout, and the bench
+  on the patched copy. The patch changes only the RTL, as R70's did, so the
   model and the generated cases still refuse 0x020.
+- ``make spare-cones`` and ``make digest-check`` on R76's base files.
 - A second change on top of this one, and a new register below a clock
   gate, which would move a spare flop to another leaf of its clock
   (review S7).
