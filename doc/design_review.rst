@@ -675,14 +675,15 @@ metal-only rehearsal, not from the review.
      - high
      - 4 ``and4`` in the register block's mix (same row length as 2 more
        ``or4``), or count ``ao22`` and ``ao32`` with ties as ANDs.
-     - rehearsal R77 on release 3.0's layout: the mix is unchanged (R68
-       tried it with S3 and missed setup), and the specification's mapping
-       rule lets an AND2 take an AO22 and an AND3 an AO32. A change of
-       ECO 1's size (152 cells by the change finder, 38 of them ANDs and
-       NANDs, 7 registers) needed 13 ``and4`` after the cut and the
-       mapping, and its 90 spares bound within 15 um of the register
-       block's median, none as a stand-in. Open until its sign-off trial
-       runs on release 4.0's layout
+     - closed by rehearsal R77: the mix is unchanged (R68 tried it with S3
+       and missed setup), and the specification's mapping rule lets an AND2
+       take an AO22 and an AND3 an AO32. A change of ECO 1's size (152
+       cells by the change finder, 38 of them ANDs and NANDs, 7 registers)
+       bound on release 3.0's layout with 13 ``and4`` and no stand-in, and
+       on release 4.0's (R76) with 11 ``and4`` and one AND3 on an AO32, 86
+       of its 87 spares within 12 um of the register block's median. On
+       release 4.0's layout the sign-off trial passed frozen, equiv, slack,
+       routing, drc and lvs
    * - S2
      - The plan counts ECO 1's cells, not their mapping onto the kinds
        (AO331, OA332, the spare flops' recirculating enables).
@@ -704,7 +705,7 @@ metal-only rehearsal, not from the review.
      - Run ``make spare-cones`` on ECO layouts too.
      - fixed: ``make eco-layout`` measures the clusters against the cones of
        the ECO layout (``reports/spare_cones.txt``); 0 of 54 within 2 um on
-       rehearsal R77, as on R70 by hand
+       rehearsal R77's layouts of release 3.0 and 4.0, as on R70 by hand
    * - S5
      - Up to about 9 buffered spare flops can hang on one parent net, and a
        buffered spare flop can come early.

@@ -1245,27 +1245,36 @@ place and of its master.
 
 A change within reach. Around the register block (its cells' median at
 89.3, 10.9 um) 12 clusters lie within 15 um, 14 within 25 um and 17 within
-40 um (``scripts/spare_left.py`` on run R69, the same figures as R66's). Within 25 um that is 254
-spares: 80 inverters, 28 each of ``and4``, ``or4`` and ``ao22``, 34 AO32,
-14 each of the rest, and 14 flops. ECO 1 took 61 inverters, 39 wide ANDs,
-16 wide ORs and 21 AND-OR terms with 7 registers, counted as the change
-finder copies cells. Far fewer of them reach the spares in metal, because
-the cut takes every net that the layout already has and the mapping folds
-most AND terms into AO32. The rehearsal of run R77 made a change of that
-size (152 copied cells, 38 of them ANDs and NANDs, and 7 registers) and
-needed 7 flops, 23 inverters, 13 ``and4``, 6 ``or4``, 14 ``ao22`` and 27
-AO32, all within 15 um. Its ANDs could also have drawn on the ``ao22`` and
-AO32 by the mapping rule, but none had to. Within 25 um that change leaves
-15 ``and4`` and 7 AO32, so a second change of its size would run short of
-AO32 first (design review, S1 and S2). Of the 14 flops within 25 um, 13 are
-on ``clk``, and a new register takes only a flop of its own clock. The
-node writer (median 169.0, 56.6 um) has 6 clusters within 15 um and 9
-within 25 um, but its registers are all gated, so its clusters have no
-flop: the nearest spare flops lie 15 to 25 um (one) and 25 to 40 um (one
-more) from its median. The metal-only rehearsal of run R70 wired a change
-of 7 registers and 73 logic cells in the register block from spares within
-the binding's 44 um, and that of run R77 one of 7 registers and 83 logic
-cells from spares within 15 um.
+40 um (``scripts/spare_left.py`` on run R69, the same figures as R66's).
+Within 25 um that is 254 spares: 80 inverters, 28 each of ``and4``,
+``or4`` and ``ao22``, 34 AO32, 14 each of the rest, and 14 flops. On
+release 4.0's layout (run R76) the median lies at 87.3, 13.9 um and 21
+clusters lie within 40 um. The 14 within 25 um hold 75 inverters, 27
+``and4``, 26 each of ``or4`` and ``ao22``, 33 AO32 and 13 flops. ECO 1
+took 61 inverters, 39 wide ANDs, 16 wide ORs and 21 AND-OR terms with 7
+registers, counted as the change finder copies cells. Far fewer of them
+reach the spares in metal, because the cut takes every net that the layout
+already has and the mapping folds most AND terms into AND-OR cells. The
+rehearsal of run R77 made a change of that size (152 copied cells, 38 of
+them ANDs and NANDs, and 7 registers). On release 3.0's layout it needed 7
+flops, 23 inverters, 13 ``and4``, 6 ``or4``, 14 ``ao22`` and 27 AO32, all
+within 15 um, and none of its ANDs had to take an AND-OR spare by the
+mapping rule. On release 4.0's layout it needed 7 flops, 19 inverters, 11
+``and4``, 5 ``or4``, 22 ``ao22`` and 23 AO32, one of them an AND3 by the
+mapping rule, all within 12 um but one ``ao22`` at 24 um, and it passed
+the sign-off trial's frozen, equivalence, slack, routing, DRC and LVS
+groups. Within 25 um that change leaves 4 ``ao22`` and 10 AO32 on release
+4.0's layout (15 ``and4`` and 7 AO32 on release 3.0's), so a second change
+of its size would run short of AND-OR spares first (design review, S1 and
+S2). Of the flops within 25 um one is on ``pclk`` and the others on
+``clk``, and a new register takes only a flop of its own clock. The node
+writer (median 169.0, 56.6 um) has 6 clusters within 15 um and 9 within
+25 um, but its registers are all gated, so its clusters have no flop: the
+nearest spare flops lie 15 to 25 um (one) and 25 to 40 um (one more) from
+its median. The metal-only rehearsal of run R70 wired a change of 7
+registers and 73 logic cells in the register block from spares within the
+binding's 44 um, and that of run R77 one of 7 registers and 83 logic cells
+(80 on release 4.0's layout) from spares within 24 um.
 
 Release 2.1's spares and ECO 2. The rest of this section records the
 spares of release 2.1's layout and their first use, which the plan above

@@ -816,19 +816,25 @@ that belong to no single run.
        routes: skew 64.7 ps, 449 hold cells; release 4.0's layout
    * - R77
      - 1c1dcd3, 3d67d0d
-     - metal-only ECO on release 3.0's layout (ECO stage)
-     - +21.3
+     - metal-only ECO on release 3.0's layout (ECO stage) and on release
+       4.0's (R76, ECO stage and sign-off trial)
+     - +16.7 (4.0), +21.3 (3.0)
      - 0
-     - +7.3
+     - +3.3 (4.0), +7.3 (3.0)
      - n/a
      - 0
-     - 90 spares wired
-     - rehearsal of a change of ECO 1's size with the mapping rule: 152
-       cells by the change finder came to 83 spare gates (13 ``and4``) and
-       7 flops, all within 15 um of the register block's median; the first
-       try moved the APB block's ``pclk`` spare flop onto ``clk`` and
-       missed hold by 9.7 ps at FF, mended by the clock rule; spare cones
-       0 of 54; sign-off trial not run (record ``r77_rehearsal.rst``)
+     - 87 spares wired (4.0), 90 (3.0)
+     - rehearsal of a change of ECO 1's size with the mapping rule: on
+       release 3.0's layout 152 cells by the change finder came to 83
+       spare gates (13 ``and4``) and 7 flops, all within 15 um of the
+       register block's median; the first try moved the APB block's
+       ``pclk`` spare flop onto ``clk`` and missed hold by 9.7 ps at FF,
+       mended by the clock rule. On release 4.0's layout 80 spare gates
+       (11 ``and4``, one AND3 on an AO32) and 7 flops, all but one within
+       12 um, 205 nets routed again; the sign-off trial passed frozen,
+       equiv, slack, routing, drc and lvs (setup +24.3, hold +3.2 ps),
+       which closes review S1; spare cones 0 of 54 on both (record
+       ``r77_rehearsal.rst``)
    * - R78
      - 528c026
      - record run of release 4.0's layout

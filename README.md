@@ -73,7 +73,7 @@ ones were rebuilt, with the open items of earlier releases, is in
 
 ### Open (release 3.0)
 
-- A change of ECO 1's full size binds near the register block in the ECO stage on release 3.0's layout, with the spares' mapping rule ([R77](runs/r77_rehearsal.rst)), but its sign-off trial has not run (design review, Release 3.0 spare plan, S1; S3, the lattice, is open too).
+- A second change of ECO 1's full size near the register block would run short of AND-OR spares within 25 um. The first binds with the spares' mapping rule and passes its sign-off trial on release 4.0's layout, which closes the design review's S1 ([R77](runs/r77_rehearsal.rst)); S3, the lattice, stays open (design review, Release 3.0 spare plan).
 - The node writer's registers are all gated, so its five clusters have no spare flop; a late register change there takes one 15 to 40 um away (specification, Spare cells).
 - Hold cells are 473 of the 500 allowed since the banks' clock advance went from 40 to 35 ps ([R67 to R69](runs/r67_r69_release_layout.rst)).
 - The functional ECO route does not screen endpoints that change over unchanged registers; the sign-off's equivalence is its only check of them (`eco/README.rst`).
