@@ -848,3 +848,17 @@ that belong to no single run.
        941 ps (29 groups each), own checks 10 of 10, drop-in equal; power
        57.16 and 54.11 mW (release 3.0: 71.38 and 67.52), 55,816 placed
        cells; figures in ``signoff.csv`` (record ``r78_r79_release.rst``)
+   * - R79
+     - 8be8a4d
+     - release run of release 4.0
+     - +24.3 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 9,487
+     - fresh clone beside the checkout, empty cache: SIGNOFF PASS at 888
+       and 941 ps with the release bars (30 groups each, lock and record
+       among them), own checks 10 of 10, drop-in equal; 12 files equal the
+       project build byte for byte, ``build.sha256`` renewed (record
+       ``r78_r79_release.rst``)

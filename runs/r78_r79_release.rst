@@ -40,7 +40,29 @@ The mutant set's survivors are 5, 6 and 24, as in every release since 1.0
 R79, the release run
 --------------------
 
-RELEASE_RUN
+The release run cloned 8be8a4d beside the project's own checkout, linked
+an empty build folder under the machine's cache, and ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+
+which builds release 4.0 from synthesis to GDS and its hand-off views,
+signs off both grades side by side with the release bars, and then runs
+the own checks and the drop-in comparison. It took 35 min, and make ended
+with status 0. The record group compared each grade's figures with R78's
+rows of ``signoff.csv``::
+
+    SIGNOFF PASS bru_1125: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS bru: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    (each)  PASS  lock         3 of 3 items passed
+    (each)  PASS  record       18 of 18 items passed
+    bru_1125 figures: ... power_mw=57.164 period_ns=0.888 setup_slack_ns=0.024266 hold_slack_ns=0.003163
+    bru      figures: ... power_mw=54.114 period_ns=0.941 setup_slack_ns=0.077266 hold_slack_ns=0.003163
+
+The own checks gave the same lines as R78's, 10 of 10, and the drop-in
+comparison found the outline, pins and power pins equal to release 1.3's.
+``make digest`` in the release clone wrote ``build.sha256`` (12 files, GDS
+left out for its dates), and the project's own build of R78 equals it byte
+for byte (``make digest-check``).
 
 Before and after
 ----------------

@@ -9,44 +9,45 @@ chip places it 96 times, half of the copies mirrored. The Gozo-BRU
 specification and the Gozo-BRU interface (`doc/`) describe it, beside the
 design review and the integration notes.
 
-![Layout of release 3.0, its 54 spare clusters marked (a dot: the cluster holds a spare flop), run R69](runs/layout.png)
+![Layout of release 4.0, its 54 spare clusters marked (a dot: the cluster holds a spare flop), run R76](runs/layout.png)
 
 ## Status
 
-**Release 3.0 is commit b63aa27, signed off as a whole at both speed
-grades by its release run R72**: SIGNOFF PASS with the release bars at
+**Release 4.0 is commit 8be8a4d, signed off as a whole at both speed
+grades by its release run R79**: SIGNOFF PASS with the release bars at
 888 ps (`signoff/bru_1125.toml`) and 941 ps (`signoff/bru.toml`), the own
 checks 10 of 10 and the drop-in comparison, from a fresh clone with an
-empty cache ([R72: release run of release 3.0](runs/r72_release.rst));
-the commits after it change documents, records, the digest file, the ECO route and one flow procedure moved to the common file, after which the build is still byte-equal (`make digest-check`).
-Release 3.0 has new base masks: ECO 2 folded into the RTL
-([R60](runs/r60_fold.rst)), and the spares placed again where late
-changes land, 54 clusters and 987 cells ([R61 to R66](runs/r61_r66_spare_plan.rst),
-[R67 to R69](runs/r67_r69_release_layout.rst)). The metal-only route was
-rehearsed on it ([R70](runs/r70_rehearsal.rst)), and the closing record
-run R71 recorded both grades ([R71](runs/r71_signoff_record.rst)).
+empty cache; the build equals it byte for byte (`make digest-check`), and
+the commits after it change documents and records.
+Release 4.0 has new base masks on release 3.0's outline, pins and pin map:
+the clocks of the banks and the register file stop in cycles without an
+access (specification, Power, planned from release 3.0's breakdown
+[R73](runs/r73_power_breakdown.rst) and reviewed before the first layout).
+Layouts: [R74 to R76](runs/r74_r76_power_layout.rst); record and release
+runs with a before-and-after table: [R78 and R79](runs/r78_r79_release.rst).
 
 | Target | Limit | 1.125 GHz (888 ps) | 1.0625 GHz (941 ps) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS, the grade's locked limits, release bars | PASS, 30 groups (record among them) | PASS, 30 groups |
-| Setup, both modes, SS, TT and FF | 0; at least +15 ps at SS at 888 ps | +24.0 ps (functional, SS; release 2.2: +23.4) | +77.0 ps (functional, SS) |
-| Hold, hold cells | 0; at most 500 cells | +7.4 ps (FF); 473 hold cells (flow's count) | +7.4 ps (FF) |
-| Port budgets | 380 ps in, 470 ps out, APB 1.8 ns; port registers within 30 ps of the mean | met; port skew 26.0 ps | met |
-| Clock insertion, skew | 350 ps; 65 ps over SS, TT and FF (own check) | 242.7 ps, 61.1 ps (release 2.2: 71.0) | the same tree |
-| Power | at most 70.4 mW at 941 ps | 71.38 mW | 67.52 mW (release 2.2: 67.74) |
-| Placed cells | at most 57,000 with the spares | 56,402, 987 of them spares | the same layout |
-| Spare cells | at most 2%; within 25 um of the register block 150 spares, 8 flops, 20 AO32; 4 clusters within 15 um of the node writer | 1.75%; 254, 14, 34; 6 (`scripts/spare_left.py`); reach 20.5 um in the band; no cluster within 2 um of a routed cone cell (`make spare-cones`) | the same layout |
+| Sign-off | SIGNOFF PASS, the grade's locked limits, release bars | PASS, 30 groups (lock and record among them) | PASS, 30 groups |
+| Power (sign-off figure) | 68.3 mW at 888 ps, 64.6 mW at 941 ps | 57.16 mW, bar 68.3 (release 3.0: 71.38) | 54.11 mW, bar 64.6 (release 3.0: 67.52) |
+| Power less the macros' fixed figures | 10% below release 3.0's: 27.99 mW at 888 ps, 26.57 mW at 941 ps | 16.88 mW (release 3.0: 31.10); the saving lies in the macros' Liberty, an estimate | 16.11 mW (release 3.0: 29.52) |
+| Setup, both modes, SS, TT and FF | 0; at least +15 ps at SS at 888 ps | +24.3 ps (functional, SS; release 3.0: +24.0) | +77.3 ps |
+| Hold, hold cells | 0; at most 500 cells | +3.2 ps (FF); 449 hold cells (flow's count) | +3.2 ps (FF) |
+| Port budgets | 380 ps in, 470 ps out, APB 1.8 ns; port registers within 30 ps of the mean | met; port skew 16.8 ps | met |
+| Clock insertion, skew | 350 ps; 65 ps over SS, TT and FF (own check) | 233.1 ps, 64.7 ps (release 3.0: 61.1) | the same tree |
+| Placed cells | at most 57,000 with the spares | 55,816, 986 of them spares | the same layout |
+| Spare cells | at most 2%; within 25 um of the register block 150 spares, 8 flops, 20 AO32; 4 clusters within 15 um of the node writer | 1.77%; 239, 13, 33; 6 (`scripts/spare_left.py`); no cluster within 2 um of a routed cone cell (`make spare-cones`) | the same layout |
 | Throughput, latency | 100%, at most 16 cycles | 100%, 16 cycles | 100%, 16 cycles |
-| Coverage, mutants | lines and branches 90%, mutants 85% | lines 100%, branches 98.53%, mutants 90% (control 100%), three faults caught; the register block's bench catches its three flag mutants | the same |
-| Liberty views against flat timing | 10 ps at SS, TT and FF | 0.5 ps worst over 4,272 arcs (own check) | the views serve both grades |
-| Drop-in | outline, pins, power pins and pin map as releases 1.3 to 2.2 | equal (`make dropin`) | the same layout |
-| Scan | 17 chains, shift through every chain | 808 or 809 and 92 flops, 39 spare flops; every chain shifts (own check) | the same layout |
-| Utilization, SLVT share | 56 +- 2.5% at start; at most 32% SLVT | 55.9% (61.6% placed), 28.5% SLVT (own checks) | the same layout |
-| Static IR drop | 2% per rail | 0.86% (5.41 mV) | 0.81% (5.11 mV) |
+| Coverage, mutants | lines and branches 90%, mutants 85% | lines 100%, branches 98.54%, mutants 90% (control 100%), three faults caught; the register block's bench passes and catches its three flag mutants | the same |
+| Liberty views against flat timing | 10 ps at SS, TT and FF | 0.6 ps worst over 4,272 arcs (own check) | the views serve both grades |
+| Drop-in | outline, pins, power pins and pin map as releases 1.3 to 3.0 | equal (`make dropin`) | the same layout |
+| Scan | 17 chains, shift through every chain | 808 or 809 and 92 flops, 38 spare flops; every chain shifts (own check) | the same layout |
+| Utilization, SLVT share | 56 +- 2.5% at start; at most 32% SLVT | 55.9% (61.4% placed), 23.7% SLVT (own checks) | the same layout |
+| Static IR drop | 2% per rail | 0.44% (2.78 mV) | 0.42% (2.63 mV) |
 | DRC, LVS | clean | pass, the deck on 72 of 360 windows, LVS with the macros as black boxes | pass |
 
-Figures are from the release run R72 and the record run R71, which agree,
-except the hold cells, counted from the flow's logs of R69.
+Figures are from the record run R78 and the release run R79, which agree;
+the hold cells are counted from the flow's logs of R76.
 
 ### Releases
 
@@ -64,38 +65,42 @@ rebuilt by make in a clone of its commit, beside the project's checkout.
 | 2.1 | b96a1b9 | R56 | yes, at 888 and 941 ps, own checks 10 of 10 | 1,080 spare cells for metal-only ECOs |
 | 2.2 | c2948b8 | R59 | yes, at 888 and 941 ps beside release 2.1's, own checks 10 of 10 on both | metal-only ECO 2: STATUS[26] and STATUS[27] from 10 spares |
 | 3.0 | b63aa27 | R72 | yes, at 888 and 941 ps, own checks 10 of 10, drop-in equal to 1.3 to 2.2 | new base masks: ECO 2 in the RTL, 987 spares where late changes land |
+| 4.0 | 8be8a4d | R79 | yes, at 888 and 941 ps, own checks 10 of 10, drop-in equal to 1.3 to 3.0 | new base masks: the macros' clocks gated, 57.16 mW at 888 ps |
 
-Releases 1.2, 1.3, 2.0, 2.1 and 2.2 stay buildable from their commits
-(ce3bafb, f89542d, 63bd455, b96a1b9, c2948b8; release 2.1 also from
-c2948b8). Their run records are in `runs/`, and how they and the older
-ones were rebuilt, with the open items of earlier releases, is in
+Releases 1.2, 1.3, 2.0, 2.1, 2.2 and 3.0 stay buildable from their commits
+(ce3bafb, f89542d, 63bd455, b96a1b9, c2948b8, b63aa27; release 2.1 also
+from c2948b8; release 3.0 was rebuilt byte for byte in R73). Their run
+records are in `runs/`, and how they and the older ones were rebuilt, with the open items of earlier releases, is in
 [Release history and open items in detail](runs/history.rst).
 
-### Open (release 3.0)
+### Open (release 4.0)
 
-- A second change of ECO 1's full size near the register block would run short of AND-OR spares within 25 um. The first binds with the spares' mapping rule and passes its sign-off trial on release 4.0's layout, which closes the design review's S1 ([R77](runs/r77_rehearsal.rst)); S3, the lattice, stays open (design review, Release 3.0 spare plan).
+- The power saving lies in the macros' Liberty clock energy (13.9 mW at 888 ps); the macros' models are typical-only, so that part is an estimate, and the logic and clock tree take release 3.0's power ([integration notes](doc/integration.rst), Release 4.0; design review, P1).
+- The skew is 64.7 ps against the 65 ps target: `g_bank[3]`'s clock pin comes 39.6 ps ahead of its registers after routing, where 35 are aimed for, and the buffer sizes cannot move it further ([R74 to R76](runs/r74_r76_power_layout.rst)).
+- Hold at FF has 3.2 ps of margin (release 3.0: 7.4).
+- The equivalence checker proves release 4.0's RTL equal to release 3.0's with the bank and register file wrappers as black boxes (`make rtl-equiv`); the wrappers themselves, a clock gate in front of each macro clock pin, are left to an assertion and the testbench, since with the macro models the checker found no relation between the two in 1,200 s (specification, Power).
+- A second change of ECO 1's full size near the register block would run short of AND-OR spares within 25 um; the first binds with the spares' mapping rule and passes its sign-off trial on release 4.0's layout, which closes the design review's S1 ([R77](runs/r77_rehearsal.rst)).
 - The node writer's registers are all gated, so its five clusters have no spare flop; a late register change there takes one 15 to 40 um away (specification, Spare cells).
-- Hold cells are 473 of the 500 allowed since the banks' clock advance went from 40 to 35 ps ([R67 to R69](runs/r67_r69_release_layout.rst)).
 - The functional ECO route does not screen endpoints that change over unchanged registers; the sign-off's equivalence is its only check of them (`eco/README.rst`).
-- Review findings S2 (the mix sized from mapped counts), S5 (stub buffers capped a parent net), S7 (rules for moving a spare flop's clock pin) and S8 (a hold budget for metal-only changes) stand open as the design review lists them.
-- The tester's patterns must be made anew for release 3.0; the project makes none ([integration notes](doc/integration.rst), Release 3.0).
+- Review findings S2, S3, S5, S7 and S8 of release 3.0's spare plan stand open as the design review lists them.
+- The tester's patterns must be made anew for release 4.0, and scan cannot observe the six macro clock gates; the project makes no patterns ([integration notes](doc/integration.rst), Release 4.0).
 - The SRAM models have a typical view only, so timing through them, power and IR drop are estimates; the macros have no layout, so the GDS holds empty cells and LVS and DRC do not see inside them; the DRC deck ran on 72 of the die's 360 windows ([integration notes](doc/integration.rst), Known limits).
-- The metal-only ECO route needs the z3 prover, and CI does not run it.
+- Mutant survivors 5, 6 and 24 stand as in every release since 1.0 ([release history](runs/history.rst)); the metal-only ECO route needs the z3 prover, and CI does not run it.
 
 ## Build and test
 
 The test command, which `.ci/run` calls in CI, is `make ci`.
 
-The tree builds release 3.0's RTL (release 2.2's function, with STATUS[26]
-and STATUS[27] in the RTL); releases 2.2 and older are built from their
-commits (Releases above).
+The tree builds release 4.0 (release 3.0's function with the macros' clocks
+gated); older releases are built from their commits (Releases above).
 
 - `make final` builds it from synthesis to the routed GDS under `build/bru`, `make views` its hand-off views ([integration notes](doc/integration.rst), Hand-off views) and `make spare-picture` the layout picture with the spares marked.
 - `make eco-layout eco-views ECO=name ECO_SCOPE=u_regs ECO_MODE=metal` makes a late change, written as `eco/name.patch`, on that layout in metal alone (Functional ECOs, in `eco/`); the head holds no such patch.
 - `make signoff` rebuilds what changed, runs the machine's `signoff` command on both grades' configurations in `signoff/` and then the own checks (`checks/`) and the drop-in comparison.
-- `make digest-check` compares the build with `runs/build.sha256`, release 3.0's digests from its release run R72.
+- `make digest-check` compares the build with `runs/build.sha256`, release 4.0's digests from its release run R79.
 - `make bench` runs the testbench in both simulators, and `make regs-bench` the register block's own bench and its flag mutants.
 - `make power-breakdown POWER_SIGNOFF=folder` splits a sign-off power output by component, kind of cell, threshold flavour and unit, and fails when a table does not add up to the sign-off's total ([R73](runs/r73_power_breakdown.rst)).
+- `make rtl-equiv` proves the RTL equal to release 3.0's with the macro wrappers as black boxes.
 - `make power-idle` gives the routed block's power without traffic after CTRL.enable is written, less the macros, from a dump of the idle window alone.
 
 ## Tools
