@@ -3,7 +3,11 @@ R74 to R76: release 4.0's layout with the macros' clocks gated
 
 Release 4.0 gates the clocks of the four banks and the register file's two
 ports (specification, Power). The plan's review (design review, Release 4.0
-power plan) came before these runs. Each run is the full flow at 888 ps from
+power plan, P1 to P8) came before these runs and changed, before R74, the
+box store's assertion (every capture follows a read of all four banks, P3),
+the clock tree stage's report of each macro pin's arrival against its
+target (P2, P7), and the plan's text on the macros' share of the saving,
+the enables' timing, the arrival stage and scan (P1, P5, P6, P8). Each run is the full flow at 888 ps from
 the same synthesized netlist (47,569 cells, 8 threads, about 6 minutes),
 R75 and R76 in the project's build and a clone of it; R76 is the layout of
 the record and release runs. Setup and hold are the flow's view at 888 ps
