@@ -347,13 +347,15 @@ rest. The statement of work allows 2% static IR drop per rail in all, and the
 plan gave the block 1% (6.3 mV) from its M9 pins to its cells and the chip's
 grid the other 1%.
 
-Measured by the sign-off on the routed block (run R31, commit a2a05e8):
+Measured by the sign-off on release 4.0's routed block (record run R78):
 
-* power 67.0 mW over the sustained workload at the sign-off's power corner,
-  of which 56.2 mW are the macros (their Liberty, so an estimate) and
-  10.8 mW the logic and clock tree;
-* static IR drop 0.81% (5.1 mV) at the slow corner with the macros at their
-  full-rate powers, with ideal supplies on every M9 pin shape.
+* power 57.16 mW at 888 ps and 54.11 mW at 941 ps over the sustained
+  workload at SS, of which 40.28 and 38.0 mW are the macros' fixed figures,
+  5.44 and 5.20 mW the macros' own Liberty power (both estimates) and 11.44
+  and 10.92 mW the logic and clock tree (Release 4.0 above);
+* static IR drop 0.44% (2.78 mV) at 888 ps and 0.42% (2.63 mV) at 941 ps
+  at the slow corner with the macros at their full-rate powers, with ideal
+  supplies on every M9 pin shape.
 
 The block stays within the 1% that the plan gives it, so the chip's grid
 keeps its own 1% (6.3 mV) down to each copy's M9 straps.
