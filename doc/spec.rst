@@ -1509,8 +1509,9 @@ clocks follow the enables, which shift with the chains. A core reset clears
 the registers that drive the enables, so the macros' clocks stop while the
 core is in reset, and an APB reset alone does not touch them.
 
-The clock tree stage hangs each gate, in place of the macro pin, beside the
-macro pin, on the tree net that brings the macro pin's edge 35 ps ahead of
+The clock tree stage sizes each gate up to ICGx4, since the macro pin is
+25 fF and the wrapper's ICGx1 gave it a 357 ps slew (run R74), and hangs
+it, in place of the macro pin, beside the macro pin, on the tree net that brings the macro pin's edge 35 ps ahead of
 its launching registers as before (Clock tree), for the banks and the
 register file alike. The gate adds about 25 ps, so the tree net is taken
 about that much earlier, and the stage times each try at the macro pin,
@@ -1540,9 +1541,10 @@ the same registers.
    * - macro clock gates
      - about 13.0 mW: 7.8 in the banks (2.87 mW a bank, less the 30 to 34%
        enabled), 5.2 in the register file (two pins, 91.5% idle)
-     - 6 ICGx1, under 0.01 mW and under 1 um2; setup, hold, skew and
-       insertion as release 3.0's, since the macro pins keep their target
-       arrival; no spare used. Taken.
+     - 6 gates, ICGx1 in the RTL and ICGx4 in the layout, 0.03 mW (R78)
+       and about 2 um2; setup, hold, skew and insertion as release 3.0's,
+       since the macro pins keep their target arrival; no spare used.
+       Taken.
    * - gates on the arrival stage's slot state, one gate for each group
        of slots
      - about 0.8 mW of its 1.20 mW: 768 of its 1,066 ungated flops are
