@@ -62,6 +62,24 @@ def declare(port, kind):
     return "    %s %s%s;" % (kind, width, name)
 
 
+# Bench lines that every netlist bench shares: its module with a reg for
+# each input and a wire for each output, the block's instance, and every
+# input but the clocks held low
+def bench_module(module, ports):
+    lines = ["`timescale 1ns/1ps", "module %s;" % module]
+    for port in ports:
+        lines.append(declare(port, "reg" if port[0] == "input" else "wire"))
+    return lines
+
+
+def block_instance(ports):
+    return ["    bru dut (", ",\n".join("        .%s(%s)" % (p[3], p[3]) for p in ports), "    );"]
+
+
+def inputs_low(ports):
+    return ["        %s = 0;" % p[3] for p in ports if p[0] == "input" and p[3] not in ("clk", "pclk")]
+
+
 def simulate(command, files, top, work_dir, log):
     """Runs the simulator command (from the make include) on a file list."""
     if not command:

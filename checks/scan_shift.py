@@ -53,18 +53,14 @@ def read_chains(path):
 
 
 def testbench(ports, chains, cycles, pattern_file, out_file):
-    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
-    for port in ports:
-        lines.append(netlist_sim.declare(port, "reg" if port[0] == "input" else "wire"))
+    lines = netlist_sim.bench_module("scan_shift_tb", ports)
     width = len(chains)
     lines += [
         "    reg [%d:0] pattern [0:%d];" % (width - 1, cycles - 1),
         "    integer cycle;",
         "    integer out;",
         "",
-        "    bru dut (",
-        ",\n".join("        .%s(%s)" % (p[3], p[3]) for p in ports),
-        "    );",
+    ] + netlist_sim.block_instance(ports) + [
         "",
         "    // both clocks at %d ns, rising at 5 ns past each period start" % PERIOD_NS,
         "    always #%d clk = ~clk;" % (PERIOD_NS // 2),
@@ -72,9 +68,7 @@ def testbench(ports, chains, cycles, pattern_file, out_file):
         "",
         "    initial begin",
     ]
-    for port in ports:
-        if port[0] == "input" and port[3] not in ("clk", "pclk"):
-            lines.append("        %s = 0;" % port[3])
+    lines += netlist_sim.inputs_low(ports)
     lines += [
         "        clk = 0;",
         "        pclk = 0;",

@@ -17,15 +17,11 @@ WATCH_NS = 200.0
 
 
 def testbench(ports, out_file):
-    lines = ["`timescale 1ns/1ps", "module xstate_tb;"]
-    for port in ports:
-        lines.append(netlist_sim.declare(port, "reg" if port[0] == "input" else "wire"))
+    lines = netlist_sim.bench_module("xstate_tb", ports)
     lines += [
         "    integer out;",
         "",
-        "    bru dut (",
-        ",\n".join("        .%s(%s)" % (p[3], p[3]) for p in ports),
-        "    );",
+    ] + netlist_sim.block_instance(ports) + [
         "",
         "    // clk and pclk are unrelated: pclk starts a quarter period late",
         "    initial begin",
@@ -41,9 +37,7 @@ def testbench(ports, out_file):
         "    // idle inputs, both resets asserted, then released together",
         "    initial begin",
     ]
-    for port in ports:
-        if port[0] == "input" and port[3] not in ("clk", "pclk"):
-            lines.append("        %s = 0;" % port[3])
+    lines += netlist_sim.inputs_low(ports)
     lines += [
         "        l1_ready = 1;",
         '        out = $fopen("%s", "w");' % out_file,

@@ -28,18 +28,14 @@ SPLIT = ["leakage", "clock tree above the gates", "ungated flops", "gated flops"
 
 def testbench(ports, period_ps, cycles, vcd, marker):
     high_ps = period_ps // 2
-    lines = ["`timescale 1ns/1ps", "module power_idle_tb;"]
-    for port in ports:
-        lines.append(netlist_sim.declare(port, "reg" if port[0] == "input" else "wire"))
+    lines = netlist_sim.bench_module("power_idle_tb", ports)
     lines += [
         "    reg [31:0] rdata;",
         "    reg slverr;",
         "    integer waited;",
         "    integer out;",
         "",
-        "    bru dut (",
-        ",\n".join("        .%s(%s)" % (p[3], p[3]) for p in ports),
-        "    );",
+    ] + netlist_sim.block_instance(ports) + [
         "",
         "    initial begin",
         "        clk = 0;",
@@ -88,9 +84,7 @@ def testbench(ports, period_ps, cycles, vcd, marker):
         "",
         "    initial begin",
     ]
-    for port in ports:
-        if port[0] == "input" and port[3] not in ("clk", "pclk"):
-            lines.append("        %s = 0;" % port[3])
+    lines += netlist_sim.inputs_low(ports)
     lines += [
         "        l1_ready = 1;",
         '        out = $fopen("%s", "w");' % marker,
