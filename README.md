@@ -18,7 +18,8 @@ grades by its release run R79**: SIGNOFF PASS with the release bars at
 888 ps (`signoff/bru_1125.toml`) and 941 ps (`signoff/bru.toml`), the own
 checks 10 of 10 and the drop-in comparison, from a fresh clone with an
 empty cache; the build equals it byte for byte (`make digest-check`), and
-the commits after it change documents and records.
+the commits after it change documents, records and one shared part of the
+own checks' benches, which the checks write byte for byte as before.
 Release 4.0 has new base masks on release 3.0's outline, pins and pin map:
 the clocks of the banks and the register file stop in cycles without an
 access (specification, Power, planned from release 3.0's breakdown
