@@ -8,6 +8,9 @@ import re
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+import spares
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 KIT_LEFS = ["lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("L", "R", "SL")] + \
     ["lef/fakeram7_256x256.lef", "lef/fakeregfile_128x64.lef"]
@@ -53,29 +56,13 @@ class BreakdownError(Exception):
 
 
 def lef_outputs(paths):
-    """Output pins of every cell and macro, from the LEF views."""
-    outputs = {}
+    """Output pins of every cell and macro, from the LEF views, buses by name."""
     for path in paths:
         if not os.path.isfile(path):
             raise BreakdownError("no LEF %s" % path)
-        macro = pin = None
-        with open(path) as stream:
-            for line in stream:
-                words = line.replace(";", " ").split()
-                if not words:
-                    continue
-                if words[0] == "MACRO" and len(words) == 2:
-                    macro = words[1]
-                    outputs.setdefault(macro, set())
-                elif words[0] == "PIN" and len(words) == 2 and macro:
-                    pin = re.sub(r"\[\d+\]$", "", words[1])
-                elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
-                    outputs[macro].add(pin)
-                elif words[0] == "END" and len(words) == 2:
-                    if words[1] == macro:
-                        macro = None
-                    elif words[1] == pin:
-                        pin = None
+    outputs = {}
+    for macro, pins in spares.read_pins(paths).items():
+        outputs[macro] = {re.sub(r"\[\d+\]$", "", name) for name, pin in pins.items() if pin["direction"] == "OUTPUT"}
     return outputs
 
 
