@@ -462,14 +462,17 @@ and ``apb_ready`` also pass one gate with the reset.
 The bounds unit and L1
 ----------------------
 
-The bounds unit must keep the four rules of the interface specification,
+The bounds unit must keep the five rules of the interface specification,
 Ingress. In short, a node's header comes before its children, a slot is
 reused only after every external transfer of the old node and of its
-descendants has been sent, each child index of a node is sent once, and every
-child reference lies within the metadata window. A header to a slot whose
-node still waits for internal arrivals waits in the block, and ``in_ready``
-falls behind it until the slot closes. A repeated child index is not detected
-and completes the node early.
+descendants has been sent, each child index of a node is sent once, every
+child reference lies within the metadata window, and every header's slot lies
+below the slot limit in force. A header to a slot whose node still waits for
+internal arrivals waits in the block, and ``in_ready`` falls behind it until
+the slot closes. A repeated child index is not detected and completes the node
+early. A header at or above the slot limit is dropped, so its node and the
+node's ancestors never complete, and the next header to one of their slots
+stops the ingress until a core reset.
 
 The block's progress depends on L1 alone. ``l1_ready`` must rise eventually
 whatever the state of the ingress, so L1 must not wait for anything that the

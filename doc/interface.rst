@@ -182,6 +182,7 @@ Ingress
 
 A transfer is accepted in a ``clk`` cycle in which ``in_valid`` and
 ``in_ready`` are both high. ``in_ready`` does not depend on ``in_valid``.
+An offered transfer that has not been accepted may be withdrawn or changed.
 
 Header (``in_kind`` = 0), slot ``in_slot``:
 
@@ -224,13 +225,17 @@ Rules for the bounds unit:
    (the old node waits for internal arrivals) waits in the ingress buffer,
    with ``in_ready`` falling behind it, until the slot closes. Because every
    external transfer that the old node depends on is already in, the wait
-   ends.
+   ends as long as the bounds unit keeps these five rules.
 3. Each child index of a node is sent once. A repeated child index is not
    detected: it counts as one more arrival, so the node completes early and
    the child register of the missing index holds stale data.
 4. Every child reference of a node lies within 2047 bytes above the reference
    of child 0 (see Child metadata). A violation is counted and the node is
    still written.
+5. Every header's slot lies below the slot limit in force. A header that
+   breaks this rule is dropped and counted in ERR_SLOT, and its node and the
+   node's ancestors never complete. The next header to one of their slots
+   then waits forever and holds ``in_ready`` low until a core reset.
 
 Arrival stage
 -------------
@@ -395,7 +400,9 @@ Child metadata (bits of bytes 16 to 31, bit 0 is bit 0 of byte 16):
 
 Software finds child k at base + offset k. Bits [63:40] of a reference are not
 stored. If a present child's reference[39:0] lies outside base to base + 2047,
-ERR_REF counts the node once and the node is written as computed.
+compared as 40-bit numbers without wrapping, ERR_REF counts the node once and
+the node is written as computed. A reference of 0x00_0000_0100 under a base of
+0xFF_FFFF_FC00 is therefore outside the window.
 
 A node is written in two beats. Beat 0 carries bytes 0 to 39 with
 ``l1_addr`` = node address and ``l1_last`` = 0. Beat 1 carries bytes 40 to 79
@@ -449,8 +456,8 @@ register, completes with ``apb_slverr`` = 1 and changes nothing.
      - SLOT_LIMIT
      - RW
      - 128
-     - [7:0] requested slot limit, 1 to 128; a write of another value is refused
-       with ``apb_slverr``
+     - [7:0] requested slot limit, 1 to 128; a write whose 32-bit value is
+       not 1 to 128 (0x105, for example) is refused with ``apb_slverr``
    * - 0x008
      - STATUS
      - RO
@@ -493,7 +500,12 @@ register, completes with ``apb_slverr`` = 1 and changes nothing.
 
 Unused bits read as 0. Busy is 1 while any slot is open, any transfer is
 buffered, a completion is waiting or any node is in the pipeline or the egress
-buffer.
+buffer. STATUS[1] rises at the end of the first cycle in which the arrival
+stage finds the slot of the external header at the head of the ingress buffer
+open. It stays 1 while internal arrivals and the stall cycles of completions
+pass, and falls at the end of the cycle in which the arrival stage takes that
+header, which can be a few cycles after the slot has closed. STATUS[8:2] reads
+0 while STATUS[1] is 0.
 
 Registers in each release. Releases 1.0 to 1.2 have the registers above
 without STATUS[25] and ERR_SLOT[22:16], which read as 0 there. Release 1.3
@@ -520,6 +532,16 @@ ERR_CLOSED, ERR_CHILD and ERR_REF as they stand when the read is served in
 the core domain; it falls once the last of them has been cleared. It is
 read-only, as the rest of STATUS.
 
+Counter timing. The counters take their events one core cycle late. A header
+or child box that the arrival stage drops in cycle t is counted in ERR_SLOT,
+ERR_CLOSED or ERR_CHILD at the end of cycle t + 1, and a node whose beat 1 is
+taken in cycle t is counted in NODES at the end of t + 1. A read served in the
+cycle in which a counter takes an event returns the count before it, so a
+read served in t + 1 misses a drop of cycle t and the next read sees it. A
+write to a counter wins against the event that the counter takes in the
+write's cycle, and that event is lost. For ERR_SLOT, ERR_CLOSED, ERR_CHILD and
+NODES it is a drop checked, or a beat 1 taken, in the cycle before the write.
+
 Back-pressure flags (release 2.2). A write to NODES starts a measurement
 window, and two sticky bits of STATUS say whether back-pressure occurred in
 it. Both are core-domain registers with these exact rules:
@@ -542,7 +564,8 @@ it. Both are core-domain registers with these exact rules:
   do not show.
 - Each flag is taken from its event directly, with no register stage
   between: an event in core cycle t sets the flag at the end of t, so a read
-  served in cycle t + 1 or later returns 1, as a counter's count is.
+  served in cycle t + 1 or later returns 1. This is one cycle ahead of the
+  counters (Counter timing, above).
 - A write to NODES clears both flags together with the count. A core reset
   clears them: they are 0 in the first cycle after the reset ends, and a
   read served after a core reset returns 0 in both bits until a new event.
@@ -580,8 +603,6 @@ the response before it relies on ``in_ready``, as the testbench does, waits
 longer than it needs to and is within the bound. A core reset that meets the
 access can still cut it off (Resets).
 
-An event that meets a counter write in the same core cycle: the write wins.
-
 Where requests meet
 -------------------
 
@@ -606,7 +627,11 @@ Where requests meet
    * - APB access during a core reset
      - answered by the APB side with ``apb_slverr``
    * - APB access that meets the start or end of a core reset
-     - completes with ``apb_slverr``, or is served normally after the reset
+     - completes with ``apb_slverr``, or is served normally after the reset.
+       An access that the core serves in its last cycles before ``rst_n``
+       falls completes normally after the fall, because the APB side sees
+       the reset two ``pclk`` edges late. A read returns the data from
+       before the reset, and a write's effect is cleared by the reset
    * - Write to CTRL in mid-traffic
      - CTRL.enable changes at the edge at which the core serves the write,
        and ``in_ready`` follows one ``clk`` cycle later, before the APB
@@ -614,20 +639,21 @@ Where requests meet
        dropped
    * - Write to SLOT_LIMIT in mid-traffic
      - raise at once, lower when idle (above)
-   * - Header dropped for its slot in the core cycle in which a write to
-       ERR_SLOT takes effect (release 1.3)
+   * - Header dropped for its slot in the core cycle before the one in which
+       a write to ERR_SLOT takes effect (release 1.3)
      - the write wins: count and slot both read 0 afterwards, and that drop
-       is lost, as an event on any other counter is. A drop in a later cycle
-       sets both, so count and slot always come from the same drops
-   * - Counter event in the core cycle in which a read is served
-     - the read returns the registers as they were before that cycle, and the
-       next read sees the event. ERR_SLOT's count and slot are read from one
-       cycle
+       is lost, as an event on any other counter is. A drop checked in the
+       write's cycle or later sets both, so count and slot always come from
+       the same drops
+   * - Counter taking an event (a drop or a beat 1 of the cycle before) in
+       the core cycle in which a read is served
+     - the read returns the count before the event, and the next read sees
+       it. ERR_SLOT's count and slot are read from one cycle
    * - Back-pressure event (``l1_valid`` = 1 with ``l1_ready`` = 0, or the
        ingress full while enabled) in the core cycle in which a write to
        NODES takes effect (release 2.2)
-     - the write wins, as for the counters: the flag reads 0 afterwards, and
-       an event in the next cycle sets it again
+     - the write wins: the flag reads 0 afterwards, and an event in the next
+       cycle sets it again
    * - Back-pressure event in the core cycle in which a read is served
        (release 2.2)
      - the read returns the flags as they were before that cycle, and the

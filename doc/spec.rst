@@ -407,15 +407,15 @@ eventually takes beats, every stall ends, and since no stage drops or
 overwrites data while it waits, no transfer and no node is lost.
 
 The header wait of rule 6 is the one wait that depends on traffic. Rule 2 of
-
 the interface specification, Ingress, requires every external transfer of the
 node that used the slot before, and of all its descendants, to be sent before
 the header. These transfers entered the ingress buffer ahead of the header and
 have been taken. What the old node still needs are internal arrivals from its
-descendants. Each descendant has all its external transfers in, so the
-descendants complete from the leaves up, and each union passes through the
-internal queue and is taken ahead of the waiting header. So the old node
-completes and the wait ends. The rule has to cover descendants, because a
+descendants. Each descendant's header opened its slot, since rule 5 of the same
+list keeps it below the slot limit, and each descendant has all its external
+transfers in, so the descendants complete from the leaves up, and each union
+passes through the internal queue and is taken ahead of the waiting header.
+So the old node completes and the wait ends. The rule has to cover descendants, because a
 descendant's external box that is still behind the header would
 never be taken, its node would never finish, and the old node in the slot would
 wait for it forever.
@@ -1602,8 +1602,9 @@ transfers, and the case generator builds the testbench's traffic and expected
 nodes from it. For the throughput figure the generator also schedules the
 ingress, the arrival stage, admission and S0 cycle by cycle after the cycle
 table above, which gives the cycle of each completing arrival and each lane
-wait. The generator keeps to the bounds unit's rules, so every
-expected node follows from the traffic alone. The self-checking testbench
+wait. Apart from the transfers that the error runs send against them on
+purpose, the generator keeps to the bounds unit's rules, so every expected
+node follows from the traffic alone. The self-checking testbench
 checks the beats and register reads against the generator's expected values in
 these runs:
 
