@@ -862,3 +862,18 @@ that belong to no single run.
        among them), own checks 10 of 10, drop-in equal; 12 files equal the
        project build byte for byte, ``build.sha256`` renewed (record
        ``r78_r79_release.rst``)
+   * - R80
+     - 95a315d
+     - RTL probe of the counters in Verilator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the counters take a drop one core cycle after its check, where the
+       interface specification said in its cycle: a read served in cycle
+       148 returns 24 drops of the 25 checked in 123 to 147, and a write
+       served in 172 loses the drop of 171 and counts that of 172;
+       SLOT_LIMIT refuses 0x105. The documents were corrected and the RTL
+       stays (record ``r80_counter_timing.rst``)
