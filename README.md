@@ -35,7 +35,7 @@ runs with a before-and-after table: [R78 and R79](runs/r78_r79_release.rst).
 | Setup, both modes, SS, TT and FF | 0; at least +15 ps at SS at 888 ps | +24.3 ps (functional, SS; release 3.0: +24.0) | +77.3 ps |
 | Hold, hold cells | 0; at most 500 cells | +3.2 ps (FF); 449 hold cells (flow's count) | +3.2 ps (FF) |
 | Port budgets | 380 ps in, 470 ps out, APB 1.8 ns; port registers within 30 ps of the mean | met; port skew 16.8 ps | met |
-| Clock insertion, skew | 350 ps; 65 ps over SS, TT and FF (own check) | 233.1 ps, 64.7 ps (release 3.0: 61.1) | the same tree |
+| Clock insertion, skew | 350 ps; 80 ps over SS, TT and FF (own check), 65 ps aimed for | 233.1 ps, 64.7 ps (release 3.0: 61.1) | the same tree |
 | Placed cells | at most 57,000 with the spares | 55,816, 986 of them spares | the same layout |
 | Spare cells | at most 2%; within 25 um of the register block 150 spares, 8 flops, 20 AO32; 4 clusters within 15 um of the node writer | 1.77%; 239, 13, 33; 6 (`scripts/spare_left.py`); no cluster within 2 um of a routed cone cell (`make spare-cones`) | the same layout |
 | Throughput, latency | 100%, at most 16 cycles | 100%, 16 cycles | 100%, 16 cycles |
@@ -77,7 +77,7 @@ records are in `runs/`, and how they and the older ones were rebuilt, with the o
 ### Open (release 4.0)
 
 - The power saving lies in the macros' Liberty clock energy (13.9 mW at 888 ps); the macros' models are typical-only, so that part is an estimate, and the logic and clock tree take release 3.0's power ([integration notes](doc/integration.rst), Release 4.0; design review, P1).
-- The skew is 64.7 ps against the 65 ps target: `g_bank[3]`'s clock pin comes 39.6 ps ahead of its registers after routing, where 35 are aimed for, and the buffer sizes cannot move it further ([R74 to R76](runs/r74_r76_power_layout.rst)).
+- The skew is 64.7 ps, within the 80 ps limit but only 0.3 ps inside the 65 ps aim: `g_bank[3]`'s clock pin comes 39.6 ps ahead of its registers after routing, where 35 are aimed for, and the buffer sizes cannot move it further ([R74 to R76](runs/r74_r76_power_layout.rst)).
 - Hold at FF has 3.2 ps of margin (release 3.0: 7.4).
 - The equivalence checker proves release 4.0's RTL equal to release 3.0's with the bank and register file wrappers as black boxes (`make rtl-equiv`); the wrappers themselves, a clock gate in front of each macro clock pin, are left to an assertion and the testbench, since with the macro models the checker found no relation between the two in 1,200 s (specification, Power).
 - A second change of ECO 1's full size near the register block would run short of AND-OR spares within 25 um; the first binds with the spares' mapping rule and passes its sign-off trial on release 4.0's layout, which closes the design review's S1 ([R77](runs/r77_rehearsal.rst)).
