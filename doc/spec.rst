@@ -415,10 +415,10 @@ descendants. Each descendant's header opened its slot, since rule 5 of the same
 list keeps it below the slot limit, and each descendant has all its external
 transfers in, so the descendants complete from the leaves up, and each union
 passes through the internal queue and is taken ahead of the waiting header.
-So the old node completes and the wait ends. The rule has to cover descendants, because a
-descendant's external box that is still behind the header would
-never be taken, its node would never finish, and the old node in the slot would
-wait for it forever.
+So the old node completes and the wait ends. The rule has to cover
+descendants, because a descendant's external box that is still behind the
+header would never be taken, its node would never finish, and the old node
+in the slot would wait for it forever.
 
 A waiting header also blocks the external transfers behind it. This is allowed
 by the interface and costs throughput, so the workload run does not reuse a slot

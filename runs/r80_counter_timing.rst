@@ -65,8 +65,8 @@ Lines from its output::
 
 The interface specification now gives the counters' timing in a paragraph
 of its own under Registers, and the two rows of Where requests meet follow
-it. The same reading of the RTL gave five rules that a reader had to guess,
-which the specification now states: the metadata window is compared as
+it. Five more rules that a reader had to guess were checked against the
+RTL and are now stated: the metadata window is compared as
 40-bit numbers without wrapping (``bru_node_writer`` counts a reference
 past 2^40 - 1 as outside), SLOT_LIMIT refuses every write whose 32-bit value
 is not 1 to 128, STATUS[1] and STATUS[8:2] follow the external header at
