@@ -471,8 +471,8 @@ below the slot limit in force. A header to a slot whose node still waits for
 internal arrivals waits in the block, and ``in_ready`` falls behind it until
 the slot closes. A repeated child index is not detected and completes the node
 early. A header at or above the slot limit is dropped, so its node and the
-node's ancestors never complete, and the next header to one of their slots
-stops the ingress until a core reset.
+node's ancestors never complete, and the next header to one of the
+ancestors' slots stops the ingress until a core reset.
 
 The block's progress depends on L1 alone. ``l1_ready`` must rise eventually
 whatever the state of the ingress, so L1 must not wait for anything that the

@@ -234,8 +234,9 @@ Rules for the bounds unit:
    still written.
 5. Every header's slot lies below the slot limit in force. A header that
    breaks this rule is dropped and counted in ERR_SLOT, and its node and the
-   node's ancestors never complete. The next header to one of their slots
-   then waits forever and holds ``in_ready`` low until a core reset.
+   node's ancestors never complete. The next header to one of the
+   ancestors' slots then waits forever and holds ``in_ready`` low until a core
+   reset.
 
 Arrival stage
 -------------
