@@ -877,3 +877,18 @@ that belong to no single run.
        served in 172 loses the drop of 171 and counts that of 172;
        SLOT_LIMIT refuses 0x105. The documents were corrected and the RTL
        stays (record ``r80_counter_timing.rst``)
+   * - R81
+     - aa1f46b
+     - RTL probe of a header dropped at the slot limit in Verilator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - a later header to the dropped node's own slot is checked as any
+       header: dropped twice at a limit of 64 with ``in_ready`` high, opened
+       after a write of 128; only a header to the parent's slot waits, with
+       ``in_ready`` low for the 501 cycles watched until a core reset. Rule
+       5 and the integration notes now name the ancestors' slots (record
+       ``r81_slot_limit_drop.rst``)
