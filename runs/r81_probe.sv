@@ -43,6 +43,7 @@ module r81_probe;
   int cycle = 0;
   logic waiting = 0;
   logic ready_before = 0;
+  logic last_taken = 1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -108,12 +109,6 @@ module r81_probe;
     last_taken = taken;
   endtask
 
-  // in_ready as the last transfer left it
-  logic last_taken = 1;
-  function automatic logic in_ready_seen();
-    return last_taken;
-  endfunction
-
   function automatic logic [255:0] root(input logic [39:0] address);
     return (256'(1) << 51) | 256'(address);
   endfunction
@@ -170,7 +165,7 @@ module r81_probe;
     // a header to the parent's slot
     $display("-- header to the parent's slot");
     send(0, 7'd5, 0, root(40'h7000), 50);
-    for (int slot = 10; slot < 40 && in_ready_seen(); slot++)
+    for (int slot = 10; slot < 40 && last_taken; slot++)
       send(0, 7'(slot), 0, root(40'h10000 + 40'(slot) * 40'h100), 500);
     counters("behind the waiting header");
     rst_n = 0;

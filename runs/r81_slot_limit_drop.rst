@@ -80,6 +80,12 @@ top module. Lines from its output::
 the header to slot 5. The ERR_CLOSED count of 6 after step 1 is the six
 boxes to the closed slot 100.
 
+A first draft of the probe changed its inputs with nonblocking assignments
+at the rising edge and reported as accepted a header that the block never
+took, the first one after each APB access. Its output was discarded. The
+probe now changes its inputs at the falling edge and reads ``in_ready``
+there.
+
 Not run: the probe uses two lanes and one depth of tree. A dropped node
 deeper in the tree (a grandparent's slot) rests on the same reading of
 ``bru_arrival``, since a node's slot stays open until its last child
